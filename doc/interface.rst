@@ -197,14 +197,14 @@ never on timing or on other rays.
 Ray port (west)
 ---------------
 
-=================  =====  ========================================================
-Port               Dir    Description
-=================  =====  ========================================================
-``ray_valid``      in     A ray is offered
-``ray_ready``      out    The unit takes the ray at this edge if ``ray_valid``
-``ray_id[7:0]``    in     Ray id: bits 7:6 select the lane, bits 5:0 the row
-``ray_data[255:0]`` in    Ray record
-=================  =====  ========================================================
+====================  =====  ========================================================
+Port                  Dir    Description
+====================  =====  ========================================================
+``ray_valid``         in     A ray is offered
+``ray_ready``         out    The unit takes the ray at this edge if ``ray_valid``
+``ray_id[7:0]``       in     Ray id: bits 7:6 select the lane, bits 5:0 the row
+``ray_data[255:0]``   in     Ray record
+====================  =====  ========================================================
 
 A transfer happens at a rising edge of ``core_clk`` with ``ray_valid`` and
 ``ray_ready`` both high. The cluster picks the id. An id may be sent again once

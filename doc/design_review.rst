@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readings
+that took concrete cases through it step by step: ordinary operation at full
+rate, limits, errors and mode changes, and the budgets. A second reading of the
+plan added the cases S1 to S4. Each finding below held for the plan as written,
+and the fix is part of the specification. Runs are named by their testbench
+arguments, as in the chapter "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Leaf warps issued from queue counts alone, with ``leaf_req_ready`` low for a while, read rays that have nowhere to go, so rays are lost or the frame stalls.
+     - high
+     - Eight-entry leaf request buffer. A leaf warp issues only when its registered free count covers one request a lane.
+     - ``test=random`` (both seeds), ``test=starve``
+   * - R2
+     - A fabric reset during a configuration handshake lets the core take the default or a mix of bits, and the stale acknowledge then swallows the first write after reset.
+     - high
+     - Handshake data in its own register, loaded when the request rises and never reset. After a fabric reset the fabric side waits for the synchronized acknowledge to fall.
+     - ``test=fabric_reset``
+   * - R3
+     - A TAP released through a reset synchronizer ignores ``trst_n`` while ``tck`` is stopped, starts from X and loses the first TMS bits.
+     - high
+     - TAP flip-flops reset asynchronously by ``trst_n`` and are not scanned. The cluster holds ``trst_n`` low in functional use.
+     - ``test=tap_reset``, four-state check after reset
+   * - R4
+     - BIST start checks idle in the cycle in which a ray can be accepted, so a ray meets the March, and under continuous traffic BIST never starts.
+     - medium
+     - Two-step entry. The start request lowers ``ray_ready``, the rays in flight finish, and the March begins after one idle cycle with ``ray_ready`` low.
+     - ``test=bist_busy``
+   * - R5
+     - Credits sent in the first cycle after reset reach an L1 still in reset and are lost. With a credit loop near ten cycles, too few credits cap throughput.
+     - medium
+     - First credits eight cycles after the unit's reset release. Pool sized from the credit loop.
+     - ``test=core_reset``, ``test=workload``
+   * - R6
+     - The flip-flop budget left out the per-ray state, so the cell count, die and chain lengths were understated.
+     - high
+     - Pending nodes stay on the stack, leaving 16 bits a ray in flip-flops, about 19,000 flip-flops at four lanes.
+     - Trial synthesis, in runs/
+   * - R7
+     - ``tdo`` launched on the falling edge of ``tck`` was given half a period against the rising edge, about -0.7 ns.
+     - high
+     - Its half-period budget counts from its launching edge (``-clock_fall``), with the reason in the constraints.
+     - Sign-off timing of ``tdo`` in every mode and corner
+   * - R8
+     - Lane logic packed into the two channels reaches about 69% there while the strips sit near 37%.
+     - medium
+     - Area budgeted by region. The channels hold only what must stand at the memory pins, under about 60%, with pin-edge halos.
+     - Placement run with density by region, in runs/
+   * - R9
+     - Dense box warps alone leave the ray and stack memories idle most cycles, so IR drop would be judged below the peak.
+     - medium
+     - The workload also brings new rays, completions and leaf returns at the rate the frame allows.
+     - ``test=workload``, sign-off power and IR
+   * - R10
+     - Completion needs the ray row for ``result_t`` but every ray memory slot was taken, so finished rays pile up.
+     - medium
+     - One ray memory slot alternates between a new ray's write and a finished ray's read.
+     - ``test=workload``, ``test=random``
+   * - R11
+     - Slots held through the visit leave two cycles of margin at a 100-cycle round trip, and at 110 cycles throughput drops below 95%.
+     - medium
+     - A slot is freed once its second half is read. The L1 round trip is specified at 100 cycles or less.
+     - ``test=workload``
+   * - R12
+     - A throughput figure summed over lanes hides one slow lane, and a fixed aggregate bar fails a correct three-lane build.
+     - medium
+     - The figure is the slowest lane's box visits per 1,000 cycles, against 237.5.
+     - ``test=workload``
+   * - R13
+     - A find-first pick over a 64-bit list serves low rows first, so a high row can wait forever under steady traffic.
+     - medium
+     - Every list picks round robin from just past its last pick.
+     - ``test=random`` with the per-ray watchdog
+   * - S1
+     - Pushing the nearest child too leaves an eight-entry stack one short. Hits of 4, 3 and 4 children need nine entries, so the root's farthest child is dropped and a hit there is lost.
+     - high
+     - Nine 28-bit entries in the 256-bit stack row (a 24-bit index from a configured base and a 4-bit leaf count), so the nearest child is kept as well.
+     - ``test=random`` (overflow scene with the 4, 3, 4 case)
+   * - S2
+     - A leaf-bound ray can wait forever while the box queues stay full, because box always wins the comparison.
+     - medium
+     - A type passed over for 64 frames while nonempty is issued next, leaf once its buffer has room.
+     - ``test=starve``
+   * - S3
+     - A core reset alone clears the core's applied configuration while the registers still show it, so later rays fetch the root from the default address.
+     - high
+     - After a core reset the core asks for a reload and keeps ``ray_ready`` low until every value has arrived.
+     - ``test=core_reset``
+   * - S4
+     - An AHB write in the first cycle after a fabric reset is accepted in the address phase while the slave is still in reset inside, and is acknowledged but lost.
+     - medium
+     - The address-phase capture is left out of the delayed reset. A transfer captured during the internal reset waits with ``hreadyout`` low and is carried out after the release.
+     - ``test=fabric_reset``

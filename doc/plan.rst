@@ -1,0 +1,248 @@
+Implementation plan
+===================
+
+The ray traversal unit ``rtu`` is one flat ASAP7 block that the GPU repeats 96
+times, once per shader cluster. It accepts rays on a 256-bit port, walks a
+compressed four-wide BVH whose 512-bit nodes it fetches from the cluster's L1,
+sends rays that reach a leaf to the triangle unit and returns every finished
+ray with its nearest hit distance. It runs at 900 MHz at the slow corner (SS,
+0.63 V, 100 C), with scan, memory BIST behind an IEEE 1149.1 TAP and
+configuration over AHB-Lite. The ports, formats and rules that can be seen
+from outside are specified in the chapter "Interface and behaviour". This
+chapter gives the structure, the clocking, the floorplan and the derivation of
+the main sizes and margins.
+
+Targets
+-------
+
+=====================================  ===============================================
+Item                                   Target
+=====================================  ===============================================
+Core clock                             900 MHz (1.111 ns)
+Fabric clock                           500 MHz (2.0 ns), asynchronous
+Test clock                             50 MHz (20 ns), asynchronous
+Clock uncertainty                      setup 3% of the period, hold 8 ps
+Derates                                5% on cells and nets, 10% on the memories
+Modes                                  functional, scan shift at 100 MHz, capture at
+                                       functional rates, BIST at 900 MHz
+Outline                                rectangle, width 1.2 times height
+Utilization                            56% after routing
+Routing layers                         signals M1 to M7, M8 and M9 for power only
+Threshold voltages                     SLVT at most 25% of cells, LVT unrestricted
+Static IR drop                         3% per rail at 1.25 times the peak workload's
+                                       power, which is 2.4% at the workload's own power
+Scan                                   24 chains within two flops of each other, scan
+                                       wiring under 4% of the routed wirelength
+BIST                                   all twelve memories in parallel, under 20,000
+                                       core cycles
+Throughput                             one box visit every four cycles in every lane,
+                                       95% of it measured (237.5 visits per 1,000
+                                       cycles in the slowest lane)
+=====================================  ===============================================
+
+Structure
+---------
+
+=================  ==========  ===============================================================
+Unit               Domain      Function
+=================  ==========  ===============================================================
+``ray_port``       core        Ray input register, holds a ray until its lane's write slot
+``lane``           core        Per-ray state, lists, node slots, the visit pipeline and the
+                               three memories of one lane (x ``LANES``)
+``slab_test``      core        Reduced-precision slab test, one child per cycle (in each lane)
+``scheduler``      core        Frame counter and the warp decision in cycle 0 of each frame
+``node_fetch``     core        Node request arbitration, response register, response pool,
+                               credits
+``leaf_port``      core        Eight-entry leaf request buffer, leaf return register
+``result_port``    core        Result registers and the completion port
+``ahb_regs``       fabric      AHB-Lite slave and the configuration handshake to the core
+``tap``            tck         IEEE 1149.1 controller and the BIST data registers
+``bist``           core        March C- engine for every memory at once
+``bank``           core        One memory with its BIST multiplexers and comparator
+``clock_gate``     any         Integrated clock gate with a test enable
+``sync_2ff``       any         Two-flip-flop synchronizer
+``reset_sync``     any         Reset synchronizer, asynchronous assert and synchronous release
+=================  ==========  ===============================================================
+
+Each lane owns 64 rays and three memories of 64 words of 256 bits: the ray
+memory (one ray record a row), the stack memory (nine 28-bit entries a row) and
+the node memory (32 node slots of two rows). With four lanes the unit has
+twelve memories, with three lanes nine.
+
+The per-ray state kept in flip-flops is 16 bits: the list or activity state
+(3), the stack depth from 0 to 9 (4), the type of the top entry (2), the
+overflow and hit flags (2) and the node slot between request and visit (5).
+Node addresses stay on the stack until the request or leaf dispatch pops them,
+so nothing else of a ray is held in flip-flops between visits.
+
+Pipeline of a box visit
+-----------------------
+
+A warp is decided in cycle 0 of a frame from registered queue flags, and the
+chosen row of each lane drives its memory addresses in the same cycle. The
+node halves are read in cycles 0 and 1, the ray and stack rows in cycle 0. The
+slab tester takes the first half as soon as it is registered and tests one
+child a cycle. The hit children are sorted by distance and written back as
+pushes in a cycle 3 stack slot, and the ray enters the fetch list, the leaf
+queue or the done list. The whole visit is bounded at 16 cycles, which is what
+the queue and node-slot depths assume, and nothing inside it waits.
+
+Sizes and margins
+-----------------
+
+Outline
+~~~~~~~
+
+Utilization is the standard-cell area, including buffers, the clock tree and
+tap cells but not filler or decap, divided by the core area less the memories.
+Each memory is 33.25 by 46.8 um (1,556 um2). For a standard-cell area ``C``,
+memory area ``M`` and utilization 0.56, the core area is ``M + C / 0.56`` and
+the height is the square root of that area divided by 1.2.
+
+=======  ==============  =================  ===========  ==================
+LANES    Memories (um2)  Cells (um2, est.)  Core (um2)   Core (um)
+=======  ==============  =================  ===========  ==================
+4        18,673          12,400             40,816       221.3 x 184.4
+3        14,004          9,800              31,504       194.4 x 162.0
+=======  ==============  =================  ===========  ==================
+
+The cell areas are the plan's estimates. The outline is fixed at RTL freeze
+from the measured standard-cell area of the routed block.
+
+Node slots
+~~~~~~~~~~
+
+A node slot is taken when the request pops the stack and is freed when the
+second half of its node has been read for the visit. Its turn is the L1 round
+trip plus about 13 cycles of the unit's own: the stack read and request
+register (3), the response register, pool wait and two writes (up to 6), and
+the queue wait, decision and two reads (about 4). A lane visits one node every
+four cycles, so it needs ``(R + 13) / 4`` slots for a round trip of ``R``
+cycles. At the specified ``R`` of 100 cycles that is 28.3 slots, and 32 slots
+sustain full rate up to a round trip of 115 cycles.
+
+Response pool and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool is shared by the lanes and freed out of order. A credit returns to the
+L1 after the response register (1 cycle), the wait for the lane's write slots
+(0 to 3), the two writes (2) and the credit register (1), and the L1 needs
+about one cycle to turn a credit into a response. That loop is at most eight
+cycles, so eight entries carry one node a cycle, which is the full rate of four
+lanes. The first eight credits leave eight cycles after the unit's own reset
+release, so an L1 released a cycle or two later still counts all of them.
+
+Leaf request buffer
+~~~~~~~~~~~~~~~~~~~
+
+A leaf warp puts one request a lane into the buffer, and the port sends one a
+cycle. The warp issues only when the registered free count covers ``LANES``
+entries, and the count lags the buffer by a frame. Two warps' worth, eight
+entries, keep the port busy at one request a cycle while a later warp waits
+for room, and a stalled port never loses a ray.
+
+Frame and memory slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four-cycle frame gives each memory four slots. The node memory has two
+reads for the warp and two writes for a fill, so it is busy every cycle at
+peak. The ray memory has the warp read, the leaf return's read and write, and
+one slot that alternates between a new ray's write and a completion's read.
+The stack memory has the warp read, the request's pop read, the new ray's
+root entry and the visit's pushes. The slot table is in "Interface and
+behaviour", section "Lanes, frame and bank slots".
+
+Clocking and resets
+-------------------
+
+==============  =========  ==========  ===========  ===========  ==========
+Mode            test_mode  scan_en     core_clk     fabric_clk   tck
+==============  =========  ==========  ===========  ===========  ==========
+func            0          0           1.111 ns     2.0 ns       20 ns
+shift           1          1           10 ns        10 ns        20 ns
+capture         1          0           1.111 ns     2.0 ns       20 ns
+bist            0          0           1.111 ns     2.0 ns       20 ns
+==============  =========  ==========  ===========  ===========  ==========
+
+In shift mode ``core_clk`` and ``fabric_clk`` have the same period and phase,
+so a chain that passes between them needs only its lockup latch. In BIST mode
+the engine owns the memories.
+
+The core and fabric resets are asserted asynchronously and released through
+``reset_sync`` in their own domain. All other core and fabric flip-flops reset
+synchronously, because the kit's scan flip-flops have no asynchronous reset.
+In ``test_mode`` each reset synchronizer is bypassed to its pin. The TAP is not
+scanned, and its flip-flops take ``trst_n`` directly as an asynchronous reset.
+
+Crossings use ``sync_2ff`` only:
+
+==========================  ==============  ===============================================
+Crossing                    Scheme          Data
+==========================  ==============  ===============================================
+fabric to core, config      handshake       held in its own register, loaded when the
+                                            request rises, never reset
+core to fabric, reload      synchronizer    a level, cleared when the reload has arrived
+tck to core, BIST start     synchronizer    a level
+core to tck, BIST done      synchronizer    fail bits and cycle count, qualified by done
+==========================  ==============  ===============================================
+
+Floorplan
+---------
+
+The drawing is for four lanes. Each lane's three memories stand in one column,
+node memory north, stack memory in the middle and ray memory south, with their
+pin edges facing the lane's half of a channel. Lanes 1 and 2 stand back to
+back at the centre, so two channels of about 40 um each serve two lanes.
+
+::
+
+          north: node request and response pins, response register, request arbiter
+   +-------------------------------------------------------------------------+
+   | [L0 node ]>  lanes 0,1  <[L1 node ][L2 node ]>  lanes 2,3  <[L3 node ]  |
+   | [L0 stack]>  channel A  <[L1 stack][L2 stack]>  channel B  <[L3 stack]  |
+   | [L0 ray  ]>             <[L1 ray  ][L2 ray  ]>             <[L3 ray  ]  |
+   +-------------------------------------------------------------------------+
+     west pins (lower half)    south: AHB, TAP, BIST, clocks    east pins (lower half)
+
+The memories are placed in R0 or MY only, because their pins lie on M4 along
+one edge. The channels hold what must stand at the memory pins: read
+registers, slab testers, memory multiplexers, BIST comparators and hold
+buffers, kept under about 60% density with a halo along each pin edge. The
+per-ray tables, lists and the response pool stand in the strips north and
+south of their lane pair. The ray input register and the result logic sit at
+the south-west, the leaf port at the south-east. West and east pins cross the
+edge columns on M6, above the memories, whose obstructions end at M4. Gaps
+between stacked memories are blocked for placement.
+
+Power
+-----
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 stripes, M7
+straps only for via stacks, and M8 and M9 straps that carry nothing else. The
+bumps stand on a 50 um pitch over the block in a checkerboard of VDD and VSS,
+the first at (25, 25) um from the die's lower-left corner, and each feeds the
+M9 straps under its pad. The drop limit of 3% applies at 1.25 times the peak
+workload's power. A static drop scales with current, so the limit at the
+workload's own power is 2.4%. Each memory counts 3 mW. The first estimate,
+36 mW of memory and about 45 mW of logic at the typical corner, is about
+2 W/mm2. At chip level the block's share of the drop adds to the grid's above
+it, so the block keeps to its own limit.
+
+Budgets at the slow corner
+--------------------------
+
+=================================  ==============================================================
+Path                               Budget
+=================================  ==============================================================
+Memory read to its register        218 ps access plus 10% derate, about 800 ps left for wire
+                                   and logic
+Decision to memory address         registered flags, a compare, a select and a 4-to-1 address
+                                   multiplexer in about 850 ps, less any early memory clock
+North input to response register   1,111 - 610 ps = 501 ps, so the register sits at the north
+                                   edge
+West ports                         666 ps inside
+East ports                         611 ps inside
+Memory input hold                  50 ps at every corner, met by clocking the memories ahead of
+                                   the register tree by a measured offset, with about one hold
+                                   buffer per memory input budgeted
+=================================  ==============================================================
