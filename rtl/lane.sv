@@ -1,0 +1,1237 @@
+module lane #(
+  parameter int LANE = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [3:0]   frame,
+  input  logic [31:6]  cfg_node_base,
+  input  logic [31:6]  cfg_leaf_base,
+  input  logic [23:0]  cfg_root_index,
+  output logic         box_ready,
+  output logic         leaf_ready,
+  input  logic         issue_box,
+  input  logic         issue_leaf,
+  input  logic         new_valid,
+  input  logic [7:0]   new_id,
+  input  logic [255:0] new_ray,
+  output logic         new_write,
+  output logic         request_valid,
+  output logic [31:6]  request_addr,
+  output logic [4:0]   request_slot,
+  input  logic         request_take,
+  input  logic         fill_valid,
+  input  logic [4:0]   fill_slot,
+  input  logic [255:0] fill_data,
+  output logic         leaf_valid,
+  output logic [5:0]   leaf_row,
+  output logic [31:6]  leaf_addr,
+  output logic [3:0]   leaf_count,
+  output logic [255:0] leaf_ray,
+  input  logic         leaf_take,
+  input  logic         return_valid,
+  input  logic [5:0]   return_row,
+  input  logic         return_hit,
+  input  logic [31:0]  return_t,
+  output logic         return_take,
+  input  logic         result_free,
+  output logic         result_valid,
+  output logic [5:0]   result_row,
+  output logic [31:0]  result_t,
+  output logic         result_hit,
+  output logic         result_overflow,
+  input  logic         taken_valid,
+  input  logic [5:0]   taken_row,
+  output logic         idle,
+  input  logic         bist_active,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
+  input  logic         bist_value,
+  input  logic         bist_checker,
+  input  logic         bist_clear,
+  output logic [2:0]   bist_fail
+);
+
+  // latency of slab_test, from its start to the result of child 0
+  localparam int SLAB_LATENCY = 6;
+
+  // the pushes are written in the first cycle 3 of a frame that leaves one
+  // cycle for the ranks and one for the stack word after the last child
+  localparam int LAST_RESULT = 3 + SLAB_LATENCY + 3;
+  localparam int PUSH_CYCLE = 4 * ((LAST_RESULT + 6) / 4) - 1;
+  localparam int PUSH_FRAMES = PUSH_CYCLE / 4;
+
+  localparam int ROWS = 64;
+  localparam int SLOTS = 32;
+  localparam int STACK_ENTRIES = 9;
+
+  localparam logic [2:0] RAY_FREE = 3'd0;
+  localparam logic [2:0] RAY_FETCH = 3'd1;
+  localparam logic [2:0] RAY_NODE_WAIT = 3'd2;
+  localparam logic [2:0] RAY_BOX = 3'd3;
+  localparam logic [2:0] RAY_LEAF = 3'd4;
+  localparam logic [2:0] RAY_ACTIVE = 3'd5;
+  localparam logic [2:0] RAY_DONE = 3'd6;
+  localparam logic [2:0] RAY_RESULT = 3'd7;
+
+  localparam logic [1:0] TOP_NONE = 2'd0;
+  localparam logic [1:0] TOP_BOX = 2'd1;
+  localparam logic [1:0] TOP_LEAF = 2'd2;
+
+  localparam logic [1:0] OP_POP = 2'd0;
+  localparam logic [1:0] OP_FETCH = 2'd1;
+  localparam logic [1:0] OP_NEW = 2'd2;
+  localparam logic [1:0] OP_VISIT = 2'd3;
+
+  localparam logic [1:0] OP_FILLED = 2'd0;
+  localparam logic [1:0] OP_COMPLETE = 2'd2;
+  localparam logic [1:0] OP_RETURN = 2'd3;
+
+  function automatic logic [1:0] entry_type(input logic [3:0] count);
+    return (count == 4'd0) ? TOP_BOX : TOP_LEAF;
+  endfunction
+
+  function automatic logic [2:0] list_of(input logic [1:0] top);
+    case (top)
+      TOP_BOX: return RAY_FETCH;
+      TOP_LEAF: return RAY_LEAF;
+      default: return RAY_DONE;
+    endcase
+  endfunction
+
+  // order of FP32 values as reals, with -0 equal to +0
+  function automatic logic [31:0] order_key(input logic [31:0] value);
+    if (value[30:0] == 31'd0) begin
+      return 32'h8000_0000;
+    end
+    return value[31] ? ~value : {1'b1, value[30:0]};
+  endfunction
+
+  // frame position
+  logic [1:0] phase;
+  logic [1:0] frame_index;
+  logic       even_frame;
+  logic       phase1;
+  logic       phase2;
+  logic       phase3;
+
+  assign phase = frame[1:0];
+  assign frame_index = frame[3:2];
+  assign even_frame = !frame[2];
+  assign phase1 = phase == 2'd1;
+  assign phase2 = phase == 2'd2;
+  assign phase3 = phase == 2'd3;
+
+  // per-ray state
+  logic [2:0] ray_state [ROWS];
+  logic [3:0] ray_depth [ROWS];
+  logic [1:0] ray_top [ROWS];
+  logic       ray_overflow [ROWS];
+  logic       ray_hit [ROWS];
+  logic [4:0] ray_slot [ROWS];
+
+  // lists
+  logic [ROWS-1:0] fetch_map;
+  logic [ROWS-1:0] box_map;
+  logic [ROWS-1:0] leaf_map;
+  logic [ROWS-1:0] done_map;
+  logic [ROWS-1:0] free_map;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      fetch_map[row] = ray_state[row] == RAY_FETCH;
+      box_map[row] = ray_state[row] == RAY_BOX;
+      leaf_map[row] = ray_state[row] == RAY_LEAF;
+      done_map[row] = ray_state[row] == RAY_DONE;
+      free_map[row] = ray_state[row] == RAY_FREE;
+    end
+  end
+
+  // list picks, one list a cycle through a shared picker
+  logic [ROWS-1:0] pick_request;
+  logic [5:0]      pick_start;
+  logic            pick_found;
+  logic [5:0]      pick_index;
+
+  logic            box_found;
+  logic [5:0]      box_row;
+  logic [5:0]      box_last;
+  logic            leaf_found;
+  logic [5:0]      leaf_pick;
+  logic [5:0]      leaf_last;
+  logic            fetch_found;
+  logic [5:0]      fetch_row;
+  logic [5:0]      fetch_last;
+  logic            done_found;
+  logic [5:0]      done_row;
+  logic [5:0]      done_last;
+
+  always_comb begin
+    case (phase)
+      2'd1: begin
+        pick_request = box_map;
+        pick_start = box_last + 6'd1;
+      end
+      2'd2: begin
+        pick_request = leaf_map;
+        pick_start = leaf_last + 6'd1;
+      end
+      2'd3: begin
+        pick_request = fetch_map;
+        pick_start = fetch_last + 6'd1;
+      end
+      default: begin
+        pick_request = done_map;
+        pick_start = done_last + 6'd1;
+      end
+    endcase
+  end
+
+  round_robin_pick #(
+    .WIDTH (ROWS)
+  ) u_list_pick (
+    .request (pick_request),
+    .start   (pick_start),
+    .found   (pick_found),
+    .index   (pick_index)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      box_found <= 1'b0;
+      leaf_found <= 1'b0;
+      fetch_found <= 1'b0;
+      done_found <= 1'b0;
+      box_row <= '0;
+      leaf_pick <= '0;
+      fetch_row <= '0;
+      done_row <= '0;
+    end else begin
+      case (phase)
+        2'd1: begin
+          box_found <= pick_found;
+          box_row <= pick_index;
+        end
+        2'd2: begin
+          leaf_found <= pick_found;
+          leaf_pick <= pick_index;
+        end
+        2'd3: begin
+          fetch_found <= pick_found;
+          fetch_row <= pick_index;
+        end
+        default: begin
+          done_found <= pick_found;
+          done_row <= pick_index;
+        end
+      endcase
+    end
+  end
+
+  // fields of the picked rays, one lookup a cycle
+  logic [5:0] lookup_row;
+  logic [4:0] box_slot;
+  logic [3:0] box_depth;
+  logic [1:0] box_top;
+  logic [3:0] leaf_depth;
+  logic [3:0] fetch_depth;
+  logic       done_hit;
+  logic       done_overflow;
+
+  always_comb begin
+    case (phase)
+      2'd2: lookup_row = box_row;
+      2'd3: lookup_row = leaf_pick;
+      2'd0: lookup_row = fetch_row;
+      default: lookup_row = done_row;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    case (phase)
+      2'd2: begin
+        box_slot <= ray_slot[lookup_row];
+        box_depth <= ray_depth[lookup_row];
+        box_top <= ray_top[lookup_row];
+      end
+      2'd3: begin
+        leaf_depth <= ray_depth[lookup_row];
+      end
+      2'd0: begin
+        fetch_depth <= ray_depth[lookup_row];
+      end
+      default: begin
+        done_hit <= ray_hit[lookup_row];
+        done_overflow <= ray_overflow[lookup_row];
+      end
+    endcase
+  end
+
+  assign box_ready = box_found;
+  assign leaf_ready = leaf_found;
+
+  // warp issue, cycle 0
+  logic       box_issue;
+  logic       leaf_issue;
+  logic       warp_issue;
+  logic [5:0] warp_row;
+
+  assign box_issue = issue_box && box_found;
+  assign leaf_issue = issue_leaf && leaf_found;
+  assign warp_issue = box_issue || leaf_issue;
+  assign warp_row = issue_box ? box_row : leaf_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      box_last <= '0;
+      leaf_last <= '0;
+    end else begin
+      if (box_issue) begin
+        box_last <= box_row;
+      end
+      if (leaf_issue) begin
+        leaf_last <= leaf_pick;
+      end
+    end
+  end
+
+  // warp pipeline
+  logic       visit1_valid;
+  logic       leaf1_valid;
+  logic [5:0] warp1_row;
+  logic [3:0] warp1_depth;
+  logic [1:0] warp1_top;
+  logic [4:0] visit1_slot;
+  logic       visit2_valid;
+  logic       leaf2_valid;
+  logic       slab_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit1_valid <= 1'b0;
+      leaf1_valid <= 1'b0;
+      visit2_valid <= 1'b0;
+      leaf2_valid <= 1'b0;
+      slab_start <= 1'b0;
+    end else begin
+      visit1_valid <= box_issue;
+      leaf1_valid <= leaf_issue;
+      visit2_valid <= visit1_valid;
+      leaf2_valid <= leaf1_valid;
+      slab_start <= visit2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (warp_issue) begin
+      warp1_row <= warp_row;
+      warp1_depth <= issue_box ? box_depth : leaf_depth;
+      warp1_top <= box_top;
+      visit1_slot <= box_slot;
+    end
+  end
+
+  // memories
+  logic         node_ce;
+  logic         node_we;
+  logic [5:0]   node_addr;
+  logic [255:0] node_rdata;
+  logic         ray_ce;
+  logic         ray_we;
+  logic [5:0]   ray_addr;
+  logic [255:0] ray_wdata;
+  logic [255:0] ray_rdata;
+  logic         stack_ce;
+  logic         stack_we;
+  logic [5:0]   stack_addr;
+  logic [255:0] stack_wdata;
+  logic [255:0] stack_rdata;
+
+  bank u_node_bank (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ce           (node_ce),
+    .we           (node_we),
+    .addr         (node_addr),
+    .wdata        (fill_data),
+    .rdata        (node_rdata),
+    .bist_active  (bist_active),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_value   (bist_value),
+    .bist_checker (bist_checker),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[0])
+  );
+
+  bank u_stack_bank (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ce           (stack_ce),
+    .we           (stack_we),
+    .addr         (stack_addr),
+    .wdata        (stack_wdata),
+    .rdata        (stack_rdata),
+    .bist_active  (bist_active),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_value   (bist_value),
+    .bist_checker (bist_checker),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[1])
+  );
+
+  bank u_ray_bank (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ce           (ray_ce),
+    .we           (ray_we),
+    .addr         (ray_addr),
+    .wdata        (ray_wdata),
+    .rdata        (ray_rdata),
+    .bist_active  (bist_active),
+    .bist_ce      (bist_ce),
+    .bist_we      (bist_we),
+    .bist_addr    (bist_addr),
+    .bist_value   (bist_value),
+    .bist_checker (bist_checker),
+    .bist_clear   (bist_clear),
+    .bist_fail    (bist_fail[2])
+  );
+
+  // read rows of the warp
+  logic         stage_clk;
+  logic [255:0] stage_node;
+  logic [255:0] stage_ray;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (visit1_valid || leaf1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_node <= node_rdata;
+    stage_ray <= ray_rdata;
+  end
+
+  // working rows of slab_test, held from its start until the next start
+  logic         work_clk;
+  logic [511:0] work_node;
+  logic [255:0] work_ray;
+
+  clock_gate u_work_gate (
+    .clk         (clk),
+    .enable      (visit2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_node <= {node_rdata, stage_node};
+    work_ray <= stage_ray;
+  end
+
+  // visits in flight, one context a frame
+  logic [3:0]   context_valid;
+  logic [5:0]   context_row [4];
+  logic [3:0]   context_depth [4];
+  logic [1:0]   context_top [4];
+  logic [251:0] context_stack [4];
+  logic [27:0]  context_child [4][4];
+
+  always_ff @(posedge clk) begin
+    if (visit1_valid) begin
+      context_row[frame_index] <= warp1_row;
+      context_depth[frame_index] <= warp1_depth;
+      context_top[frame_index] <= warp1_top;
+    end
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_context
+    logic stack_clk;
+    logic child_clk;
+
+    clock_gate u_stack_gate (
+      .clk         (clk),
+      .enable      (visit1_valid && frame_index == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (stack_clk)
+    );
+
+    clock_gate u_child_gate (
+      .clk         (clk),
+      .enable      (visit2_valid && frame_index == 2'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (child_clk)
+    );
+
+    logic [251:0] stack_word;
+    logic [27:0]  child_entry [4];
+
+    always_ff @(posedge stack_clk) begin
+      stack_word <= stack_rdata[251:0];
+    end
+
+    // child pointers sit in bits 127:96 upward of the second half
+    always_ff @(posedge child_clk) begin
+      for (int child = 0; child < 4; child++) begin
+        child_entry[child] <= node_rdata[96 + 32 * child +: 28];
+      end
+    end
+
+    assign context_stack[slot] = stack_word;
+    assign context_child[slot] = child_entry;
+  end
+
+  // slab test
+  logic        slab_valid;
+  logic [1:0]  slab_child;
+  logic        slab_hit;
+  logic [31:0] slab_t_entry;
+
+  slab_test u_slab_test (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (slab_start),
+    .node           (work_node),
+    .ray            (work_ray),
+    .result_valid   (slab_valid),
+    .result_child   (slab_child),
+    .result_hit     (slab_hit),
+    .result_t_entry (slab_t_entry)
+  );
+
+  // results of the four children
+  logic [3:0]  child_hit;
+  logic [31:0] child_t [4];
+  logic        rank_go;
+
+  always_ff @(posedge clk) begin
+    if (slab_valid) begin
+      child_hit[slab_child] <= slab_hit;
+      child_t[slab_child] <= slab_t_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_go <= 1'b0;
+    end else begin
+      rank_go <= slab_valid && slab_child == 2'd3;
+    end
+  end
+
+  // ranks: a child goes as many entries above the depth as there are
+  // hit children farther than it
+  logic [31:0] child_key [4];
+  logic        farther [4][4];
+  logic [1:0]  child_position [4];
+  logic [3:0]  rank_select [4];
+  logic [2:0]  rank_count;
+  logic [3:0]  push_select [4];
+  logic [2:0]  push_count;
+
+  always_comb begin
+    for (int child = 0; child < 4; child++) begin
+      child_key[child] = order_key(child_t[child]);
+    end
+    for (int child = 0; child < 4; child++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (other < child) begin
+          farther[other][child] = child_key[other] > child_key[child];
+        end else if (other > child) begin
+          farther[other][child] = !(child_key[child] > child_key[other]);
+        end else begin
+          farther[other][child] = 1'b0;
+        end
+      end
+    end
+    rank_count = '0;
+    for (int child = 0; child < 4; child++) begin
+      child_position[child] = '0;
+      for (int other = 0; other < 4; other++) begin
+        child_position[child] = child_position[child] + 2'(child_hit[other] && farther[other][child]);
+      end
+      rank_count = rank_count + 3'(child_hit[child]);
+    end
+    for (int position = 0; position < 4; position++) begin
+      for (int child = 0; child < 4; child++) begin
+        rank_select[position][child] = child_hit[child] && child_position[child] == 2'(position);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rank_go) begin
+      push_select <= rank_select;
+      push_count <= rank_count;
+    end
+  end
+
+  // stack word after the pushes, written in cycle 3 of the push frame
+  logic [1:0]   push_index;
+  logic         push_valid;
+  logic [5:0]   push_row;
+  logic [3:0]   old_depth;
+  logic [27:0]  old_entry [STACK_ENTRIES];
+  logic [27:0]  push_entry [4];
+  logic [4:0]   push_total;
+  logic [4:0]   push_drop;
+  logic [3:0]   push_depth;
+  logic         push_overflow;
+  logic [1:0]   push_top;
+  logic [251:0] push_word;
+
+  assign push_index = frame_index - 2'(PUSH_FRAMES);
+  assign push_valid = phase3 && context_valid[push_index];
+  assign push_row = context_row[push_index];
+  assign old_depth = context_depth[push_index];
+
+  always_comb begin
+    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
+      old_entry[entry] = context_stack[push_index][28 * entry +: 28];
+    end
+    for (int position = 0; position < 4; position++) begin
+      push_entry[position] = '0;
+      for (int child = 0; child < 4; child++) begin
+        if (push_select[position][child]) begin
+          push_entry[position] = push_entry[position] | context_child[push_index][child];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    push_total = 5'(old_depth) + 5'(push_count);
+    push_overflow = push_total > 5'(STACK_ENTRIES);
+    push_drop = push_overflow ? push_total - 5'(STACK_ENTRIES) : 5'd0;
+    push_depth = push_overflow ? 4'(STACK_ENTRIES) : push_total[3:0];
+    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
+      push_word[28 * entry +: 28] = '0;
+      for (int source = 0; source < STACK_ENTRIES; source++) begin
+        if (entry < int'(push_depth) && entry + int'(push_drop) == source && source < int'(old_depth)) begin
+          push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | old_entry[source];
+        end
+      end
+      for (int position = 0; position < 4; position++) begin
+        if (entry < int'(push_depth) && entry + int'(push_drop) == int'(old_depth) + position && position < int'(push_count)) begin
+          push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | push_entry[position];
+        end
+      end
+    end
+    push_top = context_top[push_index];
+    for (int position = 0; position < 4; position++) begin
+      if (int'(push_count) == position + 1) begin
+        push_top = entry_type(push_entry[position][27:24]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_valid <= '0;
+    end else begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (visit1_valid && frame_index == 2'(slot)) begin
+          context_valid[slot] <= 1'b1;
+        end else if (push_valid && push_index == 2'(slot)) begin
+          context_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // leaf warp: pop the top entry into a leaf request
+  logic [23:0] leaf_index;
+  logic [1:0]  leaf_next_top;
+  logic [5:0]  leaf_pop_row;
+
+  always_ff @(posedge clk) begin
+    if (leaf1_valid) begin
+      leaf_index <= '0;
+      leaf_count <= '0;
+      leaf_next_top <= TOP_NONE;
+      for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
+        if (int'(warp1_depth) == entry + 1) begin
+          leaf_index <= stack_rdata[28 * entry +: 24];
+          leaf_count <= stack_rdata[28 * entry + 24 +: 4];
+        end
+        if (int'(warp1_depth) == entry + 2) begin
+          leaf_next_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
+        end
+      end
+      leaf_pop_row <= warp1_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_valid <= 1'b0;
+    end else if (leaf1_valid) begin
+      leaf_valid <= 1'b1;
+    end else if (leaf_take) begin
+      leaf_valid <= 1'b0;
+    end
+  end
+
+  assign leaf_row = leaf_pop_row;
+  assign leaf_addr = cfg_leaf_base + 26'(leaf_index);
+  assign leaf_ray = stage_ray;
+
+  // node slots
+  logic [SLOTS-1:0] slot_free;
+  logic [5:0]       slot_row [SLOTS];
+  logic             slot_found;
+  logic [4:0]       slot_pick;
+  logic             slot_any;
+  logic [4:0]       slot_first;
+
+  always_comb begin
+    slot_first = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_free[slot]) begin
+        slot_first = 5'(slot);
+      end
+    end
+  end
+
+  assign slot_any = |slot_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_found <= 1'b0;
+      slot_pick <= '0;
+    end else begin
+      slot_found <= slot_any;
+      slot_pick <= slot_first;
+    end
+  end
+
+  // node request: pop the top entry, cycle 1
+  logic        fetch_pop;
+  logic        fetch1_valid;
+  logic [5:0]  fetch1_row;
+  logic [4:0]  fetch1_slot;
+  logic [3:0]  fetch1_depth;
+  logic        fetch_stage_valid;
+  logic [23:0] fetch_stage_index;
+  logic [4:0]  fetch_stage_slot;
+  logic        fetch_update_valid;
+  logic [5:0]  fetch_update_row;
+  logic [1:0]  fetch_update_top;
+  logic        request_move;
+
+  assign fetch_pop = phase1 && fetch_found && slot_found && !fetch_stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_last <= '0;
+      fetch1_valid <= 1'b0;
+      slot_free <= '1;
+    end else begin
+      fetch1_valid <= fetch_pop;
+      if (fetch_pop) begin
+        fetch_last <= fetch_row;
+        slot_free[slot_pick] <= 1'b0;
+      end
+      // a slot is free again once the second half of its node has been read
+      if (phase1 && visit1_valid) begin
+        slot_free[visit1_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_pop) begin
+      fetch1_row <= fetch_row;
+      fetch1_slot <= slot_pick;
+      fetch1_depth <= fetch_depth;
+      slot_row[slot_pick] <= fetch_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch1_valid) begin
+      fetch_stage_index <= '0;
+      fetch_update_top <= TOP_NONE;
+      for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
+        if (int'(fetch1_depth) == entry + 1) begin
+          fetch_stage_index <= stack_rdata[28 * entry +: 24];
+        end
+        if (int'(fetch1_depth) == entry + 2) begin
+          fetch_update_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
+        end
+      end
+      fetch_stage_slot <= fetch1_slot;
+      fetch_update_row <= fetch1_row;
+    end
+  end
+
+  assign request_move = fetch_stage_valid && (!request_valid || request_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_stage_valid <= 1'b0;
+      fetch_update_valid <= 1'b0;
+      request_valid <= 1'b0;
+    end else begin
+      fetch_update_valid <= fetch1_valid;
+      if (fetch1_valid) begin
+        fetch_stage_valid <= 1'b1;
+      end else if (request_move) begin
+        fetch_stage_valid <= 1'b0;
+      end
+      if (request_move) begin
+        request_valid <= 1'b1;
+      end else if (request_take) begin
+        request_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_move) begin
+      request_addr <= cfg_node_base + 26'(fetch_stage_index);
+      request_slot <= fetch_stage_slot;
+    end
+  end
+
+  // node fill, cycles 2 and 3
+  logic       filled_valid;
+  logic [4:0] filled_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled_valid <= 1'b0;
+    end else begin
+      filled_valid <= phase3 && fill_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase3 && fill_valid) begin
+      filled_slot <= fill_slot;
+    end
+  end
+
+  // leaf return: read in cycle 1, write in cycle 3
+  logic         return1_valid;
+  logic [5:0]   return1_row;
+  logic         return1_hit;
+  logic [31:0]  return1_t;
+  logic         return2_valid;
+  logic [5:0]   return2_row;
+  logic         return2_hit;
+  logic         return_clk;
+  logic [255:0] return_ray;
+
+  assign return_take = phase1 && return_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return1_valid <= 1'b0;
+      return2_valid <= 1'b0;
+    end else begin
+      return1_valid <= return_take;
+      return2_valid <= return1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_take) begin
+      return1_row <= return_row;
+      return1_hit <= return_hit;
+      return1_t <= return_t;
+    end
+    if (return1_valid) begin
+      return2_row <= return1_row;
+      return2_hit <= return1_hit;
+    end
+  end
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return1_valid && return1_hit),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    return_ray <= {return1_t, ray_rdata[223:0]};
+  end
+
+  // completion: read in cycle 2 of odd frames
+  logic       complete_pop;
+  logic       complete1_valid;
+  logic [5:0] complete1_row;
+  logic       complete1_hit;
+  logic       complete1_overflow;
+
+  assign complete_pop = phase2 && !even_frame && done_found && result_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_last <= '0;
+      complete1_valid <= 1'b0;
+    end else begin
+      complete1_valid <= complete_pop;
+      if (complete_pop) begin
+        done_last <= done_row;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_pop) begin
+      complete1_row <= done_row;
+      complete1_hit <= done_hit;
+      complete1_overflow <= done_overflow;
+    end
+  end
+
+  assign result_valid = complete1_valid;
+  assign result_row = complete1_row;
+  assign result_t = ray_rdata[255:224];
+  assign result_hit = complete1_hit;
+  assign result_overflow = complete1_overflow;
+
+  // new ray: written in cycle 2 of even frames, once its row is free
+  logic row_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_free <= 1'b0;
+    end else begin
+      row_free <= free_map[new_id[5:0]];
+    end
+  end
+
+  assign new_write = phase2 && even_frame && new_valid && new_id[7:6] == 2'(LANE) && row_free;
+
+  // memory ports by cycle of the frame
+  always_comb begin
+    node_ce = 1'b0;
+    node_we = 1'b0;
+    node_addr = '0;
+    ray_ce = 1'b0;
+    ray_we = 1'b0;
+    ray_addr = '0;
+    ray_wdata = return_ray;
+    stack_ce = 1'b0;
+    stack_we = 1'b0;
+    stack_addr = '0;
+    stack_wdata = {4'd0, push_word};
+    case (phase)
+      2'd0: begin
+        node_ce = box_issue;
+        node_addr = {box_slot, 1'b0};
+        ray_ce = warp_issue;
+        ray_addr = warp_row;
+        stack_ce = warp_issue;
+        stack_addr = warp_row;
+      end
+      2'd1: begin
+        node_ce = visit1_valid;
+        node_addr = {visit1_slot, 1'b1};
+        ray_ce = return_valid;
+        ray_addr = return_row;
+        stack_ce = fetch_pop;
+        stack_addr = fetch_row;
+      end
+      2'd2: begin
+        node_ce = fill_valid;
+        node_we = 1'b1;
+        node_addr = {fill_slot, 1'b0};
+        ray_ce = new_write || complete_pop;
+        ray_we = even_frame;
+        ray_addr = even_frame ? new_id[5:0] : done_row;
+        ray_wdata = new_ray;
+        stack_ce = new_write;
+        stack_we = 1'b1;
+        stack_addr = new_id[5:0];
+        stack_wdata = {232'd0, cfg_root_index};
+      end
+      default: begin
+        node_ce = fill_valid;
+        node_we = 1'b1;
+        node_addr = {fill_slot, 1'b1};
+        ray_ce = return2_valid && return2_hit;
+        ray_we = 1'b1;
+        ray_addr = return2_row;
+        stack_ce = push_valid;
+        stack_we = 1'b1;
+        stack_addr = push_row;
+      end
+    endcase
+  end
+
+  // per-ray state updates, at most one event a ray in any cycle
+  logic       a_valid;
+  logic [5:0] a_row;
+  logic [1:0] a_op;
+  logic       b_valid;
+  logic [5:0] b_row;
+  logic [1:0] b_op;
+  logic       c_valid;
+  logic [5:0] c_row;
+  logic [1:0] c_top;
+
+  always_comb begin
+    case (phase)
+      2'd0: begin
+        a_valid = warp_issue;
+        a_row = warp_row;
+        a_op = OP_POP;
+        b_valid = filled_valid;
+        b_row = slot_row[filled_slot];
+        b_op = OP_FILLED;
+        c_valid = 1'b0;
+        c_row = fetch_update_row;
+        c_top = fetch_update_top;
+      end
+      2'd1: begin
+        a_valid = fetch_pop;
+        a_row = fetch_row;
+        a_op = OP_FETCH;
+        b_valid = 1'b0;
+        b_row = return2_row;
+        b_op = OP_RETURN;
+        c_valid = 1'b0;
+        c_row = fetch_update_row;
+        c_top = fetch_update_top;
+      end
+      2'd2: begin
+        a_valid = new_write;
+        a_row = new_id[5:0];
+        a_op = OP_NEW;
+        b_valid = complete_pop;
+        b_row = done_row;
+        b_op = OP_COMPLETE;
+        c_valid = leaf2_valid;
+        c_row = leaf_pop_row;
+        c_top = leaf_next_top;
+      end
+      default: begin
+        a_valid = push_valid;
+        a_row = push_row;
+        a_op = OP_VISIT;
+        b_valid = return2_valid;
+        b_row = return2_row;
+        b_op = OP_RETURN;
+        c_valid = fetch_update_valid;
+        c_row = fetch_update_row;
+        c_top = fetch_update_top;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (!rst_n) begin
+        ray_state[row] <= RAY_FREE;
+      end else begin
+        if (a_valid && a_row == 6'(row)) begin
+          case (a_op)
+            OP_POP: begin
+              ray_state[row] <= RAY_ACTIVE;
+            end
+            OP_FETCH: begin
+              ray_state[row] <= RAY_NODE_WAIT;
+              ray_slot[row] <= slot_pick;
+            end
+            OP_NEW: begin
+              ray_state[row] <= RAY_FETCH;
+              ray_depth[row] <= 4'd1;
+              ray_top[row] <= TOP_BOX;
+              ray_overflow[row] <= 1'b0;
+              ray_hit[row] <= 1'b0;
+            end
+            default: begin
+              ray_state[row] <= list_of(push_depth == 4'd0 ? TOP_NONE : push_top);
+              ray_depth[row] <= push_depth;
+              ray_top[row] <= push_depth == 4'd0 ? TOP_NONE : push_top;
+              ray_overflow[row] <= ray_overflow[row] || push_overflow;
+            end
+          endcase
+        end
+        if (b_valid && b_row == 6'(row)) begin
+          case (b_op)
+            OP_FILLED: begin
+              ray_state[row] <= RAY_BOX;
+            end
+            OP_COMPLETE: begin
+              ray_state[row] <= RAY_RESULT;
+            end
+            default: begin
+              ray_state[row] <= list_of(ray_top[row]);
+              ray_hit[row] <= ray_hit[row] || return2_hit;
+            end
+          endcase
+        end
+        if (c_valid && c_row == 6'(row)) begin
+          ray_depth[row] <= ray_depth[row] - 4'd1;
+          ray_top[row] <= c_top;
+        end
+        if (taken_valid && taken_row == 6'(row)) begin
+          ray_state[row] <= RAY_FREE;
+        end
+      end
+    end
+  end
+
+  // every ray free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= &free_map;
+    end
+  end
+
+  // invariants
+  logic [ROWS-1:0] leaf_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_outstanding <= '0;
+    end else begin
+      if (leaf2_valid) begin
+        leaf_outstanding[leaf_pop_row] <= 1'b1;
+      end
+      if (return2_valid) begin
+        leaf_outstanding[return2_row] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // one operation a ray: each event finds the ray where it left it
+      if (a_valid && a_op == OP_POP) begin
+        assert (ray_state[a_row] == (issue_box ? RAY_BOX : RAY_LEAF));
+      end
+      if (a_valid && a_op == OP_FETCH) begin
+        assert (ray_state[a_row] == RAY_FETCH && ray_top[a_row] == TOP_BOX && ray_depth[a_row] != 4'd0);
+      end
+      if (a_valid && a_op == OP_NEW) begin
+        assert (ray_state[a_row] == RAY_FREE);
+      end
+      if (a_valid && a_op == OP_VISIT) begin
+        assert (ray_state[a_row] == RAY_ACTIVE && !leaf_outstanding[a_row]);
+      end
+      if (b_valid && b_op == OP_FILLED) begin
+        assert (ray_state[b_row] == RAY_NODE_WAIT);
+      end
+      if (b_valid && b_op == OP_COMPLETE) begin
+        assert (ray_state[b_row] == RAY_DONE);
+      end
+      if (b_valid && b_op == OP_RETURN) begin
+        assert (ray_state[b_row] == RAY_ACTIVE && leaf_outstanding[b_row]);
+      end
+      if (c_valid) begin
+        assert (ray_state[c_row] == (phase2 ? RAY_ACTIVE : RAY_NODE_WAIT) && ray_depth[c_row] != 4'd0);
+      end
+      if (taken_valid) begin
+        assert (ray_state[taken_row] == RAY_RESULT);
+      end
+      if (a_valid && b_valid) begin
+        assert (a_row != b_row);
+      end
+      if (a_valid && c_valid) begin
+        assert (a_row != c_row);
+      end
+      if (b_valid && c_valid) begin
+        assert (b_row != c_row);
+      end
+      if (taken_valid && (a_valid || b_valid || c_valid)) begin
+        assert ((!a_valid || a_row != taken_row) && (!b_valid || b_row != taken_row) && (!c_valid || c_row != taken_row));
+      end
+      // a node slot is never taken twice, and a fill lands only in a taken slot
+      if (fetch_pop) begin
+        assert (slot_free[slot_pick]);
+      end
+      if (phase2 && fill_valid) begin
+        assert (!slot_free[fill_slot] && ray_state[slot_row[fill_slot]] == RAY_NODE_WAIT);
+      end
+      // the popped entries have the type that the ray's state says
+      if (fetch1_valid) begin
+        assert (fetch1_depth != 4'd0 && stack_rdata[28 * (int'(fetch1_depth) - 1) + 24 +: 4] == 4'd0);
+      end
+      if (leaf1_valid) begin
+        assert (warp1_depth != 4'd0 && stack_rdata[28 * (int'(warp1_depth) - 1) + 24 +: 4] != 4'd0);
+      end
+      // a leaf request is taken before the next leaf warp's pop
+      if (leaf1_valid) begin
+        assert (!leaf_valid || leaf_take);
+      end
+      // every visit writes its context back, none is overtaken
+      if (visit1_valid) begin
+        assert (!context_valid[frame_index]);
+      end
+      if (push_valid) begin
+        assert (push_count <= 3'd4);
+      end
+      // new ray ids name a lane that exists and rows the lane holds
+      if (new_write) begin
+        assert (ray_state[new_id[5:0]] == RAY_FREE);
+      end
+    end
+  end
+
+  // visit length: the pushes land no later than 16 cycles after the decision
+  logic [4:0] context_age [4];
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!rst_n || !context_valid[slot]) begin
+        context_age[slot] <= 5'd2;
+      end else begin
+        context_age[slot] <= context_age[slot] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (context_valid[slot]) begin
+          assert (context_age[slot] <= 5'd15);
+        end
+      end
+      if (push_valid) begin
+        assert (context_age[push_index] == 5'(PUSH_CYCLE));
+      end
+    end
+  end
+
+  // slab_test answers at its fixed latency
+  logic [LAST_RESULT-1:0] start_history;
+  logic [LAST_RESULT:0]   start_ago;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_history <= '0;
+    end else begin
+      start_history <= start_ago[LAST_RESULT-1:0];
+    end
+  end
+
+  assign start_ago = {start_history[LAST_RESULT-1:0], slab_start};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (slab_valid == |start_ago[SLAB_LATENCY+3:SLAB_LATENCY]);
+      for (int child = 0; child < 4; child++) begin
+        if (start_ago[SLAB_LATENCY + child]) begin
+          assert (slab_child == 2'(child));
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,285 @@
+module node_fetch #(
+  parameter int LANES = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic [1:0]              phase,
+  input  logic [LANES-1:0]        request_valid,
+  input  logic [LANES-1:0][31:6]  request_addr,
+  input  logic [LANES-1:0][4:0]   request_slot,
+  output logic [LANES-1:0]        request_take,
+  output logic                    node_req_valid,
+  input  logic                    node_req_ready,
+  output logic [31:0]             node_req_addr,
+  output logic [6:0]              node_req_tag,
+  input  logic                    node_rsp_valid,
+  input  logic [6:0]              node_rsp_tag,
+  input  logic [511:0]            node_rsp_data,
+  output logic                    node_rsp_credit,
+  output logic [LANES-1:0]        fill_valid,
+  output logic [LANES-1:0][4:0]   fill_slot,
+  output logic [LANES-1:0][255:0] fill_data,
+  output logic                    idle
+);
+
+  localparam int ENTRIES = 8;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+
+  // request arbitration into the output register
+  logic                 request_load;
+  logic                 request_found;
+  logic [LANE_BITS-1:0] request_lane;
+  logic [LANE_BITS-1:0] request_last;
+  logic [LANE_BITS-1:0] request_start;
+
+  assign request_start = (request_last == LANE_BITS'(LANES - 1)) ? '0 : request_last + 1'b1;
+
+  round_robin_pick #(
+    .WIDTH      (LANES),
+    .INDEX_BITS (LANE_BITS)
+  ) u_request_pick (
+    .request (request_valid),
+    .start   (request_start),
+    .found   (request_found),
+    .index   (request_lane)
+  );
+
+  assign request_load = !node_req_valid || node_req_ready;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_take[lane] = request_load && request_found && request_lane == LANE_BITS'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_req_valid <= 1'b0;
+      request_last <= '0;
+    end else if (request_load) begin
+      node_req_valid <= request_found;
+      if (request_found) begin
+        request_last <= request_lane;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load && request_found) begin
+      node_req_addr <= {request_addr[request_lane], 6'd0};
+      node_req_tag <= {2'(request_lane), request_slot[request_lane]};
+    end
+  end
+
+  // response register at the north edge
+  logic         response_valid;
+  logic [6:0]   response_tag;
+  logic [511:0] response_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+    end else begin
+      response_valid <= node_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_rsp_valid) begin
+      response_tag <= node_rsp_tag;
+      response_data <= node_rsp_data;
+    end
+  end
+
+  // response pool
+  logic [ENTRIES-1:0] entry_valid;
+  logic [6:0]         entry_tag [ENTRIES];
+  logic [511:0]       entry_data [ENTRIES];
+  logic [2:0]         entry_free;
+
+  always_comb begin
+    entry_free = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        entry_free = 3'(entry);
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (response_valid && entry_free == 3'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [6:0]   tag;
+    logic [511:0] data;
+
+    always_ff @(posedge entry_clk) begin
+      tag <= response_tag;
+      data <= response_data;
+    end
+
+    assign entry_tag[entry] = tag;
+    assign entry_data[entry] = data;
+  end
+
+  // the half that the lanes write in this cycle
+  logic [255:0] entry_half [ENTRIES];
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      entry_half[entry] = phase[0] ? entry_data[entry][511:256] : entry_data[entry][255:0];
+    end
+  end
+
+  // drain: each lane takes one entry a frame, chosen in cycle 1 and
+  // written in cycles 2 and 3
+  logic [LANES-1:0]        drain_found;
+  logic [LANES-1:0][2:0]   drain_entry;
+  logic [LANES-1:0][2:0]   drain_last;
+  logic [ENTRIES-1:0]      drain_done;
+  logic [3:0]              drain_count;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_drain
+    logic [ENTRIES-1:0] candidate;
+    logic               candidate_found;
+    logic [2:0]         candidate_entry;
+
+    always_comb begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        candidate[entry] = entry_valid[entry] && entry_tag[entry][6:5] == 2'(lane);
+      end
+    end
+
+    round_robin_pick #(
+      .WIDTH (ENTRIES)
+    ) u_drain_pick (
+      .request (candidate),
+      .start   (drain_last[lane] + 3'd1),
+      .found   (candidate_found),
+      .index   (candidate_entry)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        drain_found[lane] <= 1'b0;
+        drain_last[lane] <= '0;
+      end else if (phase == 2'd1) begin
+        drain_found[lane] <= candidate_found;
+        if (candidate_found) begin
+          drain_last[lane] <= candidate_entry;
+        end
+      end else if (phase == 2'd3) begin
+        drain_found[lane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (phase == 2'd1) begin
+        drain_entry[lane] <= candidate_entry;
+      end
+    end
+
+    assign fill_valid[lane] = drain_found[lane];
+    assign fill_slot[lane] = entry_tag[drain_entry[lane]][4:0];
+    assign fill_data[lane] = entry_half[drain_entry[lane]];
+  end
+
+  always_comb begin
+    drain_done = '0;
+    drain_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (phase == 2'd3 && drain_found[lane]) begin
+        drain_done[drain_entry[lane]] = 1'b1;
+        drain_count = drain_count + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (response_valid && entry_free == 3'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (drain_done[entry]) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // credits: eight after reset, then one for each entry written into its lane
+  logic [4:0] start_count;
+  logic       start_window;
+  logic       start_over;
+  logic [3:0] credit_owed;
+  logic       credit_from_owed;
+
+  assign start_window = start_count >= 5'd7 && start_count <= 5'd14;
+  assign start_over = start_count == 5'd16;
+  assign credit_from_owed = start_over && credit_owed != 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_count <= '0;
+      credit_owed <= '0;
+      node_rsp_credit <= 1'b0;
+    end else begin
+      if (!start_over) begin
+        start_count <= start_count + 5'd1;
+      end
+      credit_owed <= credit_owed + drain_count - 4'(credit_from_owed);
+      node_rsp_credit <= start_window || credit_from_owed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= !node_req_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
+    end
+  end
+
+  // credits held by the L1, in flight and owed always add up to the pool
+  logic [3:0] l1_credits;
+  logic [3:0] pool_count;
+
+  always_comb begin
+    pool_count = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pool_count = pool_count + 4'(entry_valid[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l1_credits <= '0;
+    end else begin
+      l1_credits <= l1_credits + 4'(node_rsp_credit) - 4'(node_rsp_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (l1_credits <= 4'(ENTRIES));
+      assert (!(node_rsp_valid && l1_credits == 4'd0));
+      if (start_over) begin
+        assert (l1_credits + 4'(response_valid) + pool_count + credit_owed + 4'(node_rsp_credit) == 4'(ENTRIES));
+      end
+      if (response_valid) begin
+        assert (!entry_valid[entry_free]);
+        assert (32'(response_tag[6:5]) < LANES);
+      end
+    end
+  end
+
+endmodule
