@@ -28,7 +28,7 @@ module bank (
   logic         pattern_odd;
   logic [255:0] pattern;
 
-  // test word: bit i of the checkerboard is 1 where i and the address have equal parity
+  // test word, whose checkerboard bit is 1 where bit index and address have equal parity
   assign pattern_even = bist_value ^ (bist_checker & ~bist_addr[0]);
   assign pattern_odd = bist_value ^ (bist_checker & bist_addr[0]);
   assign pattern = {128{pattern_odd, pattern_even}};

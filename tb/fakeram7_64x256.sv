@@ -1,6 +1,3 @@
-// Behavioural model of the 64 x 256 memory macro for simulation. With
-// +ram_fault=NAME, the instance whose hierarchical name ends with NAME reads
-// bit 17 of word 9 as 1 whatever was written.
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -18,7 +15,9 @@ module fakeram7_64x256 (
   string        fault_name;
   string        path;
 
-  // locals declared here, because a declaration inside the block would add a scope to %m
+  // With +ram_fault=NAME the instance whose path ends with NAME reads bit 17 of
+  // word 9 as 1. The strings are declared outside the block, because a
+  // declaration inside it would add a scope to %m.
   initial begin
     stuck = '0;
     if ($value$plusargs("ram_fault=%s", fault_name)) begin
