@@ -755,24 +755,40 @@ module lane #(
     end
   end
 
+  // the popped entry goes straight into the request register when that is
+  // free, and waits in the stage register otherwise
+  logic [23:0] fetch_entry_index;
+  logic        fetch_direct;
+  logic        request_load;
+  logic [23:0] request_index;
+
+  always_comb begin
+    fetch_entry_index = '0;
+    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
+      if (int'(fetch1_depth) == entry + 1) begin
+        fetch_entry_index = stack_rdata[28 * entry +: 24];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fetch1_valid) begin
-      fetch_stage_index <= '0;
       fetch_update_top <= TOP_NONE;
       for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-        if (int'(fetch1_depth) == entry + 1) begin
-          fetch_stage_index <= stack_rdata[28 * entry +: 24];
-        end
         if (int'(fetch1_depth) == entry + 2) begin
           fetch_update_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
         end
       end
+      fetch_stage_index <= fetch_entry_index;
       fetch_stage_slot <= fetch1_slot;
       fetch_update_row <= fetch1_row;
     end
   end
 
+  assign fetch_direct = fetch1_valid && (!request_valid || request_take);
   assign request_move = fetch_stage_valid && (!request_valid || request_take);
+  assign request_load = fetch_direct || request_move;
+  assign request_index = fetch_stage_valid ? fetch_stage_index : fetch_entry_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -781,12 +797,12 @@ module lane #(
       request_valid <= 1'b0;
     end else begin
       fetch_update_valid <= fetch1_valid;
-      if (fetch1_valid) begin
+      if (fetch1_valid && !fetch_direct) begin
         fetch_stage_valid <= 1'b1;
       end else if (request_move) begin
         fetch_stage_valid <= 1'b0;
       end
-      if (request_move) begin
+      if (request_load) begin
         request_valid <= 1'b1;
       end else if (request_take) begin
         request_valid <= 1'b0;
@@ -795,9 +811,9 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (request_move) begin
-      request_addr <= cfg_node_base + 26'(fetch_stage_index);
-      request_slot <= fetch_stage_slot;
+    if (request_load) begin
+      request_addr <= cfg_node_base + 26'(request_index);
+      request_slot <= fetch_stage_valid ? fetch_stage_slot : fetch1_slot;
     end
   end
 

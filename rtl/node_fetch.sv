@@ -139,21 +139,32 @@ module node_fetch #(
   end
 
   // drain: each lane takes one entry a frame, chosen in cycle 1 and
-  // written in cycles 2 and 3
+  // written in cycles 2 and 3; the response being written into the pool
+  // in cycle 1 can be chosen as well
+  logic [ENTRIES-1:0]      incoming;
+  logic [6:0]              candidate_tag [ENTRIES];
   logic [LANES-1:0]        drain_found;
   logic [LANES-1:0][2:0]   drain_entry;
   logic [LANES-1:0][2:0]   drain_last;
   logic [ENTRIES-1:0]      drain_done;
-  logic [3:0]              drain_count;
+  logic [ENTRIES-1:0]      draining;
+  logic [LANES-1:0]        chosen;
+  logic [3:0]              chosen_count;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      incoming[entry] = response_valid && entry_free == 3'(entry);
+      candidate_tag[entry] = incoming[entry] ? response_tag : entry_tag[entry];
+    end
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_drain
     logic [ENTRIES-1:0] candidate;
-    logic               candidate_found;
     logic [2:0]         candidate_entry;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        candidate[entry] = entry_valid[entry] && entry_tag[entry][6:5] == 2'(lane);
+        candidate[entry] = (entry_valid[entry] || incoming[entry]) && candidate_tag[entry][6:5] == 2'(lane);
       end
     end
 
@@ -162,7 +173,7 @@ module node_fetch #(
     ) u_drain_pick (
       .request (candidate),
       .start   (drain_last[lane] + 3'd1),
-      .found   (candidate_found),
+      .found   (chosen[lane]),
       .index   (candidate_entry)
     );
 
@@ -171,8 +182,8 @@ module node_fetch #(
         drain_found[lane] <= 1'b0;
         drain_last[lane] <= '0;
       end else if (phase == 2'd1) begin
-        drain_found[lane] <= candidate_found;
-        if (candidate_found) begin
+        drain_found[lane] <= chosen[lane];
+        if (chosen[lane]) begin
           drain_last[lane] <= candidate_entry;
         end
       end else if (phase == 2'd3) begin
@@ -193,11 +204,17 @@ module node_fetch #(
 
   always_comb begin
     drain_done = '0;
-    drain_count = '0;
+    draining = '0;
+    chosen_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      if (drain_found[lane]) begin
+        draining[drain_entry[lane]] = 1'b1;
+      end
       if (phase == 2'd3 && drain_found[lane]) begin
         drain_done[drain_entry[lane]] = 1'b1;
-        drain_count = drain_count + 4'd1;
+      end
+      if (phase == 2'd1 && chosen[lane]) begin
+        chosen_count = chosen_count + 4'd1;
       end
     end
   end
@@ -207,7 +224,7 @@ module node_fetch #(
       entry_valid <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        if (response_valid && entry_free == 3'(entry)) begin
+        if (incoming[entry]) begin
           entry_valid[entry] <= 1'b1;
         end else if (drain_done[entry]) begin
           entry_valid[entry] <= 1'b0;
@@ -216,16 +233,21 @@ module node_fetch #(
     end
   end
 
-  // credits: eight after reset, then one for each entry written into its lane
+  // credits: eight after reset, then one for each entry chosen for its
+  // lane. A credit returned at the choice can bring a response into the
+  // pool no earlier than the end of cycle 0, after the chosen entries have
+  // been written and freed, so the pool never holds more than eight.
   logic [4:0] start_count;
   logic       start_window;
   logic       start_over;
   logic [3:0] credit_owed;
-  logic       credit_from_owed;
+  logic [3:0] credit_due;
+  logic       credit_give;
 
   assign start_window = start_count >= 5'd7 && start_count <= 5'd14;
   assign start_over = start_count == 5'd16;
-  assign credit_from_owed = start_over && credit_owed != 4'd0;
+  assign credit_due = credit_owed + chosen_count;
+  assign credit_give = start_over && credit_due != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -236,8 +258,8 @@ module node_fetch #(
       if (!start_over) begin
         start_count <= start_count + 5'd1;
       end
-      credit_owed <= credit_owed + drain_count - 4'(credit_from_owed);
-      node_rsp_credit <= start_window || credit_from_owed;
+      credit_owed <= credit_due - 4'(credit_give);
+      node_rsp_credit <= start_window || credit_give;
     end
   end
 
@@ -249,14 +271,15 @@ module node_fetch #(
     end
   end
 
-  // credits held by the L1, in flight and owed always add up to the pool
+  // credits held by the L1, in flight, owed and in entries not yet chosen
+  // always add up to the pool
   logic [3:0] l1_credits;
   logic [3:0] pool_count;
 
   always_comb begin
     pool_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pool_count = pool_count + 4'(entry_valid[entry]);
+      pool_count = pool_count + 4'(entry_valid[entry] && !draining[entry]);
     end
   end
 
@@ -277,6 +300,7 @@ module node_fetch #(
       end
       if (response_valid) begin
         assert (!entry_valid[entry_free]);
+        assert (entry_valid != '1);
         assert (32'(response_tag[6:5]) < LANES);
       end
     end
