@@ -3,17 +3,19 @@ module slab_offset (
   input  logic [31:0] base,
   input  logic [31:0] origin,
   input  logic [7:0]  scale,
+  input  logic        inverse_negative,
+  output logic        swap,
   output logic        negative,
-  output logic [12:0] low_significand,
-  output logic [12:0] high_significand,
+  output logic [12:0] near_significand,
+  output logic [12:0] far_significand,
   output logic        fine,
   output logic        coarse,
   output logic [4:0]  shift,
-  output logic [9:0]  grid_exponent,
-  output logic [9:0]  exact_exponent
+  output logic [7:0]  grid_exponent,
+  output logic [7:0]  exact_exponent
 );
 
-  // stage 1: base - origin as an aligned sum of the larger and smaller magnitude
+  // aligned sum of the larger and smaller magnitude
   logic        base_larger;
   logic        subtract;
   logic [23:0] large_significand;
@@ -21,9 +23,8 @@ module slab_offset (
   logic [7:0]  large_exponent;
   logic [7:0]  small_exponent;
   logic [7:0]  distance;
-  logic [25:0] large_window;
   logic [25:0] small_window;
-  logic [25:0] small_lost;
+  logic        small_lost;
   logic [25:0] sum;
 
   always_comb begin
@@ -42,81 +43,97 @@ module slab_offset (
     end
     distance = large_exponent - small_exponent;
 
-    // one guard bit; bits shifted past it are kept as a sticky bit in bit 0
-    large_window = {1'b0, large_significand, 1'b0};
+    // one guard bit, then a sticky bit for the bits shifted out
     small_window = {1'b0, small_significand, 1'b0} >> distance;
-    small_lost = {1'b0, small_significand, 1'b0} & ~(26'h3FFFFFF << distance);
-    small_window[0] = small_window[0] | (|small_lost);
-    sum = subtract ? large_window - small_window : large_window + small_window;
+    small_lost = (|small_significand) & ({3'd0, trailing_zeros_24(small_significand)} + 8'd1 < distance);
+    sum = {1'b0, large_significand, 1'b0};
+    if (subtract) begin
+      sum = sum - (small_window | {25'd0, small_lost});
+    end else begin
+      sum = sum + (small_window | {25'd0, small_lost});
+    end
   end
 
   logic [25:0] sum_q;
   logic [7:0]  exponent_q;
   logic        negative_q;
   logic [7:0]  scale_q;
+  logic        swap_q;
 
   always_ff @(posedge clk) begin
     sum_q <= sum;
     exponent_q <= large_exponent;
     negative_q <= (base_larger ? base[31] : ~origin[31]) & (sum != 26'd0);
     scale_q <= scale;
+    swap_q <= inverse_negative;
   end
 
-  // stage 2: normalize, truncate to 12 bits
+  // truncation to 12 bits
   logic [4:0]  leading;
+  logic [4:0]  trailing;
   logic [25:0] normalized;
   logic [11:0] truncated;
   logic        inexact;
   logic [12:0] incremented;
   logic        zero;
+  logic        near_up;
   logic [9:0]  leading_exponent;
   logic [9:0]  placement;
 
   always_comb begin
     leading = 5'd26;
+    trailing = 5'd26;
     for (int i = 0; i < 26; i++) begin
       if (sum_q[i]) leading = 5'(25 - i);
+      if (sum_q[25 - i]) trailing = 5'(25 - i);
     end
     normalized = sum_q << leading;
     truncated = normalized[25:14];
-    inexact = |normalized[13:0];
-    incremented = {1'b0, truncated} + 13'd1;
     zero = ~normalized[25];
+    inexact = ~zero & ({1'b0, leading} + {1'b0, trailing} < 6'd14);
+    incremented = {1'b0, truncated} + 13'd1;
 
-    // biased exponent of the leading bit, and the offset's lsb against the scale
+    // the near offset is RD when the inverse is positive and RU when it is negative
+    near_up = negative_q ^ swap_q;
+
+    // leading bit exponent and lsb against the scale
     leading_exponent = {2'b00, exponent_q} + 10'd1 - {5'd0, leading};
     placement = leading_exponent - {2'b00, scale_q} - 10'd11;
   end
 
-  // grid of the plane sum: fine below the scale when the offset is small,
-  // coarse at the offset's lsb when the planes fall below it
-  logic fine_grid;
-  logic coarse_grid;
+  // The plane sum uses a grid 14 bits below the scale when the offset is small
+  // against it, and the offset's own grid when the planes fall below its lsb.
+  // The planes then reach the sum as one sticky bit.
+  logic       fine_grid;
+  logic       coarse_grid;
+  logic [9:0] grid_shift;
 
   assign fine_grid = zero | ($signed(placement) <= -10'sd4);
   assign coarse_grid = ~zero & ($signed(placement) >= 10'sd9);
-
-  logic [9:0] fine_shift;
-
-  assign fine_shift = -10'd3 - placement;
+  assign grid_shift = (fine_grid ? -10'd3 : 10'd8) - placement;
 
   always_ff @(posedge clk) begin
+    swap <= swap_q;
     negative <= negative_q;
-    low_significand <= negative_q & inexact ? incremented : {1'b0, truncated};
-    high_significand <= ~negative_q & inexact ? incremented : {1'b0, truncated};
+    near_significand <= inexact & near_up ? incremented : {1'b0, truncated};
+    far_significand <= inexact & ~near_up ? incremented : {1'b0, truncated};
     fine <= fine_grid;
     coarse <= coarse_grid;
-    exact_exponent <= leading_exponent + 10'd1;
+    exact_exponent <= 8'(leading_exponent + 10'd1);
     if (coarse_grid) begin
       shift <= 5'd0;
-      grid_exponent <= leading_exponent + 10'd1;
-    end else if (fine_grid) begin
-      shift <= fine_shift > 10'd31 ? 5'd31 : fine_shift[4:0];
-      grid_exponent <= {2'b00, scale_q} + 10'd9;
+      grid_exponent <= 8'(leading_exponent + 10'd1);
     end else begin
-      shift <= 5'(10'd8 - placement);
-      grid_exponent <= {2'b00, scale_q} + 10'd20;
+      shift <= grid_shift > 10'd31 ? 5'd31 : grid_shift[4:0];
+      grid_exponent <= scale_q + (fine_grid ? 8'd9 : 8'd20);
     end
   end
+
+  function automatic logic [4:0] trailing_zeros_24(input logic [23:0] value);
+    trailing_zeros_24 = 5'd24;
+    for (int i = 23; i >= 0; i--) begin
+      if (value[i]) trailing_zeros_24 = 5'(i);
+    end
+  endfunction
 
 endmodule

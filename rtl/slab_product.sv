@@ -1,13 +1,13 @@
 module slab_product #(
-  parameter bit UPPER = 1'b0
+  parameter bit FAR = 1'b0
 ) (
   input  logic        clk,
   input  logic [11:0] distance,
   input  logic        distance_round,
   input  logic        distance_negative,
-  input  logic [9:0]  distance_exponent,
+  input  logic [7:0]  distance_exponent,
   input  logic        inverse_negative,
-  input  logic [7:0]  inverse_exponent,
+  input  logic [7:0]  inverse_power,
   input  logic [10:0] inverse_fraction,
   input  logic        inverse_inexact,
   output logic        product_negative,
@@ -16,15 +16,18 @@ module slab_product #(
   output logic        product_inexact
 );
 
-  // the inverse is rounded away from zero exactly when the product is
+  // Near products round down and far ones up. The inverse is rounded away from
+  // zero when the product is.
+  logic        negative;
   logic        inverse_round;
   logic [11:0] inverse;
   logic [24:0] full;
 
-  assign inverse_round = inverse_inexact & (distance_negative ^ UPPER);
+  assign negative = distance_negative ^ inverse_negative;
+  assign inverse_round = inverse_inexact & (negative ^ FAR);
   assign inverse = {1'b1, inverse_fraction};
 
-  // (distance + distance_round) * (inverse + inverse_round), both increments as extra rows
+  // both rounding increments as extra rows
   assign full = 25'(distance) * 25'(inverse)
               + (distance_round ? 25'(inverse) : 25'd0)
               + (inverse_round ? 25'(distance) : 25'd0)
@@ -50,19 +53,12 @@ module slab_product #(
     end
   end
 
-  // a zero distance gives +0, kept below every other exponent
+  // a zero distance leaves bit 11 clear, which marks a zero product
   always_ff @(posedge clk) begin
-    if (distance[11]) begin
-      product_negative <= distance_negative ^ inverse_negative;
-      product_exponent <= distance_exponent + {2'b00, inverse_exponent} - 10'd127 + {8'd0, carry};
-      product <= kept;
-      product_inexact <= lost;
-    end else begin
-      product_negative <= 1'b0;
-      product_exponent <= 10'h200;
-      product <= 12'd0;
-      product_inexact <= 1'b0;
-    end
+    product_negative <= negative;
+    product_exponent <= {2'b00, distance_exponent} + {{2{inverse_power[7]}}, inverse_power} + {8'd0, carry};
+    product <= kept;
+    product_inexact <= lost;
   end
 
 endmodule

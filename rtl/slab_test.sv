@@ -10,9 +10,10 @@ module slab_test (
   output logic [31:0]  result_t_entry
 );
 
+  // set by the stages below, two for the offsets and four for each child
   localparam int SLAB_LATENCY = 6;
 
-  // start history; node and ray are read only in the start cycle and the three after it
+  // start history
   logic [SLAB_LATENCY + 2:1] started;
 
   always_ff @(posedge clk) begin
@@ -23,18 +24,19 @@ module slab_test (
     end
   end
 
-  // captures for the children and stages that run past the fourth cycle
+  // Node and ray are read only in the start cycle and the three after it, so
+  // whatever a later cycle needs is captured at the fourth.
   logic [47:0] late_bounds [2:3];
   logic [3:2]  late_valid;
   logic        inverse_negative [3];
-  logic [7:0]  inverse_exponent [3];
+  logic [7:0]  inverse_power [3];
   logic [10:0] inverse_fraction [3];
   logic        inverse_inexact [3];
   logic [31:0] early_t_min;
-  logic [31:0] early_t_max;
+  logic [19:0] early_t_max;
   logic        early_ordered;
   logic [31:0] t_min;
-  logic [31:0] t_max;
+  logic [19:0] t_max;
   logic        ordered;
 
   always_ff @(posedge clk) begin
@@ -45,13 +47,13 @@ module slab_test (
       late_valid[3] <= node[479];
       for (int axis = 0; axis < 3; axis++) begin
         inverse_negative[axis] <= ray[96 + 32 * axis + 31];
-        inverse_exponent[axis] <= ray[96 + 32 * axis + 23 +: 8];
+        inverse_power[axis] <= ray[96 + 32 * axis + 23 +: 8] - 8'd127;
         inverse_fraction[axis] <= ray[96 + 32 * axis + 12 +: 11];
         inverse_inexact[axis] <= |ray[96 + 32 * axis +: 12];
       end
       early_t_min <= ray[223:192];
-      early_t_max <= ray[255:224];
-      early_ordered <= real_less_equal(ray[223:192], ray[255:224]);
+      early_t_max <= reduce(ray[255:224], 1'b0);
+      early_ordered <= ordered_interval(ray[223:192], ray[255:224]);
     end
     if (started[4]) begin
       t_min <= early_t_min;
@@ -88,30 +90,35 @@ module slab_test (
     endcase
   end
 
-  // per axis: offset, lower and upper plane distances, their products
+  // offset, plane distances and products of each axis
   logic        product_negative [3][2];
   logic [9:0]  product_exponent [3][2];
   logic [11:0] product [3][2];
   logic        product_inexact [3][2];
 
   for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    logic        swap;
     logic        negative;
-    logic [12:0] low_significand;
-    logic [12:0] high_significand;
+    logic [12:0] near_significand;
+    logic [12:0] far_significand;
     logic        fine;
     logic        coarse;
     logic [4:0]  shift;
-    logic [9:0]  grid_exponent;
-    logic [9:0]  exact_exponent;
+    logic [7:0]  grid_exponent;
+    logic [7:0]  exact_exponent;
+    logic [7:0]  low;
+    logic [7:0]  high;
 
     slab_offset u_offset (
       .clk              (clk),
       .base             (node[32 * axis +: 32]),
       .origin           (ray[32 * axis +: 32]),
       .scale            (node[96 + 8 * axis +: 8]),
+      .inverse_negative (ray[96 + 32 * axis + 31]),
+      .swap             (swap),
       .negative         (negative),
-      .low_significand  (low_significand),
-      .high_significand (high_significand),
+      .near_significand (near_significand),
+      .far_significand  (far_significand),
       .fine             (fine),
       .coarse           (coarse),
       .shift            (shift),
@@ -119,36 +126,41 @@ module slab_test (
       .exact_exponent   (exact_exponent)
     );
 
+    // a negative inverse meets the high plane first
+    assign low = bounds[8 * axis +: 8];
+    assign high = bounds[24 + 8 * axis +: 8];
+
     for (genvar side = 0; side < 2; side++) begin : g_side
       logic [11:0] distance;
       logic        distance_round;
       logic        distance_negative;
-      logic [9:0]  distance_exponent;
+      logic [7:0]  distance_exponent;
 
-      slab_plane #(.UPPER(side == 1)) u_plane (
+      slab_plane u_plane (
         .clk               (clk),
+        .up                (swap ^ (side == 1)),
         .negative          (negative),
-        .significand       (side == 1 ? high_significand : low_significand),
+        .significand       (side == 1 ? far_significand : near_significand),
         .fine              (fine),
         .coarse            (coarse),
         .shift             (shift),
         .grid_exponent     (grid_exponent),
         .exact_exponent    (exact_exponent),
-        .plane             (bounds[24 * side + 8 * axis +: 8]),
+        .plane             (swap ^ (side == 1) ? high : low),
         .distance          (distance),
         .distance_round    (distance_round),
         .distance_negative (distance_negative),
         .distance_exponent (distance_exponent)
       );
 
-      slab_product #(.UPPER(side == 1)) u_product (
+      slab_product #(.FAR(side == 1)) u_product (
         .clk               (clk),
         .distance          (distance),
         .distance_round    (distance_round),
         .distance_negative (distance_negative),
         .distance_exponent (distance_exponent),
         .inverse_negative  (inverse_negative[axis]),
-        .inverse_exponent  (inverse_exponent[axis]),
+        .inverse_power     (inverse_power[axis]),
         .inverse_fraction  (inverse_fraction[axis]),
         .inverse_inexact   (inverse_inexact[axis]),
         .product_negative  (product_negative[axis][side]),
@@ -159,39 +171,36 @@ module slab_test (
     end
   end
 
-  // child valid and the inverse signs follow the child to the compare stage
+  // the child's valid bit follows it to the compare stage
   logic [4:2] valid_pipe;
-  logic [2:0] swap;
 
   always_ff @(posedge clk) begin
     valid_pipe <= {valid_pipe[3:2], child_valid};
-    for (int axis = 0; axis < 3; axis++) begin
-      swap[axis] <= inverse_negative[axis];
-    end
   end
 
-  // near and far products, each kept with a sticky bit below its 12 bits
-  logic [22:0] near [3];
-  logic [22:0] far [3];
+  // product keys
   logic        near_negative [3];
   logic        far_negative [3];
+  logic [22:0] near [3];
+  logic [22:0] far [3];
 
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
-      near_negative[axis] = product_negative[axis][swap[axis]];
-      far_negative[axis] = product_negative[axis][~swap[axis]];
-      near[axis] = {product_exponent[axis][swap[axis]], product[axis][swap[axis]],
-                    product_inexact[axis][swap[axis]]};
-      far[axis] = {product_exponent[axis][~swap[axis]], product[axis][~swap[axis]],
-                   product_inexact[axis][~swap[axis]]};
+      near_negative[axis] = product_negative[axis][0] & product[axis][0][11];
+      far_negative[axis] = product_negative[axis][1] & product[axis][1][11];
+      near[axis] = {product[axis][0][11], ~product_exponent[axis][0][9], product_exponent[axis][0][8:0],
+                    product[axis][0][10:0], product_inexact[axis][0]};
+      far[axis] = {product[axis][1][11], ~product_exponent[axis][1][9], product_exponent[axis][1][8:0],
+                   product[axis][1][10:0], product_inexact[axis][1]};
     end
   end
 
-  // rounding is monotonic, so the largest near and smallest far are rounded alone
+  // Rounding is monotonic, so only the largest near and the smallest far
+  // product are rounded.
   logic [1:0]  near_pick;
   logic [1:0]  far_pick;
-  logic [31:0] entry;
-  logic [31:0] exit;
+  logic [19:0] entry;
+  logic [19:0] exit;
 
   logic near_10;
   logic near_20;
@@ -223,8 +232,8 @@ module slab_test (
       far_pick = 2'd0;
     end
 
-    entry = round_value(near_negative[near_pick], near[near_pick], 1'b0);
-    exit = round_value(far_negative[far_pick], far[far_pick], 1'b1);
+    entry = round_key(near_negative[near_pick], near[near_pick], 1'b0);
+    exit = round_key(far_negative[far_pick], far[far_pick], 1'b1);
   end
 
   always_ff @(posedge clk) begin
@@ -238,49 +247,67 @@ module slab_test (
     end
   end
 
+  // t_min is the entry only when it is strictly greater
+  logic [19:0] t_min_up;
+
+  assign t_min_up = reduce(t_min, 1'b1);
+
   always_ff @(posedge clk) begin
-    result_hit <= valid_pipe[4] & ordered & real_less_equal(entry, exit)
-                & real_less_equal(entry, t_max) & real_less_equal(t_min, exit);
-    result_t_entry <= real_less_equal(t_min, entry) ? entry : t_min;
+    result_hit <= valid_pipe[4] & ordered & less_equal(entry, exit)
+                & less_equal(entry, t_max) & less_equal(t_min_up, exit);
+    result_t_entry <= less_equal(t_min_up, entry) ? {entry, 12'd0} : t_min;
   end
 
-  // order of signed values given as exponent, 12 bits and sticky bit (a > b)
+  // product order
   function automatic logic greater(input logic a_negative, input logic [22:0] a,
                                    input logic b_negative, input logic [22:0] b);
-    logic [22:0] a_key;
-    logic [22:0] b_key;
-    a_key = {~a[22], a[21:0]};
-    b_key = {~b[22], b[21:0]};
     if (a_negative != b_negative) begin
       return b_negative;
     end
-    return a_negative ? a_key < b_key : a_key > b_key;
+    return a_negative ? a < b : a > b;
   endfunction
 
-  // RD or RU to the reduced format; below 2^-126 the result is 0 or 2^-126
-  function automatic logic [31:0] round_value(input logic negative, input logic [22:0] value,
-                                              input logic up);
+  // product key to the reduced format, as its upper 20 bits
+  function automatic logic [19:0] round_key(input logic negative, input logic [22:0] key,
+                                            input logic up);
     logic away;
     away = up ^ negative;
-    if (~value[12]) begin
-      return 32'd0;
+    if (!key[22]) begin
+      return 20'd0;
     end
-    if ($signed(value[22:13]) <= 10'sd0) begin
-      return away ? {negative, 8'd1, 23'd0} : 32'd0;
+    if (!key[21] || key[20:12] == 9'd0) begin
+      return away ? {negative, 8'd1, 11'd0} : 20'd0;
     end
-    return {negative, value[20:13], value[11:1], 12'd0} + {19'd0, away & value[0], 12'd0};
+    return {negative, key[19:12], key[11:1]} + {19'd0, away & key[0]};
   endfunction
 
-  // a <= b as real numbers, -0 equal to +0
-  function automatic logic real_less_equal(input logic [31:0] a, input logic [31:0] b);
+  // FP32 to the reduced format, as its upper 20 bits
+  function automatic logic [19:0] reduce(input logic [31:0] value, input logic up);
+    return value[31:12] + {19'd0, (up ^ value[31]) & (|value[11:0])};
+  endfunction
+
+  // interval order, -0 equal to +0
+  function automatic logic ordered_interval(input logic [31:0] low, input logic [31:0] high);
+    logic low_negative;
+    logic high_negative;
+    low_negative = low[31] & (low[30:0] != 31'd0);
+    high_negative = high[31] & (high[30:0] != 31'd0);
+    if (low_negative != high_negative) begin
+      return low_negative;
+    end
+    return low_negative ? low[30:0] >= high[30:0] : low[30:0] <= high[30:0];
+  endfunction
+
+  // reduced order, -0 equal to +0
+  function automatic logic less_equal(input logic [19:0] a, input logic [19:0] b);
     logic a_negative;
     logic b_negative;
-    a_negative = a[31] & (a[30:0] != 31'd0);
-    b_negative = b[31] & (b[30:0] != 31'd0);
+    a_negative = a[19] & (a[18:0] != 19'd0);
+    b_negative = b[19] & (b[18:0] != 19'd0);
     if (a_negative != b_negative) begin
       return a_negative;
     end
-    return a_negative ? a[30:0] >= b[30:0] : a[30:0] <= b[30:0];
+    return a_negative ? a[18:0] >= b[18:0] : a[18:0] <= b[18:0];
   endfunction
 
 endmodule

@@ -35,11 +35,13 @@ def random_fp32(rng, low=MIN_EXPONENT, high=MAX_EXPONENT - 1, sign=None):
 
 def special_fraction(rng):
     """Fractions with few or no bits below the 11 kept ones, or all of them set."""
-    kind = rng.randrange(5)
+    kind = rng.randrange(6)
     if kind == 0:
         return rng.getrandbits(11) << 12
     if kind == 1:
-        return (rng.getrandbits(11) << 12) | 1
+        return (rng.getrandbits(11) << 12) | rng.choice((1, 0x800, 0x400))
+    if kind == 5:
+        return (rng.getrandbits(11) << 12) | (rng.getrandbits(12) & rng.choice((0x800, 0xC00, 0x801)))
     if kind == 2:
         return 0x7FFFFF
     if kind == 3:
@@ -147,8 +149,9 @@ def random_case(rng):
             base = random_fp32(rng, exponent, exponent)
             origin = rng.choice((0, NEGATIVE_ZERO, random_fp32(rng, MIN_EXPONENT, exponent)))
         elif kind == 5:
-            # zero operands
-            base = rng.choice((0, NEGATIVE_ZERO, random_fp32(rng)))
+            # zero operands, and offsets with a bit just below the kept ones
+            base = rng.choice((0, NEGATIVE_ZERO, random_fp32(rng),
+                               fp32(rng.getrandbits(1), rng.randint(68, 186), special_fraction(rng))))
             origin = rng.choice((0, NEGATIVE_ZERO))
         else:
             base = random_fp32(rng)
@@ -195,9 +198,27 @@ def random_case(rng):
     return node, make_ray(origins, inverses, t_min, t_max)
 
 
+def child_limits(node, ray, child):
+    """Largest near and smallest far value of a child, as RP bit patterns."""
+    low, high = model.child_bounds(node, child)
+    near = []
+    far = []
+    for axis in range(3):
+        t_near, t_far = model.slab_axis(node, ray, axis, low[axis], high[axis])
+        near.append(t_near)
+        far.append(t_far)
+    return (max(near, key=model.fp32_value), min(far, key=model.fp32_value))
+
+
 def interval(rng, node, ray):
     """t_min and t_max, sometimes cut at the node's own near and far values."""
-    kind = rng.randrange(8)
+    kind = rng.randrange(10)
+    if kind >= 8:
+        # t_min at a child's exit or t_max at its entry, exactly or one ulp off
+        entry, exit_value = child_limits(node, ray, rng.randrange(4))
+        if kind == 8:
+            return nearby(rng, exit_value, rng.choice((0, 0, 1))), random_fp32(rng, 180, 186, 0)
+        return rng.choice((0, NEGATIVE_ZERO, fp32(1, 186, 0))), nearby(rng, entry, rng.choice((0, 0, 1)))
     if kind == 0:
         return rng.choice((0, NEGATIVE_ZERO)), random_fp32(rng, 100, 186, 0)
     if kind == 1:
@@ -283,6 +304,49 @@ def directed_cases(rng):
         node = make_node(rng, bases, [rng.choice((67, 67, 68, 90))] * 3, children)
         t_min = rng.choice((0, NEGATIVE_ZERO, fp32(1, 67, 0), fp32(0, 67, 0)))
         cases.append((node, make_ray(origins, inverses, t_min, rng.choice((0, fp32(0, 67, 0), 0x3F800000)))))
+
+    # offsets far below the scale whose lowest bits fall just past the plane sum's window
+    wide = (fp32(1, 187, 0), fp32(0, 187, 0))
+    for _ in range(160):
+        pattern = rng.choice((0x801, 0x803, 0x805, 0x809, 0x811, 0x8FF, 0xFFF, 0xC01, 0x802, 0x804))
+        exponent = rng.randint(100, 160)
+        base = fp32(rng.getrandbits(1), exponent, (pattern - 0x800) << 12)
+        placement = rng.choice((-15, -16, -17, -18, -20, -26))
+        scale = exponent - 11 - placement
+        planes = [rng.choice((1, 1, 2, 3, 4, 255)) for _ in range(3)]
+        children = [([plane] * 3, [plane] * 3, 1) for plane in planes] + [([0] * 3, [1] * 3, 1)]
+        inverse = fp32(rng.getrandbits(1), rng.randint(100, 150), special_fraction(rng))
+        node = make_node(rng, [base] * 3, [scale] * 3, children)
+        cases.append((node, make_ray([rng.choice((0, NEGATIVE_ZERO))] * 3, [inverse] * 3, *wide)))
+
+    # distances and inverses at powers of two, where both rounding increments meet
+    for _ in range(160):
+        exponent = rng.randint(100, 160)
+        base = fp32(rng.getrandbits(1), exponent, rng.choice((0, 0, 0x7FF000, 0x001000, 0x7FF800, 0x000800)))
+        scale = exponent - 11 - rng.choice((9, 10, 12, 20, -3, 0, -6))
+        fraction = rng.choice((0x000001, 0x000FFF, 0x7FF001, 0x7FFFFF, 0x001001, 0x400001))
+        inverse = fp32(rng.getrandbits(1), rng.randint(100, 150), fraction)
+        children = []
+        for _ in range(4):
+            low = [rng.choice((0, 1, 2, 255)) for _ in range(3)]
+            children.append((low, [rng.choice((0, 1, 2, 255)) for _ in range(3)], 1))
+        node = make_node(rng, [base] * 3, [scale] * 3, children)
+        cases.append((node, make_ray([rng.choice((0, NEGATIVE_ZERO))] * 3, [inverse] * 3, *wide)))
+
+    # products just above and below 2^-126
+    for _ in range(96):
+        base = random_fp32(rng, 67, 80)
+        origin = nearby(rng, base, rng.choice((1, 3, 64, 1000)))
+        distance = abs(model.fp32_value(base) - model.fp32_value(origin))
+        if distance == 0:
+            continue
+        power = model._floor_log2(distance)
+        exponent = max(67, min(186, 127 - 126 - power + rng.randint(-2, 1)))
+        inverse = fp32(rng.getrandbits(1), exponent, special_fraction(rng))
+        children = [([0] * 3, [rng.choice((0, 1))] * 3, 1) for _ in range(4)]
+        node = make_node(rng, [base] * 3, [67] * 3, children)
+        t_min = rng.choice((0, NEGATIVE_ZERO, fp32(1, 67, 0)))
+        cases.append((node, make_ray([origin] * 3, [inverse] * 3, t_min, fp32(0, 120, 0))))
     return cases
 
 
