@@ -1,0 +1,1309 @@
+`timescale 1ns / 1ps
+
+module rtu_tb;
+
+  // must equal the design's LANES
+  localparam int LANES = 4;
+
+  localparam int RAY_TABLE = 1024;
+  localparam int LEAF_TABLE = 1024;
+  localparam int IDS = 256;
+  localparam int ERROR_LIMIT = 20;
+  localparam logic [31:0] IDCODE = 32'h10A7_5001;
+  localparam logic [31:0] BLOCK_ID = 32'h5254_5501;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_NODE_BASE = 12'h004;
+  localparam logic [11:0] REG_LEAF_BASE = 12'h008;
+  localparam logic [11:0] REG_ROOT_INDEX = 12'h00C;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+
+  localparam logic [3:0] IR_EXTEST = 4'b0000;
+  localparam logic [3:0] IR_SAMPLE = 4'b0001;
+  localparam logic [3:0] IR_IDCODE = 4'b0010;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam int RAY_NEW = 0;
+  localparam int RAY_FLYING = 1;
+  localparam int RAY_DONE = 2;
+  localparam int RAY_DROPPED = 3;
+
+  // clocks and resets
+
+  real  core_period = 1.111;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic tck = 1'b0;
+  logic tck_run = 1'b1;
+  logic core_rst_n = 1'b0;
+  logic cluster_rst_n;
+  logic fabric_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 1.111;
+    end
+    #0.137;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #0.613;
+    forever begin
+      #1.0 fabric_clk = ~fabric_clk;
+    end
+  end
+
+  initial begin
+    #3.71;
+    forever begin
+      #10.0;
+      if (tck_run) begin
+        tck = ~tck;
+      end
+    end
+  end
+
+  // the cluster's L1, triangle unit and result sink leave reset a cycle after the unit
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cluster_rst_n <= 1'b0;
+    end else begin
+      cluster_rst_n <= 1'b1;
+    end
+  end
+
+  // design ports
+
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         ray_valid;
+  logic         ray_ready;
+  logic [7:0]   ray_id;
+  logic [255:0] ray_data;
+  logic         result_valid;
+  logic         result_ready;
+  logic [7:0]   result_id;
+  logic [31:0]  result_t;
+  logic         result_hit;
+  logic         result_overflow;
+  logic         node_req_valid;
+  logic         node_req_ready;
+  logic [31:0]  node_req_addr;
+  logic [6:0]   node_req_tag;
+  logic         node_rsp_valid;
+  logic [6:0]   node_rsp_tag;
+  logic [511:0] node_rsp_data;
+  logic         node_rsp_credit;
+  logic         leaf_req_valid;
+  logic         leaf_req_ready;
+  logic [7:0]   leaf_req_id;
+  logic [31:0]  leaf_req_addr;
+  logic [3:0]   leaf_req_count;
+  logic [255:0] leaf_req_ray;
+  logic         leaf_rsp_valid;
+  logic         leaf_rsp_ready;
+  logic [7:0]   leaf_rsp_id;
+  logic         leaf_rsp_hit;
+  logic [31:0]  leaf_rsp_t;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic [23:0]  scan_in = '0;
+  logic [23:0]  scan_out;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+
+  // one slave on the bus
+  assign hready = hreadyout;
+
+  rtu dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fabric_clk      (fabric_clk),
+    .fabric_rst_n    (fabric_rst_n),
+    .tck             (tck),
+    .trst_n          (trst_n),
+    .tms             (tms),
+    .tdi             (tdi),
+    .tdo             (tdo),
+    .ray_valid       (ray_valid),
+    .ray_ready       (ray_ready),
+    .ray_id          (ray_id),
+    .ray_data        (ray_data),
+    .result_valid    (result_valid),
+    .result_ready    (result_ready),
+    .result_id       (result_id),
+    .result_t        (result_t),
+    .result_hit      (result_hit),
+    .result_overflow (result_overflow),
+    .node_req_valid  (node_req_valid),
+    .node_req_ready  (node_req_ready),
+    .node_req_addr   (node_req_addr),
+    .node_req_tag    (node_req_tag),
+    .node_rsp_valid  (node_rsp_valid),
+    .node_rsp_tag    (node_rsp_tag),
+    .node_rsp_data   (node_rsp_data),
+    .node_rsp_credit (node_rsp_credit),
+    .leaf_req_valid  (leaf_req_valid),
+    .leaf_req_ready  (leaf_req_ready),
+    .leaf_req_id     (leaf_req_id),
+    .leaf_req_addr   (leaf_req_addr),
+    .leaf_req_count  (leaf_req_count),
+    .leaf_req_ray    (leaf_req_ray),
+    .leaf_rsp_valid  (leaf_rsp_valid),
+    .leaf_rsp_ready  (leaf_rsp_ready),
+    .leaf_rsp_id     (leaf_rsp_id),
+    .leaf_rsp_hit    (leaf_rsp_hit),
+    .leaf_rsp_t      (leaf_rsp_t),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hrdata          (hrdata),
+    .hresp           (hresp),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode)
+  );
+
+  // cluster side
+
+  logic [31:0] node_base = '0;
+  logic [31:0] leaf_base = '0;
+
+  ray_source #(.LANES(LANES)) u_rays (
+    .clk          (core_clk),
+    .rst_n        (core_rst_n),
+    .ray_valid    (ray_valid),
+    .ray_ready    (ray_ready),
+    .ray_id       (ray_id),
+    .ray_data     (ray_data),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_id    (result_id)
+  );
+
+  result_sink u_results (
+    .clk             (core_clk),
+    .rst_n           (cluster_rst_n),
+    .core_rst_n      (core_rst_n),
+    .result_valid    (result_valid),
+    .result_ready    (result_ready),
+    .result_id       (result_id),
+    .result_t        (result_t),
+    .result_hit      (result_hit),
+    .result_overflow (result_overflow)
+  );
+
+  l1_model #(.LANES(LANES)) u_l1 (
+    .clk             (core_clk),
+    .rst_n           (cluster_rst_n),
+    .node_req_valid  (node_req_valid),
+    .node_req_ready  (node_req_ready),
+    .node_req_addr   (node_req_addr),
+    .node_req_tag    (node_req_tag),
+    .node_rsp_valid  (node_rsp_valid),
+    .node_rsp_tag    (node_rsp_tag),
+    .node_rsp_data   (node_rsp_data),
+    .node_rsp_credit (node_rsp_credit),
+    .node_base       (node_base)
+  );
+
+  triangle_model #(.LANES(LANES)) u_triangles (
+    .clk            (core_clk),
+    .rst_n          (cluster_rst_n),
+    .leaf_req_valid (leaf_req_valid),
+    .leaf_req_ready (leaf_req_ready),
+    .leaf_req_id    (leaf_req_id),
+    .leaf_req_addr  (leaf_req_addr),
+    .leaf_req_count (leaf_req_count),
+    .leaf_req_ray   (leaf_req_ray),
+    .leaf_rsp_valid (leaf_rsp_valid),
+    .leaf_rsp_ready (leaf_rsp_ready),
+    .leaf_rsp_id    (leaf_rsp_id),
+    .leaf_rsp_hit   (leaf_rsp_hit),
+    .leaf_rsp_t     (leaf_rsp_t),
+    .leaf_base      (leaf_base)
+  );
+
+  ahb_master u_ahb (
+    .clk    (fabric_clk),
+    .rst_n  (fabric_rst_n),
+    .hsel   (hsel),
+    .haddr  (haddr),
+    .htrans (htrans),
+    .hwrite (hwrite),
+    .hsize  (hsize),
+    .hburst (hburst),
+    .hprot  (hprot),
+    .hwdata (hwdata),
+    .hready (hready),
+    .hrdata (hrdata),
+    .hresp  (hresp)
+  );
+
+  tap_driver u_tap (
+    .tck    (tck),
+    .trst_n (trst_n),
+    .tms    (tms),
+    .tdi    (tdi),
+    .tdo    (tdo)
+  );
+
+  // scene and expected results
+
+  string        cases = "tests/cases";
+  string        test = "random";
+  int unsigned  seed = 1;
+  logic [255:0] rays [RAY_TABLE];
+  logic [63:0]  expected [RAY_TABLE];
+  logic [7:0]   leaf_counts [LEAF_TABLE];
+  logic [31:0]  scene [5];
+  logic [23:0]  root_index = '0;
+  int           node_first = 0;
+  int           node_count = 0;
+  int           leaf_total = 0;
+  int           ray_total = 0;
+
+  task automatic load_scene(input string name);
+    string prefix;
+    prefix = {cases, "/", name};
+    for (int index = 0; index < 5; index++) begin
+      scene[index] = 'x;
+    end
+    $readmemh({prefix, "_scene.hex"}, scene);
+    if ($isunknown(scene[4])) begin
+      fail($sformatf("cannot read %s_scene.hex", prefix));
+      finish_bench();
+    end
+    root_index = scene[0][23:0];
+    node_first = int'(scene[1]);
+    node_count = int'(scene[2]);
+    leaf_total = int'(scene[3]);
+    ray_total = int'(scene[4]);
+    for (int index = 0; index < LEAF_TABLE; index++) begin
+      leaf_counts[index] = '0;
+    end
+    for (int index = 0; index < RAY_TABLE; index++) begin
+      ray_state[index] = RAY_NEW;
+    end
+    $readmemh({prefix, "_leaves.hex"}, leaf_counts);
+    $readmemh({prefix, "_rays.hex"}, rays);
+    $readmemh({prefix, "_expect.hex"}, expected);
+    u_l1.load({prefix, "_nodes.hex"}, node_first, node_count);
+    u_rays.load({prefix, "_rays.hex"});
+    $display("%t scene %s: root %0d, %0d nodes, %0d leaves, %0d rays", $realtime, name, root_index,
+             node_count, leaf_total, ray_total);
+  endtask
+
+  // failures
+
+  int errors = 0;
+  logic finishing = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("%t ERROR %s", $realtime, message);
+  endtask
+
+  function automatic int error_total();
+    return errors + u_l1.errors + u_triangles.errors + u_rays.errors + u_results.errors + u_ahb.errors
+           + u_tap.errors;
+  endfunction
+
+  task automatic finish_bench();
+    int total;
+    if (finishing) begin
+      return;
+    end
+    finishing = 1'b1;
+    total = error_total();
+    $display("%t %s: %0d rays accepted, %0d completed, %0d dropped by reset, longest ray %0d cycles",
+             $realtime, test, accepted, completed, dropped, longest);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d check(s) failed in run %s", total, test);
+    end
+    $finish;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (!finishing && error_total() >= ERROR_LIMIT) begin
+      finish_bench();
+    end
+  end
+
+  // scoreboard
+
+  int           cycle = 0;
+  int           ray_state [RAY_TABLE];
+  int           queue_length [IDS];
+  int           queue_ray [IDS][2];
+  int           started_at [IDS];
+  logic [31:0]  t_limit [IDS];
+  logic         leaf_out [IDS];
+  int           leaf_visits [IDS];
+  logic         overdue [IDS];
+  int           held_id = -1;
+  int           accepted = 0;
+  int           completed = 0;
+  int           dropped = 0;
+  int           longest = 0;
+  int           ray_limit = 20000;
+  int           in_reset_edges = 0;
+  int           since_release = 0;
+  logic         credit_burst_seen = 1'b0;
+  int           credit_burst_left = 0;
+  logic         expect_root_fetch = 1'b1;
+  logic         no_ray_expected = 1'b0;
+  int           watched_start = -1;
+  int           watched_end = -1;
+  int           watched_rays_left = 0;
+  int           node_requests = 0;
+
+  initial begin
+    for (int id = 0; id < IDS; id++) begin
+      queue_length[id] = 0;
+      queue_ray[id][0] = 0;
+      queue_ray[id][1] = 0;
+      started_at[id] = 0;
+      t_limit[id] = '0;
+      leaf_out[id] = 1'b0;
+      leaf_visits[id] = 0;
+      overdue[id] = 1'b0;
+    end
+    for (int index = 0; index < RAY_TABLE; index++) begin
+      ray_state[index] = RAY_NEW;
+    end
+  end
+
+  function automatic int in_flight();
+    return accepted - completed - dropped;
+  endfunction
+
+  task automatic start_ray(input int id);
+    started_at[id] = cycle;
+    t_limit[id] = rays[queue_ray[id][0]][255:224];
+    leaf_out[id] = 1'b0;
+    leaf_visits[id] = 0;
+    overdue[id] = 1'b0;
+  endtask
+
+  task automatic drop_all();
+    for (int id = 0; id < IDS; id++) begin
+      for (int slot = 0; slot < queue_length[id]; slot++) begin
+        ray_state[queue_ray[id][slot]] = RAY_DROPPED;
+        dropped++;
+      end
+      queue_length[id] = 0;
+      leaf_out[id] = 1'b0;
+    end
+    held_id = -1;
+  endtask
+
+  task automatic take_result();
+    int          id;
+    int          index;
+    logic [63:0] word;
+    id = int'(result_id);
+    if (queue_length[id] == 0) begin
+      fail($sformatf("result for ray id %02h, which has no ray in flight", id));
+      return;
+    end
+    index = queue_ray[id][0];
+    word = expected[index];
+    if (leaf_out[id]) begin
+      fail($sformatf("result of ray %0d (id %02h) while its leaf request is outstanding", index, id));
+    end
+    if (result_t !== word[31:0] || result_hit !== word[32] || result_overflow !== word[33]) begin
+      fail($sformatf("ray %0d (id %02h): result t %08h hit %b overflow %b, expected t %08h hit %b overflow %b",
+                     index, id, result_t, result_hit, result_overflow, word[31:0], word[32], word[33]));
+    end
+    if (leaf_visits[id] != int'(word[63:48])) begin
+      fail($sformatf("ray %0d (id %02h): %0d leaf requests, expected %0d", index, id, leaf_visits[id],
+                     word[63:48]));
+    end
+    if (ray_state[index] != RAY_FLYING) begin
+      fail($sformatf("ray %0d (id %02h) completed twice", index, id));
+    end
+    ray_state[index] = RAY_DONE;
+    completed++;
+    if (cycle - started_at[id] > longest) begin
+      longest = cycle - started_at[id];
+    end
+    if (word[34]) begin
+      watched_end = cycle;
+      watched_rays_left = in_flight();
+      $display("%t watched ray %0d finished after %0d cycles, %0d rays still in flight", $realtime, index,
+               cycle - watched_start, watched_rays_left);
+    end
+    queue_ray[id][0] = queue_ray[id][1];
+    queue_length[id]--;
+    if (queue_length[id] > 0) begin
+      held_id = -1;
+      start_ray(id);
+    end
+  endtask
+
+  task automatic take_ray();
+    int id;
+    int index;
+    id = int'(ray_id);
+    index = u_rays.offer_index;
+    if (ray_data !== rays[index] || ray_state[index] != RAY_NEW || queue_length[id] > 1 || id >= LANES * 64) begin
+      fail($sformatf("testbench sent ray %0d on id %02h out of turn", index, id));
+      return;
+    end
+    if (no_ray_expected) begin
+      fail($sformatf("ray %0d (id %02h) accepted while BIST has been requested", index, id));
+    end
+    if (watched_start < 0 && expected[index][34]) begin
+      watched_start = cycle;
+    end
+    ray_state[index] = RAY_FLYING;
+    accepted++;
+    queue_ray[id][queue_length[id]] = index;
+    queue_length[id]++;
+    if (queue_length[id] == 1) begin
+      start_ray(id);
+    end else begin
+      held_id = id;
+    end
+  endtask
+
+  task automatic take_leaf_request();
+    int          id;
+    int          index;
+    logic [31:0] offset;
+    logic [31:0] leaf;
+    id = int'(leaf_req_id);
+    if (queue_length[id] == 0) begin
+      fail($sformatf("leaf request for ray id %02h, which has no ray in flight", id));
+      return;
+    end
+    index = queue_ray[id][0];
+    if (leaf_out[id]) begin
+      fail($sformatf("second leaf request of ray %0d (id %02h)", index, id));
+    end
+    if (leaf_req_ray[223:0] !== rays[index][223:0]) begin
+      fail($sformatf("leaf request of ray %0d (id %02h) carries another ray record", index, id));
+    end
+    if (leaf_req_ray[255:224] !== t_limit[id]) begin
+      fail($sformatf("leaf request of ray %0d (id %02h) has t_max %08h, expected %08h", index, id,
+                     leaf_req_ray[255:224], t_limit[id]));
+    end
+    offset = leaf_req_addr - leaf_base;
+    leaf = offset >> 6;
+    if (offset[5:0] != 0 || leaf >= 32'(leaf_total) || leaf_counts[leaf[9:0]] == 0
+        || leaf_counts[leaf[9:0]][3:0] != leaf_req_count) begin
+      fail($sformatf("leaf request of ray %0d (id %02h): address %08h count %0d is no leaf of the scene (LEAF_BASE %08h)",
+                     index, id, leaf_req_addr, leaf_req_count, leaf_base));
+    end
+    leaf_out[id] = 1'b1;
+    leaf_visits[id]++;
+  endtask
+
+  task automatic take_leaf_return();
+    int id;
+    id = int'(leaf_rsp_id);
+    if (!leaf_out[id]) begin
+      fail($sformatf("leaf return for ray id %02h taken with no request outstanding", id));
+      return;
+    end
+    leaf_out[id] = 1'b0;
+    if (leaf_rsp_hit) begin
+      t_limit[id] = leaf_rsp_t;
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      // registered outputs fall at the first edge in reset, so they are checked from the second
+      if (in_reset_edges > 0) begin
+        if (ray_ready !== 1'b0 || leaf_rsp_ready !== 1'b0) begin
+          fail($sformatf("ready high in reset: ray_ready %b leaf_rsp_ready %b", ray_ready, leaf_rsp_ready));
+        end
+        if (node_rsp_credit !== 1'b0) begin
+          fail("node_rsp_credit high in reset");
+        end
+        if (result_valid !== 1'b0 || node_req_valid !== 1'b0 || leaf_req_valid !== 1'b0) begin
+          fail($sformatf("valid in reset: result %b node request %b leaf request %b", result_valid,
+                         node_req_valid, leaf_req_valid));
+        end
+      end
+      if (in_reset_edges == 0) begin
+        drop_all();
+      end
+      in_reset_edges++;
+      since_release = 0;
+      credit_burst_seen = 1'b0;
+      credit_burst_left = 0;
+      expect_root_fetch = 1'b1;
+    end else begin
+      in_reset_edges = 0;
+      since_release++;
+
+      // credits: none in the first ten cycles, then a burst of eight
+      if (node_rsp_credit !== 1'b0 && node_rsp_credit !== 1'b1) begin
+        fail("node_rsp_credit is unknown");
+      end
+      if (since_release <= 10 && node_rsp_credit) begin
+        fail($sformatf("credit returned in cycle %0d after core_rst_n rose", since_release));
+      end
+      if (credit_burst_left > 0) begin
+        if (!node_rsp_credit) begin
+          fail($sformatf("initial credit burst broken after %0d credits", 8 - credit_burst_left));
+        end
+        credit_burst_left--;
+      end else if (!credit_burst_seen && node_rsp_credit) begin
+        credit_burst_seen = 1'b1;
+        credit_burst_left = 7;
+      end
+
+      // ray held behind an id in flight
+      if (held_id >= 0 && ray_ready) begin
+        fail($sformatf("ray_ready high while a ray on id %02h waits for its earlier result", held_id));
+      end
+
+      if (result_valid && result_ready) begin
+        take_result();
+      end
+      if (ray_valid && ray_ready) begin
+        take_ray();
+      end
+      if (leaf_rsp_valid && leaf_rsp_ready) begin
+        take_leaf_return();
+      end
+      if (leaf_req_valid && leaf_req_ready) begin
+        take_leaf_request();
+      end
+      if (node_req_valid && node_req_ready) begin
+        node_requests++;
+        if (expect_root_fetch) begin
+          expect_root_fetch = 1'b0;
+          if (node_req_addr !== node_base + 32'({root_index, 6'b0})) begin
+            fail($sformatf("first node request %08h is not the root %08h", node_req_addr,
+                           node_base + 32'({root_index, 6'b0})));
+          end
+        end
+      end
+
+      if (cycle % 64 == 0) begin
+        for (int id = 0; id < IDS; id++) begin
+          if (queue_length[id] > 0 && !overdue[id] && cycle - started_at[id] > ray_limit) begin
+            overdue[id] = 1'b1;
+            fail($sformatf("ray %0d (id %02h) in flight for more than %0d cycles", queue_ray[id][0], id,
+                           ray_limit));
+          end
+        end
+      end
+    end
+  end
+
+  // steps shared by the runs
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(input int count);
+    repeat (count) @(posedge fabric_clk);
+  endtask
+
+  task automatic wait_configured();
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      u_ahb.read(REG_STATUS, status);
+      if (status[0] == 1'b0) begin
+        return;
+      end
+    end
+    fail("STATUS.PENDING stays high");
+  endtask
+
+  task automatic configure(input logic [31:0] node_value, input logic [31:0] leaf_value,
+                           input logic [23:0] root_value);
+    u_ahb.write(REG_NODE_BASE, node_value);
+    u_ahb.write(REG_LEAF_BASE, leaf_value);
+    u_ahb.write(REG_ROOT_INDEX, {8'b0, root_value});
+    wait_configured();
+    node_base = {node_value[31:6], 6'b0};
+    leaf_base = {leaf_value[31:6], 6'b0};
+    expect_root_fetch = 1'b1;
+  endtask
+
+  task automatic send_rays(input int first, input int count);
+    u_rays.next_ray = first;
+    u_rays.last_ray = first + count;
+    u_rays.enable = 1'b1;
+  endtask
+
+  // waits until every ray handed to the source has been sent and has finished
+  task automatic drain(input int limit);
+    int start;
+    start = cycle;
+    while (u_rays.next_ray < u_rays.last_ray || ray_valid || in_flight() > 0) begin
+      @(posedge core_clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("rays not finished after %0d cycles: %0d in flight, %0d left to send", limit,
+                       in_flight(), u_rays.last_ray - u_rays.next_ray));
+        finish_bench();
+      end
+    end
+    u_rays.enable = 1'b0;
+    core_cycles(40);
+    check_idle();
+  endtask
+
+  task automatic check_idle();
+    if (u_l1.credits != 8 || u_l1.outstanding != 0) begin
+      fail($sformatf("idle unit: the L1 holds %0d credits with %0d responses unreturned, expected 8 and 0",
+                     u_l1.credits, u_l1.outstanding));
+    end
+    if (result_valid || node_req_valid || leaf_req_valid) begin
+      fail("idle unit still offers a result or a request");
+    end
+  endtask
+
+  task automatic check_all_done(input int first, input int count);
+    int missing;
+    missing = 0;
+    for (int index = first; index < first + count; index++) begin
+      if (ray_state[index] != RAY_DONE && ray_state[index] != RAY_DROPPED) begin
+        missing++;
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%0d rays of %0d..%0d never completed", missing, first, first + count - 1));
+    end
+  endtask
+
+  task automatic set_traffic(input int stress);
+    // stress 0: every port always ready; 1: moderate; 2: heavy back-pressure
+    u_l1.reorder = stress > 0;
+    u_l1.latency_min = stress > 0 ? 1 : 20;
+    u_l1.latency_max = stress > 0 ? 100 : 20;
+    u_l1.lane_skew = stress > 0 ? 9 : 0;
+    u_l1.ready_percent = stress > 1 ? 70 : (stress > 0 ? 90 : 100);
+    u_l1.stall_permille = stress > 1 ? 2 : 0;
+    u_l1.stall_min = 5;
+    u_l1.stall_max = 60;
+    u_triangles.reorder = stress > 0;
+    u_triangles.latency_min = stress > 0 ? 1 : 2;
+    u_triangles.latency_max = stress > 0 ? 40 : 2;
+    u_triangles.ready_percent = stress > 1 ? 60 : (stress > 0 ? 85 : 100);
+    u_triangles.stall_permille = stress > 1 ? 2 : 0;
+    u_triangles.stall_min = 200;
+    u_triangles.stall_max = 1200;
+    u_triangles.drop_percent = stress > 1 ? 40 : 0;
+    u_triangles.return_percent = stress > 1 ? 70 : 100;
+    u_results.ready_percent = stress > 1 ? 70 : (stress > 0 ? 90 : 100);
+    u_results.stall_permille = stress > 1 ? 2 : 0;
+    u_results.stall_min = 10;
+    u_results.stall_max = 300;
+    u_rays.gap_percent = stress > 1 ? 30 : (stress > 0 ? 10 : 0);
+    u_rays.reuse_percent = stress > 1 ? 3 : 0;
+  endtask
+
+  task automatic reset_core(input int length);
+    // asserted and released away from the clock edges, as the pin is asynchronous
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    core_cycles(length);
+    #(core_period * 0.6);
+    core_rst_n = 1'b1;
+  endtask
+
+  // TAP access
+
+  task automatic tap_check_idcode();
+    logic [63:0] captured;
+    u_tap.shift_dr(64'h0, 32, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE reads %08h, expected %08h", captured[31:0], IDCODE));
+    end
+  endtask
+
+  task automatic bist_request(input logic value);
+    logic [63:0] captured;
+    u_tap.instruction(IR_BIST_CTRL);
+    u_tap.shift_dr({63'b0, value}, 1, captured);
+  endtask
+
+  task automatic bist_status(output logic [28:0] status);
+    logic [63:0] captured;
+    u_tap.instruction(IR_BIST_STATUS);
+    u_tap.shift_dr(64'h0, 29, captured);
+    status = captured[28:0];
+  endtask
+
+  task automatic bist_wait(output logic [28:0] status);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      bist_status(status);
+      if (status[0] === 1'b1) begin
+        return;
+      end
+      #2000;
+    end
+    fail("BIST done never set");
+  endtask
+
+  task automatic bist_check(input logic [28:0] status, input logic [11:0] expected_fail);
+    int cycles;
+    cycles = int'(status[28:13]);
+    if (status[0] !== 1'b1 || status[12:1] !== expected_fail) begin
+      fail($sformatf("BIST_STATUS done %b fail %03h, expected done 1 fail %03h", status[0], status[12:1],
+                     expected_fail));
+    end
+    if (cycles < 1280 || cycles >= 20000) begin
+      fail($sformatf("BIST took %0d cycles, outside 1280 to 19999", cycles));
+    end
+  endtask
+
+  // ray_ready must fall within a tck period and a few core cycles of the start bit's update
+  task automatic expect_drain_after_request();
+    realtime update;
+    update = u_tap.update_time;
+    while ($realtime < update + 20.0 + 16 * core_period) begin
+      @(posedge core_clk);
+    end
+    no_ray_expected = 1'b1;
+  endtask
+
+  task automatic release_test_reset();
+    logic seen;
+    trst_n = 1'b0;
+    #45;
+    trst_n = 1'b1;
+    #15;
+    u_tap.step(1'b0, 1'b0, seen);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    int fills_start [4];
+    int fills_end [4];
+    int waits_start;
+    int slowest;
+    int first_cycle;
+    realtime window_start;
+    realtime window_end;
+
+    load_scene("deep");
+    configure(32'h4000_0000, 32'h6000_0000, root_index);
+    set_traffic(0);
+    u_l1.latency_min = 100;
+    u_l1.latency_max = 100;
+    u_triangles.latency_min = 4;
+    u_triangles.latency_max = 4;
+    send_rays(0, ray_total);
+
+    while (accepted == 0) begin
+      @(posedge core_clk);
+    end
+    first_cycle = cycle;
+    core_cycles(2000);
+    window_start = $realtime;
+    waits_start = u_l1.credit_waits;
+    for (int lane = 0; lane < 4; lane++) begin
+      fills_start[lane] = u_l1.fills[lane];
+    end
+    core_cycles(1000);
+    window_end = $realtime;
+    for (int lane = 0; lane < 4; lane++) begin
+      fills_end[lane] = u_l1.fills[lane];
+    end
+    if (u_rays.next_ray >= u_rays.last_ray) begin
+      fail("the workload ran out of new rays inside its window");
+    end
+    $display("%t %0d cycles of the window had a node response due but no credit", $realtime,
+             u_l1.credit_waits - waits_start);
+
+    slowest = 1 << 30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%t lane %0d: %0d box visits in 1000 cycles", $realtime, lane, fills_end[lane] - fills_start[lane]);
+      if (fills_end[lane] - fills_start[lane] < slowest) begin
+        slowest = fills_end[lane] - fills_start[lane];
+      end
+    end
+    $display("FIGURE lane_visits_per_kcycle %0d", slowest);
+    $display("FIGURE workload_start_ns %0.1f", window_start);
+    $display("FIGURE workload_end_ns %0.1f", window_end);
+
+    drain(200000);
+    check_all_done(0, ray_total);
+  endtask
+
+  task automatic run_random();
+    logic [31:0] node_value;
+    logic [31:0] leaf_value;
+    u_l1.seed(seed);
+    u_triangles.seed(seed * 3);
+    u_results.seed(seed * 5);
+    u_rays.seed(seed * 7);
+    set_traffic(2);
+    ray_limit = 40000;
+
+    // addresses wrap past 2^32 with the second seed
+    load_scene("general");
+    node_value = seed[0] ? 32'h1234_5600 : 32'hFFFF_F000 - 32'(node_first) * 64;
+    leaf_value = seed[0] ? 32'h8000_0040 : 32'hFFFF_E000;
+    configure(node_value, leaf_value, root_index);
+    send_rays(0, ray_total);
+    drain(300000);
+    check_all_done(0, ray_total);
+
+    load_scene("overflow");
+    configure(node_value ^ 32'h0100_0000, leaf_value ^ 32'h0010_0000, root_index);
+    send_rays(0, ray_total);
+    drain(300000);
+    check_all_done(0, ray_total);
+  endtask
+
+  task automatic run_starve();
+    load_scene("starve");
+    configure(32'h0200_0000, 32'h0300_0000, root_index);
+    set_traffic(0);
+    send_rays(0, ray_total);
+    drain(200000);
+    check_all_done(0, ray_total);
+    if (watched_start < 0 || watched_end < 0) begin
+      fail("the leaf-bound ray was not seen");
+    end else begin
+      if (watched_end - watched_start > 2000) begin
+        fail($sformatf("the leaf-bound ray took %0d cycles under box traffic, more than 2000",
+                       watched_end - watched_start));
+      end
+      if (watched_rays_left < LANES * 16) begin
+        fail($sformatf("only %0d box rays were in flight when the leaf-bound ray finished", watched_rays_left));
+      end
+    end
+  endtask
+
+  task automatic run_core_reset();
+    int batch;
+    load_scene("general");
+    configure(32'h0040_0000, 32'h0080_0000, root_index);
+    u_l1.seed(seed);
+    u_triangles.seed(seed + 11);
+    u_results.seed(seed + 13);
+    u_rays.seed(seed + 17);
+    set_traffic(1);
+    send_rays(0, ray_total);
+
+    for (int round = 0; round < 3; round++) begin
+      core_cycles(900 + 500 * round);
+      if (in_flight() == 0) begin
+        fail("no rays in flight at the core reset");
+      end
+      // the next ray is on the port in the first cycle after the release
+      u_rays.gap_percent = 0;
+      reset_core(3 + round * 2);
+      $display("%t core reset %0d done, %0d rays dropped so far", $realtime, round, dropped);
+      core_cycles(30);
+      u_rays.gap_percent = 10;
+    end
+    drain(200000);
+    check_all_done(0, ray_total);
+    if (dropped == 0) begin
+      fail("the core resets dropped no ray");
+    end
+  endtask
+
+  task automatic fabric_reset_after(input int fabric_edges);
+    fabric_cycles(fabric_edges);
+    #0.3;
+    fabric_rst_n = 1'b0;
+  endtask
+
+  // a write in the first cycle after the release: its address phase is
+  // driven at the last edge in reset and sampled at the first edge after it
+  task automatic fabric_release_with_write(input logic [11:0] addr, input logic [31:0] value);
+    int ticket;
+    logic resp;
+    logic [31:0] rdata;
+    int waits;
+    fabric_cycles(2);
+    #0.1;
+    u_ahb.post(1'b1, 2'b10, 1'b1, addr, 3'd2, value, ticket);
+    @(posedge fabric_clk);
+    #0.2;
+    fabric_rst_n = 1'b1;
+    u_ahb.collect(ticket, resp, rdata, waits);
+    if (resp) begin
+      fail($sformatf("write of %03h in the first cycle after the fabric reset gave ERROR", addr));
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    logic [31:0] node_value;
+    logic [31:0] leaf_value;
+    int ticket;
+    logic resp;
+    logic [31:0] rdata;
+    int waits;
+    int next;
+
+    load_scene("general");
+    configure(32'h0500_0000, 32'h0600_0000, root_index);
+    u_l1.seed(seed);
+    u_triangles.seed(seed + 1);
+    u_results.seed(seed + 2);
+    u_rays.seed(seed + 3);
+    set_traffic(1);
+
+    // rays in flight through a reset that cuts a handshake rewriting the same values
+    send_rays(0, 64);
+    core_cycles(600);
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0500_0000, ticket);
+    u_ahb.collect(ticket, resp, rdata, waits);
+    fabric_reset_after(1);
+    fabric_release_with_write(REG_LEAF_BASE, 32'h0600_0000);
+    u_ahb.expect_read(REG_NODE_BASE, 32'h0);
+    u_ahb.expect_read(REG_ROOT_INDEX, 32'h0);
+    u_ahb.expect_read(REG_ID, BLOCK_ID);
+    drain(100000);
+    check_all_done(0, 64);
+
+    // a reset at each fabric cycle of a handshake; later rays show the applied values
+    next = 64;
+    for (int edge_count = 0; edge_count < 12; edge_count++) begin
+      node_value = 32'h1000_0000 * (edge_count + 1) + 32'h0004_0000;
+      leaf_value = 32'h0800_0000 * (edge_count + 1) + 32'h0000_2000;
+      u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, node_value, ticket);
+      u_ahb.collect(ticket, resp, rdata, waits);
+      fabric_reset_after(edge_count);
+      fabric_release_with_write(REG_LEAF_BASE, leaf_value);
+      wait_configured();
+      u_ahb.expect_read(REG_NODE_BASE, 32'h0);
+      u_ahb.expect_read(REG_LEAF_BASE, leaf_value);
+      u_ahb.expect_read(REG_ROOT_INDEX, 32'h0);
+      node_base = node_value;
+      leaf_base = leaf_value;
+      expect_root_fetch = 1'b1;
+      send_rays(next, 12);
+      drain(100000);
+      next += 12;
+    end
+    check_all_done(0, next);
+  endtask
+
+  task automatic run_tap_reset();
+    logic [28:0] status;
+    load_scene("general");
+    configure(32'h0700_0000, 32'h0900_0000, root_index);
+    u_l1.seed(seed);
+    u_triangles.seed(seed + 5);
+    u_results.seed(seed + 6);
+    u_rays.seed(seed + 7);
+    set_traffic(1);
+    u_rays.gap_percent = 0;
+    release_test_reset();
+    tap_check_idcode();
+
+    send_rays(0, 200);
+    core_cycles(800);
+    bist_request(1'b1);
+    expect_drain_after_request();
+    $display("%t BIST requested, %0d rays in flight", $realtime, in_flight());
+    while (in_flight() > 0) begin
+      @(posedge core_clk);
+    end
+    $display("%t rays drained", $realtime);
+    core_cycles(300);
+    $display("%t test reset", $realtime);
+
+    // test reset with tck stopped low, during the March; it clears the start bit
+    @(negedge tck);
+    tck_run = 1'b0;
+    #35;
+    trst_n = 1'b0;
+    no_ray_expected = 1'b0;
+    #50;
+    trst_n = 1'b1;
+    #25;
+    tck_run = 1'b1;
+    u_tap.step(1'b0, 1'b0, status[0]);
+    tap_check_idcode();
+
+    drain(200000);
+    check_all_done(0, 200);
+
+    bist_request(1'b1);
+    expect_drain_after_request();
+    bist_wait(status);
+    bist_check(status, 12'h0);
+    bist_request(1'b0);
+    no_ray_expected = 1'b0;
+    send_rays(200, 60);
+    drain(100000);
+    check_all_done(200, 60);
+  endtask
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    int          tickets [4];
+    logic        resp;
+    int          waits;
+
+    // reset values
+    u_ahb.expect_read(REG_ID, BLOCK_ID);
+    u_ahb.expect_read(REG_NODE_BASE, 32'h0);
+    u_ahb.expect_read(REG_LEAF_BASE, 32'h0);
+    u_ahb.expect_read(REG_ROOT_INDEX, 32'h0);
+    u_ahb.expect_read(REG_STATUS, 32'h0);
+
+    // field widths
+    u_ahb.write(REG_NODE_BASE, 32'hFFFF_FFFF);
+    u_ahb.write(REG_LEAF_BASE, 32'h1234_5678);
+    u_ahb.write(REG_ROOT_INDEX, 32'hFFFF_FFFF);
+    wait_configured();
+    u_ahb.expect_read(REG_NODE_BASE, 32'hFFFF_FFC0);
+    u_ahb.expect_read(REG_LEAF_BASE, 32'h1234_5640);
+    u_ahb.expect_read(REG_ROOT_INDEX, 32'h00FF_FFFF);
+
+    // ERROR responses change nothing
+    u_ahb.write(REG_ID, 32'h0, 1'b1);
+    u_ahb.write(REG_STATUS, 32'h1, 1'b1);
+    u_ahb.write(12'h014, 32'h1, 1'b1);
+    u_ahb.write(12'h800, 32'h1, 1'b1);
+    u_ahb.write(12'h006, 32'h1, 1'b1);
+    u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd0);
+    u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd1);
+    u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd3);
+    u_ahb.read(12'h014, data, 1'b1);
+    u_ahb.read(12'hFFC, data, 1'b1);
+    u_ahb.read(REG_ID, data, 1'b1, 3'd0);
+    u_ahb.read(REG_ID, data, 1'b1, 3'd1);
+    u_ahb.expect_read(REG_ID, BLOCK_ID);
+    u_ahb.expect_read(REG_STATUS, 32'h0);
+    u_ahb.expect_read(REG_NODE_BASE, 32'hFFFF_FFC0);
+
+    // IDLE, BUSY and unselected transfers are not transfers
+    u_ahb.post(1'b1, 2'b00, 1'b1, REG_NODE_BASE, 3'd2, 32'h0, tickets[0]);
+    u_ahb.post(1'b1, 2'b01, 1'b1, REG_NODE_BASE, 3'd2, 32'h0, tickets[1]);
+    u_ahb.post(1'b0, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0, tickets[2]);
+    for (int index = 0; index < 3; index++) begin
+      u_ahb.collect(tickets[index], resp, data, waits);
+      if (resp || waits != 0) begin
+        fail("a transfer that was not started got ERROR or wait states");
+      end
+    end
+    u_ahb.expect_read(REG_NODE_BASE, 32'hFFFF_FFC0);
+    u_ahb.expect_read(REG_STATUS, 32'h0);
+
+    // back-to-back writes: PENDING and wait states, applied in order
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0A00_0000, tickets[0]);
+    u_ahb.post(1'b1, 2'b10, 1'b0, REG_STATUS, 3'd2, 32'h0, tickets[1]);
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0B00_0000, tickets[2]);
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_LEAF_BASE, 3'd2, 32'h0C00_0000, tickets[3]);
+    u_ahb.collect(tickets[0], resp, data, waits);
+    u_ahb.collect(tickets[1], resp, data, waits);
+    if (resp || data !== 32'h1 || waits != 0) begin
+      fail($sformatf("STATUS read just after a write gave %08h with %0d wait states, expected PENDING and none",
+                     data, waits));
+    end
+    u_ahb.collect(tickets[2], resp, data, waits);
+    if (resp || waits == 0) begin
+      fail("a write while PENDING was high took no wait state");
+    end
+    u_ahb.collect(tickets[3], resp, data, waits);
+    if (resp || waits == 0) begin
+      fail("the third write in a row took no wait state");
+    end
+    wait_configured();
+    u_ahb.expect_read(REG_NODE_BASE, 32'h0B00_0000);
+    u_ahb.expect_read(REG_LEAF_BASE, 32'h0C00_0000);
+
+    // the applied copy is what rays use
+    load_scene("general");
+    u_ahb.write(REG_ROOT_INDEX, {8'b0, root_index});
+    wait_configured();
+    node_base = 32'h0B00_0000;
+    leaf_base = 32'h0C00_0000;
+    expect_root_fetch = 1'b1;
+    set_traffic(0);
+    send_rays(0, 24);
+    drain(50000);
+    check_all_done(0, 24);
+  endtask
+
+  task automatic run_bist(input logic [11:0] expected_fail);
+    logic [28:0] status;
+    logic [63:0] captured;
+    logic [3:0]  codes [4];
+    codes[0] = IR_BYPASS;
+    codes[1] = IR_EXTEST;
+    codes[2] = IR_SAMPLE;
+    codes[3] = 4'b0111;
+
+    release_test_reset();
+    tap_check_idcode();
+    u_tap.go_idle();
+    tap_check_idcode();
+
+    // bypass: one bit that captures 0
+    for (int index = 0; index < 4; index++) begin
+      u_tap.instruction(codes[index]);
+      u_tap.shift_dr(64'h0000_0000_0000_00B5, 9, captured);
+      if (captured[8:0] !== 9'h16A) begin
+        fail($sformatf("instruction %b: bypass shifted out %03h, expected 16a", codes[index], captured[8:0]));
+      end
+    end
+    u_tap.instruction(IR_IDCODE);
+    tap_check_idcode();
+
+    bist_status(status);
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("BIST_STATUS done is %b before any run", status[0]));
+    end
+
+    load_scene("general");
+    configure(32'h0D00_0000, 32'h0E00_0000, root_index);
+    set_traffic(0);
+    if (expected_fail == 0) begin
+      send_rays(0, 32);
+      drain(50000);
+    end
+
+    bist_request(1'b1);
+    expect_drain_after_request();
+    bist_wait(status);
+    bist_check(status, expected_fail);
+    if (expected_fail == 0) begin
+      $display("FIGURE bist_cycles %0d", status[28:13]);
+    end
+    u_tap.instruction(IR_BIST_CTRL);
+    u_tap.shift_dr(64'h1, 1, captured);
+    if (captured[0] !== 1'b1) begin
+      fail("BIST_CTRL does not capture the start bit");
+    end
+    bist_status(status);
+    bist_check(status, expected_fail);
+
+    bist_request(1'b0);
+    no_ray_expected = 1'b0;
+
+    // a faulty memory would corrupt later rays
+    if (expected_fail == 0) begin
+      send_rays(32, 32);
+      drain(50000);
+      check_all_done(32, 32);
+    end
+  endtask
+
+  task automatic run_bist_busy();
+    logic [28:0] status;
+    load_scene("general");
+    configure(32'h0F00_0000, 32'h1100_0000, root_index);
+    u_l1.seed(seed);
+    u_triangles.seed(seed + 1);
+    u_results.seed(seed + 2);
+    u_rays.seed(seed + 3);
+    set_traffic(1);
+    u_rays.gap_percent = 0;
+    release_test_reset();
+    send_rays(0, ray_total);
+    core_cycles(700);
+    if (!ray_valid) begin
+      fail("no ray on the port when BIST was requested");
+    end
+    bist_request(1'b1);
+    expect_drain_after_request();
+    bist_wait(status);
+    bist_check(status, 12'h0);
+    if (!ray_valid) begin
+      fail("ray_valid fell while BIST ran");
+    end
+    bist_request(1'b0);
+    no_ray_expected = 1'b0;
+    drain(200000);
+    check_all_done(0, ray_total);
+  endtask
+
+  // main
+
+  initial begin
+    realtime limit;
+    int      fail_bit;
+
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", cases));
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    $display("%t run %s, seed %0d, core_clk %0.3f ns, cases from %s", $realtime, test, seed, core_period, cases);
+
+    // global watchdog
+    limit = 2_000_000;
+    fork
+      begin
+        #(limit);
+        fail($sformatf("run %s did not end within %0.0f ns", test, limit));
+        finish_bench();
+      end
+    join_none
+
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    trst_n = 1'b0;
+    core_cycles(5);
+    #0.3;
+    fabric_rst_n = 1'b1;
+    #0.4;
+    core_rst_n = 1'b1;
+    core_cycles(30);
+
+    case (test)
+      "workload":     run_workload();
+      "random":       run_random();
+      "starve":       run_starve();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "tap_reset":    run_tap_reset();
+      "ahb":          run_ahb();
+      "bist":         run_bist(12'h0);
+      "bist_busy":    run_bist_busy();
+      "bist_fault": begin
+        if (!$value$plusargs("fail_bit=%d", fail_bit)) begin
+          fail("bist_fault needs +fail_bit=N with +ram_fault=NAME");
+          fail_bit = 0;
+        end
+        run_bist(12'(1) << fail_bit);
+      end
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+
+    finish_bench();
+  end
+
+endmodule
