@@ -16,41 +16,48 @@ module slab_offset (
 );
 
   // aligned sum of the larger and smaller magnitude
+  logic        base_later;
   logic        base_larger;
   logic        subtract;
-  logic [23:0] large_significand;
-  logic [23:0] small_significand;
-  logic [7:0]  large_exponent;
-  logic [7:0]  small_exponent;
+  logic [23:0] base_significand;
+  logic [23:0] origin_significand;
+  logic [23:0] later_significand;
+  logic [23:0] earlier_significand;
+  logic [7:0]  later_exponent;
   logic [7:0]  distance;
+  logic [25:0] large_window;
   logic [25:0] small_window;
   logic        small_lost;
   logic [25:0] sum;
 
   always_comb begin
-    base_larger = base[30:0] >= origin[30:0];
+    base_significand = {base[30:23] != 8'd0, base[22:0]};
+    origin_significand = {origin[30:23] != 8'd0, origin[22:0]};
     subtract = base[31] == origin[31];
-    if (base_larger) begin
-      large_significand = {base[30:23] != 8'd0, base[22:0]};
-      small_significand = {origin[30:23] != 8'd0, origin[22:0]};
-      large_exponent = base[30:23];
-      small_exponent = origin[30:23];
-    end else begin
-      large_significand = {origin[30:23] != 8'd0, origin[22:0]};
-      small_significand = {base[30:23] != 8'd0, base[22:0]};
-      large_exponent = origin[30:23];
-      small_exponent = base[30:23];
-    end
-    distance = large_exponent - small_exponent;
+
+    // The shift waits only for the exponent compare. Equal exponents shift
+    // nothing, and the full compare then orders the operands.
+    base_later = base[30:23] >= origin[30:23];
+    base_larger = base[30:0] >= origin[30:0];
+    later_significand = base_later ? base_significand : origin_significand;
+    earlier_significand = base_later ? origin_significand : base_significand;
+    later_exponent = base_later ? base[30:23] : origin[30:23];
+    distance = base_later ? base[30:23] - origin[30:23] : origin[30:23] - base[30:23];
 
     // one guard bit, then a sticky bit for the bits shifted out
-    small_window = {1'b0, small_significand, 1'b0} >> distance;
-    small_lost = (|small_significand) & ({3'd0, trailing_zeros_24(small_significand)} + 8'd1 < distance);
-    sum = {1'b0, large_significand, 1'b0};
+    small_window = {1'b0, earlier_significand, 1'b0} >> distance;
+    small_lost = (|earlier_significand) & ({3'd0, trailing_zeros_24(earlier_significand)} + 8'd1 < distance);
+    small_window[0] = small_window[0] | small_lost;
+    large_window = {1'b0, later_significand, 1'b0};
+    if (base_later != base_larger) begin
+      large_window = small_window;
+      small_window = {1'b0, later_significand, 1'b0};
+    end
+
     if (subtract) begin
-      sum = sum - (small_window | {25'd0, small_lost});
+      sum = large_window - small_window;
     end else begin
-      sum = sum + (small_window | {25'd0, small_lost});
+      sum = large_window + small_window;
     end
   end
 
@@ -62,8 +69,8 @@ module slab_offset (
 
   always_ff @(posedge clk) begin
     sum_q <= sum;
-    exponent_q <= large_exponent;
-    negative_q <= (base_larger ? base[31] : ~origin[31]) & (sum != 26'd0);
+    exponent_q <= later_exponent;
+    negative_q <= base_larger ? base[31] : ~origin[31];
     scale_q <= scale;
     swap_q <= inverse_negative;
   end
@@ -114,7 +121,7 @@ module slab_offset (
 
   always_ff @(posedge clk) begin
     swap <= swap_q;
-    negative <= negative_q;
+    negative <= negative_q & (sum_q != 26'd0);
     near_significand <= inexact & near_up ? incremented : {1'b0, truncated};
     far_significand <= inexact & ~near_up ? incremented : {1'b0, truncated};
     fine <= fine_grid;
