@@ -167,6 +167,20 @@ namespace eval scan {
     return [lmap entry $order { lindex $entry 2 }]
   }
 
+  # groups of at most limit {iterm x y} items, halved along the wider side
+  proc partition {items limit} {
+    if { [llength $items] <= $limit } {
+      return [list $items]
+    }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set index [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set sorted [lsort -real -index $index $items]
+    set middle [expr { [llength $sorted] / 2 }]
+    return [concat [partition [lrange $sorted 0 $middle-1] $limit] [partition [lrange $sorted $middle end] $limit]]
+  }
+
   # windowed 2-opt, both ends fixed
   proc untangle {order} {
     variable location
@@ -397,7 +411,6 @@ for { set strip 0 } { $strip < $chain_count } { incr strip } {
 }
 
 # stitch
-set vt [lindex [split [[[lindex $flops 0] getMaster] getName] _] end]
 set description {}
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set in_port [$block findBTerm scan_in\[$chain\]]
@@ -432,7 +445,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       # The latch is clocked by the launching flop and open while its clock is
       # low, so the capturing domain sees the bit half a cycle later.
       set launch_domain $domain_of($previous)
-      set latch_master [expr { [string match *:fall $launch_domain] ? "DHLx1_ASAP7_75t_$vt" : "DLLx1_ASAP7_75t_$vt" }]
+      set latch_master [expr { [string match *:fall $launch_domain] ? "DHLx1_ASAP7_75t_L" : "DLLx1_ASAP7_75t_L" }]
       set name scan_lockup_${chain}_$position
       set latch [odb::dbInst_create $block [$db findMaster $latch_master] $name]
       set first [lindex $group 0]
@@ -494,7 +507,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     }
     set tie_inst [[$tied getFirstOutput] getInst]
     odb::dbInst_destroy $tie_inst
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] scan_out_buffer_$chain]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
     lassign [[lindex [lindex $chain_groups($chain) end] end] getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -511,6 +524,77 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   set chain_summary($chain) [list $flop_total $parity]
 }
+
+# scan_en tree
+# The enable reaches every scan flop and clock gate through a tree clustered
+# by placement, 32 loads a leaf and eight branches above, so that repair only
+# has to mend the long upper nets.
+set enable_root [[$block findBTerm scan_en] getNet]
+while { 1 } {
+  set loads [lmap iterm [$enable_root getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  if { [llength $loads] != 1 || [scan::kind [[lindex $loads 0] getInst]] != "buffer" } {
+    break
+  }
+  set enable_root [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+}
+set enable_sinks {}
+set pending [list [list $enable_root 0]]
+while { [llength $pending] > 0 } {
+  lassign [lindex $pending end] net inverted
+  set pending [lreplace $pending end end]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inst_kind [scan::kind $inst]
+    if { $inst_kind in {buffer inverter} } {
+      lappend pending [list [[$inst getFirstOutput] getNet] [expr { $inverted ^ ($inst_kind == "inverter") }]]
+      continue
+    }
+    if { $inverted } {
+      error "scan stitch: [$inst getName] takes scan_en inverted"
+    }
+    set box [$inst getBBox]
+    lappend enable_sinks [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  if { $net != $enable_root } {
+    set driver [[$net getFirstOutput] getInst]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+foreach sink $enable_sinks {
+  [lindex $sink 0] disconnect
+}
+set nodes $enable_sinks
+set limit 32
+set master BUFx4f_ASAP7_75t_L
+set tree_buffers 0
+while { [llength $nodes] > 1 || $tree_buffers == 0 } {
+  set parents {}
+  foreach group [scan::partition $nodes $limit] {
+    set x [expr { [tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / [llength $group] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap node $group { lindex $node 2 }]] / [llength $group] }]
+    incr tree_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster $master] scan_en_buffer_$tree_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_tree_$tree_buffers]
+    [$buffer findITerm Y] connect $net
+    foreach node $group {
+      [lindex $node 0] connect $net
+    }
+    lappend parents [list [$buffer findITerm A] $x $y]
+  }
+  set nodes $parents
+  set limit 8
+  set master BUFx8_ASAP7_75t_L
+}
+[lindex $nodes 0 0] connect $enable_root
 
 # chain description
 set path $::env(RESULTS_DIR)/scan_chains.txt
@@ -544,4 +628,5 @@ close $file
 
 set lengths [lmap chain [lsort -integer [array names chain_summary]] { lindex $chain_summary($chain) 0 }]
 puts "scan stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockup_count lockup latches, [dict size $domains] domains ([join [dict keys $domains] {, }]), $receivers crossing receivers"
+puts "scan stitch: scan_en reaches [llength $enable_sinks] pins through $tree_buffers buffers"
 puts "scan stitch: description in $path"

@@ -4,7 +4,7 @@ set db [ord::get_db]
 # exempt flops
 # The reset synchronizers and the TAP stay unscanned. Their flops are found by
 # the hierarchy that synthesis keeps in each flattened instance name.
-set exempt_patterns {u_tap[./]* *reset_sync[./]*}
+set exempt_patterns {u_tap[./]* u_core_reset[./]* *reset_sync[./]*}
 if { [info exists ::env(SCAN_EXEMPT_PATTERNS)] } {
   set exempt_patterns $::env(SCAN_EXEMPT_PATTERNS)
 }

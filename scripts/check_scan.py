@@ -470,7 +470,7 @@ def main():
     parser.add_argument("--max-wire-share", type=float, default=4.0,
                         help="scan connections, in percent of the routed wirelength")
     args = parser.parse_args()
-    exempt = args.exempt or ["u_tap.*", "u_tap/*", "*reset_sync.*", "*reset_sync/*"]
+    exempt = args.exempt or ["u_tap[./]*", "u_core_reset[./]*", "*reset_sync[./]*"]
 
     failures = []
 
