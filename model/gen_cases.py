@@ -300,13 +300,13 @@ def general_scene(rng):
     return scene
 
 
-def chain(box, depth, rng, levels, side_leaves=True):
+def chain(box, depth, rng, levels, side_leaves=True, end_size=0.05):
     """A deep box chain with small side branches, so rays visit many boxes and few leaves."""
     children = []
     if depth < levels:
-        children.append(chain(box.inner(rng, 0.92, 0.97), depth + 1, rng, levels, side_leaves))
+        children.append(chain(box.inner(rng, 0.92, 0.97), depth + 1, rng, levels, side_leaves, end_size))
     else:
-        children += [Leaf(box.inner(rng, 0.02, 0.06), rng.randint(1, 15)) for _ in range(2)]
+        children += [Leaf(box.inner(rng, end_size * 0.5, end_size), rng.randint(1, 15)) for _ in range(2)]
     for _ in range(rng.randint(1, 2)):
         side = box.inner(rng, 0.25, 0.5)
         if side_leaves:
@@ -321,7 +321,7 @@ def chain(box, depth, rng, levels, side_leaves=True):
 
 def deep_scene(rng, rays):
     world = Box([-20.0] * 3, [20.0] * 3)
-    root = chain(world, 0, rng, 18)
+    root = chain(world, 0, rng, 18, end_size=0.8)
     scene = Scene("deep", root, rng, first_index=0x100)
     core = Box.around(world.center(), [4.0] * 3)
     while len(scene.rays) < rays:
@@ -330,7 +330,7 @@ def deep_scene(rng, rays):
         target = [rng.uniform(lo, hi) for lo, hi in zip(core.low, core.high)]
         ray = make_ray(origin, target, rng)
         trace = scene.trace(ray)
-        if trace.box_visits >= 20 and trace.leaf_visits <= 2:
+        if trace.box_visits >= 20 and 1 <= trace.leaf_visits <= 2:
             scene.add(ray)
     return scene
 

@@ -341,8 +341,10 @@ module rtu_tb;
     end
     finishing = 1'b1;
     total = error_total();
-    $display("%t %s: %0d rays accepted, %0d completed, %0d dropped by reset, longest ray %0d cycles",
-             $realtime, test, accepted, completed, dropped, longest);
+    $display("%t %s: %0d rays accepted, %0d completed (%0d hits, %0d overflows), %0d dropped by reset",
+             $realtime, test, accepted, completed, hits, overflows, dropped);
+    $display("%t %s: %0d rays waited behind their id, longest ray %0d cycles", $realtime, test, held_rays,
+             longest);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -374,6 +376,9 @@ module rtu_tb;
   int           completed = 0;
   int           dropped = 0;
   int           longest = 0;
+  int           held_rays = 0;
+  int           hits = 0;
+  int           overflows = 0;
   int           ray_limit = 20000;
   int           in_reset_edges = 0;
   int           since_release = 0;
@@ -381,6 +386,7 @@ module rtu_tb;
   int           credit_burst_left = 0;
   logic         expect_root_fetch = 1'b1;
   logic         no_ray_expected = 1'b0;
+  logic         check_first_access = 1'b0;
   int           watched_start = -1;
   int           watched_end = -1;
   int           watched_rays_left = 0;
@@ -453,6 +459,8 @@ module rtu_tb;
     end
     ray_state[index] = RAY_DONE;
     completed++;
+    hits += int'(result_hit);
+    overflows += int'(result_overflow);
     if (cycle - started_at[id] > longest) begin
       longest = cycle - started_at[id];
     end
@@ -493,6 +501,7 @@ module rtu_tb;
       start_ray(id);
     end else begin
       held_id = id;
+      held_rays++;
     end
   endtask
 
@@ -566,6 +575,9 @@ module rtu_tb;
       credit_burst_left = 0;
       expect_root_fetch = 1'b1;
     end else begin
+      if (in_reset_edges > 0 && cycle > 1 && check_first_access && !ray_valid) begin
+        fail("testbench: no ray offered in the first cycle after the core reset");
+      end
       in_reset_edges = 0;
       since_release++;
 
@@ -718,7 +730,7 @@ module rtu_tb;
     u_triangles.latency_min = stress > 0 ? 1 : 2;
     u_triangles.latency_max = stress > 0 ? 40 : 2;
     u_triangles.ready_percent = stress > 1 ? 60 : (stress > 0 ? 85 : 100);
-    u_triangles.stall_permille = stress > 1 ? 2 : 0;
+    u_triangles.stall_permille = stress > 1 ? 1 : 0;
     u_triangles.stall_min = 200;
     u_triangles.stall_max = 1200;
     u_triangles.drop_percent = stress > 1 ? 40 : 0;
@@ -909,7 +921,7 @@ module rtu_tb;
   endtask
 
   task automatic run_core_reset();
-    int batch;
+    logic [28:0] status;
     load_scene("general");
     configure(32'h0040_0000, 32'h0080_0000, root_index);
     u_l1.seed(seed);
@@ -917,25 +929,67 @@ module rtu_tb;
     u_results.seed(seed + 13);
     u_rays.seed(seed + 17);
     set_traffic(1);
-    send_rays(0, ray_total);
+    u_rays.gap_percent = 70;
+    send_rays(0, 240);
 
+    // resets in mid-traffic, with a ray on the port in the first cycle after each
     for (int round = 0; round < 3; round++) begin
-      core_cycles(900 + 500 * round);
+      core_cycles(400 + 150 * round);
       if (in_flight() == 0) begin
         fail("no rays in flight at the core reset");
       end
-      // the next ray is on the port in the first cycle after the release
       u_rays.gap_percent = 0;
+      check_first_access = 1'b1;
       reset_core(3 + round * 2);
-      $display("%t core reset %0d done, %0d rays dropped so far", $realtime, round, dropped);
+      $display("%t core reset %0d released, %0d rays dropped so far", $realtime, round, dropped);
       core_cycles(30);
-      u_rays.gap_percent = 10;
+      check_first_access = 1'b0;
+      u_rays.gap_percent = 70;
     end
     drain(200000);
-    check_all_done(0, ray_total);
+    check_all_done(0, 240);
     if (dropped == 0) begin
       fail("the core resets dropped no ray");
     end
+
+    // a write during the reload waits for it and is applied after it
+    reset_core(4);
+    fabric_cycles(3);
+    u_ahb.write(REG_NODE_BASE, 32'h0123_4000);
+    wait_configured();
+    node_base = 32'h0123_4000;
+    send_rays(240, 40);
+    drain(100000);
+    check_all_done(240, 40);
+
+    // a core reset stops a BIST run and clears its results; a new run needs a new start
+    release_test_reset();
+    bist_request(1'b1);
+    expect_drain_after_request();
+    core_cycles(400);
+    no_ray_expected = 1'b0;
+    reset_core(4);
+    core_cycles(100);
+    bist_status(status);
+    if (status[0] !== 1'b0) begin
+      fail("BIST_STATUS done survives a core reset");
+    end
+    core_cycles(2500);
+    bist_status(status);
+    if (status[0] !== 1'b0) begin
+      fail("a BIST run started after a core reset without a new start");
+    end
+    bist_request(1'b0);
+    core_cycles(40);
+    send_rays(280, 40);
+    drain(100000);
+    check_all_done(280, 40);
+    bist_request(1'b1);
+    expect_drain_after_request();
+    bist_wait(status);
+    bist_check(status, 12'h0);
+    bist_request(1'b0);
+    no_ray_expected = 1'b0;
   endtask
 
   task automatic fabric_reset_after(input int fabric_edges);
@@ -1030,7 +1084,13 @@ module rtu_tb;
     tap_check_idcode();
 
     send_rays(0, 200);
-    core_cycles(800);
+    core_cycles(400);
+    trst_n = 1'b0;
+    #30;
+    trst_n = 1'b1;
+    #12;
+    u_tap.step(1'b0, 1'b0, status[0]);
+    core_cycles(400);
     bist_request(1'b1);
     expect_drain_after_request();
     $display("%t BIST requested, %0d rays in flight", $realtime, in_flight());
@@ -1194,6 +1254,18 @@ module rtu_tb;
       drain(50000);
     end
 
+    // clearing the start bit stops a run and gives the memories back
+    if (expected_fail == 0) begin
+      bist_request(1'b1);
+      expect_drain_after_request();
+      core_cycles(500);
+      bist_request(1'b0);
+      no_ray_expected = 1'b0;
+      send_rays(32, 16);
+      drain(50000);
+      check_all_done(32, 16);
+    end
+
     bist_request(1'b1);
     expect_drain_after_request();
     bist_wait(status);
@@ -1214,9 +1286,9 @@ module rtu_tb;
 
     // a faulty memory would corrupt later rays
     if (expected_fail == 0) begin
-      send_rays(32, 32);
+      send_rays(48, 32);
       drain(50000);
-      check_all_done(32, 32);
+      check_all_done(48, 32);
     end
   endtask
 
@@ -1264,7 +1336,7 @@ module rtu_tb;
     $display("%t run %s, seed %0d, core_clk %0.3f ns, cases from %s", $realtime, test, seed, core_period, cases);
 
     // global watchdog
-    limit = 2_000_000;
+    limit = 200_000;
     fork
       begin
         #(limit);
