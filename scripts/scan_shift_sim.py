@@ -43,7 +43,8 @@ def read_ports(netlist):
                 ports.append((direction, port.strip(), width))
         if any(port == "scan_in" for _, port, _ in ports):
             suffixes = sorted(set(re.findall(r"\b\w+_ASAP7_75t_(\w+)\s", body)))
-            return name, ports, suffixes
+            physical = sorted(set(re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(\s*\)\s*;", body, re.M)))
+            return name, ports, suffixes, physical
     raise ValueError("%s has no module with a scan_in port" % netlist)
 
 
@@ -191,7 +192,7 @@ def main():
             flops = sum(1 for element in chain["elements"] if element[0] == "flop")
             if flops != chain["flops"]:
                 raise ValueError("chain %d lists %d flops and counts %d" % (index, flops, chain["flops"]))
-        top, ports, suffixes = read_ports(args.netlist)
+        top, ports, suffixes, physical = read_ports(args.netlist)
         os.makedirs(args.work, exist_ok=True)
         models = cell_models(args.cells, suffixes, args.work)
     except (OSError, ValueError) as error:
@@ -201,6 +202,13 @@ def main():
     bench = os.path.join(args.work, "scan_shift_tb.sv")
     with open(bench, "w") as handle:
         handle.write(testbench(top, ports, chains, args.period_ns, args.seed))
+    # taps, fillers and decaps have no function
+    empty = os.path.join(args.work, "physical_cells.v")
+    with open(empty, "w") as handle:
+        for master in physical:
+            handle.write("module %s ();\nendmodule\n" % master)
+    models.append(empty)
+
     filelist = os.path.join(args.work, "files.f")
     with open(filelist, "w") as handle:
         for path in models + [os.path.abspath(path) for path in args.model] + [os.path.abspath(args.netlist), bench]:
