@@ -603,12 +603,13 @@ if { [info exists ::env(SCAN_CHAINS_FILE)] } {
 }
 set file [open $path w]
 puts $file "# scan chains of [$block getName], stitched in placement order after global placement"
+puts $file "# shift with scan_en and test_mode high and every listed clock running in phase"
 puts $file "# chain CHAIN SCAN_IN SCAN_OUT FLOPS LOCKUPS OUTPUT_PARITY"
 puts $file "# CHAIN POSITION flop|lockup INSTANCE DOMAIN PARITY"
-puts $file "# PARITY counts the inversions from the scan input to the state of a flop"
-puts $file "# (the value that it holds, the complement of QN) or to the output of a latch."
-puts $file "# DOMAIN is the clock port, with :fall for a falling launch edge."
-set row 0
+puts $file "# position 0 is next to the scan input; a flop holds the complement of its QN"
+puts $file "# PARITY counts inversions from the scan input to the state of a flop or the output of a latch"
+puts $file "# OUTPUT_PARITY counts inversions from the scan input to the scan output"
+puts $file "# DOMAIN is the clock port, with :fall for a falling launch edge; a lockup latch names its launching domain"
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   lassign $chain_summary($chain) flop_total parity
   set lockups 0
