@@ -146,9 +146,8 @@ def routed_length(words):
                 previous = (x, y)
             index = end + 1
             continue
-        if word in ("RECT", "VIRTUAL"):
-            previous = None if word == "RECT" else previous
-            index += 1
+        if word == "RECT":
+            index = words.index(")", index) + 1
             continue
         index += 1
     return length
