@@ -37,10 +37,10 @@ module rtu_tb;
   logic fabric_clk = 1'b0;
   logic tck = 1'b0;
   logic tck_run = 1'b1;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic cluster_rst_n;
-  logic fabric_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic fabric_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) begin
@@ -273,6 +273,54 @@ module rtu_tb;
     .tdo    (tdo)
   );
 
+  // scoreboard
+
+  int           cycle = 0;
+  int           ray_state [RAY_TABLE];
+  int           queue_length [IDS];
+  int           queue_ray [IDS][2];
+  int           started_at [IDS];
+  logic [31:0]  t_limit [IDS];
+  logic         leaf_out [IDS];
+  int           leaf_visits [IDS];
+  logic         overdue [IDS];
+  int           held_id = -1;
+  int           accepted = 0;
+  int           completed = 0;
+  int           dropped = 0;
+  int           longest = 0;
+  int           held_rays = 0;
+  int           hits = 0;
+  int           overflows = 0;
+  int           ray_limit = 20000;
+  int           in_reset_edges = 0;
+  int           since_release = 0;
+  logic         credit_burst_seen = 1'b0;
+  int           credit_burst_left = 0;
+  logic         expect_root_fetch = 1'b1;
+  logic         no_ray_expected = 1'b0;
+  logic         check_first_access = 1'b0;
+  int           watched_start = -1;
+  int           watched_end = -1;
+  int           watched_rays_left = 0;
+  int           node_requests = 0;
+
+  initial begin
+    for (int id = 0; id < IDS; id++) begin
+      queue_length[id] = 0;
+      queue_ray[id][0] = 0;
+      queue_ray[id][1] = 0;
+      started_at[id] = 0;
+      t_limit[id] = '0;
+      leaf_out[id] = 1'b0;
+      leaf_visits[id] = 0;
+      overdue[id] = 1'b0;
+    end
+    for (int index = 0; index < RAY_TABLE; index++) begin
+      ray_state[index] = RAY_NEW;
+    end
+  end
+
   // scene and expected results
 
   string        cases = "tests/cases";
@@ -357,54 +405,6 @@ module rtu_tb;
   always @(posedge core_clk) begin
     if (!finishing && error_total() >= ERROR_LIMIT) begin
       finish_bench();
-    end
-  end
-
-  // scoreboard
-
-  int           cycle = 0;
-  int           ray_state [RAY_TABLE];
-  int           queue_length [IDS];
-  int           queue_ray [IDS][2];
-  int           started_at [IDS];
-  logic [31:0]  t_limit [IDS];
-  logic         leaf_out [IDS];
-  int           leaf_visits [IDS];
-  logic         overdue [IDS];
-  int           held_id = -1;
-  int           accepted = 0;
-  int           completed = 0;
-  int           dropped = 0;
-  int           longest = 0;
-  int           held_rays = 0;
-  int           hits = 0;
-  int           overflows = 0;
-  int           ray_limit = 20000;
-  int           in_reset_edges = 0;
-  int           since_release = 0;
-  logic         credit_burst_seen = 1'b0;
-  int           credit_burst_left = 0;
-  logic         expect_root_fetch = 1'b1;
-  logic         no_ray_expected = 1'b0;
-  logic         check_first_access = 1'b0;
-  int           watched_start = -1;
-  int           watched_end = -1;
-  int           watched_rays_left = 0;
-  int           node_requests = 0;
-
-  initial begin
-    for (int id = 0; id < IDS; id++) begin
-      queue_length[id] = 0;
-      queue_ray[id][0] = 0;
-      queue_ray[id][1] = 0;
-      started_at[id] = 0;
-      t_limit[id] = '0;
-      leaf_out[id] = 1'b0;
-      leaf_visits[id] = 0;
-      overdue[id] = 1'b0;
-    end
-    for (int index = 0; index < RAY_TABLE; index++) begin
-      ray_state[index] = RAY_NEW;
     end
   end
 
@@ -1345,6 +1345,8 @@ module rtu_tb;
       end
     join_none
 
+    // resets fall after time zero, so that asynchronous resets see an edge
+    #0.01;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     trst_n = 1'b0;

@@ -1,0 +1,289 @@
+Verification
+============
+
+The unit is verified at its ports. A reference model gives the result of every
+ray, and a self-checking testbench (``rtu_tb``) drives ``rtu`` with models of
+the shader cluster, the L1, the triangle unit, an AHB-Lite master and a TAP
+controller. Every finished ray is compared with the model's result, and every
+port is checked against the chapter "Interface and behaviour" in each cycle.
+Both were written from that chapter and the plan, without reference to the RTL.
+
+Reference model
+---------------
+
+``model/rtu_model.py`` is Python 3 with the standard library only. It computes
+every operation of the slab test exactly, on integers, and then rounds once, as
+the section "Reduced-precision arithmetic" states.
+
+==============================================  ===========================================================
+Function                                        Result
+==============================================  ===========================================================
+``slab_child(node, ray, child)``                ``(hit, t_entry)``, with ``t_entry`` as FP32 bits; ``node``
+                                                is the 512-bit record, ``ray`` the 256-bit record with the
+                                                current ``t_max``
+``slab_node(node, ray)``                        the four children's results
+``push_order(node, ray)``                       hit children, farthest first, as they are pushed
+``trace_ray(ray, nodes, config, triangle)``     a ``Trace``; ``result()`` gives ``(result_t``,
+                                                ``result_hit, result_overflow)``, and it counts box and
+                                                leaf visits
+``triangle_unit(leaf_index, count, ray)``       the testbench's triangle unit, ``(hit, t)``
+``rd(value)``, ``ru(value)``                    RD and RU of an exact value to an RP bit pattern
+==============================================  ===========================================================
+
+``slab_child`` raises ``Unspecified`` for inputs outside the ranges of the
+section "Number formats", for which the specification defines no result. It
+returns ``t_entry`` for absent and missed children too.
+
+``model/test_rtu_model.py`` holds hand-worked cases: RD and RU of 1/3, a carry
+into the exponent, results below 2^-126, a slab test with ``inv = 1/3`` whose
+products round in both directions, a negative inverse, ``t_min`` above every
+``t_near``, a ``t_max`` cut, an absent child, and the four, three and four
+pushes that fill exactly nine stack entries. A random test checks that the
+test never misses a child that exact arithmetic hits. Run it with
+``python3 -m unittest`` in ``model/``. With the choice of ``inv_dn`` and
+``inv_up`` swapped in a copy of the model, two of its cases fail.
+
+Triangle unit of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The triangle unit is part of the testbench, so its answers are defined here. It
+is a function of the leaf request alone, never of the ray id, so a result does
+not depend on the id the cluster picks. The leaf index is
+``(leaf_req_addr - LEAF_BASE) / 64`` and ``o_x``, ``o_y``, ``o_z`` are the
+origin fields of ``leaf_req_ray``.
+
+#. ``s = index[23:0] ^ (count << 24) ^ o_x ^ rotl(o_y, 8) ^ rotl(o_z, 16)``
+#. ``h`` is the 32-bit MurmurHash3 finalizer of ``s``.
+#. The candidate distance ``t`` has sign 0, biased exponent ``127 + h[6:4]`` and
+   fraction ``h[29:7]``, so it lies in [1, 256).
+#. The unit reports a hit at ``t`` when ``h[3:0] < count`` and ``t`` lies in the
+   request's [``t_min``, ``t_max``], compared as real numbers. Otherwise it
+   reports no hit with ``leaf_rsp_t`` = 0.
+
+``tb/triangle_model.sv`` and ``triangle_unit`` implement the same function.
+
+Test scenes
+-----------
+
+``model/gen_cases.py`` builds four compressed four-wide BVHs and their rays,
+traces every ray with the model and writes the files below to ``tests/cases/``.
+Node bases are the exact lower corners of the node boxes, scales are the
+smallest powers of two that cover them, and child bounds are quantized outward.
+Absent children carry random bounds and pointer fields, which the unit must
+ignore. Regenerate the files with ``python3 model/gen_cases.py`` (about 20 s);
+they are committed with the generator.
+
+=========  =====  ======  ====  ===============  ====  ========  ===================================================
+Scene      Nodes  Leaves  Rays  Visits a ray     Hits  Overflow  Purpose
+                                (box, leaf)
+=========  =====  ======  ====  ===============  ====  ========  ===================================================
+general    69     208     320   8.4, 1.2         146   0         BVH over 240 random boxes, rays from all sides,
+                                                                 with ``t_min`` and ``t_max`` cuts and axis-parallel
+                                                                 rays
+deep       47     59      768   26.8, 1.6        512   758       a chain of 18 nested boxes with side branches, so
+                                                                 box warps stay dense
+starve     45     19      192   22.0, 0.0        1     114       box-only rays, and one ray (the 65th) bound for a
+                                                                 leaf
+overflow   75     213     192   13.5, 12.1       90    49        overlapping subtrees; the first ray is the case
+                                                                 below
+=========  =====  ======  ====  ===============  ====  ========  ===================================================
+
+The first ray of the overflow scene hits four children at the root, three at
+the next visit and four at the third, which takes its stack to nine entries.
+Its only hit lies in the root's farthest child, at the bottom of the stack. The
+generator checks that a nine-entry stack returns that hit without overflow and
+that an eight-entry stack would lose it.
+
+Each scene ``S`` has these files, each opening with a comment line that names
+the generator.
+
+====================  ========================================================================
+File                  Content, one hexadecimal word a line
+====================  ========================================================================
+``S_scene.hex``       root index, first node index, node count, leaf count, ray count
+``S_nodes.hex``       node records (512 bits) from the first node index on
+``S_leaves.hex``      triangle count of each leaf index (0 for none)
+``S_rays.hex``        ray records (256 bits)
+``S_expect.hex``      per ray: bits 31:0 ``result_t``, 32 hit, 33 overflow, 34 the watched ray of
+                      the starve scene, 47:36 box visits, 63:48 leaf requests
+====================  ========================================================================
+
+Testbench
+---------
+
+``tb/rtu_tb.sv`` instantiates the unit as ``dut`` with its default parameters
+and reads the scenes with ``$readmemh``. It uses no DPI, writes no file and
+does not look inside ``dut``. Its ``LANES`` must equal the design's. The clocks
+are asynchronous, with non-harmonic start offsets: ``core_clk`` from
+``+period_ns`` (default 1.111 ns), ``fabric_clk`` 2.0 ns and ``tck`` 20 ns.
+
+=====================  =========================================================================================
+Module                 Drives and checks
+=====================  =========================================================================================
+``ray_source``         ray port: valid held with stable data until taken, random gaps, ids round robin over
+                       lanes and rows, an id reused while its ray is in flight
+``result_sink``        completion port: random ``result_ready`` with stalls; a result stays offered, unchanged,
+                       until taken
+``l1_model``           node ports: ``node_req_ready`` with random stalls, round trip of 1 to 100 cycles with an
+                       extra delay for each lane, responses out of order and only while a credit is held; checks
+                       request stability, tag lane and reuse, that the address is a node of the scene, and that
+                       credits held plus responses not yet credited never exceed eight
+``triangle_model``     leaf ports: ``leaf_req_ready`` random, low for 200 to 1,200 cycles at a time and dropped
+                       just after a request; returns out of order, held until taken; checks request stability,
+                       lane and one request a ray
+``ahb_master``         AHB-Lite: pipelined transfers; checks the two-cycle ERROR response and ``hreadyout`` high
+                       from the second edge of a fabric reset
+``tap_driver``         TAP: IR and DR scans; follows the controller state and checks ``tdo`` low outside
+                       Shift-IR and Shift-DR
+``rtu_tb``             clocks, resets, runs and the scoreboard below
+=====================  =========================================================================================
+
+The scoreboard follows every ray id. In every run it checks:
+
+* each finished ray's ``result_t``, ``result_hit`` and ``result_overflow``, and
+  the number of its leaf requests, against the model, and exactly one result a
+  ray;
+* each leaf request against its ray: the record's fields other than ``t_max``
+  unchanged, ``t_max`` equal to the last hit returned to that ray (or its own),
+  no second request outstanding, the address and count of a leaf of the scene;
+* no result while a leaf request of the ray is outstanding;
+* the first node request of an idle unit after configuration or reset is the
+  root, ``NODE_BASE + ROOT_INDEX * 64``;
+* a ray sent on an id in flight: ``ray_ready`` low until the earlier result has
+  been taken;
+* from the second edge of a core reset: ``ray_ready``, ``leaf_rsp_ready``,
+  ``node_rsp_credit`` and every valid output low; the L1 model and triangle unit
+  leave reset a cycle after the unit;
+* after the release: no credit in the first ten cycles, then eight in
+  consecutive cycles, and exactly eight before the first response;
+* eight credits held by the L1 whenever the unit is idle;
+* a per-ray latency limit (20,000 cycles, 40,000 in the random runs) and a
+  global limit of 200 us, either of which fails the run.
+
+A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by one
+``$error`` that counts the failed checks. Each failed check is printed on its
+own line, and a run stops after 20.
+
+Runs
+----
+
+Every run is one build of the testbench, selected with ``+test``. Run times are
+Verilator's, for the RTL at the time of writing, on one thread.
+
+=========================================================================  ====================================================================  ================  ========
+Run                                                                        Drives and checks                                                     Rules             Time
+=========================================================================  ====================================================================  ================  ========
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.2 s
+                                                                           the unit takes them; counts node responses by tag lane in the 1,000   bank slots
+                                                                           cycles after 2,000 of warm-up
+``+test=random +seed=1``, ``+seed=2``                                      general then overflow scene, back-pressure on every port, L1 out of   Traversal, all    2.6 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             2.2 s
+                                                                           puts node and leaf addresses across 2^32
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.3 s
+                                                                           within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
+                                                                           flight
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.2 s
+                                                                           after each; a register write during the reload; a core reset during   domain, credits,
+                                                                           a March, after which ``done`` is clear and no run starts until the    configuration
+                                                                           start bit falls and rises again                                       after a core
+                                                                                                                                                 reset
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; then    Fabric reset      1.6 s
+                                                                           a reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
+                                                                           a ``LEAF_BASE`` write in the first cycle after the release, each
+                                                                           value checked through the addresses of 12 later rays
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.9 s
+                                                                           ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
+                                                                           read from the first edge after the release; traffic resumes; a full
+                                                                           run then passes
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     0.1 s
+                                                                           and unaligned addresses and read-only writes; IDLE, BUSY and          registers
+                                                                           unselected transfers; PENDING and wait states of back-to-back
+                                                                           writes; the written values used by rays
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS     Test access       1.0 s
+                                                                           and an unused code; a run stopped by clearing the start bit; a full   port, Memory
+                                                                           run with every fail bit clear; rays before and after                  BIST
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.8 s
+                                                                           period and 16 core cycles after the start bit's update until it
+                                                                           falls; the rays in flight finish and the run passes
+``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.6 s
+``+fail_bit=4``
+=========================================================================  ====================================================================  ================  ========
+
+The eleven runs take about 15 s together. ``+cases=DIR`` reads the scenes
+from another folder.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+With ``general_expect.hex`` changed in one bit of one ray's ``result_t`` (a copy
+under ``build/``), ``+test=ahb`` reports that ray and ends with ``BENCH FAIL``.
+``+test=bist_fault`` fails with the wrong ``+fail_bit`` and without
+``+ram_fault``. Single edits of a copy of the RTL were caught as follows.
+
+===========================================================  =========================  ==========================================
+Edit                                                         Run                        Failure
+===========================================================  =========================  ==========================================
+leaf starvation rule of the scheduler disabled               ``+test=starve``           leaf-bound ray took 4,006 cycles
+stack of eight entries instead of nine                       ``+test=random +seed=1``   first overflow ray loses its hit
+equal distance keys ordered the other way                    both ``random`` runs,      node requests outside the scene
+                                                             ``+test=workload``
+lists pick the lowest row instead of round robin             ``+test=workload``         rays in flight over 20,000 cycles
+one credit withheld                                          ``+test=workload``,        seven credits held by an idle unit
+                                                             ``+test=random +seed=1``
+===========================================================  =========================  ==========================================
+
+The round-robin edit passes both ``random`` runs and ``+test=starve``, whose
+lists are seldom full, so the workload's per-ray limit is the check that covers
+fair picking.
+
+Figures
+-------
+
+=================================  =====  =============================  ===========================================
+Figure                             Value  Run                            Meaning
+=================================  =====  =============================  ===========================================
+``lane_visits_per_kcycle``         250    ``+test=workload``             node fills of the slowest lane in the
+                                                                         window, each fetched node being visited once
+``workload_start_ns``,             2346,  ``+test=workload``             the window, for power analysis
+``workload_end_ns``                3458
+``bist_cycles``                    1283   ``+test=bist``                 ``cycles`` of BIST_STATUS; the memory model
+                                                                         is behavioural, so this is an estimate
+=================================  =====  =============================  ===========================================
+
+The testbench prints the throughput figure and does not judge it. The limit of
+237.5 is the specification's goal and is judged at sign-off.
+
+Readings of the specification
+-----------------------------
+
+These points of the chapter "Interface and behaviour" leave room, and the
+testbench takes them as follows.
+
+* Registered outputs cannot change before the first clock edge in reset. The
+  rules "``ray_ready`` is low while the core is in reset", the same for
+  ``leaf_rsp_ready``, and ``hreadyout`` high during a fabric reset are checked
+  from the second edge of the reset. A transfer at the first edge is taken as
+  dropped with the reset.
+* ``ray_ready`` must be low from one ``tck`` period and 16 core cycles after the
+  update of the BIST start bit. The specification gives no bound.
+* After a core reset with the start bit still high, ``ray_ready`` is not
+  checked, because "ray_ready is low from a BIST start request" does not say
+  whether the old start bit is still a request.
+* A TAP reset stops a run; whether it clears ``done``, ``fail`` and ``cycles`` is
+  not stated, and it is not checked.
+* ``t_entry`` is ``t_min`` only when ``t_min`` is strictly greater than every
+  ``t_near``. The two readings differ only for ``t_min = -0``.
+
+Not covered
+-----------
+
+* Scan shift and capture, which the scan shift simulation covers.
+* Rays whose lane field is ``LANES`` or more, and inputs outside the ranges of
+  "Number formats", for which no result is specified.
+* ``hready`` low from another slave, and AHB bursts.
+* A configuration change while rays are in flight.
+* The order in which rays finish, which is free.
+* A fault in a memory other than the stack memory of lane 1, and faults other
+  than a stuck-at-1 bit.
+* Throughput at ``LANES = 3``, which needs the testbench's ``LANES`` changed
+  with the design's.
