@@ -53,14 +53,14 @@ module lane #(
   output logic [2:0]   bist_fail
 );
 
-  // latency of slab_test, from its start to the result of child 0
-  localparam int SLAB_LATENCY = 6;
-
-  // the pushes are written in the first cycle 3 of a frame that leaves one
-  // cycle for the ranks and one for the stack word after the last child
-  localparam int LAST_RESULT = 3 + SLAB_LATENCY + 3;
-  localparam int PUSH_CYCLE = 4 * ((LAST_RESULT + 6) / 4) - 1;
+  // The pushes are written in cycle 3 of the fourth frame of the visit, the
+  // last cycle that the 16-cycle visit allows. That leaves room for the
+  // ranks and the stack word whenever slab_test gives its first result 4 to
+  // 7 cycles after its start, which is checked below.
+  localparam int PUSH_CYCLE = 15;
   localparam int PUSH_FRAMES = PUSH_CYCLE / 4;
+  localparam int SLAB_LATENCY_MIN = 4;
+  localparam int SLAB_LATENCY_MAX = 7;
 
   localparam int ROWS = 64;
   localparam int SLOTS = 32;
@@ -1225,27 +1225,42 @@ module lane #(
     end
   end
 
-  // slab_test answers at its fixed latency
-  logic [LAST_RESULT-1:0] start_history;
-  logic [LAST_RESULT:0]   start_ago;
+  // slab_test gives children 0 to 3 on consecutive cycles, one group for
+  // each start, and the ranks are ready 1 to 4 cycles before the pushes
+  logic [1:0] next_child;
+  logic [3:0] starts_open;
+  logic [2:0] since_rank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_history <= '0;
+      next_child <= '0;
+      starts_open <= '0;
+      since_rank <= '1;
     end else begin
-      start_history <= start_ago[LAST_RESULT-1:0];
+      if (slab_valid) begin
+        next_child <= slab_child + 2'd1;
+      end
+      starts_open <= starts_open + 4'(slab_start) - 4'(slab_valid && slab_child == 2'd3);
+      if (rank_go) begin
+        since_rank <= 3'd1;
+      end else if (since_rank != '1) begin
+        since_rank <= since_rank + 3'd1;
+      end
     end
   end
 
-  assign start_ago = {start_history[LAST_RESULT-1:0], slab_start};
-
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (slab_valid == |start_ago[SLAB_LATENCY+3:SLAB_LATENCY]);
-      for (int child = 0; child < 4; child++) begin
-        if (start_ago[SLAB_LATENCY + child]) begin
-          assert (slab_child == 2'(child));
-        end
+      if (slab_valid) begin
+        assert (slab_child == next_child);
+        assert (starts_open != 4'd0);
+      end
+      if (next_child != 2'd0) begin
+        assert (slab_valid);
+      end
+      assert (starts_open <= 4'((SLAB_LATENCY_MAX + 3) / 4 + 1));
+      if (push_valid) begin
+        assert (since_rank >= 3'd1 && since_rank <= 3'(PUSH_CYCLE - 3 - SLAB_LATENCY_MIN - 3 - 1));
       end
     end
   end
