@@ -1,7 +1,6 @@
 set core_period 1111.0
 set fabric_period 2000.0
 set tck_period 20000.0
-set resets_synchronous 0
 set core_fabric_synchronous 0
 source constraints/rtu_clocks.sdc
 

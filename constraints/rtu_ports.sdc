@@ -54,23 +54,19 @@ set_output_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports scan_ou
 set_output_delay {*}$core_io -min 0 [get_ports scan_out*]
 
 # resets
-if {$resets_synchronous} {
-  # with the synchronizers bypassed the tester drives both resets like its other inputs, half a period ahead
-  set_input_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports core_rst_n]
-  set_input_delay {*}$core_io -min 0 [get_ports core_rst_n]
-  set_input_delay {*}$fabric_io -max [expr {0.5 * $fabric_period}] [get_ports fabric_rst_n]
-  set_input_delay {*}$fabric_io -min 0 [get_ports fabric_rst_n]
-} else {
-  # core_rst_n asserts asynchronously and is released through its synchronizer; only its delay into the core is bounded
-  set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
-  # an asynchronous input has no hold relation to any clock
-  set_false_path -hold -from [get_ports core_rst_n]
-  # fabric_rst_n asserts asynchronously and is released through its synchronizer; only its delay into the fabric side is bounded
-  set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n]
-  # an asynchronous input has no hold relation to any clock
-  set_false_path -hold -from [get_ports fabric_rst_n]
-}
-# trst_n clears the test access port directly, also with tck stopped; only its delay to the clear pins is bounded
+# each reset counts from its own clock's edge so that every path from it is clocked; the bounds below decide
+set_input_delay {*}$core_io 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric_io 0 [get_ports fabric_rst_n]
+set_input_delay {*}$tck_io 0 [get_ports trst_n]
+# core_rst_n asserts asynchronously and is released through its synchronizer, or bypasses it in test mode; its delay into the core is bounded by one period
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
+# an asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports core_rst_n]
+# fabric_rst_n asserts asynchronously and is released through its synchronizer, or bypasses it in test mode; its delay into the fabric side is bounded by one period
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n]
+# an asynchronous input has no hold relation to any clock
+set_false_path -hold -from [get_ports fabric_rst_n]
+# trst_n clears the test access port directly, also with tck stopped; its delay to the clear pins is bounded by half a period
 set_max_delay -ignore_clock_latency [expr {0.5 * $tck_period}] -from [get_ports trst_n]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports trst_n]

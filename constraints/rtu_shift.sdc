@@ -1,7 +1,6 @@
 set core_period 10000.0
 set fabric_period 10000.0
 set tck_period 20000.0
-set resets_synchronous 1
 set core_fabric_synchronous 1
 source constraints/rtu_clocks.sdc
 
