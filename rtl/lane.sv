@@ -55,8 +55,8 @@ module lane #(
 
   // The pushes are written in cycle 3 of the fourth frame of the visit, the
   // last cycle that the 16-cycle visit allows. That leaves room for the
-  // ranks and the stack word whenever slab_test gives its first result 4 to
-  // 7 cycles after its start, which is checked below.
+  // ranks whenever slab_test gives its first result 4 to 7 cycles after its
+  // start, which is checked below.
   localparam int PUSH_CYCLE = 15;
   localparam int PUSH_FRAMES = PUSH_CYCLE / 4;
   localparam int SLAB_LATENCY_MIN = 4;
@@ -75,18 +75,10 @@ module lane #(
   localparam logic [2:0] RAY_DONE = 3'd6;
   localparam logic [2:0] RAY_RESULT = 3'd7;
 
+  // a ray in the fetch list with depth 0 still has its root entry to fetch
   localparam logic [1:0] TOP_NONE = 2'd0;
   localparam logic [1:0] TOP_BOX = 2'd1;
   localparam logic [1:0] TOP_LEAF = 2'd2;
-
-  localparam logic [1:0] OP_POP = 2'd0;
-  localparam logic [1:0] OP_FETCH = 2'd1;
-  localparam logic [1:0] OP_NEW = 2'd2;
-  localparam logic [1:0] OP_VISIT = 2'd3;
-
-  localparam logic [1:0] OP_FILLED = 2'd0;
-  localparam logic [1:0] OP_COMPLETE = 2'd2;
-  localparam logic [1:0] OP_RETURN = 2'd3;
 
   function automatic logic [1:0] entry_type(input logic [3:0] count);
     return (count == 4'd0) ? TOP_BOX : TOP_LEAF;
@@ -129,7 +121,6 @@ module lane #(
   logic [1:0] ray_top [ROWS];
   logic       ray_overflow [ROWS];
   logic       ray_hit [ROWS];
-  logic [4:0] ray_slot [ROWS];
 
   // lists
   logic [ROWS-1:0] fetch_map;
@@ -148,7 +139,11 @@ module lane #(
     end
   end
 
-  // list picks, one list a cycle through a shared picker
+  // list picks, one list a cycle through a shared picker: leaf in cycle 1,
+  // box in 2, fetch in 3 and done in 0, each after its own pops
+  logic            fetch2_valid;
+  logic [5:0]      fetch2_row;
+  logic [ROWS-1:0] fetch_leaving;
   logic [ROWS-1:0] pick_request;
   logic [5:0]      pick_start;
   logic            pick_found;
@@ -167,18 +162,25 @@ module lane #(
   logic [5:0]      done_row;
   logic [5:0]      done_last;
 
+  // the ray popped in cycle 1 stays in the fetch list until cycle 3 ends
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      fetch_leaving[row] = fetch2_valid && fetch2_row == 6'(row);
+    end
+  end
+
   always_comb begin
     case (phase)
       2'd1: begin
-        pick_request = box_map;
-        pick_start = box_last + 6'd1;
-      end
-      2'd2: begin
         pick_request = leaf_map;
         pick_start = leaf_last + 6'd1;
       end
+      2'd2: begin
+        pick_request = box_map;
+        pick_start = box_last + 6'd1;
+      end
       2'd3: begin
-        pick_request = fetch_map;
+        pick_request = fetch_map & ~fetch_leaving;
         pick_start = fetch_last + 6'd1;
       end
       default: begin
@@ -210,12 +212,12 @@ module lane #(
     end else begin
       case (phase)
         2'd1: begin
-          box_found <= pick_found;
-          box_row <= pick_index;
-        end
-        2'd2: begin
           leaf_found <= pick_found;
           leaf_pick <= pick_index;
+        end
+        2'd2: begin
+          box_found <= pick_found;
+          box_row <= pick_index;
         end
         2'd3: begin
           fetch_found <= pick_found;
@@ -231,35 +233,36 @@ module lane #(
 
   // fields of the picked rays, one lookup a cycle
   logic [5:0] lookup_row;
-  logic [4:0] box_slot;
+  logic [3:0] lookup_depth;
+  logic [3:0] leaf_depth;
   logic [3:0] box_depth;
   logic [1:0] box_top;
-  logic [3:0] leaf_depth;
   logic [3:0] fetch_depth;
   logic       done_hit;
   logic       done_overflow;
 
   always_comb begin
     case (phase)
-      2'd2: lookup_row = box_row;
-      2'd3: lookup_row = leaf_pick;
+      2'd2: lookup_row = leaf_pick;
+      2'd3: lookup_row = box_row;
       2'd0: lookup_row = fetch_row;
       default: lookup_row = done_row;
     endcase
   end
 
+  assign lookup_depth = ray_depth[lookup_row];
+
   always_ff @(posedge clk) begin
     case (phase)
       2'd2: begin
-        box_slot <= ray_slot[lookup_row];
-        box_depth <= ray_depth[lookup_row];
-        box_top <= ray_top[lookup_row];
+        leaf_depth <= lookup_depth;
       end
       2'd3: begin
-        leaf_depth <= ray_depth[lookup_row];
+        box_depth <= lookup_depth;
+        box_top <= ray_top[lookup_row];
       end
       2'd0: begin
-        fetch_depth <= ray_depth[lookup_row];
+        fetch_depth <= lookup_depth;
       end
       default: begin
         done_hit <= ray_hit[lookup_row];
@@ -270,6 +273,50 @@ module lane #(
 
   assign box_ready = box_found;
   assign leaf_ready = leaf_found;
+
+  // node slots: a free map, and the row that each taken slot serves
+  logic [SLOTS-1:0] slot_free;
+  logic [5:0]       slot_row [SLOTS];
+  logic             slot_found;
+  logic [4:0]       slot_pick;
+  logic [4:0]       slot_first;
+  logic [4:0]       slot_of_box;
+  logic [4:0]       box_slot;
+
+  always_comb begin
+    slot_first = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_free[slot]) begin
+        slot_first = 5'(slot);
+      end
+    end
+  end
+
+  // the box pick's slot, found by its row among the taken slots
+  always_comb begin
+    slot_of_box = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (!slot_free[slot] && slot_row[slot] == box_row) begin
+        slot_of_box = slot_of_box | 5'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_found <= 1'b0;
+      slot_pick <= '0;
+    end else begin
+      slot_found <= |slot_free;
+      slot_pick <= slot_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase3) begin
+      box_slot <= slot_of_box;
+    end
+  end
 
   // warp issue, cycle 0
   logic       box_issue;
@@ -402,47 +449,121 @@ module lane #(
     .bist_fail    (bist_fail[2])
   );
 
-  // read rows of the warp
+  // leaf return: read in cycle 1, written in cycle 3
+  logic        return1_valid;
+  logic [5:0]  return1_row;
+  logic        return1_hit;
+  logic [31:0] return1_t;
+  logic        return2_valid;
+  logic [5:0]  return2_row;
+  logic        return2_hit;
+  logic        return3_valid;
+
+  assign return_take = phase1 && return_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return1_valid <= 1'b0;
+      return2_valid <= 1'b0;
+      return3_valid <= 1'b0;
+    end else begin
+      return1_valid <= return_take;
+      return2_valid <= return1_valid;
+      return3_valid <= return2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (return_take) begin
+      return1_row <= return_row;
+      return1_hit <= return_hit;
+      return1_t <= return_t;
+    end
+    if (return1_valid) begin
+      return2_row <= return1_row;
+      return2_hit <= return1_hit;
+    end
+  end
+
+  // The stage row holds the warp's ray from cycle 1 to cycle 2, and then a
+  // ray row with its new t_max from cycle 2 to its write in cycle 3.
   logic         stage_clk;
-  logic [255:0] stage_node;
+  logic         stage_return;
   logic [255:0] stage_ray;
+  logic [119:0] stage_scale;
+  logic [95:0]  stage_bounds;
+
+  assign stage_return = return1_valid && return1_hit;
 
   clock_gate u_stage_gate (
     .clk         (clk),
-    .enable      (visit1_valid || leaf1_valid),
+    .enable      (visit1_valid || leaf1_valid || stage_return),
     .test_enable (scan_en),
     .gated_clk   (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_node <= node_rdata;
-    stage_ray <= ray_rdata;
+    stage_ray[223:0] <= ray_rdata[223:0];
+    stage_ray[255:224] <= stage_return ? return1_t : ray_rdata[255:224];
+    stage_scale <= node_rdata[119:0];
+    stage_bounds <= node_rdata[223:128];
   end
 
-  // working rows of slab_test, held from its start until the next start
-  logic         work_clk;
+  // working rows, held from the start of slab_test until the next start;
+  // the ray row also serves the leaf requests of a leaf warp
+  logic         work_node_clk;
+  logic         work_ray_clk;
+  logic [119:0] work_scale;
+  logic [95:0]  work_near_bounds;
+  logic [95:0]  work_far_bounds;
+  logic [3:0]   work_child_valid;
   logic [511:0] work_node;
   logic [255:0] work_ray;
 
-  clock_gate u_work_gate (
+  clock_gate u_work_node_gate (
     .clk         (clk),
     .enable      (visit2_valid),
     .test_enable (scan_en),
-    .gated_clk   (work_clk)
+    .gated_clk   (work_node_clk)
   );
 
-  always_ff @(posedge work_clk) begin
-    work_node <= {node_rdata, stage_node};
+  clock_gate u_work_ray_gate (
+    .clk         (clk),
+    .enable      (visit2_valid || leaf2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (work_ray_clk)
+  );
+
+  always_ff @(posedge work_node_clk) begin
+    work_scale <= stage_scale;
+    work_near_bounds <= stage_bounds;
+    work_far_bounds <= node_rdata[95:0];
+    for (int child = 0; child < 4; child++) begin
+      work_child_valid[child] <= node_rdata[96 + 32 * child + 31];
+    end
+  end
+
+  always_ff @(posedge work_ray_clk) begin
     work_ray <= stage_ray;
   end
 
+  // slab_test reads the scales, the bounds and the valid bits of the pointers
+  always_comb begin
+    work_node = '0;
+    work_node[119:0] = work_scale;
+    work_node[223:128] = work_near_bounds;
+    work_node[351:256] = work_far_bounds;
+    for (int child = 0; child < 4; child++) begin
+      work_node[352 + 32 * child + 31] = work_child_valid[child];
+    end
+  end
+
   // visits in flight, one context a frame
-  logic [3:0]   context_valid;
-  logic [5:0]   context_row [4];
-  logic [3:0]   context_depth [4];
-  logic [1:0]   context_top [4];
-  logic [251:0] context_stack [4];
-  logic [27:0]  context_child [4][4];
+  logic [3:0]  context_valid;
+  logic [5:0]  context_row [4];
+  logic [3:0]  context_depth [4];
+  logic [1:0]  context_top [4];
+  logic [27:0] context_child [4][4];
 
   always_ff @(posedge clk) begin
     if (visit1_valid) begin
@@ -453,15 +574,8 @@ module lane #(
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_context
-    logic stack_clk;
-    logic child_clk;
-
-    clock_gate u_stack_gate (
-      .clk         (clk),
-      .enable      (visit1_valid && frame_index == 2'(slot)),
-      .test_enable (scan_en),
-      .gated_clk   (stack_clk)
-    );
+    logic        child_clk;
+    logic [27:0] child_entry [4];
 
     clock_gate u_child_gate (
       .clk         (clk),
@@ -470,13 +584,6 @@ module lane #(
       .gated_clk   (child_clk)
     );
 
-    logic [251:0] stack_word;
-    logic [27:0]  child_entry [4];
-
-    always_ff @(posedge stack_clk) begin
-      stack_word <= stack_rdata[251:0];
-    end
-
     // child pointers sit in bits 127:96 upward of the second half
     always_ff @(posedge child_clk) begin
       for (int child = 0; child < 4; child++) begin
@@ -484,7 +591,6 @@ module lane #(
       end
     end
 
-    assign context_stack[slot] = stack_word;
     assign context_child[slot] = child_entry;
   end
 
@@ -506,15 +612,35 @@ module lane #(
     .result_t_entry (slab_t_entry)
   );
 
-  // results of the four children
+  // results of the four children: each arriving child is compared with the
+  // ones before it, so three comparators serve the six pairs
   logic [3:0]  child_hit;
-  logic [31:0] child_t [4];
+  logic [31:0] child_t [3];
+  logic [31:0] arriving_key;
+  logic [2:0]  arriving_nearer;
+  logic        farther [4][4];
   logic        rank_go;
+
+  assign arriving_key = order_key(slab_t_entry);
+
+  // an earlier child with an equal key counts as nearer
+  always_comb begin
+    for (int child = 0; child < 3; child++) begin
+      arriving_nearer[child] = arriving_key < order_key(child_t[child]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (slab_valid) begin
       child_hit[slab_child] <= slab_hit;
-      child_t[slab_child] <= slab_t_entry;
+      if (slab_child != 2'd3) begin
+        child_t[slab_child] <= slab_t_entry;
+      end
+      for (int child = 0; child < 3; child++) begin
+        if (child < int'(slab_child)) begin
+          farther[child][slab_child] <= arriving_nearer[child];
+        end
+      end
     end
   end
 
@@ -528,8 +654,6 @@ module lane #(
 
   // ranks: a child goes as many entries above the depth as there are
   // hit children farther than it
-  logic [31:0] child_key [4];
-  logic        farther [4][4];
   logic [1:0]  child_position [4];
   logic [3:0]  rank_select [4];
   logic [2:0]  rank_count;
@@ -537,25 +661,15 @@ module lane #(
   logic [2:0]  push_count;
 
   always_comb begin
-    for (int child = 0; child < 4; child++) begin
-      child_key[child] = order_key(child_t[child]);
-    end
-    for (int child = 0; child < 4; child++) begin
-      for (int other = 0; other < 4; other++) begin
-        if (other < child) begin
-          farther[other][child] = child_key[other] > child_key[child];
-        end else if (other > child) begin
-          farther[other][child] = !(child_key[child] > child_key[other]);
-        end else begin
-          farther[other][child] = 1'b0;
-        end
-      end
-    end
     rank_count = '0;
     for (int child = 0; child < 4; child++) begin
       child_position[child] = '0;
       for (int other = 0; other < 4; other++) begin
-        child_position[child] = child_position[child] + 2'(child_hit[other] && farther[other][child]);
+        if (other < child) begin
+          child_position[child] = child_position[child] + 2'(child_hit[other] && farther[other][child]);
+        end else if (other > child) begin
+          child_position[child] = child_position[child] + 2'(child_hit[other] && !farther[child][other]);
+        end
       end
       rank_count = rank_count + 3'(child_hit[child]);
     end
@@ -571,6 +685,37 @@ module lane #(
       push_select <= rank_select;
       push_count <= rank_count;
     end
+  end
+
+  // The visit's stack row is read again in cycle 2 of its third frame, a
+  // slot that no other access needs, so only one copy of a stack row is
+  // held between its read and the write of the pushes.
+  logic [1:0]   reread_index;
+  logic         reread;
+  logic         reread_loaded;
+  logic         push_stack_clk;
+  logic [251:0] push_stack;
+
+  assign reread_index = frame_index - 2'(PUSH_FRAMES - 1);
+  assign reread = phase2 && context_valid[reread_index];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reread_loaded <= 1'b0;
+    end else begin
+      reread_loaded <= reread;
+    end
+  end
+
+  clock_gate u_push_stack_gate (
+    .clk         (clk),
+    .enable      (reread_loaded),
+    .test_enable (scan_en),
+    .gated_clk   (push_stack_clk)
+  );
+
+  always_ff @(posedge push_stack_clk) begin
+    push_stack <= stack_rdata[251:0];
   end
 
   // stack word after the pushes, written in cycle 3 of the push frame
@@ -594,7 +739,7 @@ module lane #(
 
   always_comb begin
     for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      old_entry[entry] = context_stack[push_index][28 * entry +: 28];
+      old_entry[entry] = push_stack[28 * entry +: 28];
     end
     for (int position = 0; position < 4; position++) begin
       push_entry[position] = '0;
@@ -606,6 +751,8 @@ module lane #(
     end
   end
 
+  // entry k of the new word takes entry k + drop of the old entries with
+  // the pushes on top, where drop is what a full stack loses at its bottom
   always_comb begin
     push_total = 5'(old_depth) + 5'(push_count);
     push_overflow = push_total > 5'(STACK_ENTRIES);
@@ -614,12 +761,12 @@ module lane #(
     for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
       push_word[28 * entry +: 28] = '0;
       for (int source = 0; source < STACK_ENTRIES; source++) begin
-        if (entry < int'(push_depth) && entry + int'(push_drop) == source && source < int'(old_depth)) begin
+        if (entry + int'(push_drop) == source && source < int'(old_depth)) begin
           push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | old_entry[source];
         end
       end
       for (int position = 0; position < 4; position++) begin
-        if (entry < int'(push_depth) && entry + int'(push_drop) == int'(old_depth) + position && position < int'(push_count)) begin
+        if (entry + int'(push_drop) == int'(old_depth) + position && position < int'(push_count)) begin
           push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | push_entry[position];
         end
       end
@@ -646,95 +793,92 @@ module lane #(
     end
   end
 
-  // leaf warp: pop the top entry into a leaf request
+  // leaf warp: the top entry is popped into a leaf request, which the leaf
+  // port takes in cycle (LANE + 3) mod 4 from the end of the warp's frame
+  logic [23:0] leaf1_index;
+  logic [3:0]  leaf1_count;
+  logic [1:0]  leaf1_next_top;
   logic [23:0] leaf_index;
   logic [1:0]  leaf_next_top;
-  logic [5:0]  leaf_pop_row;
+  logic [3:0]  leaf_next_depth;
+  logic        leaf_pop_pending;
 
   always_ff @(posedge clk) begin
     if (leaf1_valid) begin
-      leaf_index <= '0;
-      leaf_count <= '0;
-      leaf_next_top <= TOP_NONE;
+      leaf1_index <= '0;
+      leaf1_count <= '0;
+      leaf1_next_top <= TOP_NONE;
       for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
         if (int'(warp1_depth) == entry + 1) begin
-          leaf_index <= stack_rdata[28 * entry +: 24];
-          leaf_count <= stack_rdata[28 * entry + 24 +: 4];
+          leaf1_index <= stack_rdata[28 * entry +: 24];
+          leaf1_count <= stack_rdata[28 * entry + 24 +: 4];
         end
         if (int'(warp1_depth) == entry + 2) begin
-          leaf_next_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
+          leaf1_next_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
         end
       end
-      leaf_pop_row <= warp1_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaf2_valid) begin
+      leaf_index <= leaf1_index;
+      leaf_count <= leaf1_count;
+      leaf_next_top <= leaf1_next_top;
+      leaf_next_depth <= warp1_depth - 4'd1;
+      leaf_row <= warp1_row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       leaf_valid <= 1'b0;
-    end else if (leaf1_valid) begin
-      leaf_valid <= 1'b1;
-    end else if (leaf_take) begin
-      leaf_valid <= 1'b0;
-    end
-  end
-
-  assign leaf_row = leaf_pop_row;
-  assign leaf_addr = cfg_leaf_base + 26'(leaf_index);
-  assign leaf_ray = stage_ray;
-
-  // node slots
-  logic [SLOTS-1:0] slot_free;
-  logic [5:0]       slot_row [SLOTS];
-  logic             slot_found;
-  logic [4:0]       slot_pick;
-  logic             slot_any;
-  logic [4:0]       slot_first;
-
-  always_comb begin
-    slot_first = '0;
-    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
-      if (slot_free[slot]) begin
-        slot_first = 5'(slot);
+      leaf_pop_pending <= 1'b0;
+    end else begin
+      if (leaf2_valid) begin
+        leaf_valid <= 1'b1;
+      end else if (leaf_take) begin
+        leaf_valid <= 1'b0;
+      end
+      if (leaf2_valid) begin
+        leaf_pop_pending <= 1'b1;
+      end else if (phase1) begin
+        leaf_pop_pending <= 1'b0;
       end
     end
   end
 
-  assign slot_any = |slot_free;
+  assign leaf_addr = cfg_leaf_base + 26'(leaf_index);
+  assign leaf_ray = work_ray;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_found <= 1'b0;
-      slot_pick <= '0;
-    end else begin
-      slot_found <= slot_any;
-      slot_pick <= slot_first;
-    end
-  end
-
-  // node request: pop the top entry, cycle 1
+  // node request: the top entry is popped in cycle 1, or the root entry is
+  // taken from the configuration without a read
   logic        fetch_pop;
+  logic        fetch_root;
   logic        fetch1_valid;
+  logic        fetch1_root;
   logic [5:0]  fetch1_row;
   logic [4:0]  fetch1_slot;
   logic [3:0]  fetch1_depth;
   logic        fetch_stage_valid;
   logic [23:0] fetch_stage_index;
   logic [4:0]  fetch_stage_slot;
-  logic        fetch_update_valid;
-  logic [5:0]  fetch_update_row;
-  logic [1:0]  fetch_update_top;
+  logic [3:0]  fetch2_depth;
+  logic [1:0]  fetch2_top;
   logic        request_move;
 
   assign fetch_pop = phase1 && fetch_found && slot_found && !fetch_stage_valid;
+  assign fetch_root = fetch_depth == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_last <= '0;
       fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
       slot_free <= '1;
     end else begin
       fetch1_valid <= fetch_pop;
+      fetch2_valid <= fetch1_valid;
       if (fetch_pop) begin
         fetch_last <= fetch_row;
         slot_free[slot_pick] <= 1'b0;
@@ -748,6 +892,7 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (fetch_pop) begin
+      fetch1_root <= fetch_root;
       fetch1_row <= fetch_row;
       fetch1_slot <= slot_pick;
       fetch1_depth <= fetch_depth;
@@ -758,30 +903,31 @@ module lane #(
   // the popped entry goes straight into the request register when that is
   // free, and waits in the stage register otherwise
   logic [23:0] fetch_entry_index;
+  logic [1:0]  fetch_next_top;
   logic        fetch_direct;
   logic        request_load;
   logic [23:0] request_index;
 
   always_comb begin
-    fetch_entry_index = '0;
+    fetch_entry_index = cfg_root_index;
+    fetch_next_top = TOP_NONE;
     for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      if (int'(fetch1_depth) == entry + 1) begin
+      if (!fetch1_root && int'(fetch1_depth) == entry + 1) begin
         fetch_entry_index = stack_rdata[28 * entry +: 24];
+      end
+      if (int'(fetch1_depth) == entry + 2) begin
+        fetch_next_top = entry_type(stack_rdata[28 * entry + 24 +: 4]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch1_valid) begin
-      fetch_update_top <= TOP_NONE;
-      for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-        if (int'(fetch1_depth) == entry + 2) begin
-          fetch_update_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
-        end
-      end
       fetch_stage_index <= fetch_entry_index;
       fetch_stage_slot <= fetch1_slot;
-      fetch_update_row <= fetch1_row;
+      fetch2_row <= fetch1_row;
+      fetch2_depth <= fetch1_root ? 4'd0 : fetch1_depth - 4'd1;
+      fetch2_top <= fetch_next_top;
     end
   end
 
@@ -793,10 +939,8 @@ module lane #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_stage_valid <= 1'b0;
-      fetch_update_valid <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      fetch_update_valid <= fetch1_valid;
       if (fetch1_valid && !fetch_direct) begin
         fetch_stage_valid <= 1'b1;
       end else if (request_move) begin
@@ -824,8 +968,10 @@ module lane #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled_valid <= 1'b0;
-    end else begin
-      filled_valid <= phase3 && fill_valid;
+    end else if (phase3) begin
+      filled_valid <= fill_valid;
+    end else if (phase1) begin
+      filled_valid <= 1'b0;
     end
   end
 
@@ -833,52 +979,6 @@ module lane #(
     if (phase3 && fill_valid) begin
       filled_slot <= fill_slot;
     end
-  end
-
-  // leaf return: read in cycle 1, write in cycle 3
-  logic         return1_valid;
-  logic [5:0]   return1_row;
-  logic         return1_hit;
-  logic [31:0]  return1_t;
-  logic         return2_valid;
-  logic [5:0]   return2_row;
-  logic         return2_hit;
-  logic         return_clk;
-  logic [255:0] return_ray;
-
-  assign return_take = phase1 && return_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return1_valid <= 1'b0;
-      return2_valid <= 1'b0;
-    end else begin
-      return1_valid <= return_take;
-      return2_valid <= return1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (return_take) begin
-      return1_row <= return_row;
-      return1_hit <= return_hit;
-      return1_t <= return_t;
-    end
-    if (return1_valid) begin
-      return2_row <= return1_row;
-      return2_hit <= return1_hit;
-    end
-  end
-
-  clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (return1_valid && return1_hit),
-    .test_enable (scan_en),
-    .gated_clk   (return_clk)
-  );
-
-  always_ff @(posedge return_clk) begin
-    return_ray <= {return1_t, ray_rdata[223:0]};
   end
 
   // completion: read in cycle 2 of odd frames
@@ -930,6 +1030,8 @@ module lane #(
   assign new_write = phase2 && even_frame && new_valid && new_id[7:6] == 2'(LANE) && row_free;
 
   // memory ports by cycle of the frame
+  assign stack_wdata = {4'd0, push_word};
+
   always_comb begin
     node_ce = 1'b0;
     node_we = 1'b0;
@@ -937,26 +1039,25 @@ module lane #(
     ray_ce = 1'b0;
     ray_we = 1'b0;
     ray_addr = '0;
-    ray_wdata = return_ray;
+    ray_wdata = stage_ray;
     stack_ce = 1'b0;
     stack_we = 1'b0;
     stack_addr = '0;
-    stack_wdata = {4'd0, push_word};
     case (phase)
       2'd0: begin
         node_ce = box_issue;
         node_addr = {box_slot, 1'b0};
         ray_ce = warp_issue;
         ray_addr = warp_row;
-        stack_ce = warp_issue;
-        stack_addr = warp_row;
+        stack_ce = leaf_issue;
+        stack_addr = leaf_pick;
       end
       2'd1: begin
         node_ce = visit1_valid;
         node_addr = {visit1_slot, 1'b1};
         ray_ce = return_valid;
         ray_addr = return_row;
-        stack_ce = fetch_pop;
+        stack_ce = fetch_pop && !fetch_root;
         stack_addr = fetch_row;
       end
       2'd2: begin
@@ -967,10 +1068,8 @@ module lane #(
         ray_we = even_frame;
         ray_addr = even_frame ? new_id[5:0] : done_row;
         ray_wdata = new_ray;
-        stack_ce = new_write;
-        stack_we = 1'b1;
-        stack_addr = new_id[5:0];
-        stack_wdata = {232'd0, cfg_root_index};
+        stack_ce = reread;
+        stack_addr = context_row[reread_index];
       end
       default: begin
         node_ce = fill_valid;
@@ -986,117 +1085,159 @@ module lane #(
     endcase
   end
 
-  // per-ray state updates, at most one event a ray in any cycle
+  // Per-ray state updates through two ports, each with one event a cycle:
+  //   cycle  port a                    port b
+  //   0      warp pop                  leaf return (after its write)
+  //   1      node filled               leaf pop (depth and top)
+  //   2      new ray                   completion read
+  //   3      node request (the pop)    box visit (the pushes)
+  // and the release of a ray whose result was taken, in any cycle.
   logic       a_valid;
   logic [5:0] a_row;
-  logic [1:0] a_op;
+  logic [2:0] a_state;
+  logic       a_fields;
+  logic [3:0] a_depth;
+  logic [1:0] a_top;
   logic       b_valid;
   logic [5:0] b_row;
-  logic [1:0] b_op;
-  logic       c_valid;
-  logic [5:0] c_row;
-  logic [1:0] c_top;
+  logic       b_state_write;
+  logic [2:0] b_state;
+  logic       b_fields;
+  logic [3:0] b_depth;
+  logic [1:0] b_top;
+  logic       b_hit;
+  logic       b_overflow;
+  logic       filled_pending;
+  logic [5:0] filled_row;
+  logic [2:0] return_next;
+
+  assign filled_pending = filled_valid && phase1;
+  assign filled_row = slot_row[filled_slot];
+
+  // the list that a returning ray joins, from its top entry
+  always_ff @(posedge clk) begin
+    if (phase3) begin
+      return_next <= list_of(ray_top[return2_row]);
+    end
+  end
 
   always_comb begin
+    a_fields = 1'b0;
+    a_depth = fetch2_depth;
+    a_top = fetch2_top;
     case (phase)
       2'd0: begin
         a_valid = warp_issue;
         a_row = warp_row;
-        a_op = OP_POP;
-        b_valid = filled_valid;
-        b_row = slot_row[filled_slot];
-        b_op = OP_FILLED;
-        c_valid = 1'b0;
-        c_row = fetch_update_row;
-        c_top = fetch_update_top;
+        a_state = RAY_ACTIVE;
       end
       2'd1: begin
-        a_valid = fetch_pop;
-        a_row = fetch_row;
-        a_op = OP_FETCH;
-        b_valid = 1'b0;
-        b_row = return2_row;
-        b_op = OP_RETURN;
-        c_valid = 1'b0;
-        c_row = fetch_update_row;
-        c_top = fetch_update_top;
+        a_valid = filled_pending;
+        a_row = filled_row;
+        a_state = RAY_BOX;
       end
       2'd2: begin
         a_valid = new_write;
         a_row = new_id[5:0];
-        a_op = OP_NEW;
-        b_valid = complete_pop;
-        b_row = done_row;
-        b_op = OP_COMPLETE;
-        c_valid = leaf2_valid;
-        c_row = leaf_pop_row;
-        c_top = leaf_next_top;
+        a_state = RAY_FETCH;
+        a_fields = 1'b1;
+        a_depth = 4'd0;
+        a_top = TOP_BOX;
       end
       default: begin
-        a_valid = push_valid;
-        a_row = push_row;
-        a_op = OP_VISIT;
-        b_valid = return2_valid;
-        b_row = return2_row;
-        b_op = OP_RETURN;
-        c_valid = fetch_update_valid;
-        c_row = fetch_update_row;
-        c_top = fetch_update_top;
+        a_valid = fetch2_valid;
+        a_row = fetch2_row;
+        a_state = RAY_NODE_WAIT;
+        a_fields = 1'b1;
       end
     endcase
   end
 
+  always_comb begin
+    b_state_write = 1'b1;
+    b_fields = 1'b0;
+    b_depth = push_depth;
+    b_top = push_depth == 4'd0 ? TOP_NONE : push_top;
+    b_state = list_of(b_top);
+    b_hit = 1'b0;
+    b_overflow = 1'b0;
+    case (phase)
+      2'd0: begin
+        b_valid = return3_valid;
+        b_row = return2_row;
+        b_state = return_next;
+        b_hit = return2_hit;
+      end
+      2'd1: begin
+        b_valid = leaf_pop_pending;
+        b_row = leaf_row;
+        b_state_write = 1'b0;
+        b_fields = 1'b1;
+        b_depth = leaf_next_depth;
+        b_top = leaf_next_top;
+      end
+      2'd2: begin
+        b_valid = complete_pop;
+        b_row = done_row;
+        b_state = RAY_RESULT;
+      end
+      default: begin
+        b_valid = push_valid;
+        b_row = push_row;
+        b_fields = 1'b1;
+        b_overflow = push_overflow;
+      end
+    endcase
+  end
+
+  // row enables
+  logic [ROWS-1:0] a_enable;
+  logic [ROWS-1:0] b_enable;
+  logic [ROWS-1:0] taken_enable;
+  logic [ROWS-1:0] a_field_enable;
+  logic [ROWS-1:0] b_field_enable;
+  logic [ROWS-1:0] b_state_enable;
+  logic [ROWS-1:0] new_enable;
+  logic [ROWS-1:0] hit_enable;
+  logic [ROWS-1:0] overflow_enable;
+
+  always_comb begin
+    for (int row = 0; row < ROWS; row++) begin
+      a_enable[row] = a_valid && a_row == 6'(row);
+      b_enable[row] = b_valid && b_row == 6'(row);
+      taken_enable[row] = taken_valid && taken_row == 6'(row);
+      a_field_enable[row] = a_enable[row] && a_fields;
+      b_field_enable[row] = b_enable[row] && b_fields;
+      b_state_enable[row] = b_enable[row] && b_state_write;
+      new_enable[row] = a_enable[row] && phase2;
+      hit_enable[row] = b_enable[row] && b_hit;
+      overflow_enable[row] = b_enable[row] && b_overflow;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      if (!rst_n) begin
+      if (!rst_n || taken_enable[row]) begin
         ray_state[row] <= RAY_FREE;
-      end else begin
-        if (a_valid && a_row == 6'(row)) begin
-          case (a_op)
-            OP_POP: begin
-              ray_state[row] <= RAY_ACTIVE;
-            end
-            OP_FETCH: begin
-              ray_state[row] <= RAY_NODE_WAIT;
-              ray_slot[row] <= slot_pick;
-            end
-            OP_NEW: begin
-              ray_state[row] <= RAY_FETCH;
-              ray_depth[row] <= 4'd1;
-              ray_top[row] <= TOP_BOX;
-              ray_overflow[row] <= 1'b0;
-              ray_hit[row] <= 1'b0;
-            end
-            default: begin
-              ray_state[row] <= list_of(push_depth == 4'd0 ? TOP_NONE : push_top);
-              ray_depth[row] <= push_depth;
-              ray_top[row] <= push_depth == 4'd0 ? TOP_NONE : push_top;
-              ray_overflow[row] <= ray_overflow[row] || push_overflow;
-            end
-          endcase
-        end
-        if (b_valid && b_row == 6'(row)) begin
-          case (b_op)
-            OP_FILLED: begin
-              ray_state[row] <= RAY_BOX;
-            end
-            OP_COMPLETE: begin
-              ray_state[row] <= RAY_RESULT;
-            end
-            default: begin
-              ray_state[row] <= list_of(ray_top[row]);
-              ray_hit[row] <= ray_hit[row] || return2_hit;
-            end
-          endcase
-        end
-        if (c_valid && c_row == 6'(row)) begin
-          ray_depth[row] <= ray_depth[row] - 4'd1;
-          ray_top[row] <= c_top;
-        end
-        if (taken_valid && taken_row == 6'(row)) begin
-          ray_state[row] <= RAY_FREE;
-        end
+      end else if (a_enable[row]) begin
+        ray_state[row] <= a_state;
+      end else if (b_state_enable[row]) begin
+        ray_state[row] <= b_state;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (a_field_enable[row]) begin
+        ray_depth[row] <= a_depth;
+        ray_top[row] <= a_top;
+      end else if (b_field_enable[row]) begin
+        ray_depth[row] <= b_depth;
+        ray_top[row] <= b_top;
+      end
+      ray_hit[row] <= (ray_hit[row] || hit_enable[row]) && !new_enable[row];
+      ray_overflow[row] <= (ray_overflow[row] || overflow_enable[row]) && !new_enable[row];
     end
   end
 
@@ -1110,17 +1251,13 @@ module lane #(
   end
 
   // invariants
-  logic [ROWS-1:0] leaf_outstanding;
+  logic visit_of_row_b;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      leaf_outstanding <= '0;
-    end else begin
-      if (leaf2_valid) begin
-        leaf_outstanding[leaf_pop_row] <= 1'b1;
-      end
-      if (return2_valid) begin
-        leaf_outstanding[return2_row] <= 1'b0;
+  always_comb begin
+    visit_of_row_b = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (context_valid[slot] && context_row[slot] == b_row) begin
+        visit_of_row_b = 1'b1;
       end
     end
   end
@@ -1128,29 +1265,21 @@ module lane #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       // one operation a ray: each event finds the ray where it left it
-      if (a_valid && a_op == OP_POP) begin
-        assert (ray_state[a_row] == (issue_box ? RAY_BOX : RAY_LEAF));
+      if (a_valid) begin
+        case (phase)
+          2'd0: assert (ray_state[a_row] == (issue_box ? RAY_BOX : RAY_LEAF));
+          2'd1: assert (ray_state[a_row] == RAY_NODE_WAIT);
+          2'd2: assert (ray_state[a_row] == RAY_FREE);
+          default: assert (ray_state[a_row] == RAY_FETCH && ray_top[a_row] == TOP_BOX);
+        endcase
       end
-      if (a_valid && a_op == OP_FETCH) begin
-        assert (ray_state[a_row] == RAY_FETCH && ray_top[a_row] == TOP_BOX && ray_depth[a_row] != 4'd0);
-      end
-      if (a_valid && a_op == OP_NEW) begin
-        assert (ray_state[a_row] == RAY_FREE);
-      end
-      if (a_valid && a_op == OP_VISIT) begin
-        assert (ray_state[a_row] == RAY_ACTIVE && !leaf_outstanding[a_row]);
-      end
-      if (b_valid && b_op == OP_FILLED) begin
-        assert (ray_state[b_row] == RAY_NODE_WAIT);
-      end
-      if (b_valid && b_op == OP_COMPLETE) begin
-        assert (ray_state[b_row] == RAY_DONE);
-      end
-      if (b_valid && b_op == OP_RETURN) begin
-        assert (ray_state[b_row] == RAY_ACTIVE && leaf_outstanding[b_row]);
-      end
-      if (c_valid) begin
-        assert (ray_state[c_row] == (phase2 ? RAY_ACTIVE : RAY_NODE_WAIT) && ray_depth[c_row] != 4'd0);
+      if (b_valid) begin
+        case (phase)
+          2'd0: assert (ray_state[b_row] == RAY_ACTIVE && !visit_of_row_b);
+          2'd1: assert (ray_state[b_row] == RAY_ACTIVE && !visit_of_row_b && ray_depth[b_row] != 4'd0);
+          2'd2: assert (ray_state[b_row] == RAY_DONE);
+          default: assert (ray_state[b_row] == RAY_ACTIVE);
+        endcase
       end
       if (taken_valid) begin
         assert (ray_state[taken_row] == RAY_RESULT);
@@ -1158,14 +1287,8 @@ module lane #(
       if (a_valid && b_valid) begin
         assert (a_row != b_row);
       end
-      if (a_valid && c_valid) begin
-        assert (a_row != c_row);
-      end
-      if (b_valid && c_valid) begin
-        assert (b_row != c_row);
-      end
-      if (taken_valid && (a_valid || b_valid || c_valid)) begin
-        assert ((!a_valid || a_row != taken_row) && (!b_valid || b_row != taken_row) && (!c_valid || c_row != taken_row));
+      if (taken_valid && (a_valid || b_valid)) begin
+        assert ((!a_valid || a_row != taken_row) && (!b_valid || b_row != taken_row));
       end
       // a node slot is never taken twice, and a fill lands only in a taken slot
       if (fetch_pop) begin
@@ -1174,27 +1297,27 @@ module lane #(
       if (phase2 && fill_valid) begin
         assert (!slot_free[fill_slot] && ray_state[slot_row[fill_slot]] == RAY_NODE_WAIT);
       end
+      // each visit's slot is the one its request took
+      if (box_issue) begin
+        assert (!slot_free[box_slot] && slot_row[box_slot] == box_row);
+      end
       // the popped entries have the type that the ray's state says
-      if (fetch1_valid) begin
+      if (fetch1_valid && !fetch1_root) begin
         assert (fetch1_depth != 4'd0 && stack_rdata[28 * (int'(fetch1_depth) - 1) + 24 +: 4] == 4'd0);
       end
       if (leaf1_valid) begin
         assert (warp1_depth != 4'd0 && stack_rdata[28 * (int'(warp1_depth) - 1) + 24 +: 4] != 4'd0);
       end
       // a leaf request is taken before the next leaf warp's pop
-      if (leaf1_valid) begin
+      if (leaf2_valid) begin
         assert (!leaf_valid || leaf_take);
       end
-      // every visit writes its context back, none is overtaken
+      // every visit writes its pushes before its context comes round again
       if (visit1_valid) begin
         assert (!context_valid[frame_index]);
       end
       if (push_valid) begin
         assert (push_count <= 3'd4);
-      end
-      // new ray ids name a lane that exists and rows the lane holds
-      if (new_write) begin
-        assert (ray_state[new_id[5:0]] == RAY_FREE);
       end
     end
   end

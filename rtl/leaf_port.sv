@@ -35,7 +35,8 @@ module leaf_port #(
   localparam int ENTRIES = 8;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // lane l writes its request in cycle (l + 2) mod 4 of the frame after its warp
+  // lane l writes its request in cycle (l + 3) mod 4, from the end of its
+  // warp's frame on
   logic [1:0]           write_turn;
   logic                 write_valid;
   logic [LANE_BITS-1:0] write_lane;
@@ -44,7 +45,7 @@ module leaf_port #(
   logic [3:0]           write_count;
   logic [255:0]         write_ray;
 
-  assign write_turn = phase - 2'd2;
+  assign write_turn = phase - 2'd3;
   assign write_lane = LANE_BITS'(write_turn);
 
   always_comb begin
