@@ -1,0 +1,93 @@
+# synthesis: gatesyn; layout: OpenROAD-flow-scripts run on laypnr; equivalence: eqcheck
+
+GATESYN := gatesyn
+LAYPNR := $(shell command -v laypnr)
+EQCHECK := eqcheck
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) \
+	$(if $(CELL_AREA_ESTIMATE),CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE)) $(FLOW_SETTINGS)
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# synthesis
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) constraints/rtu_flow.sdc $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# floorplan: netlist into the flow, outline, memories, taps, grid, pins
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+	$(ORFS) do-yosys do-1_synth do-floorplan
+
+# global placement, as CI runs it
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# repair and detailed placement
+$(RESULTS)/3_5_place_dp.odb: $(STAMPS)/detail-place
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp
+
+# DEF and netlists for the open tools and the checks
+$(BUILD)/layout/%.def: $(RESULTS)/%.odb
+	mkdir -p $(BUILD)/layout
+	ODB=$< DEF=$@ NETLIST=$(@:.def=.v) EQUIV_NETLIST=$(@:.def=_equiv.v) $(LAYPNR) -exit tools/export.tcl > $(@:.def=_export.log) 2>&1
+
+# the placed design against every set of constraints, and its supplies
+$(BUILD)/layout/%_checks.txt: $(RESULTS)/%.odb $(SDC_FILES)
+	mkdir -p $(BUILD)/layout
+	rm -f $@
+	status=0; supply=1; \
+	for sdc in constraints/rtu_flow.sdc $(MODE_SDC_FILES); do \
+	  ODB=$< SDC=$$sdc SUPPLY=$$supply REPORT=$@.$$(basename $$sdc .sdc) \
+	    $(LAYPNR) -exit tools/place_checks.tcl > $@.$$(basename $$sdc .sdc).log 2>&1 || status=1; \
+	  cat $@.$$(basename $$sdc .sdc) >> $@.new; supply=0; \
+	done; \
+	mv $@.new $@; exit $$status
+
+# equivalence of the placed netlist and the RTL; eqcheck refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs one level down
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+SS_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+$(BUILD)/equiv/result.txt: $(BUILD)/layout/3_3_place_gp.def $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top rtu $(foreach lib,$(SS_LIBS),--lib $(lib)) -G LANES=$(LANES) --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) 2> $(EQUIV_DIR)/reference.log
+	cp $(BUILD)/layout/3_3_place_gp_equiv.v $(EQUIV_DIR)/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	# an x, an undriven net or a full or parallel case of the RTL may take any value in the netlist
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/findings.txt; then golden_x=dont_care; \
+	  else golden_x=free; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'rtu'"; \
+	  echo "verilog_design2_top: 'rtu'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'fabric_clk', 'tck']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: 4"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; echo "exit $$status" > result.txt; exit $$status
+
+# timing of a placed design at the slow corner in the functional mode
+$(LAYOUT)/%_timing.txt: $(RESULTS)/%.odb flow/timing.tcl $(SDC_FILES)
+	mkdir -p $(LAYOUT)
+	ODB=$< SDC=constraints/rtu_func.sdc $(LAYPNR) -exit flow/timing.tcl > $@.log 2>&1
+	grep -v "^read \|generated-by" $@.log > $@
