@@ -1,0 +1,79 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build
+LANES ?= 4
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CELL_AREA_ESTIMATE ?=
+FLOW_SETTINGS ?=
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/rtu.v
+FLOW_WORK := $(BUILD)/flow
+RESULTS := $(FLOW_WORK)/results/asap7/rtu/base
+STAMPS := $(BUILD)/stamps
+LAYOUT := $(BUILD)/layout
+
+MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints/rtu_capture.sdc constraints/rtu_bist.sdc
+SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
+FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
+PLACE_INPUTS := flow/config.mk $(wildcard flow/scan_stitch.tcl)
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHAINS := $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
+
+.PHONY: synth floorplan place detail-place picture equiv early FORCE
+
+synth: $(SYNTH_NETLIST)
+
+floorplan: $(LAYOUT)/2_floorplan.def
+
+place: $(LAYOUT)/3_3_place_gp_checks.txt $(LAYOUT)/3_3_place_gp_floorplan.txt
+
+detail-place: $(LAYOUT)/3_5_place_dp_floorplan.txt
+
+picture: doc/layout.png
+
+equiv: $(BUILD)/equiv/result.txt
+
+early: $(LAYOUT)/3_3_place_gp.def
+	signoff run signoff/rtu.toml --early $<
+
+include tools/tools.mk
+
+# stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
+# the content of its inputs changes and a later stage starts from the saved earlier one
+define write_stamp
+	mkdir -p $(STAMPS)
+	{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth: FORCE
+	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) $(TOOL_VERSIONS))
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call write_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS) $(SDC_FILES),CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE) $(FLOW_SETTINGS) $(TOOL_VERSIONS))
+
+$(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,$(STAMPS)/floorplan $(PLACE_INPUTS),$(TOOL_VERSIONS))
+
+$(STAMPS)/detail-place: $(RESULTS)/3_3_place_gp.odb FORCE
+	$(call write_stamp,$(STAMPS)/place,$(TOOL_VERSIONS))
+
+# floorplan and scan targets of a placed layout
+$(LAYOUT)/%_floorplan.txt: $(LAYOUT)/%.def scripts/check_floorplan.py flow/config.mk
+	python3 scripts/check_floorplan.py --def $< $(foreach lef,$(LEF_FILES),--lef $(lef)) \
+	  --config flow/config.mk --chains $(CHAINS) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	grep -c PASS $@ | xargs echo "floorplan checks passed:"
+
+# picture of the placed layout, drawn by OpenROAD from the DEF
+doc/layout.png: $(LAYOUT)/3_5_place_dp.def flow/picture.tcl
+	DEF=$< PNG=$(LAYOUT)/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
+	cp $(LAYOUT)/layout.png $@

@@ -1,0 +1,74 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
+# memories by lane and role, from their instance names
+set columns [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {![regexp {(\d+)} $name -> lane] || ![regexp {(node|stack|ray)} $name -> role]} {
+    utl::error FLW 9011 "no lane or role in the memory name $name"
+  }
+  if {[dict exists $columns $lane $role]} {
+    utl::error FLW 9012 "two $role memories in lane $lane: $name and [[dict get $columns $lane $role] getName]"
+  }
+  dict set columns $lane $role $inst
+}
+set lanes [dict size $columns]
+set master [[dict get $columns 0 node] getMaster]
+set site_width 0.054
+set track_step 2.16
+set memory_width [expr {ceil([ord::dbu_to_microns [$master getWidth]] / $site_width) * $site_width}]
+set memory_height [ord::dbu_to_microns [$master getHeight]]
+
+# lanes in pairs round a channel, pins facing it: [0]> channel <[1][2]> channel <[3]
+set pairs [expr {($lanes + 1) / 2}]
+set channel [expr {($core_x1 - $core_x0 - $lanes * $memory_width) / $pairs}]
+
+# columns of node, stack and ray memories from north to south; 2.16 um is a whole number of rows and of
+# M4 tracks, so every memory pin lands on a track
+set row_pitch [expr {ceil(($memory_height + 2.5) / $track_step) * $track_step}]
+set stack_height [expr {2 * $row_pitch + $memory_height}]
+set stack_y0 [expr {floor(($core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2) / $track_step) * $track_step}]
+set pin_halo $::env(MACRO_ROWS_HALO_X)
+
+foreach lane [lsort -integer [dict keys $columns]] {
+  set pair [expr {$lane / 2}]
+  set side [expr {$lane % 2}]
+  set x [expr {$core_x0 + $lane * $memory_width + ($pair + $side) * $channel}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set orientation [expr {$side ? "R0" : "MY"}]
+  foreach role {ray stack node} level {0 1 2} {
+    set inst [dict get $columns $lane $role]
+    set y [expr {$stack_y0 + $level * $row_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+  }
+
+  # halo along the pin edge; the tap step also cuts the rows there
+  set box [[dict get $columns $lane node] getBBox]
+  set y0 [ord::dbu_to_microns [[[dict get $columns $lane ray] getBBox] yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {$side} {
+    set halo_x0 [expr {[ord::dbu_to_microns [$box xMin]] - $pin_halo}]
+  } else {
+    set halo_x0 [ord::dbu_to_microns [$box xMax]]
+  }
+  create_blockage -region [list $halo_x0 $y0 [expr {$halo_x0 + $pin_halo}] $y1]
+
+  # gaps between stacked memories take no cells
+  foreach lower {ray stack} upper {stack node} {
+    set box_lower [[dict get $columns $lane $lower] getBBox]
+    set box_upper [[dict get $columns $lane $upper] getBBox]
+    create_blockage -region [list [ord::dbu_to_microns [$box_lower xMin]] [ord::dbu_to_microns [$box_lower yMax]] \
+      [ord::dbu_to_microns [$box_lower xMax]] [ord::dbu_to_microns [$box_upper yMin]]]
+  }
+}
+utl::info FLW 9013 [format "%d memory columns, channels %.2f um wide, memory rows %.2f um apart from y %.2f" \
+  $lanes $channel $row_pitch $stack_y0]
