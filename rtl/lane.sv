@@ -75,21 +75,23 @@ module lane #(
   localparam logic [2:0] RAY_DONE = 3'd6;
   localparam logic [2:0] RAY_RESULT = 3'd7;
 
-  // a ray in the fetch list with depth 0 still has its root entry to fetch
-  localparam logic [1:0] TOP_NONE = 2'd0;
-  localparam logic [1:0] TOP_BOX = 2'd1;
-  localparam logic [1:0] TOP_LEAF = 2'd2;
-
-  function automatic logic [1:0] entry_type(input logic [3:0] count);
-    return (count == 4'd0) ? TOP_BOX : TOP_LEAF;
+  // the list that a ray joins from the depth and type of its stack
+  function automatic logic [2:0] list_of(input logic [3:0] depth, input logic top_leaf);
+    if (depth == 4'd0) begin
+      return RAY_DONE;
+    end
+    return top_leaf ? RAY_LEAF : RAY_FETCH;
   endfunction
 
-  function automatic logic [2:0] list_of(input logic [1:0] top);
-    case (top)
-      TOP_BOX: return RAY_FETCH;
-      TOP_LEAF: return RAY_LEAF;
-      default: return RAY_DONE;
-    endcase
+  // position of a stack entry in its word, modulo nine
+  function automatic logic [3:0] wrap(input logic [4:0] position);
+    if (position >= 5'd18) begin
+      return 4'(position - 5'd18);
+    end
+    if (position >= 5'd9) begin
+      return 4'(position - 5'd9);
+    end
+    return position[3:0];
   endfunction
 
   // order of FP32 values as reals, with -0 equal to +0
@@ -115,10 +117,12 @@ module lane #(
   assign phase2 = phase == 2'd2;
   assign phase3 = phase == 2'd3;
 
-  // per-ray state
+  // Per-ray state. A ray in the fetch list with depth 0 still has its root
+  // entry to fetch. The next-top flag tells, for a ray waiting for its leaf
+  // return, whether the entry under the popped one is a leaf.
   logic [2:0] ray_state [ROWS];
   logic [3:0] ray_depth [ROWS];
-  logic [1:0] ray_top [ROWS];
+  logic       ray_next_leaf [ROWS];
   logic       ray_overflow [ROWS];
   logic       ray_hit [ROWS];
 
@@ -231,45 +235,29 @@ module lane #(
     end
   end
 
-  // fields of the picked rays, one lookup a cycle
+  // fields of one ray a cycle: the warp's in cycle 0, the node request's
+  // in 1, the completion's in 2 and the leaf return's in 3
   logic [5:0] lookup_row;
   logic [3:0] lookup_depth;
-  logic [3:0] leaf_depth;
-  logic [3:0] box_depth;
-  logic [1:0] box_top;
-  logic [3:0] fetch_depth;
-  logic       done_hit;
-  logic       done_overflow;
+  logic       lookup_next_leaf;
+  logic       lookup_hit;
+  logic       lookup_overflow;
+  logic [5:0] warp_row;
+  logic [5:0] return2_row;
 
   always_comb begin
     case (phase)
-      2'd2: lookup_row = leaf_pick;
-      2'd3: lookup_row = box_row;
-      2'd0: lookup_row = fetch_row;
-      default: lookup_row = done_row;
+      2'd0: lookup_row = warp_row;
+      2'd1: lookup_row = fetch_row;
+      2'd2: lookup_row = done_row;
+      default: lookup_row = return2_row;
     endcase
   end
 
   assign lookup_depth = ray_depth[lookup_row];
-
-  always_ff @(posedge clk) begin
-    case (phase)
-      2'd2: begin
-        leaf_depth <= lookup_depth;
-      end
-      2'd3: begin
-        box_depth <= lookup_depth;
-        box_top <= ray_top[lookup_row];
-      end
-      2'd0: begin
-        fetch_depth <= lookup_depth;
-      end
-      default: begin
-        done_hit <= ray_hit[lookup_row];
-        done_overflow <= ray_overflow[lookup_row];
-      end
-    endcase
-  end
+  assign lookup_next_leaf = ray_next_leaf[lookup_row];
+  assign lookup_hit = ray_hit[lookup_row];
+  assign lookup_overflow = ray_overflow[lookup_row];
 
   assign box_ready = box_found;
   assign leaf_ready = leaf_found;
@@ -322,7 +310,6 @@ module lane #(
   logic       box_issue;
   logic       leaf_issue;
   logic       warp_issue;
-  logic [5:0] warp_row;
 
   assign box_issue = issue_box && box_found;
   assign leaf_issue = issue_leaf && leaf_found;
@@ -348,7 +335,6 @@ module lane #(
   logic       leaf1_valid;
   logic [5:0] warp1_row;
   logic [3:0] warp1_depth;
-  logic [1:0] warp1_top;
   logic [4:0] visit1_slot;
   logic       visit2_valid;
   logic       leaf2_valid;
@@ -373,8 +359,7 @@ module lane #(
   always_ff @(posedge clk) begin
     if (warp_issue) begin
       warp1_row <= warp_row;
-      warp1_depth <= issue_box ? box_depth : leaf_depth;
-      warp1_top <= box_top;
+      warp1_depth <= lookup_depth;
       visit1_slot <= box_slot;
     end
   end
@@ -455,7 +440,6 @@ module lane #(
   logic        return1_hit;
   logic [31:0] return1_t;
   logic        return2_valid;
-  logic [5:0]  return2_row;
   logic        return2_hit;
   logic        return3_valid;
 
@@ -509,15 +493,19 @@ module lane #(
     stage_bounds <= node_rdata[223:128];
   end
 
-  // working rows, held from the start of slab_test until the next start;
-  // the ray row also serves the leaf requests of a leaf warp
+  // Working rows, held from the start of slab_test until the next start;
+  // the ray row also serves the leaf requests of a leaf warp. The rows
+  // loaded from the stage registers hold the complement, because the
+  // flip-flops drive only an inverted output and a true copy would cost an
+  // inverter on each bit at both ends.
   logic         work_node_clk;
   logic         work_ray_clk;
-  logic [119:0] work_scale;
-  logic [95:0]  work_near_bounds;
+  logic [119:0] work_scale_inverted;
+  logic [95:0]  work_near_inverted;
   logic [95:0]  work_far_bounds;
   logic [3:0]   work_child_valid;
   logic [511:0] work_node;
+  logic [255:0] work_ray_inverted;
   logic [255:0] work_ray;
 
   clock_gate u_work_node_gate (
@@ -535,8 +523,8 @@ module lane #(
   );
 
   always_ff @(posedge work_node_clk) begin
-    work_scale <= stage_scale;
-    work_near_bounds <= stage_bounds;
+    work_scale_inverted <= ~stage_scale;
+    work_near_inverted <= ~stage_bounds;
     work_far_bounds <= node_rdata[95:0];
     for (int child = 0; child < 4; child++) begin
       work_child_valid[child] <= node_rdata[96 + 32 * child + 31];
@@ -544,14 +532,16 @@ module lane #(
   end
 
   always_ff @(posedge work_ray_clk) begin
-    work_ray <= stage_ray;
+    work_ray_inverted <= ~stage_ray;
   end
+
+  assign work_ray = ~work_ray_inverted;
 
   // slab_test reads the scales, the bounds and the valid bits of the pointers
   always_comb begin
     work_node = '0;
-    work_node[119:0] = work_scale;
-    work_node[223:128] = work_near_bounds;
+    work_node[119:0] = ~work_scale_inverted;
+    work_node[223:128] = ~work_near_inverted;
     work_node[351:256] = work_far_bounds;
     for (int child = 0; child < 4; child++) begin
       work_node[352 + 32 * child + 31] = work_child_valid[child];
@@ -562,14 +552,12 @@ module lane #(
   logic [3:0]  context_valid;
   logic [5:0]  context_row [4];
   logic [3:0]  context_depth [4];
-  logic [1:0]  context_top [4];
   logic [27:0] context_child [4][4];
 
   always_ff @(posedge clk) begin
     if (visit1_valid) begin
       context_row[frame_index] <= warp1_row;
       context_depth[frame_index] <= warp1_depth;
-      context_top[frame_index] <= warp1_top;
     end
   end
 
@@ -655,9 +643,9 @@ module lane #(
   // ranks: a child goes as many entries above the depth as there are
   // hit children farther than it
   logic [1:0]  child_position [4];
-  logic [3:0]  rank_select [4];
   logic [2:0]  rank_count;
-  logic [3:0]  push_select [4];
+  logic [3:0]  push_hit;
+  logic [1:0]  push_position [4];
   logic [2:0]  push_count;
 
   always_comb begin
@@ -673,16 +661,12 @@ module lane #(
       end
       rank_count = rank_count + 3'(child_hit[child]);
     end
-    for (int position = 0; position < 4; position++) begin
-      for (int child = 0; child < 4; child++) begin
-        rank_select[position][child] = child_hit[child] && child_position[child] == 2'(position);
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
     if (rank_go) begin
-      push_select <= rank_select;
+      push_hit <= child_hit;
+      push_position <= child_position;
       push_count <= rank_count;
     end
   end
@@ -694,7 +678,7 @@ module lane #(
   logic         reread;
   logic         reread_loaded;
   logic         push_stack_clk;
-  logic [251:0] push_stack;
+  logic [255:0] push_stack;
 
   assign reread_index = frame_index - 2'(PUSH_FRAMES - 1);
   assign reread = phase2 && context_valid[reread_index];
@@ -715,66 +699,64 @@ module lane #(
   );
 
   always_ff @(posedge push_stack_clk) begin
-    push_stack <= stack_rdata[251:0];
+    push_stack <= stack_rdata;
   end
 
-  // stack word after the pushes, written in cycle 3 of the push frame
+  // The stack row is a ring of nine entries whose bottom entry sits at the
+  // position held in bits 255:252, so the pushes only fill positions and a
+  // full stack loses its bottom entries by moving that position. The
+  // pushes are written in cycle 3 of the push frame.
   logic [1:0]   push_index;
   logic         push_valid;
   logic [5:0]   push_row;
   logic [3:0]   old_depth;
-  logic [27:0]  old_entry [STACK_ENTRIES];
-  logic [27:0]  push_entry [4];
+  logic [3:0]   old_bottom;
+  logic [3:0]   old_top_count;
+  logic [3:0]   child_place [4];
   logic [4:0]   push_total;
-  logic [4:0]   push_drop;
-  logic [3:0]   push_depth;
   logic         push_overflow;
-  logic [1:0]   push_top;
-  logic [251:0] push_word;
+  logic [3:0]   push_depth;
+  logic [3:0]   push_bottom;
+  logic         push_top_leaf;
+  logic [255:0] push_word;
 
   assign push_index = frame_index - 2'(PUSH_FRAMES);
   assign push_valid = phase3 && context_valid[push_index];
   assign push_row = context_row[push_index];
   assign old_depth = context_depth[push_index];
 
+  // an empty stack's row may hold anything
+  assign old_bottom = old_depth == 4'd0 ? 4'd0 : push_stack[255:252];
+
   always_comb begin
-    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      old_entry[entry] = push_stack[28 * entry +: 28];
-    end
-    for (int position = 0; position < 4; position++) begin
-      push_entry[position] = '0;
-      for (int child = 0; child < 4; child++) begin
-        if (push_select[position][child]) begin
-          push_entry[position] = push_entry[position] | context_child[push_index][child];
-        end
+    old_top_count = '0;
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      if (wrap(5'(old_bottom) + 5'(old_depth) + 5'd8) == 4'(place)) begin
+        old_top_count = push_stack[28 * place + 24 +: 4];
       end
+    end
+    for (int child = 0; child < 4; child++) begin
+      child_place[child] = wrap(5'(old_bottom) + 5'(old_depth) + 5'(push_position[child]));
     end
   end
 
-  // entry k of the new word takes entry k + drop of the old entries with
-  // the pushes on top, where drop is what a full stack loses at its bottom
   always_comb begin
     push_total = 5'(old_depth) + 5'(push_count);
     push_overflow = push_total > 5'(STACK_ENTRIES);
-    push_drop = push_overflow ? push_total - 5'(STACK_ENTRIES) : 5'd0;
     push_depth = push_overflow ? 4'(STACK_ENTRIES) : push_total[3:0];
-    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      push_word[28 * entry +: 28] = '0;
-      for (int source = 0; source < STACK_ENTRIES; source++) begin
-        if (entry + int'(push_drop) == source && source < int'(old_depth)) begin
-          push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | old_entry[source];
-        end
-      end
-      for (int position = 0; position < 4; position++) begin
-        if (entry + int'(push_drop) == int'(old_depth) + position && position < int'(push_count)) begin
-          push_word[28 * entry +: 28] = push_word[28 * entry +: 28] | push_entry[position];
+    push_bottom = push_overflow ? wrap(5'(old_bottom) + push_total - 5'(STACK_ENTRIES)) : old_bottom;
+    push_word = {push_bottom, push_stack[251:0]};
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      for (int child = 0; child < 4; child++) begin
+        if (push_hit[child] && child_place[child] == 4'(place)) begin
+          push_word[28 * place +: 28] = context_child[push_index][child];
         end
       end
     end
-    push_top = context_top[push_index];
-    for (int position = 0; position < 4; position++) begin
-      if (int'(push_count) == position + 1) begin
-        push_top = entry_type(push_entry[position][27:24]);
+    push_top_leaf = old_top_count != 4'd0;
+    for (int child = 0; child < 4; child++) begin
+      if (push_hit[child] && 3'(push_position[child]) + 3'd1 == push_count) begin
+        push_top_leaf = context_child[push_index][child][27:24] != 4'd0;
       end
     end
   end
@@ -797,24 +779,29 @@ module lane #(
   // port takes in cycle (LANE + 3) mod 4 from the end of the warp's frame
   logic [23:0] leaf1_index;
   logic [3:0]  leaf1_count;
-  logic [1:0]  leaf1_next_top;
+  logic        leaf1_next_leaf;
   logic [23:0] leaf_index;
-  logic [1:0]  leaf_next_top;
+  logic        leaf_next_leaf;
   logic [3:0]  leaf_next_depth;
   logic        leaf_pop_pending;
+  logic [3:0]  leaf_top_place;
+  logic [3:0]  leaf_next_place;
+
+  assign leaf_top_place = wrap(5'(stack_rdata[255:252]) + 5'(warp1_depth) + 5'd8);
+  assign leaf_next_place = wrap(5'(stack_rdata[255:252]) + 5'(warp1_depth) + 5'd7);
 
   always_ff @(posedge clk) begin
     if (leaf1_valid) begin
       leaf1_index <= '0;
       leaf1_count <= '0;
-      leaf1_next_top <= TOP_NONE;
-      for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-        if (int'(warp1_depth) == entry + 1) begin
-          leaf1_index <= stack_rdata[28 * entry +: 24];
-          leaf1_count <= stack_rdata[28 * entry + 24 +: 4];
+      leaf1_next_leaf <= 1'b0;
+      for (int place = 0; place < STACK_ENTRIES; place++) begin
+        if (leaf_top_place == 4'(place)) begin
+          leaf1_index <= stack_rdata[28 * place +: 24];
+          leaf1_count <= stack_rdata[28 * place + 24 +: 4];
         end
-        if (int'(warp1_depth) == entry + 2) begin
-          leaf1_next_top <= entry_type(stack_rdata[28 * entry + 24 +: 4]);
+        if (leaf_next_place == 4'(place)) begin
+          leaf1_next_leaf <= stack_rdata[28 * place + 24 +: 4] != 4'd0;
         end
       end
     end
@@ -824,7 +811,7 @@ module lane #(
     if (leaf2_valid) begin
       leaf_index <= leaf1_index;
       leaf_count <= leaf1_count;
-      leaf_next_top <= leaf1_next_top;
+      leaf_next_leaf <= leaf1_next_leaf;
       leaf_next_depth <= warp1_depth - 4'd1;
       leaf_row <= warp1_row;
     end
@@ -852,9 +839,8 @@ module lane #(
   assign leaf_ray = work_ray;
 
   // node request: the top entry is popped in cycle 1, or the root entry is
-  // taken from the configuration without a read
+  // taken from the configuration
   logic        fetch_pop;
-  logic        fetch_root;
   logic        fetch1_valid;
   logic        fetch1_root;
   logic [5:0]  fetch1_row;
@@ -864,11 +850,10 @@ module lane #(
   logic [23:0] fetch_stage_index;
   logic [4:0]  fetch_stage_slot;
   logic [3:0]  fetch2_depth;
-  logic [1:0]  fetch2_top;
   logic        request_move;
 
   assign fetch_pop = phase1 && fetch_found && slot_found && !fetch_stage_valid;
-  assign fetch_root = fetch_depth == 4'd0;
+  assign fetch1_root = fetch1_depth == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -892,10 +877,9 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (fetch_pop) begin
-      fetch1_root <= fetch_root;
       fetch1_row <= fetch_row;
       fetch1_slot <= slot_pick;
-      fetch1_depth <= fetch_depth;
+      fetch1_depth <= lookup_depth;
       slot_row[slot_pick] <= fetch_row;
     end
   end
@@ -903,20 +887,18 @@ module lane #(
   // the popped entry goes straight into the request register when that is
   // free, and waits in the stage register otherwise
   logic [23:0] fetch_entry_index;
-  logic [1:0]  fetch_next_top;
+  logic [3:0]  fetch_top_place;
   logic        fetch_direct;
   logic        request_load;
   logic [23:0] request_index;
 
+  assign fetch_top_place = wrap(5'(stack_rdata[255:252]) + 5'(fetch1_depth) + 5'd8);
+
   always_comb begin
     fetch_entry_index = cfg_root_index;
-    fetch_next_top = TOP_NONE;
-    for (int entry = 0; entry < STACK_ENTRIES; entry++) begin
-      if (!fetch1_root && int'(fetch1_depth) == entry + 1) begin
-        fetch_entry_index = stack_rdata[28 * entry +: 24];
-      end
-      if (int'(fetch1_depth) == entry + 2) begin
-        fetch_next_top = entry_type(stack_rdata[28 * entry + 24 +: 4]);
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      if (!fetch1_root && fetch_top_place == 4'(place)) begin
+        fetch_entry_index = stack_rdata[28 * place +: 24];
       end
     end
   end
@@ -927,7 +909,6 @@ module lane #(
       fetch_stage_slot <= fetch1_slot;
       fetch2_row <= fetch1_row;
       fetch2_depth <= fetch1_root ? 4'd0 : fetch1_depth - 4'd1;
-      fetch2_top <= fetch_next_top;
     end
   end
 
@@ -1005,8 +986,8 @@ module lane #(
   always_ff @(posedge clk) begin
     if (complete_pop) begin
       complete1_row <= done_row;
-      complete1_hit <= done_hit;
-      complete1_overflow <= done_overflow;
+      complete1_hit <= lookup_hit;
+      complete1_overflow <= lookup_overflow;
     end
   end
 
@@ -1030,7 +1011,7 @@ module lane #(
   assign new_write = phase2 && even_frame && new_valid && new_id[7:6] == 2'(LANE) && row_free;
 
   // memory ports by cycle of the frame
-  assign stack_wdata = {4'd0, push_word};
+  assign stack_wdata = push_word;
 
   always_comb begin
     node_ce = 1'b0;
@@ -1057,7 +1038,7 @@ module lane #(
         node_addr = {visit1_slot, 1'b1};
         ray_ce = return_valid;
         ray_addr = return_row;
-        stack_ce = fetch_pop && !fetch_root;
+        stack_ce = fetch_pop;
         stack_addr = fetch_row;
       end
       2'd2: begin
@@ -1078,7 +1059,7 @@ module lane #(
         ray_ce = return2_valid && return2_hit;
         ray_we = 1'b1;
         ray_addr = return2_row;
-        stack_ce = push_valid;
+        stack_ce = push_valid && push_count != 3'd0;
         stack_we = 1'b1;
         stack_addr = push_row;
       end
@@ -1088,23 +1069,21 @@ module lane #(
   // Per-ray state updates through two ports, each with one event a cycle:
   //   cycle  port a                    port b
   //   0      warp pop                  leaf return (after its write)
-  //   1      node filled               leaf pop (depth and top)
+  //   1      node filled               leaf pop (depth and next top)
   //   2      new ray                   completion read
   //   3      node request (the pop)    box visit (the pushes)
   // and the release of a ray whose result was taken, in any cycle.
   logic       a_valid;
   logic [5:0] a_row;
   logic [2:0] a_state;
-  logic       a_fields;
+  logic       a_depth_write;
   logic [3:0] a_depth;
-  logic [1:0] a_top;
   logic       b_valid;
   logic [5:0] b_row;
   logic       b_state_write;
   logic [2:0] b_state;
-  logic       b_fields;
+  logic       b_depth_write;
   logic [3:0] b_depth;
-  logic [1:0] b_top;
   logic       b_hit;
   logic       b_overflow;
   logic       filled_pending;
@@ -1114,17 +1093,16 @@ module lane #(
   assign filled_pending = filled_valid && phase1;
   assign filled_row = slot_row[filled_slot];
 
-  // the list that a returning ray joins, from its top entry
+  // the list that a returning ray joins
   always_ff @(posedge clk) begin
     if (phase3) begin
-      return_next <= list_of(ray_top[return2_row]);
+      return_next <= list_of(lookup_depth, lookup_next_leaf);
     end
   end
 
   always_comb begin
-    a_fields = 1'b0;
+    a_depth_write = 1'b0;
     a_depth = fetch2_depth;
-    a_top = fetch2_top;
     case (phase)
       2'd0: begin
         a_valid = warp_issue;
@@ -1140,25 +1118,23 @@ module lane #(
         a_valid = new_write;
         a_row = new_id[5:0];
         a_state = RAY_FETCH;
-        a_fields = 1'b1;
+        a_depth_write = 1'b1;
         a_depth = 4'd0;
-        a_top = TOP_BOX;
       end
       default: begin
         a_valid = fetch2_valid;
         a_row = fetch2_row;
         a_state = RAY_NODE_WAIT;
-        a_fields = 1'b1;
+        a_depth_write = 1'b1;
       end
     endcase
   end
 
   always_comb begin
     b_state_write = 1'b1;
-    b_fields = 1'b0;
+    b_depth_write = 1'b0;
     b_depth = push_depth;
-    b_top = push_depth == 4'd0 ? TOP_NONE : push_top;
-    b_state = list_of(b_top);
+    b_state = list_of(push_depth, push_top_leaf);
     b_hit = 1'b0;
     b_overflow = 1'b0;
     case (phase)
@@ -1172,9 +1148,8 @@ module lane #(
         b_valid = leaf_pop_pending;
         b_row = leaf_row;
         b_state_write = 1'b0;
-        b_fields = 1'b1;
+        b_depth_write = 1'b1;
         b_depth = leaf_next_depth;
-        b_top = leaf_next_top;
       end
       2'd2: begin
         b_valid = complete_pop;
@@ -1184,34 +1159,53 @@ module lane #(
       default: begin
         b_valid = push_valid;
         b_row = push_row;
-        b_fields = 1'b1;
+        b_depth_write = 1'b1;
         b_overflow = push_overflow;
       end
     endcase
   end
 
-  // row enables
+  // row enables from the row numbers split in two halves of three bits
+  logic [7:0]      a_high;
+  logic [7:0]      a_depth_high;
+  logic [7:0]      a_low;
+  logic [7:0]      b_state_high;
+  logic [7:0]      b_depth_high;
+  logic [7:0]      b_flag_high;
+  logic [7:0]      b_low;
+  logic [7:0]      taken_high;
+  logic [7:0]      taken_low;
   logic [ROWS-1:0] a_enable;
-  logic [ROWS-1:0] b_enable;
-  logic [ROWS-1:0] taken_enable;
-  logic [ROWS-1:0] a_field_enable;
-  logic [ROWS-1:0] b_field_enable;
+  logic [ROWS-1:0] a_depth_enable;
   logic [ROWS-1:0] b_state_enable;
-  logic [ROWS-1:0] new_enable;
-  logic [ROWS-1:0] hit_enable;
-  logic [ROWS-1:0] overflow_enable;
+  logic [ROWS-1:0] b_depth_enable;
+  logic [ROWS-1:0] b_flag_enable;
+  logic [ROWS-1:0] taken_enable;
+  logic            new_clear;
+  logic            next_leaf_write;
+
+  assign new_clear = a_valid && phase2;
+  assign next_leaf_write = b_valid && phase1;
 
   always_comb begin
+    for (int part = 0; part < 8; part++) begin
+      a_high[part] = a_valid && a_row[5:3] == 3'(part);
+      a_depth_high[part] = a_high[part] && a_depth_write;
+      a_low[part] = a_row[2:0] == 3'(part);
+      b_state_high[part] = b_valid && b_state_write && b_row[5:3] == 3'(part);
+      b_depth_high[part] = b_valid && b_depth_write && b_row[5:3] == 3'(part);
+      b_flag_high[part] = b_valid && b_row[5:3] == 3'(part);
+      b_low[part] = b_row[2:0] == 3'(part);
+      taken_high[part] = taken_valid && taken_row[5:3] == 3'(part);
+      taken_low[part] = taken_row[2:0] == 3'(part);
+    end
     for (int row = 0; row < ROWS; row++) begin
-      a_enable[row] = a_valid && a_row == 6'(row);
-      b_enable[row] = b_valid && b_row == 6'(row);
-      taken_enable[row] = taken_valid && taken_row == 6'(row);
-      a_field_enable[row] = a_enable[row] && a_fields;
-      b_field_enable[row] = b_enable[row] && b_fields;
-      b_state_enable[row] = b_enable[row] && b_state_write;
-      new_enable[row] = a_enable[row] && phase2;
-      hit_enable[row] = b_enable[row] && b_hit;
-      overflow_enable[row] = b_enable[row] && b_overflow;
+      a_enable[row] = a_high[row / 8] && a_low[row % 8];
+      a_depth_enable[row] = a_depth_high[row / 8] && a_low[row % 8];
+      b_state_enable[row] = b_state_high[row / 8] && b_low[row % 8];
+      b_depth_enable[row] = b_depth_high[row / 8] && b_low[row % 8];
+      b_flag_enable[row] = b_flag_high[row / 8] && b_low[row % 8];
+      taken_enable[row] = taken_high[row / 8] && taken_low[row % 8];
     end
   end
 
@@ -1229,15 +1223,24 @@ module lane #(
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      if (a_field_enable[row]) begin
+      if (a_depth_enable[row]) begin
         ray_depth[row] <= a_depth;
-        ray_top[row] <= a_top;
-      end else if (b_field_enable[row]) begin
+      end else if (b_depth_enable[row]) begin
         ray_depth[row] <= b_depth;
-        ray_top[row] <= b_top;
       end
-      ray_hit[row] <= (ray_hit[row] || hit_enable[row]) && !new_enable[row];
-      ray_overflow[row] <= (ray_overflow[row] || overflow_enable[row]) && !new_enable[row];
+      if (next_leaf_write && b_flag_enable[row]) begin
+        ray_next_leaf[row] <= leaf_next_leaf;
+      end
+      if (b_flag_enable[row] && b_hit) begin
+        ray_hit[row] <= 1'b1;
+      end else if (new_clear && a_enable[row]) begin
+        ray_hit[row] <= 1'b0;
+      end
+      if (b_flag_enable[row] && b_overflow) begin
+        ray_overflow[row] <= 1'b1;
+      end else if (new_clear && a_enable[row]) begin
+        ray_overflow[row] <= 1'b0;
+      end
     end
   end
 
@@ -1270,7 +1273,7 @@ module lane #(
           2'd0: assert (ray_state[a_row] == (issue_box ? RAY_BOX : RAY_LEAF));
           2'd1: assert (ray_state[a_row] == RAY_NODE_WAIT);
           2'd2: assert (ray_state[a_row] == RAY_FREE);
-          default: assert (ray_state[a_row] == RAY_FETCH && ray_top[a_row] == TOP_BOX);
+          default: assert (ray_state[a_row] == RAY_FETCH);
         endcase
       end
       if (b_valid) begin
@@ -1303,10 +1306,11 @@ module lane #(
       end
       // the popped entries have the type that the ray's state says
       if (fetch1_valid && !fetch1_root) begin
-        assert (fetch1_depth != 4'd0 && stack_rdata[28 * (int'(fetch1_depth) - 1) + 24 +: 4] == 4'd0);
+        assert (fetch_top_place < 4'(STACK_ENTRIES) && stack_rdata[28 * int'(fetch_top_place) + 24 +: 4] == 4'd0);
       end
       if (leaf1_valid) begin
-        assert (warp1_depth != 4'd0 && stack_rdata[28 * (int'(warp1_depth) - 1) + 24 +: 4] != 4'd0);
+        assert (warp1_depth != 4'd0 && leaf_top_place < 4'(STACK_ENTRIES));
+        assert (stack_rdata[28 * int'(leaf_top_place) + 24 +: 4] != 4'd0);
       end
       // a leaf request is taken before the next leaf warp's pop
       if (leaf2_valid) begin

@@ -144,14 +144,20 @@ module leaf_port #(
     end
   end
 
+  // the ray register holds the complement, which the flip-flops' inverted
+  // output turns back at the port without an inverter on each bit
+  logic [255:0] leaf_req_ray_inverted;
+
   always_ff @(posedge clk) begin
     if (send) begin
       leaf_req_id <= entry_id[send_entry];
       leaf_req_addr <= {entry_addr[send_entry], 6'd0};
       leaf_req_count <= entry_count[send_entry];
-      leaf_req_ray <= entry_ray[send_entry];
+      leaf_req_ray_inverted <= ~entry_ray[send_entry];
     end
   end
+
+  assign leaf_req_ray = ~leaf_req_ray_inverted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

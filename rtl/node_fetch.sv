@@ -85,14 +85,15 @@ module node_fetch #(
     end
   end
 
+  // loaded every cycle: a hold would cost a multiplexer on each bit
   always_ff @(posedge clk) begin
-    if (node_rsp_valid) begin
-      response_tag <= node_rsp_tag;
-      response_data <= node_rsp_data;
-    end
+    response_tag <= node_rsp_tag;
+    response_data <= node_rsp_data;
   end
 
-  // response pool
+  // Response pool. Its entries hold the complement of the data, because the
+  // flip-flops drive only an inverted output and a true copy of the
+  // response register would cost an inverter on each bit.
   logic [ENTRIES-1:0] entry_valid;
   logic [6:0]         entry_tag [ENTRIES];
   logic [511:0]       entry_data [ENTRIES];
@@ -118,15 +119,15 @@ module node_fetch #(
     );
 
     logic [6:0]   tag;
-    logic [511:0] data;
+    logic [511:0] data_inverted;
 
     always_ff @(posedge entry_clk) begin
       tag <= response_tag;
-      data <= response_data;
+      data_inverted <= ~response_data;
     end
 
     assign entry_tag[entry] = tag;
-    assign entry_data[entry] = data;
+    assign entry_data[entry] = ~data_inverted;
   end
 
   // the half that the lanes write in this cycle

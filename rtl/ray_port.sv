@@ -3,6 +3,7 @@ module ray_port #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             cfg_valid,
   input  logic             drain,
   input  logic             ray_valid,
@@ -27,11 +28,18 @@ module ray_port #(
   assign full_next = accept || (full && !written);
 
   // the register is empty whenever ready is high
-  always_ff @(posedge clk) begin
-    if (ray_ready) begin
-      new_id <= ray_id;
-      new_ray <= ray_data;
-    end
+  logic input_clk;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (ray_ready),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    new_id <= ray_id;
+    new_ray <= ray_data;
   end
 
   // held: the id has stood for a cycle, so the lanes' row checks are current

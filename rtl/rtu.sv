@@ -206,6 +206,7 @@ module rtu #(
   ) u_ray_port (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .cfg_valid (cfg_valid),
     .drain     (drain),
     .ray_valid (ray_valid),
