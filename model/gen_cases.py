@@ -280,6 +280,9 @@ def random_ray(box, rng, spread=1.5):
         t_min = rng.uniform(0.25, 8.0)
     elif roll < 0.2:
         t_max_bits = model.fp32_from_float(rng.uniform(4.0, 60.0))
+    elif roll < 0.28:
+        # negative distance keys for rays that start inside boxes
+        t_min = -rng.uniform(0.25, 8.0)
     axis_parallel = rng.randrange(3) if rng.random() < 0.05 else None
     return make_ray(origin, target, rng, t_min, t_max_bits, axis_parallel)
 

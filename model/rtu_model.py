@@ -381,6 +381,7 @@ class Trace:
         self.overflow = False
         self.box_visits = 0
         self.leaf_visits = 0
+        self.leaf_hits = 0
         self.max_depth = 0
         self.node_addresses = []
         self.leaf_requests = []
@@ -425,6 +426,7 @@ def trace_ray(ray, nodes, config=None, triangle=triangle_unit, stack_entries=STA
             if hit:
                 t_max_bits = t_bits
                 trace.hit = True
+                trace.leaf_hits += 1
     else:
         raise RuntimeError("traversal did not end")
 

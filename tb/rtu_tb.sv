@@ -358,6 +358,8 @@ module rtu_tb;
     for (int index = 0; index < RAY_TABLE; index++) begin
       ray_state[index] = RAY_NEW;
     end
+    watched_start = -1;
+    watched_end = -1;
     $readmemh({prefix, "_leaves.hex"}, leaf_counts);
     $readmemh({prefix, "_rays.hex"}, rays);
     $readmemh({prefix, "_expect.hex"}, expected);
@@ -638,6 +640,26 @@ module rtu_tb;
     end
   end
 
+  // credits held by the L1, counted at the port
+  int port_credits = 0;
+
+  always @(posedge core_clk) begin
+    if (!cluster_rst_n) begin
+      port_credits = 0;
+    end else begin
+      if (node_rsp_valid) begin
+        if (port_credits == 0) begin
+          fail($sformatf("node response tag %02h delivered without a credit", node_rsp_tag));
+        end else begin
+          port_credits--;
+        end
+      end
+      if (node_rsp_credit === 1'b1) begin
+        port_credits++;
+      end
+    end
+  end
+
   // steps shared by the runs
 
   task automatic core_cycles(input int count);
@@ -900,6 +922,19 @@ module rtu_tb;
     check_all_done(0, ray_total);
   endtask
 
+  task automatic check_watched(input string what, input int bound, input int busy);
+    if (watched_start < 0 || watched_end < 0) begin
+      fail($sformatf("the %s ray was not seen", what));
+    end else begin
+      if (watched_end - watched_start > bound) begin
+        fail($sformatf("the %s ray took %0d cycles, more than %0d", what, watched_end - watched_start, bound));
+      end
+      if (watched_rays_left < busy) begin
+        fail($sformatf("only %0d other rays were in flight when the %s ray finished", watched_rays_left, what));
+      end
+    end
+  endtask
+
   task automatic run_starve();
     load_scene("starve");
     configure(32'h0200_0000, 32'h0300_0000, root_index);
@@ -907,17 +942,7 @@ module rtu_tb;
     send_rays(0, ray_total);
     drain(200000);
     check_all_done(0, ray_total);
-    if (watched_start < 0 || watched_end < 0) begin
-      fail("the leaf-bound ray was not seen");
-    end else begin
-      if (watched_end - watched_start > 2000) begin
-        fail($sformatf("the leaf-bound ray took %0d cycles under box traffic, more than 2000",
-                       watched_end - watched_start));
-      end
-      if (watched_rays_left < LANES * 16) begin
-        fail($sformatf("only %0d box rays were in flight when the leaf-bound ray finished", watched_rays_left));
-      end
-    end
+    check_watched("leaf-bound", 2000, LANES * 16);
   endtask
 
   task automatic run_core_reset();
@@ -1241,6 +1266,26 @@ module rtu_tb;
     u_tap.instruction(IR_IDCODE);
     tap_check_idcode();
 
+    // pauses in both scans, and a capture with no shift
+    u_tap.scan(1'b1, {60'b0, IR_IDCODE}, 4, 1, captured);
+    if (captured[3:0] !== 4'b0101) begin
+      fail($sformatf("paused instruction scan captured %b", captured[3:0]));
+    end
+    u_tap.scan(1'b0, 64'h0, 32, 12, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("paused IDCODE scan reads %08h", captured[31:0]));
+    end
+    u_tap.scan(1'b0, 64'h0, 0, -1, captured);
+    tap_check_idcode();
+
+    // an instruction scan with no shift updates the captured 0101, an unused code
+    u_tap.scan(1'b1, 64'h0, 0, -1, captured);
+    u_tap.shift_dr(64'h0000_0000_0000_00B5, 9, captured);
+    if (captured[8:0] !== 9'h16A) begin
+      fail($sformatf("instruction 0101: bypass shifted out %03h, expected 16a", captured[8:0]));
+    end
+    u_tap.instruction(IR_IDCODE);
+
     bist_status(status);
     if (status[0] !== 1'b0) begin
       fail($sformatf("BIST_STATUS done is %b before any run", status[0]));
@@ -1324,8 +1369,9 @@ module rtu_tb;
   // main
 
   initial begin
-    realtime limit;
-    int      fail_bit;
+    realtime     limit;
+    int          fail_bit;
+    logic [11:0] fail_mask;
 
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test));
@@ -1368,11 +1414,13 @@ module rtu_tb;
       "bist":         run_bist(12'h0);
       "bist_busy":    run_bist_busy();
       "bist_fault": begin
-        if (!$value$plusargs("fail_bit=%d", fail_bit)) begin
-          fail("bist_fault needs +fail_bit=N with +ram_fault=NAME");
-          fail_bit = 0;
+        fail_mask = '0;
+        if ($value$plusargs("fail_bit=%d", fail_bit)) begin
+          fail_mask = 12'(1) << fail_bit;
+        end else if (!$value$plusargs("fail_mask=%h", fail_mask)) begin
+          fail("bist_fault needs +fail_bit=N or +fail_mask=HEX with +ram_fault=NAME");
         end
-        run_bist(12'(1) << fail_bit);
+        run_bist(fail_mask);
       end
       default: fail($sformatf("unknown run %s", test));
     endcase

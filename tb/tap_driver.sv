@@ -79,33 +79,44 @@ module tap_driver (
     step(1'b0, 1'b0, seen);
   endtask
 
-  // from Run-Test/Idle back to Run-Test/Idle
-  task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
+  // from Run-Test/Idle back to Run-Test/Idle; a pause after bit pause_at, and
+  // no shift at all (Capture to Exit1) when length is 0
+  task automatic scan(input logic ir, input logic [63:0] data, input int length, input int pause_at,
+                      output logic [63:0] captured);
     logic seen;
+    captured = '0;
     step(1'b1, 1'b0, seen);
-    step(1'b1, 1'b0, seen);
+    if (ir) begin
+      step(1'b1, 1'b0, seen);
+    end
     step(1'b0, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      step(bit_index == 3, code[bit_index], seen);
-      captured[bit_index] = seen;
+    if (length == 0) begin
+      step(1'b1, 1'b0, seen);
+    end else begin
+      step(1'b0, 1'b0, seen);
+      for (int bit_index = 0; bit_index < length; bit_index++) begin
+        step(bit_index == length - 1 || bit_index == pause_at, data[bit_index], seen);
+        captured[bit_index] = seen;
+        if (bit_index == pause_at && bit_index != length - 1) begin
+          step(1'b0, 1'b0, seen);
+          step(1'b0, 1'b0, seen);
+          step(1'b1, 1'b0, seen);
+          step(1'b0, 1'b0, seen);
+        end
+      end
     end
     step(1'b1, 1'b0, seen);
     step(1'b0, 1'b0, seen);
   endtask
 
+  task automatic shift_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] bits;
+    scan(1'b1, {60'b0, code}, 4, -1, bits);
+    captured = bits[3:0];
+  endtask
+
   task automatic shift_dr(input logic [63:0] data, input int length, output logic [63:0] captured);
-    logic seen;
-    captured = '0;
-    step(1'b1, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
-    for (int bit_index = 0; bit_index < length; bit_index++) begin
-      step(bit_index == length - 1, data[bit_index], seen);
-      captured[bit_index] = seen;
-    end
-    step(1'b1, 1'b0, seen);
-    step(1'b0, 1'b0, seen);
+    scan(1'b0, data, length, -1, captured);
   endtask
 
   task automatic instruction(input logic [3:0] code);
