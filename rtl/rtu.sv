@@ -72,23 +72,6 @@ module rtu #(
     .rst_out_n (rst_n)
   );
 
-  // The handshakes close at once when the reset pin falls, because their
-  // registers reset synchronously and would otherwise stay open until the
-  // next edge. The synchronized reset is asserted asynchronously.
-  logic ray_ready_q;
-  logic result_valid_q;
-  logic node_req_valid_q;
-  logic node_rsp_credit_q;
-  logic leaf_req_valid_q;
-  logic leaf_rsp_ready_q;
-
-  assign ray_ready = ray_ready_q && rst_n;
-  assign result_valid = result_valid_q && rst_n;
-  assign node_req_valid = node_req_valid_q && rst_n;
-  assign node_rsp_credit = node_rsp_credit_q && rst_n;
-  assign leaf_req_valid = leaf_req_valid_q && rst_n;
-  assign leaf_rsp_ready = leaf_rsp_ready_q && rst_n;
-
   // configuration
   logic [31:6] cfg_node_base;
   logic [31:6] cfg_leaf_base;
@@ -210,7 +193,7 @@ module rtu #(
     .cfg_valid (cfg_valid),
     .drain     (drain),
     .ray_valid (ray_valid),
-    .ray_ready (ray_ready_q),
+    .ray_ready (ray_ready),
     .ray_id    (ray_id),
     .ray_data  (ray_data),
     .new_valid (new_valid),
@@ -320,14 +303,14 @@ module rtu #(
     .request_addr    (request_addr),
     .request_slot    (request_slot),
     .request_take    (request_take),
-    .node_req_valid  (node_req_valid_q),
+    .node_req_valid  (node_req_valid),
     .node_req_ready  (node_req_ready),
     .node_req_addr   (node_req_addr),
     .node_req_tag    (node_req_tag),
     .node_rsp_valid  (node_rsp_valid),
     .node_rsp_tag    (node_rsp_tag),
     .node_rsp_data   (node_rsp_data),
-    .node_rsp_credit (node_rsp_credit_q),
+    .node_rsp_credit (node_rsp_credit),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),
     .fill_data       (fill_data),
@@ -352,14 +335,14 @@ module rtu #(
     .request_count  (leaf_count),
     .request_ray    (leaf_ray),
     .request_take   (leaf_take),
-    .leaf_req_valid (leaf_req_valid_q),
+    .leaf_req_valid (leaf_req_valid),
     .leaf_req_ready (leaf_req_ready),
     .leaf_req_id    (leaf_req_id),
     .leaf_req_addr  (leaf_req_addr),
     .leaf_req_count (leaf_req_count),
     .leaf_req_ray   (leaf_req_ray),
     .leaf_rsp_valid (leaf_rsp_valid),
-    .leaf_rsp_ready (leaf_rsp_ready_q),
+    .leaf_rsp_ready (leaf_rsp_ready),
     .leaf_rsp_id    (leaf_rsp_id),
     .leaf_rsp_hit   (leaf_rsp_hit),
     .leaf_rsp_t     (leaf_rsp_t),
@@ -385,7 +368,7 @@ module rtu #(
     .lane_hit        (done_hit),
     .lane_overflow   (done_overflow),
     .lane_free       (done_free),
-    .result_valid    (result_valid_q),
+    .result_valid    (result_valid),
     .result_ready    (result_ready),
     .result_id       (result_id),
     .result_t        (result_t),
