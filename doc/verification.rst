@@ -77,14 +77,14 @@ they are committed with the generator.
 Scene      Nodes  Leaves  Rays  Visits a ray     Hits  Overflow  Purpose
                                 (box, leaf)
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
-general    69     208     320   8.4, 1.2         146   0         BVH over 240 random boxes, rays from all sides,
-                                                                 with ``t_min`` and ``t_max`` cuts and axis-parallel
-                                                                 rays
+general    69     208     320   8.3, 1.1         132   0         BVH over 240 random boxes, rays from all sides,
+                                                                 with ``t_max`` cuts, positive and negative
+                                                                 ``t_min`` and axis-parallel rays
 deep       47     59      768   26.8, 1.6        512   758       a chain of 18 nested boxes with side branches, so
                                                                  box warps stay dense
 starve     45     19      192   22.0, 0.0        1     114       box-only rays, and one ray (the 65th) bound for a
                                                                  leaf
-overflow   75     213     192   13.5, 12.1       90    49        overlapping subtrees; the first ray is the case
+overflow   75     213     192   13.1, 11.6       86    51        overlapping subtrees; the first ray is the case
                                                                  below
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
 
@@ -133,8 +133,8 @@ Module                 Drives and checks
                        lane and one request a ray
 ``ahb_master``         AHB-Lite: pipelined transfers; checks the two-cycle ERROR response and ``hreadyout`` high
                        from the second edge of a fabric reset
-``tap_driver``         TAP: IR and DR scans; follows the controller state and checks ``tdo`` low outside
-                       Shift-IR and Shift-DR
+``tap_driver``         TAP: IR and DR scans, with or without a pause and with no shift at all; follows the
+                       controller state and checks ``tdo`` low outside Shift-IR and Shift-DR
 ``rtu_tb``             clocks, resets, runs and the scoreboard below
 =====================  =========================================================================================
 
@@ -156,7 +156,8 @@ The scoreboard follows every ray id. In every run it checks:
   leave reset a cycle after the unit;
 * after the release: no credit in the first ten cycles, then eight in
   consecutive cycles, and exactly eight before the first response;
-* eight credits held by the L1 whenever the unit is idle;
+* eight credits held by the L1 whenever the unit is idle, and no node response
+  without a credit, counted at the port;
 * a per-ray latency limit (20,000 cycles, 40,000 in the random runs) and a
   global limit of 200 us, either of which fails the run.
 
@@ -173,25 +174,25 @@ Verilator's, for the RTL at the time of writing, on one thread.
 =========================================================================  ====================================================================  ================  ========
 Run                                                                        Drives and checks                                                     Rules             Time
 =========================================================================  ====================================================================  ================  ========
-``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.2 s
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  1.9 s
                                                                            the unit takes them; counts node responses by tag lane in the 1,000   bank slots
                                                                            cycles after 2,000 of warm-up
-``+test=random +seed=1``, ``+seed=2``                                      general then overflow scene, back-pressure on every port, L1 out of   Traversal, all    2.6 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             2.2 s
+``+test=random +seed=1``, ``+seed=2``                                      general then overflow scene, back-pressure on every port, L1 out of   Traversal, all    1.7 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             1.4 s
                                                                            puts node and leaf addresses across 2^32
-``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.3 s
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.2 s
                                                                            within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
                                                                            flight
-``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.2 s
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     0.9 s
                                                                            after each; a register write during the reload; a core reset during   domain, credits,
                                                                            a March, after which ``done`` is clear and no run starts until the    configuration
                                                                            start bit falls and rises again                                       after a core
                                                                                                                                                  reset
-``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; then    Fabric reset      1.6 s
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; then    Fabric reset      0.9 s
                                                                            a reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
                                                                            value checked through the addresses of 12 later rays
-``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.9 s
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.7 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
@@ -199,18 +200,26 @@ Run                                                                        Drive
                                                                            and unaligned addresses and read-only writes; IDLE, BUSY and          registers
                                                                            unselected transfers; PENDING and wait states of back-to-back
                                                                            writes; the written values used by rays
-``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS     Test access       1.0 s
-                                                                           and an unused code; a run stopped by clearing the start bit; a full   port, Memory
-                                                                           run with every fail bit clear; rays before and after                  BIST
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.8 s
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       0.7 s
+                                                                           an unused code and an IR update with no shift; scans through the      port, Memory
+                                                                           pause states; a run stopped by clearing the start bit; a full run     BIST
+                                                                           with every fail bit clear; rays before and after
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.6 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes
-``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.6 s
+``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.7 s
 ``+fail_bit=4``
+``+test=bist_fault +ram_fault=u_ram +fail_mask=fff``                       a stuck bit in every memory; every fail bit set (``1ff`` at           Memory BIST       0.6 s
+                                                                           ``LANES = 3``)
 =========================================================================  ====================================================================  ================  ========
 
-The eleven runs take about 15 s together. ``+cases=DIR`` reads the scenes
-from another folder.
+The twelve runs took 10.4 s together in the last measurement, and up to 18 s
+on a loaded machine. ``+cases=DIR`` reads the scenes from another folder. With the sign-off
+coverage check, the runs reached 98.8% of the RTL's lines and 96.2% of its
+branches (RTL of the first complete top level). Apart from TAP states that
+the runs now visit, the misses were the box starvation rule below, the
+scheduler's fifth rule (which the third always takes first), reset
+synchronizers in test mode and rounding corners inside the slab tester.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -278,6 +287,10 @@ Not covered
 -----------
 
 * Scan shift and capture, which the scan shift simulation covers.
+* The box starvation rule of the scheduler. Every ray starts with a box visit
+  and a visit pushes at most four leaves, so leaf-only traffic long enough for
+  a box type to be passed over in 64 frames arises only in a short transient,
+  too short to tell a unit with the rule from one without it.
 * Rays whose lane field is ``LANES`` or more, and inputs outside the ranges of
   "Number formats", for which no result is specified.
 * ``hready`` low from another slave, and AHB bursts.
