@@ -26,12 +26,21 @@ module node_fetch #(
   localparam int ENTRIES = 8;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // request arbitration into the output register
-  logic                 request_load;
+  // Request arbitration into the output register. A request taken while
+  // the output register is full waits in the skid register, so taking a
+  // lane's request never depends on node_req_ready, whose path into the
+  // lanes' registers would otherwise be long.
   logic                 request_found;
+  logic                 request_accept;
   logic [LANE_BITS-1:0] request_lane;
   logic [LANE_BITS-1:0] request_last;
   logic [LANE_BITS-1:0] request_start;
+  logic [31:6]          pick_addr;
+  logic [6:0]           pick_tag;
+  logic                 output_free;
+  logic                 skid_valid;
+  logic [31:6]          skid_addr;
+  logic [6:0]           skid_tag;
 
   assign request_start = (request_last == LANE_BITS'(LANES - 1)) ? '0 : request_last + 1'b1;
 
@@ -45,30 +54,43 @@ module node_fetch #(
     .index   (request_lane)
   );
 
-  assign request_load = !node_req_valid || node_req_ready;
+  assign request_accept = request_found && !skid_valid;
+  assign pick_addr = request_addr[request_lane];
+  assign pick_tag = {2'(request_lane), request_slot[request_lane]};
+  assign output_free = !node_req_valid || node_req_ready;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      request_take[lane] = request_load && request_found && request_lane == LANE_BITS'(lane);
+      request_take[lane] = request_accept && request_lane == LANE_BITS'(lane);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
       request_last <= '0;
-    end else if (request_load) begin
-      node_req_valid <= request_found;
-      if (request_found) begin
+    end else begin
+      if (output_free) begin
+        node_req_valid <= skid_valid || request_accept;
+        skid_valid <= 1'b0;
+      end else if (request_accept) begin
+        skid_valid <= 1'b1;
+      end
+      if (request_accept) begin
         request_last <= request_lane;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_load && request_found) begin
-      node_req_addr <= {request_addr[request_lane], 6'd0};
-      node_req_tag <= {2'(request_lane), request_slot[request_lane]};
+    if (output_free) begin
+      node_req_addr <= {skid_valid ? skid_addr : pick_addr, 6'd0};
+      node_req_tag <= skid_valid ? skid_tag : pick_tag;
+    end
+    if (request_accept) begin
+      skid_addr <= pick_addr;
+      skid_tag <= pick_tag;
     end
   end
 
@@ -268,7 +290,7 @@ module node_fetch #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !node_req_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
+      idle <= !node_req_valid && !skid_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
     end
   end
 
