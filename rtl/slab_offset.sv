@@ -1,19 +1,27 @@
-module slab_offset (
-  input  logic        clk,
-  input  logic [31:0] base,
-  input  logic [31:0] origin,
-  input  logic [7:0]  scale,
-  input  logic        inverse_negative,
-  output logic        swap,
-  output logic        negative,
-  output logic [12:0] near_significand,
-  output logic [12:0] far_significand,
-  output logic        fine,
-  output logic        coarse,
-  output logic [4:0]  shift,
-  output logic [7:0]  grid_exponent,
-  output logic [7:0]  exact_exponent
+module slab_offset #(
+  parameter int FRACTION_BITS = 7,
+  parameter int MIDDLE_LSB = 1,
+  parameter int FINE_LSB = 9,
+  parameter int SHIFT_BITS = 5
+) (
+  input  logic                              clk,
+  input  logic [31:0]                       base,
+  input  logic [31:0]                       origin,
+  input  logic [7:0]                        scale,
+  input  logic                              inverse_negative,
+  input  logic [2:0]                        load,
+  output logic [2:0]                        swap,
+  output logic [2:0]                        negative,
+  output logic [2:0][FRACTION_BITS + 1:0]   near_significand,
+  output logic [2:0][FRACTION_BITS + 1:0]   far_significand,
+  output logic [2:0]                        fine,
+  output logic [2:0]                        coarse,
+  output logic [2:0][SHIFT_BITS - 1:0]      shift,
+  output logic [2:0][7:0]                   grid_exponent,
+  output logic [2:0][7:0]                   exact_exponent
 );
+
+  localparam int WINDOW = FRACTION_BITS + MIDDLE_LSB + 10;
 
   // aligned sum of the larger and smaller magnitude
   logic        base_later;
@@ -75,17 +83,17 @@ module slab_offset (
     swap_q <= inverse_negative;
   end
 
-  // truncation to 12 bits
-  logic [4:0]  leading;
-  logic [4:0]  trailing;
-  logic [25:0] normalized;
-  logic [11:0] truncated;
-  logic        inexact;
-  logic [12:0] incremented;
-  logic        zero;
-  logic        near_up;
-  logic [9:0]  leading_exponent;
-  logic [9:0]  placement;
+  // truncation to the reduced significand
+  logic [4:0]                 leading;
+  logic [4:0]                 trailing;
+  logic [25:0]                normalized;
+  logic [FRACTION_BITS:0]     truncated;
+  logic                       inexact;
+  logic [FRACTION_BITS + 1:0] incremented;
+  logic                       zero;
+  logic                       near_up;
+  logic [9:0]                 leading_exponent;
+  logic [9:0]                 placement;
 
   always_comb begin
     leading = 5'd26;
@@ -95,44 +103,52 @@ module slab_offset (
       if (sum_q[25 - i]) trailing = 5'(25 - i);
     end
     normalized = sum_q << leading;
-    truncated = normalized[25:14];
+    truncated = normalized[25 -: FRACTION_BITS + 1];
     zero = ~normalized[25];
-    inexact = ~zero & ({1'b0, leading} + {1'b0, trailing} < 6'd14);
-    incremented = {1'b0, truncated} + 13'd1;
+    inexact = ~zero & ({1'b0, leading} + {1'b0, trailing} < 6'(25 - FRACTION_BITS));
+    incremented = {1'b0, truncated} + 1'b1;
 
     // the near offset is RD when the inverse is positive and RU when it is negative
     near_up = negative_q ^ swap_q;
 
-    // leading bit exponent and lsb against the scale
+    // leading bit exponent, and the lsb against the scale
     leading_exponent = {2'b00, exponent_q} + 10'd1 - {5'd0, leading};
-    placement = leading_exponent - {2'b00, scale_q} - 10'd11;
+    placement = leading_exponent - {2'b00, scale_q} - 10'(FRACTION_BITS);
   end
 
-  // The plane sum uses a grid 14 bits below the scale when the offset is small
-  // against it, and the offset's own grid when the planes fall below its lsb.
-  // The planes then reach the sum as one sticky bit.
+  // The plane sum uses a grid FINE_LSB bits below the scale when the offset is
+  // small against it, a grid MIDDLE_LSB bits below it when the two overlap, and
+  // the offset's own grid when every plane falls below its lsb. Offset bits
+  // below the fine grid and planes below the offset's lsb reach the sum as one
+  // sticky bit.
   logic       fine_grid;
   logic       coarse_grid;
   logic [9:0] grid_shift;
 
-  assign fine_grid = zero | ($signed(placement) <= -10'sd4);
+  assign fine_grid = zero | ($signed(placement) <= -10'sd1 - 10'(MIDDLE_LSB));
   assign coarse_grid = ~zero & ($signed(placement) >= 10'sd9);
-  assign grid_shift = (fine_grid ? -10'd3 : 10'd8) - placement;
+  assign grid_shift = (fine_grid ? 10'(MIDDLE_LSB + 8 - FINE_LSB) : 10'd8) - placement;
 
+  // one set of results for each axis
   always_ff @(posedge clk) begin
-    swap <= swap_q;
-    negative <= negative_q & (sum_q != 26'd0);
-    near_significand <= inexact & near_up ? incremented : {1'b0, truncated};
-    far_significand <= inexact & ~near_up ? incremented : {1'b0, truncated};
-    fine <= fine_grid;
-    coarse <= coarse_grid;
-    exact_exponent <= 8'(leading_exponent + 10'd1);
-    if (coarse_grid) begin
-      shift <= 5'd0;
-      grid_exponent <= 8'(leading_exponent + 10'd1);
-    end else begin
-      shift <= grid_shift > 10'd31 ? 5'd31 : grid_shift[4:0];
-      grid_exponent <= scale_q + (fine_grid ? 8'd9 : 8'd20);
+    for (int axis = 0; axis < 3; axis++) begin
+      if (load[axis]) begin
+        swap[axis] <= swap_q;
+        negative[axis] <= negative_q & (sum_q != 26'd0);
+        near_significand[axis] <= inexact & near_up ? incremented : {1'b0, truncated};
+        far_significand[axis] <= inexact & ~near_up ? incremented : {1'b0, truncated};
+        fine[axis] <= fine_grid;
+        coarse[axis] <= coarse_grid;
+        exact_exponent[axis] <= 8'(leading_exponent + 10'd1);
+        if (coarse_grid) begin
+          shift[axis] <= '0;
+          grid_exponent[axis] <= 8'(leading_exponent + 10'd1);
+        end else begin
+          shift[axis] <= grid_shift >= 10'((1 << SHIFT_BITS) - 1) ? SHIFT_BITS'((1 << SHIFT_BITS) - 1)
+                                                                 : grid_shift[SHIFT_BITS - 1:0];
+          grid_exponent[axis] <= scale_q + 8'(fine_grid ? WINDOW - 1 - FINE_LSB : WINDOW - 1 - MIDDLE_LSB);
+        end
+      end
     end
   end
 

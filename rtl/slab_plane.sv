@@ -1,47 +1,60 @@
-module slab_plane (
-  input  logic        clk,
-  input  logic        up,
-  input  logic        negative,
-  input  logic [12:0] significand,
-  input  logic        fine,
-  input  logic        coarse,
-  input  logic [4:0]  shift,
-  input  logic [7:0]  grid_exponent,
-  input  logic [7:0]  exact_exponent,
-  input  logic [7:0]  plane,
-  output logic [11:0] distance,
-  output logic        distance_round,
-  output logic        distance_negative,
-  output logic [7:0]  distance_exponent
+module slab_plane #(
+  parameter int FRACTION_BITS = 7,
+  parameter int MIDDLE_LSB = 1,
+  parameter int FINE_LSB = 9,
+  parameter int SHIFT_BITS = 5,
+  parameter int WINDOW = FRACTION_BITS + MIDDLE_LSB + 10,
+  parameter int LEADING_BITS = $clog2(WINDOW + 1)
+) (
+  input  logic                         clk,
+  input  logic                         up,
+  input  logic                         negative,
+  input  logic [FRACTION_BITS + 1:0]   significand,
+  input  logic                         fine,
+  input  logic                         coarse,
+  input  logic [SHIFT_BITS - 1:0]      shift,
+  input  logic [7:0]                   grid_exponent,
+  input  logic [7:0]                   exact_exponent,
+  input  logic [7:0]                   plane,
+  output logic [WINDOW - 1:0]          magnitude,
+  output logic [LEADING_BITS - 1:0]    leading,
+  output logic [LEADING_BITS - 1:0]    trailing,
+  output logic                         round_up,
+  output logic                         distance_negative,
+  output logic [7:0]                   exponent
 );
 
+  localparam int OFFSET_LSB = WINDOW - FRACTION_BITS - 2;
+
   // offset and plane on a common grid
-  logic        empty;
-  logic        exact;
-  logic [4:0]  offset_shift;
-  logic [23:0] offset_term;
-  logic        offset_lost;
-  logic [23:0] plane_term;
-  logic [24:0] sum;
-  logic [23:0] magnitude;
+  logic                      empty;
+  logic                      exact;
+  logic [WINDOW - 1:0]       offset_shifted;
+  logic                      offset_lost;
+  logic [WINDOW - 1:0]       offset_term;
+  logic [WINDOW - 1:0]       plane_term;
+  logic [WINDOW:0]           sum;
+  logic [WINDOW - 1:0]       sum_magnitude;
 
   always_comb begin
-    // a zero plane takes the offset's own grid, so the offset passes exactly
+    // sticky bit for the bits shifted out
+    offset_shifted = {significand, OFFSET_LSB'(0)} >> shift;
+    offset_lost = (|significand)
+                & ((SHIFT_BITS + 1)'(trailing_zeros(significand) + OFFSET_LSB) < {1'b0, shift});
+    offset_shifted[0] = offset_shifted[0] | offset_lost;
+
+    // a zero plane passes the offset exactly, unshifted, on its own grid
     empty = plane == 8'd0;
     exact = coarse | empty;
-    offset_shift = exact ? 5'd0 : shift;
+    offset_term = empty ? {significand, OFFSET_LSB'(0)} : offset_shifted;
 
-    // sticky bit for the bits shifted out
-    offset_term = {significand, 11'd0} >> offset_shift;
-    offset_lost = (|significand) & ({1'b0, trailing_zeros_13(significand)} + 5'd11 < offset_shift);
-    offset_term[0] = offset_term[0] | offset_lost;
-
-    if (exact) begin
-      plane_term = {23'd0, ~empty};
+    // a plane below the offset's lsb counts as a sticky bit
+    if (coarse) begin
+      plane_term = {{(WINDOW - 1){1'b0}}, ~empty};
     end else if (fine) begin
-      plane_term = {2'd0, plane, 14'd0};
+      plane_term = WINDOW'(plane) << FINE_LSB;
     end else begin
-      plane_term = {13'd0, plane, 3'd0};
+      plane_term = WINDOW'(plane) << MIDDLE_LSB;
     end
 
     if (negative) begin
@@ -49,50 +62,37 @@ module slab_plane (
     end else begin
       sum = {1'b0, plane_term} + {1'b0, offset_term};
     end
-    magnitude = sum[24] ? 24'(-sum) : sum[23:0];
+    sum_magnitude = sum[WINDOW] ? WINDOW'(-sum) : sum[WINDOW - 1:0];
   end
 
-  logic [23:0] magnitude_q;
-  logic        negative_q;
-  logic        up_q;
-  logic [7:0]  exponent_q;
-
-  always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
-    negative_q <= sum[24];
-    up_q <= up;
-    exponent_q <= exact ? exact_exponent : grid_exponent;
-  end
-
-  // Normalization to 12 bits. The rounding increment goes to the product as an
-  // extra row.
-  logic [4:0]  leading;
-  logic [4:0]  trailing;
-  logic [23:0] normalized;
-  logic        inexact;
+  // Leading zeros for the normalization in the product stage. Trailing zeros
+  // are counted before the negation, which keeps them.
+  logic [LEADING_BITS - 1:0] leading_zeros;
+  logic [LEADING_BITS - 1:0] trailing_zeros_sum;
 
   always_comb begin
-    leading = 5'd24;
-    trailing = 5'd24;
-    for (int i = 0; i < 24; i++) begin
-      if (magnitude_q[i]) leading = 5'(23 - i);
-      if (magnitude_q[23 - i]) trailing = 5'(23 - i);
+    leading_zeros = LEADING_BITS'(WINDOW);
+    trailing_zeros_sum = LEADING_BITS'(WINDOW);
+    for (int i = 0; i < WINDOW; i++) begin
+      if (sum_magnitude[i]) leading_zeros = LEADING_BITS'(WINDOW - 1 - i);
+      if (sum[WINDOW - 1 - i]) trailing_zeros_sum = LEADING_BITS'(WINDOW - 1 - i);
     end
-    normalized = magnitude_q << leading;
-    inexact = normalized[23] & ({1'b0, leading} + {1'b0, trailing} < 6'd12);
   end
 
+  // round_up: inexact bits round the magnitude up
   always_ff @(posedge clk) begin
-    distance <= normalized[23:12];
-    distance_round <= inexact & (negative_q ^ up_q);
-    distance_negative <= negative_q;
-    distance_exponent <= exponent_q - {3'd0, leading};
+    magnitude <= sum_magnitude;
+    leading <= leading_zeros;
+    trailing <= trailing_zeros_sum;
+    round_up <= sum[WINDOW] ^ up;
+    distance_negative <= sum[WINDOW];
+    exponent <= exact ? exact_exponent : grid_exponent;
   end
 
-  function automatic logic [3:0] trailing_zeros_13(input logic [12:0] value);
-    trailing_zeros_13 = 4'd13;
-    for (int i = 12; i >= 0; i--) begin
-      if (value[i]) trailing_zeros_13 = 4'(i);
+  function automatic int trailing_zeros(input logic [FRACTION_BITS + 1:0] value);
+    trailing_zeros = FRACTION_BITS + 2;
+    for (int i = FRACTION_BITS + 1; i >= 0; i--) begin
+      if (value[i]) trailing_zeros = i;
     end
   endfunction
 

@@ -1,4 +1,6 @@
-module slab_test (
+module slab_test #(
+  parameter int RP_FRACTION_BITS = 7
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
@@ -10,8 +12,24 @@ module slab_test (
   output logic [31:0]  result_t_entry
 );
 
-  // set by the stages below, two for the offsets and four for each child
-  localparam int SLAB_LATENCY = 6;
+  // the offset of z is ready at start + 4, then plane sum, product and compare
+  localparam int SLAB_LATENCY = 7;
+
+  localparam int RP_BITS = RP_FRACTION_BITS + 9;
+
+  // Grids of the plane sum. Offset bits below the fine grid reach the sum as
+  // a sticky bit, and FINE_LSB is the least that keeps that bit below the
+  // significand of the sum. MIDDLE_LSB is the least that lets the window hold
+  // the largest offset and plane of the fine grid.
+  localparam int MIDDLE_LSB = RP_FRACTION_BITS > 8 ? (RP_FRACTION_BITS - 6) / 2 : 1;
+  localparam int FINE_LSB = RP_FRACTION_BITS + 2;
+  localparam int WINDOW = RP_FRACTION_BITS + MIDDLE_LSB + 10;
+  localparam int SHIFT_BITS = $clog2(WINDOW + 1);
+  localparam int LEADING_BITS = $clog2(WINDOW + 1);
+  localparam int KEY_BITS = RP_FRACTION_BITS + 12;
+  localparam int INVERSE_BITS = RP_FRACTION_BITS + 10;
+
+  localparam int BOUNDS_LSB [4] = '{128, 176, 256, 304};
 
   // start history
   logic [SLAB_LATENCY + 2:1] started;
@@ -24,216 +42,259 @@ module slab_test (
     end
   end
 
-  // Node and ray are read only in the start cycle and the three after it, so
-  // whatever a later cycle needs is captured at the fourth.
-  logic [47:0] late_bounds [2:3];
-  logic [3:2]  late_valid;
-  logic        inverse_negative [3];
-  logic [7:0]  inverse_power [3];
-  logic [10:0] inverse_fraction [3];
-  logic        inverse_inexact [3];
-  logic [31:0] early_t_min;
-  logic [19:0] early_t_max;
-  logic        early_ordered;
-  logic [31:0] t_min;
-  logic [19:0] t_max;
-  logic        ordered;
+  // Node and ray are read up to start + 3 only. The offset unit takes x, y
+  // and z on the first three cycles, and each axis then runs one cycle behind
+  // the one before it.
+  logic [2:0]  offset_select;
+  logic [31:0] offset_base;
+  logic [31:0] offset_origin;
+  logic [7:0]  offset_scale;
+  logic        offset_swap;
+
+  assign offset_select = {started[2], started[1], start};
+
+  always_comb begin
+    offset_base = '0;
+    offset_origin = '0;
+    offset_scale = '0;
+    offset_swap = 1'b0;
+    for (int axis = 0; axis < 3; axis++) begin
+      offset_base = offset_base | ({32{offset_select[axis]}} & node[32 * axis +: 32]);
+      offset_origin = offset_origin | ({32{offset_select[axis]}} & ray[32 * axis +: 32]);
+      offset_scale = offset_scale | ({8{offset_select[axis]}} & node[96 + 8 * axis +: 8]);
+      offset_swap = offset_swap | (offset_select[axis] & ray[96 + 32 * axis + 31]);
+    end
+  end
+
+  logic [2:0]                           swap;
+  logic [2:0]                           negative;
+  logic [2:0][RP_FRACTION_BITS + 1:0]   near_significand;
+  logic [2:0][RP_FRACTION_BITS + 1:0]   far_significand;
+  logic [2:0]                           fine;
+  logic [2:0]                           coarse;
+  logic [2:0][SHIFT_BITS - 1:0]         shift;
+  logic [2:0][7:0]                      grid_exponent;
+  logic [2:0][7:0]                      exact_exponent;
+
+  slab_offset #(
+    .FRACTION_BITS (RP_FRACTION_BITS),
+    .MIDDLE_LSB    (MIDDLE_LSB),
+    .FINE_LSB      (FINE_LSB),
+    .SHIFT_BITS    (SHIFT_BITS)
+  ) u_offset (
+    .clk              (clk),
+    .base             (offset_base),
+    .origin           (offset_origin),
+    .scale            (offset_scale),
+    .inverse_negative (offset_swap),
+    .load             (started[3:1]),
+    .swap             (swap),
+    .negative         (negative),
+    .near_significand (near_significand),
+    .far_significand  (far_significand),
+    .fine             (fine),
+    .coarse           (coarse),
+    .shift            (shift),
+    .grid_exponent    (grid_exponent),
+    .exact_exponent   (exact_exponent)
+  );
+
+  // plane sums and products of each axis
+  logic [KEY_BITS:0] near_key [3];
+  logic [KEY_BITS:0] far_key [3];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
+    // Bounds of children planned after start + 3 go into a queue at
+    // start + 3, which moves on by one child a cycle.
+    localparam int QUEUED = axis + 2;
+
+    logic [15:0] live [4];
+    logic [15:0] queue [QUEUED];
+    logic [15:0] planes;
+    logic [7:0]  low;
+    logic [7:0]  high;
+
+    for (genvar child = 0; child < 4; child++) begin : g_live
+      assign live[child] = {node[BOUNDS_LSB[child] + 24 + 8 * axis +: 8], node[BOUNDS_LSB[child] + 8 * axis +: 8]};
+    end
+
+    always_ff @(posedge clk) begin
+      for (int entry = 0; entry < QUEUED - 1; entry++) begin
+        queue[entry] <= started[3] ? live[2 - axis + entry] : queue[entry + 1];
+      end
+      queue[QUEUED - 1] <= live[3];
+    end
+
+    if (axis == 0) begin : g_first
+      assign planes = started[2] ? live[0] : started[3] ? live[1] : queue[0];
+    end else if (axis == 1) begin : g_second
+      assign planes = started[3] ? live[0] : queue[0];
+    end else begin : g_last
+      assign planes = queue[0];
+    end
+
+    assign low = planes[7:0];
+    assign high = planes[15:8];
+
+    // Inverse direction, held for the four products of this axis. Those of
+    // z run up to start + 8, so its copy is delayed once more.
+    logic [INVERSE_BITS - 1:0] inverse_live;
+    logic [INVERSE_BITS - 1:0] inverse_copy;
+    logic [INVERSE_BITS - 1:0] inverse;
+
+    assign inverse_live = {ray[96 + 32 * axis + 31],
+                           ray[96 + 32 * axis + 23 +: 8] - 8'd127,
+                           ray[96 + 32 * axis + 23 - RP_FRACTION_BITS +: RP_FRACTION_BITS],
+                           |ray[96 + 32 * axis +: 23 - RP_FRACTION_BITS]};
+
+    always_ff @(posedge clk) begin
+      if (started[axis == 0 ? 2 : 3]) begin
+        inverse_copy <= inverse_live;
+      end
+    end
+
+    if (axis == 2) begin : g_late
+      logic [INVERSE_BITS - 1:0] inverse_late;
+
+      always_ff @(posedge clk) begin
+        inverse_late <= inverse_copy;
+      end
+
+      assign inverse = inverse_late;
+    end else begin : g_early
+      assign inverse = inverse_copy;
+    end
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      logic [WINDOW - 1:0]       magnitude;
+      logic [LEADING_BITS - 1:0] leading;
+      logic [LEADING_BITS - 1:0] trailing;
+      logic                      round_up;
+      logic                      distance_negative;
+      logic [7:0]                exponent;
+      logic                      product_negative;
+      logic [9:0]                product_exponent;
+      logic [RP_FRACTION_BITS:0] product;
+      logic                      product_inexact;
+
+      // a negative inverse meets the high plane first
+      slab_plane #(
+        .FRACTION_BITS (RP_FRACTION_BITS),
+        .MIDDLE_LSB    (MIDDLE_LSB),
+        .FINE_LSB      (FINE_LSB),
+        .SHIFT_BITS    (SHIFT_BITS),
+        .WINDOW        (WINDOW),
+        .LEADING_BITS  (LEADING_BITS)
+      ) u_plane (
+        .clk               (clk),
+        .up                (swap[axis] ^ (side == 1)),
+        .negative          (negative[axis]),
+        .significand       (side == 1 ? far_significand[axis] : near_significand[axis]),
+        .fine              (fine[axis]),
+        .coarse            (coarse[axis]),
+        .shift             (shift[axis]),
+        .grid_exponent     (grid_exponent[axis]),
+        .exact_exponent    (exact_exponent[axis]),
+        .plane             (swap[axis] ^ (side == 1) ? high : low),
+        .magnitude         (magnitude),
+        .leading           (leading),
+        .trailing          (trailing),
+        .round_up          (round_up),
+        .distance_negative (distance_negative),
+        .exponent          (exponent)
+      );
+
+      slab_product #(
+        .FRACTION_BITS (RP_FRACTION_BITS),
+        .WINDOW        (WINDOW),
+        .LEADING_BITS  (LEADING_BITS),
+        .FAR           (side == 1)
+      ) u_product (
+        .clk               (clk),
+        .magnitude         (magnitude),
+        .leading           (leading),
+        .trailing          (trailing),
+        .round_up          (round_up),
+        .distance_negative (distance_negative),
+        .exponent          (exponent),
+        .inverse_negative  (inverse[INVERSE_BITS - 1]),
+        .inverse_power     (inverse[INVERSE_BITS - 2 -: 8]),
+        .inverse_fraction  (inverse[RP_FRACTION_BITS:1]),
+        .inverse_inexact   (inverse[0]),
+        .product_negative  (product_negative),
+        .product_exponent  (product_exponent),
+        .product           (product),
+        .product_inexact   (product_inexact)
+      );
+
+      // sign of a nonzero product, then a key that orders magnitudes
+      logic [KEY_BITS:0] key;
+
+      assign key = {product_negative & product[RP_FRACTION_BITS], product[RP_FRACTION_BITS],
+                    ~product_exponent[9], product_exponent[8:0], product[RP_FRACTION_BITS - 1:0],
+                    product_inexact};
+
+      if (side == 0) begin : g_near
+        assign near_key[axis] = key;
+      end else begin : g_far
+        assign far_key[axis] = key;
+      end
+    end
+  end
+
+  // Rounding is monotonic, so only the largest near and the smallest far
+  // product are rounded. x and y are combined first, one cycle ahead of z.
+  logic [KEY_BITS:0] near_x;
+  logic [KEY_BITS:0] far_x;
+  logic [KEY_BITS:0] near_xy;
+  logic [KEY_BITS:0] far_xy;
+
+  always_ff @(posedge clk) begin
+    near_x <= near_key[0];
+    far_x <= far_key[0];
+    near_xy <= greater(near_key[1], near_x) ? near_key[1] : near_x;
+    far_xy <= greater(far_x, far_key[1]) ? far_key[1] : far_x;
+  end
+
+  logic [KEY_BITS:0]    near;
+  logic [KEY_BITS:0]    far;
+  logic [RP_BITS - 1:0] entry;
+  logic [RP_BITS - 1:0] exit;
+
+  always_comb begin
+    near = greater(near_key[2], near_xy) ? near_key[2] : near_xy;
+    far = greater(far_xy, far_key[2]) ? far_key[2] : far_xy;
+    entry = round_key(near, 1'b0);
+    exit = round_key(far, 1'b1);
+  end
+
+  // child valid bits and the ray interval, kept past start + 3
+  logic [3:0]           valid_queue;
+  logic [1:0]           valid_pipe;
+  logic [31:0]          early_t_min;
+  logic [RP_BITS - 1:0] early_t_max;
+  logic                 early_ordered;
+  logic [31:0]          t_min;
+  logic [RP_BITS - 1:0] t_max;
+  logic                 ordered;
 
   always_ff @(posedge clk) begin
     if (started[3]) begin
-      late_bounds[2] <= node[303:256];
-      late_bounds[3] <= node[351:304];
-      late_valid[2] <= node[447];
-      late_valid[3] <= node[479];
-      for (int axis = 0; axis < 3; axis++) begin
-        inverse_negative[axis] <= ray[96 + 32 * axis + 31];
-        inverse_power[axis] <= ray[96 + 32 * axis + 23 +: 8] - 8'd127;
-        inverse_fraction[axis] <= ray[96 + 32 * axis + 12 +: 11];
-        inverse_inexact[axis] <= |ray[96 + 32 * axis +: 12];
-      end
       early_t_min <= ray[223:192];
       early_t_max <= reduce(ray[255:224], 1'b0);
       early_ordered <= ordered_interval(ray[223:192], ray[255:224]);
     end
-    if (started[4]) begin
+    if (started[5]) begin
       t_min <= early_t_min;
       t_max <= early_t_max;
       ordered <= early_ordered;
     end
   end
 
-  // child entering the plane stage
-  logic [1:0]  child;
-  logic [47:0] bounds;
-  logic        child_valid;
-
-  assign child = {started[4] | started[5], started[3] | started[5]};
-
-  always_comb begin
-    case (child)
-      2'd0: begin
-        bounds = node[175:128];
-        child_valid = node[383];
-      end
-      2'd1: begin
-        bounds = node[223:176];
-        child_valid = node[415];
-      end
-      2'd2: begin
-        bounds = late_bounds[2];
-        child_valid = late_valid[2];
-      end
-      default: begin
-        bounds = late_bounds[3];
-        child_valid = late_valid[3];
-      end
-    endcase
-  end
-
-  // offset, plane distances and products of each axis
-  logic        product_negative [3][2];
-  logic [9:0]  product_exponent [3][2];
-  logic [11:0] product [3][2];
-  logic        product_inexact [3][2];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_axis
-    logic        swap;
-    logic        negative;
-    logic [12:0] near_significand;
-    logic [12:0] far_significand;
-    logic        fine;
-    logic        coarse;
-    logic [4:0]  shift;
-    logic [7:0]  grid_exponent;
-    logic [7:0]  exact_exponent;
-    logic [7:0]  low;
-    logic [7:0]  high;
-
-    slab_offset u_offset (
-      .clk              (clk),
-      .base             (node[32 * axis +: 32]),
-      .origin           (ray[32 * axis +: 32]),
-      .scale            (node[96 + 8 * axis +: 8]),
-      .inverse_negative (ray[96 + 32 * axis + 31]),
-      .swap             (swap),
-      .negative         (negative),
-      .near_significand (near_significand),
-      .far_significand  (far_significand),
-      .fine             (fine),
-      .coarse           (coarse),
-      .shift            (shift),
-      .grid_exponent    (grid_exponent),
-      .exact_exponent   (exact_exponent)
-    );
-
-    // a negative inverse meets the high plane first
-    assign low = bounds[8 * axis +: 8];
-    assign high = bounds[24 + 8 * axis +: 8];
-
-    for (genvar side = 0; side < 2; side++) begin : g_side
-      logic [11:0] distance;
-      logic        distance_round;
-      logic        distance_negative;
-      logic [7:0]  distance_exponent;
-
-      slab_plane u_plane (
-        .clk               (clk),
-        .up                (swap ^ (side == 1)),
-        .negative          (negative),
-        .significand       (side == 1 ? far_significand : near_significand),
-        .fine              (fine),
-        .coarse            (coarse),
-        .shift             (shift),
-        .grid_exponent     (grid_exponent),
-        .exact_exponent    (exact_exponent),
-        .plane             (swap ^ (side == 1) ? high : low),
-        .distance          (distance),
-        .distance_round    (distance_round),
-        .distance_negative (distance_negative),
-        .distance_exponent (distance_exponent)
-      );
-
-      slab_product #(.FAR(side == 1)) u_product (
-        .clk               (clk),
-        .distance          (distance),
-        .distance_round    (distance_round),
-        .distance_negative (distance_negative),
-        .distance_exponent (distance_exponent),
-        .inverse_negative  (inverse_negative[axis]),
-        .inverse_power     (inverse_power[axis]),
-        .inverse_fraction  (inverse_fraction[axis]),
-        .inverse_inexact   (inverse_inexact[axis]),
-        .product_negative  (product_negative[axis][side]),
-        .product_exponent  (product_exponent[axis][side]),
-        .product           (product[axis][side]),
-        .product_inexact   (product_inexact[axis][side])
-      );
-    end
-  end
-
-  // the child's valid bit follows it to the compare stage
-  logic [4:2] valid_pipe;
-
+  // the valid bit follows z, the last axis
   always_ff @(posedge clk) begin
-    valid_pipe <= {valid_pipe[3:2], child_valid};
-  end
-
-  // product keys
-  logic        near_negative [3];
-  logic        far_negative [3];
-  logic [22:0] near [3];
-  logic [22:0] far [3];
-
-  always_comb begin
-    for (int axis = 0; axis < 3; axis++) begin
-      near_negative[axis] = product_negative[axis][0] & product[axis][0][11];
-      far_negative[axis] = product_negative[axis][1] & product[axis][1][11];
-      near[axis] = {product[axis][0][11], ~product_exponent[axis][0][9], product_exponent[axis][0][8:0],
-                    product[axis][0][10:0], product_inexact[axis][0]};
-      far[axis] = {product[axis][1][11], ~product_exponent[axis][1][9], product_exponent[axis][1][8:0],
-                   product[axis][1][10:0], product_inexact[axis][1]};
-    end
-  end
-
-  // Rounding is monotonic, so only the largest near and the smallest far
-  // product are rounded.
-  logic [1:0]  near_pick;
-  logic [1:0]  far_pick;
-  logic [19:0] entry;
-  logic [19:0] exit;
-
-  logic near_10;
-  logic near_20;
-  logic near_21;
-  logic far_10;
-  logic far_20;
-  logic far_21;
-
-  always_comb begin
-    near_10 = greater(near_negative[1], near[1], near_negative[0], near[0]);
-    near_20 = greater(near_negative[2], near[2], near_negative[0], near[0]);
-    near_21 = greater(near_negative[2], near[2], near_negative[1], near[1]);
-    far_10 = greater(far_negative[0], far[0], far_negative[1], far[1]);
-    far_20 = greater(far_negative[0], far[0], far_negative[2], far[2]);
-    far_21 = greater(far_negative[1], far[1], far_negative[2], far[2]);
-
-    if (near_20 & near_21) begin
-      near_pick = 2'd2;
-    end else if (near_10) begin
-      near_pick = 2'd1;
-    end else begin
-      near_pick = 2'd0;
-    end
-    if (far_20 & far_21) begin
-      far_pick = 2'd2;
-    end else if (far_10) begin
-      far_pick = 2'd1;
-    end else begin
-      far_pick = 2'd0;
-    end
-
-    entry = round_key(near_negative[near_pick], near[near_pick], 1'b0);
-    exit = round_key(far_negative[far_pick], far[far_pick], 1'b1);
+    valid_queue <= started[3] ? {node[479], node[447], node[415], node[383]} : {1'b0, valid_queue[3:1]};
+    valid_pipe <= {valid_pipe[0], valid_queue[0]};
   end
 
   always_ff @(posedge clk) begin
@@ -248,42 +309,45 @@ module slab_test (
   end
 
   // t_min is the entry only when it is strictly greater
-  logic [19:0] t_min_up;
+  logic [RP_BITS - 1:0] t_min_up;
 
   assign t_min_up = reduce(t_min, 1'b1);
 
   always_ff @(posedge clk) begin
-    result_hit <= valid_pipe[4] & ordered & less_equal(entry, exit)
+    result_hit <= valid_pipe[1] & ordered & less_equal(entry, exit)
                 & less_equal(entry, t_max) & less_equal(t_min_up, exit);
-    result_t_entry <= less_equal(t_min_up, entry) ? {entry, 12'd0} : t_min;
+    result_t_entry <= less_equal(t_min_up, entry) ? {entry, (32 - RP_BITS)'(0)} : t_min;
   end
 
-  // product order
-  function automatic logic greater(input logic a_negative, input logic [22:0] a,
-                                   input logic b_negative, input logic [22:0] b);
-    if (a_negative != b_negative) begin
-      return b_negative;
+  // product order, sign first
+  function automatic logic greater(input logic [KEY_BITS:0] a, input logic [KEY_BITS:0] b);
+    if (a[KEY_BITS] != b[KEY_BITS]) begin
+      return b[KEY_BITS];
     end
-    return a_negative ? a < b : a > b;
+    return a[KEY_BITS] ? a[KEY_BITS - 1:0] < b[KEY_BITS - 1:0] : a[KEY_BITS - 1:0] > b[KEY_BITS - 1:0];
   endfunction
 
-  // product key to the reduced format, as its upper 20 bits
-  function automatic logic [19:0] round_key(input logic negative, input logic [22:0] key,
-                                            input logic up);
+  // Product key to the reduced format. Results below 2^-126 go to zero or to
+  // the smallest normal, by the rounding direction.
+  function automatic logic [RP_BITS - 1:0] round_key(input logic [KEY_BITS:0] key, input logic up);
+    logic negative_key;
     logic away;
-    away = up ^ negative;
-    if (!key[22]) begin
-      return 20'd0;
+    negative_key = key[KEY_BITS];
+    away = up ^ negative_key;
+    if (!key[KEY_BITS - 1]) begin
+      return '0;
     end
-    if (!key[21] || key[20:12] == 9'd0) begin
-      return away ? {negative, 8'd1, 11'd0} : 20'd0;
+    if (!key[KEY_BITS - 2] || key[KEY_BITS - 3 -: 9] == 9'd0) begin
+      return away ? {negative_key, 8'd1, RP_FRACTION_BITS'(0)} : '0;
     end
-    return {negative, key[19:12], key[11:1]} + {19'd0, away & key[0]};
+    return {negative_key, key[KEY_BITS - 4 -: 8], key[RP_FRACTION_BITS:1]} + {{(RP_BITS - 1){1'b0}}, away & key[0]};
   endfunction
 
-  // FP32 to the reduced format, as its upper 20 bits
-  function automatic logic [19:0] reduce(input logic [31:0] value, input logic up);
-    return value[31:12] + {19'd0, (up ^ value[31]) & (|value[11:0])};
+  // FP32 to the reduced format
+  function automatic logic [RP_BITS - 1:0] reduce(input logic [31:0] value, input logic up);
+    logic increment;
+    increment = (up ^ value[31]) & (|value[31 - RP_BITS:0]);
+    return value[31 -: RP_BITS] + {{(RP_BITS - 1){1'b0}}, increment};
   endfunction
 
   // interval order, -0 equal to +0
@@ -299,15 +363,15 @@ module slab_test (
   endfunction
 
   // reduced order, -0 equal to +0
-  function automatic logic less_equal(input logic [19:0] a, input logic [19:0] b);
+  function automatic logic less_equal(input logic [RP_BITS - 1:0] a, input logic [RP_BITS - 1:0] b);
     logic a_negative;
     logic b_negative;
-    a_negative = a[19] & (a[18:0] != 19'd0);
-    b_negative = b[19] & (b[18:0] != 19'd0);
+    a_negative = a[RP_BITS - 1] & (a[RP_BITS - 2:0] != '0);
+    b_negative = b[RP_BITS - 1] & (b[RP_BITS - 2:0] != '0);
     if (a_negative != b_negative) begin
       return a_negative;
     end
-    return a_negative ? a[18:0] >= b[18:0] : a[18:0] <= b[18:0];
+    return a_negative ? a[RP_BITS - 2:0] >= b[RP_BITS - 2:0] : a[RP_BITS - 2:0] <= b[RP_BITS - 2:0];
   endfunction
 
 endmodule

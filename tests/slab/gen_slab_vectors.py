@@ -4,7 +4,8 @@
 Each line holds one node and ray and the expected result of all four
 children, as one hexadecimal word of 900 bits, most significant first:
 node (512), ray (256), hit flags (4, child 3 first) and t_entry of children
-3, 2, 1 and 0 (32 each).
+3, 2, 1 and 0 (32 each). The reduced format's fraction bits are an argument,
+so that the same cases can check the slab tester at other widths.
 """
 
 import argparse
@@ -22,6 +23,21 @@ MIN_EXPONENT = 67
 MAX_EXPONENT = 187
 NEGATIVE_ZERO = 0x80000000
 
+# reduced format, set by set_fraction_bits
+FRACTION_BITS = 7
+LOW_BITS = 23 - FRACTION_BITS
+LSB = 1 << LOW_BITS
+KEPT = ((1 << FRACTION_BITS) - 1) << LOW_BITS
+
+
+def set_fraction_bits(bits):
+    global FRACTION_BITS, LOW_BITS, LSB, KEPT
+    FRACTION_BITS = bits
+    LOW_BITS = 23 - bits
+    LSB = 1 << LOW_BITS
+    KEPT = ((1 << bits) - 1) << LOW_BITS
+    model.RP_FRACTION_BITS = bits
+
 
 def fp32(sign, exponent, fraction):
     return (sign << 31) | (exponent << 23) | fraction
@@ -34,18 +50,19 @@ def random_fp32(rng, low=MIN_EXPONENT, high=MAX_EXPONENT - 1, sign=None):
 
 
 def special_fraction(rng):
-    """Fractions with few or no bits below the 11 kept ones, or all of them set."""
+    """Fractions with few or no bits below the kept ones, or all of them set."""
     kind = rng.randrange(6)
+    kept = rng.getrandbits(FRACTION_BITS) << LOW_BITS
     if kind == 0:
-        return rng.getrandbits(11) << 12
+        return kept
     if kind == 1:
-        return (rng.getrandbits(11) << 12) | rng.choice((1, 0x800, 0x400))
+        return kept | rng.choice((1, LSB >> 1, LSB >> 2))
     if kind == 5:
-        return (rng.getrandbits(11) << 12) | (rng.getrandbits(12) & rng.choice((0x800, 0xC00, 0x801)))
+        return kept | (rng.getrandbits(LOW_BITS) & rng.choice((LSB >> 1, (LSB >> 1) | (LSB >> 2), (LSB >> 1) | 1)))
     if kind == 2:
         return 0x7FFFFF
     if kind == 3:
-        return (rng.getrandbits(11) << 12) | 0xFFF
+        return kept | (LSB - 1)
     return rng.getrandbits(23)
 
 
@@ -305,14 +322,18 @@ def directed_cases(rng):
         t_min = rng.choice((0, NEGATIVE_ZERO, fp32(1, 67, 0), fp32(0, 67, 0)))
         cases.append((node, make_ray(origins, inverses, t_min, rng.choice((0, fp32(0, 67, 0), 0x3F800000)))))
 
-    # offsets far below the scale whose lowest bits fall just past the plane sum's window
+    # Offsets far below the scale whose lowest bits fall just past the plane
+    # sum's window, which reaches FRACTION_BITS + 2 bits below the scale.
     wide = (fp32(1, 187, 0), fp32(0, 187, 0))
+    top = 1 << FRACTION_BITS
+    patterns = (top | 1, top | 3, top | 5, top | 9, top | 17, top | (top >> 1) | 1, 2 * top - 1, top | 2, top | 4)
+    edge = FRACTION_BITS + 2
     for _ in range(160):
-        pattern = rng.choice((0x801, 0x803, 0x805, 0x809, 0x811, 0x8FF, 0xFFF, 0xC01, 0x802, 0x804))
+        pattern = rng.choice(patterns)
         exponent = rng.randint(100, 160)
-        base = fp32(rng.getrandbits(1), exponent, (pattern - 0x800) << 12)
-        placement = rng.choice((-15, -16, -17, -18, -20, -26))
-        scale = exponent - 11 - placement
+        base = fp32(rng.getrandbits(1), exponent, (pattern - top) << LOW_BITS)
+        placement = rng.choice((1 - edge, -edge, -1 - edge, -2 - edge, -3 - edge, -5 - edge, -11 - edge))
+        scale = exponent - FRACTION_BITS - placement
         planes = [rng.choice((1, 1, 2, 3, 4, 255)) for _ in range(3)]
         children = [([plane] * 3, [plane] * 3, 1) for plane in planes] + [([0] * 3, [1] * 3, 1)]
         inverse = fp32(rng.getrandbits(1), rng.randint(100, 150), special_fraction(rng))
@@ -322,9 +343,9 @@ def directed_cases(rng):
     # distances and inverses at powers of two, where both rounding increments meet
     for _ in range(160):
         exponent = rng.randint(100, 160)
-        base = fp32(rng.getrandbits(1), exponent, rng.choice((0, 0, 0x7FF000, 0x001000, 0x7FF800, 0x000800)))
-        scale = exponent - 11 - rng.choice((9, 10, 12, 20, -3, 0, -6))
-        fraction = rng.choice((0x000001, 0x000FFF, 0x7FF001, 0x7FFFFF, 0x001001, 0x400001))
+        base = fp32(rng.getrandbits(1), exponent, rng.choice((0, 0, KEPT, LSB, KEPT | (LSB >> 1), LSB >> 1)))
+        scale = exponent - FRACTION_BITS - rng.choice((8, 9, 10, FRACTION_BITS + 1, 20, 0, -1, -2, -3, -6))
+        fraction = rng.choice((1, LSB - 1, KEPT | 1, 0x7FFFFF, LSB | 1, 0x400001))
         inverse = fp32(rng.getrandbits(1), rng.randint(100, 150), fraction)
         children = []
         for _ in range(4):
@@ -354,9 +375,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--count", type=int, default=4000, help="random cases")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fraction-bits", type=int, default=7, help="fraction bits of the reduced format")
     parser.add_argument("--output", default=os.path.join(ROOT, "tests", "cases", "slab_vectors.hex"))
     arguments = parser.parse_args()
 
+    set_fraction_bits(arguments.fraction_bits)
     rng = random.Random(arguments.seed)
     cases = directed_cases(rng)
     drawn = 0
@@ -372,7 +395,8 @@ def main():
 
     lines = [
         f"// generated by tests/slab/gen_slab_vectors.py --count {arguments.count} "
-        f"--seed {arguments.seed} from the reference model; do not edit",
+        f"--seed {arguments.seed} --fraction-bits {arguments.fraction_bits} "
+        f"from the reference model; do not edit",
     ]
     written = 0
     for node, ray in cases:

@@ -1,6 +1,7 @@
 module slab_tb;
 
-  parameter int LATENCY = 6;
+  parameter int FRACTION_BITS = 7;
+  parameter int LATENCY = 7;
   parameter int MAX_CASES = 1 << 17;
 
   logic         clk = 1'b0;
@@ -15,7 +16,9 @@ module slab_tb;
 
   always #0.5555 clk = ~clk;
 
-  slab_test dut (
+  slab_test #(
+    .RP_FRACTION_BITS (FRACTION_BITS)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (start),
