@@ -127,8 +127,9 @@ Reduced-precision arithmetic
 ----------------------------
 
 The slab test works in a reduced-precision format (RP) with a sign, the FP32
-exponent and 11 fraction bits. Every RP value is also an FP32 value whose 12
-low bits are zero, and it travels in that encoding. A nonzero RP value has a
+exponent and 7 fraction bits, which matches the 8-bit quantized child bounds.
+Every RP value is also an FP32 value whose 16 low bits are zero, and it travels
+in that encoding. A nonzero RP value has a
 magnitude in [2^-126, 2^128). Zero is always encoded as +0.
 
 Two roundings are used. RD(v) is the largest RP value not above the exact real

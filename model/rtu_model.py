@@ -8,7 +8,7 @@ record is 256 bits, the node record 512 bits, little-endian fields.
 import struct
 from fractions import Fraction
 
-RP_FRACTION_BITS = 11
+RP_FRACTION_BITS = 7
 RP_MIN_EXPONENT = -126
 RP_MAX_EXPONENT = 127
 RP_MIN_NORMAL_BITS = 0x00800000

@@ -13,7 +13,18 @@ def box(low, high, pointer=None):
     return low, high, model.make_pointer(5) if pointer is None else pointer
 
 
-class Rounding(unittest.TestCase):
+class WorkedAtElevenBits(unittest.TestCase):
+    # these cases were worked by hand for 11 fraction bits; the arithmetic takes
+    # the width as a parameter, and the project's 7 bits are covered by the slab vectors
+    def setUp(self):
+        self.saved_fraction_bits = model.RP_FRACTION_BITS
+        model.RP_FRACTION_BITS = 11
+
+    def tearDown(self):
+        model.RP_FRACTION_BITS = self.saved_fraction_bits
+
+
+class Rounding(WorkedAtElevenBits):
     def test_third(self):
         self.assertEqual(model.rd(Fraction(1, 3)), 0x3EAAA000)
         self.assertEqual(model.ru(Fraction(1, 3)), 0x3EAAB000)
@@ -55,7 +66,7 @@ class Rounding(unittest.TestCase):
             model.ru(Fraction(2) ** 128 - 1)
 
 
-class SlabChild(unittest.TestCase):
+class SlabChild(WorkedAtElevenBits):
     def node(self, base, exponents, children):
         return model.make_node(base, exponents, children)
 
