@@ -5,8 +5,6 @@ module lane #(
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic [3:0]   frame,
-  input  logic [31:6]  cfg_node_base,
-  input  logic [31:6]  cfg_leaf_base,
   input  logic [23:0]  cfg_root_index,
   output logic         box_ready,
   output logic         leaf_ready,
@@ -17,7 +15,7 @@ module lane #(
   input  logic [255:0] new_ray,
   output logic         new_write,
   output logic         request_valid,
-  output logic [31:6]  request_addr,
+  output logic [23:0]  request_index,
   output logic [4:0]   request_slot,
   input  logic         request_take,
   input  logic         fill_valid,
@@ -25,7 +23,7 @@ module lane #(
   input  logic [255:0] fill_data,
   output logic         leaf_valid,
   output logic [5:0]   leaf_row,
-  output logic [31:6]  leaf_addr,
+  output logic [23:0]  leaf_index,
   output logic [3:0]   leaf_count,
   output logic [255:0] leaf_ray,
   input  logic         leaf_take,
@@ -126,19 +124,11 @@ module lane #(
   logic       ray_overflow [ROWS];
   logic       ray_hit [ROWS];
 
-  // lists
-  logic [ROWS-1:0] fetch_map;
-  logic [ROWS-1:0] box_map;
-  logic [ROWS-1:0] leaf_map;
-  logic [ROWS-1:0] done_map;
+  // rows without a ray
   logic [ROWS-1:0] free_map;
 
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      fetch_map[row] = ray_state[row] == RAY_FETCH;
-      box_map[row] = ray_state[row] == RAY_BOX;
-      leaf_map[row] = ray_state[row] == RAY_LEAF;
-      done_map[row] = ray_state[row] == RAY_DONE;
       free_map[row] = ray_state[row] == RAY_FREE;
     end
   end
@@ -148,6 +138,7 @@ module lane #(
   logic            fetch2_valid;
   logic [5:0]      fetch2_row;
   logic [ROWS-1:0] fetch_leaving;
+  logic [2:0]      pick_state;
   logic [ROWS-1:0] pick_request;
   logic [5:0]      pick_start;
   logic            pick_found;
@@ -169,29 +160,33 @@ module lane #(
   // the ray popped in cycle 1 stays in the fetch list until cycle 3 ends
   always_comb begin
     for (int row = 0; row < ROWS; row++) begin
-      fetch_leaving[row] = fetch2_valid && fetch2_row == 6'(row);
+      fetch_leaving[row] = phase3 && fetch2_valid && fetch2_row == 6'(row);
     end
   end
 
+  // a list is the set of rays in its state
   always_comb begin
     case (phase)
       2'd1: begin
-        pick_request = leaf_map;
+        pick_state = RAY_LEAF;
         pick_start = leaf_last + 6'd1;
       end
       2'd2: begin
-        pick_request = box_map;
+        pick_state = RAY_BOX;
         pick_start = box_last + 6'd1;
       end
       2'd3: begin
-        pick_request = fetch_map & ~fetch_leaving;
+        pick_state = RAY_FETCH;
         pick_start = fetch_last + 6'd1;
       end
       default: begin
-        pick_request = done_map;
+        pick_state = RAY_DONE;
         pick_start = done_last + 6'd1;
       end
     endcase
+    for (int row = 0; row < ROWS; row++) begin
+      pick_request[row] = ray_state[row] == pick_state && !fetch_leaving[row];
+    end
   end
 
   round_robin_pick #(
@@ -780,7 +775,6 @@ module lane #(
   logic [23:0] leaf1_index;
   logic [3:0]  leaf1_count;
   logic        leaf1_next_leaf;
-  logic [23:0] leaf_index;
   logic        leaf_next_leaf;
   logic [3:0]  leaf_next_depth;
   logic        leaf_pop_pending;
@@ -835,7 +829,6 @@ module lane #(
     end
   end
 
-  assign leaf_addr = cfg_leaf_base + 26'(leaf_index);
   assign leaf_ray = work_ray;
 
   // node request: the top entry is popped in cycle 1, or the root entry is
@@ -890,7 +883,6 @@ module lane #(
   logic [3:0]  fetch_top_place;
   logic        fetch_direct;
   logic        request_load;
-  logic [23:0] request_index;
 
   assign fetch_top_place = wrap(5'(stack_rdata[255:252]) + 5'(fetch1_depth) + 5'd8);
 
@@ -915,7 +907,6 @@ module lane #(
   assign fetch_direct = fetch1_valid && (!request_valid || request_take);
   assign request_move = fetch_stage_valid && (!request_valid || request_take);
   assign request_load = fetch_direct || request_move;
-  assign request_index = fetch_stage_valid ? fetch_stage_index : fetch_entry_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -937,7 +928,7 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (request_load) begin
-      request_addr <= cfg_node_base + 26'(request_index);
+      request_index <= fetch_stage_valid ? fetch_stage_index : fetch_entry_index;
       request_slot <= fetch_stage_valid ? fetch_stage_slot : fetch1_slot;
     end
   end

@@ -6,7 +6,8 @@ module node_fetch #(
   input  logic                    scan_en,
   input  logic [1:0]              phase,
   input  logic [LANES-1:0]        request_valid,
-  input  logic [LANES-1:0][31:6]  request_addr,
+  input  logic [31:6]             cfg_node_base,
+  input  logic [LANES-1:0][23:0]  request_index,
   input  logic [LANES-1:0][4:0]   request_slot,
   output logic [LANES-1:0]        request_take,
   output logic                    node_req_valid,
@@ -55,7 +56,7 @@ module node_fetch #(
   );
 
   assign request_accept = request_found && !skid_valid;
-  assign pick_addr = request_addr[request_lane];
+  assign pick_addr = cfg_node_base + 26'(request_index[request_lane]);
   assign pick_tag = {2'(request_lane), request_slot[request_lane]};
   assign output_free = !node_req_valid || node_req_ready;
 

@@ -205,7 +205,7 @@ module rtu #(
 
   // lanes
   logic [LANES-1:0]        request_valid;
-  logic [LANES-1:0][31:6]  request_addr;
+  logic [LANES-1:0][23:0]  request_index;
   logic [LANES-1:0][4:0]   request_slot;
   logic [LANES-1:0]        request_take;
   logic [LANES-1:0]        fill_valid;
@@ -213,7 +213,7 @@ module rtu #(
   logic [LANES-1:0][255:0] fill_data;
   logic [LANES-1:0]        leaf_valid;
   logic [LANES-1:0][5:0]   leaf_row;
-  logic [LANES-1:0][31:6]  leaf_addr;
+  logic [LANES-1:0][23:0]  leaf_index;
   logic [LANES-1:0][3:0]   leaf_count;
   logic [LANES-1:0][255:0] leaf_ray;
   logic [LANES-1:0]        leaf_take;
@@ -240,8 +240,6 @@ module rtu #(
       .rst_n           (rst_n),
       .scan_en         (scan_en),
       .frame           (lane_frame[index]),
-      .cfg_node_base   (cfg_node_base),
-      .cfg_leaf_base   (cfg_leaf_base),
       .cfg_root_index  (cfg_root_index),
       .box_ready       (box_ready[index]),
       .leaf_ready      (leaf_ready[index]),
@@ -252,7 +250,7 @@ module rtu #(
       .new_ray         (new_ray),
       .new_write       (new_write[index]),
       .request_valid   (request_valid[index]),
-      .request_addr    (request_addr[index]),
+      .request_index   (request_index[index]),
       .request_slot    (request_slot[index]),
       .request_take    (request_take[index]),
       .fill_valid      (fill_valid[index]),
@@ -260,7 +258,7 @@ module rtu #(
       .fill_data       (fill_data[index]),
       .leaf_valid      (leaf_valid[index]),
       .leaf_row        (leaf_row[index]),
-      .leaf_addr       (leaf_addr[index]),
+      .leaf_index      (leaf_index[index]),
       .leaf_count      (leaf_count[index]),
       .leaf_ray        (leaf_ray[index]),
       .leaf_take       (leaf_take[index]),
@@ -300,7 +298,8 @@ module rtu #(
     .scan_en         (scan_en),
     .phase           (port_phase),
     .request_valid   (request_valid),
-    .request_addr    (request_addr),
+    .cfg_node_base   (cfg_node_base),
+    .request_index   (request_index),
     .request_slot    (request_slot),
     .request_take    (request_take),
     .node_req_valid  (node_req_valid),
@@ -331,7 +330,8 @@ module rtu #(
     .leaf_allowed   (leaf_allowed),
     .request_valid  (leaf_valid),
     .request_row    (leaf_row),
-    .request_addr   (leaf_addr),
+    .cfg_leaf_base  (cfg_leaf_base),
+    .request_index  (leaf_index),
     .request_count  (leaf_count),
     .request_ray    (leaf_ray),
     .request_take   (leaf_take),
