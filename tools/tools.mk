@@ -13,11 +13,12 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# synthesis
+# synthesis, from a copy of the RTL that the equivalence check reads too
 $(SYNTH_NETLIST): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) constraints/rtu_flow.sdc $(RTL_FILES) 2> $(SYNTH_DIR)/synth.log
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) constraints/rtu_flow.sdc $(SYNTH_DIR)/rtl/*.sv 2> $(SYNTH_DIR)/synth.log
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # floorplan: netlist into the flow, outline, memories, taps, grid, pins
@@ -60,7 +61,7 @@ $(BUILD)/equiv/result.txt: $(BUILD)/layout/3_3_place_gp.def $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(GATESYN) ref --top rtu $(foreach lib,$(SS_LIBS),--lib $(lib)) -G LANES=$(LANES) --remove-port scan_out \
-	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES) 2> $(EQUIV_DIR)/reference.log
+	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(SYNTH_DIR)/rtl/*.sv 2> $(EQUIV_DIR)/reference.log
 	cp $(BUILD)/layout/3_3_place_gp_equiv.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	# an x, an undriven net or a full or parallel case of the RTL may take any value in the netlist
@@ -77,6 +78,8 @@ $(BUILD)/equiv/result.txt: $(BUILD)/layout/3_3_place_gp.def $(SYNTH_NETLIST)
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'fabric_clk', 'tck']"; \
 	  echo "control_rule: off"; \
+	  echo "reset: {core_rst_n: 0, fabric_rst_n: 0, trst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: 4"; \
