@@ -19,12 +19,12 @@ LAYOUT := $(BUILD)/layout
 MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints/rtu_capture.sdc constraints/rtu_bist.sdc
 SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS := flow/config.mk $(wildcard flow/scan_stitch.tcl)
+PLACE_INPUTS := flow/config.mk flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-CHAINS := $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
+CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
 .PHONY: synth floorplan place detail-place picture equiv early FORCE
 
@@ -72,8 +72,8 @@ $(LAYOUT)/%_floorplan.txt: $(LAYOUT)/%.def scripts/check_floorplan.py flow/confi
 	mv $@.new $@
 	grep -c PASS $@ | xargs echo "floorplan checks passed:"
 
-# picture of the placed layout, drawn by OpenROAD from the DEF
+# picture of the placed layout, drawn by OpenROAD from the DEF and cut to 16 colours
 doc/layout.png: $(LAYOUT)/3_5_place_dp.def flow/picture.tcl
 	DEF=$< PNG=$(LAYOUT)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
-	cp $(LAYOUT)/layout.png $@
+	magick $(LAYOUT)/layout.png -colors 16 -strip PNG8:$@

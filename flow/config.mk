@@ -44,6 +44,5 @@ endif
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-ifneq ($(wildcard $(FLOW_DIR)/scan_stitch.tcl),)
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-endif
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)

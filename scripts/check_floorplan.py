@@ -147,6 +147,8 @@ def overlap(a, b):
 
 def covered(box, blockages):
     """True when hard placement blockages together cover the box."""
+    box = tuple(round(v, 3) for v in box)
+    blockages = [tuple(round(v, 3) for v in b[:4]) + (b[4],) for b in blockages]
     xs = sorted({box[0], box[2]} | {b[0] for b in blockages if box[0] < b[0] < box[2]}
                 | {b[2] for b in blockages if box[0] < b[2] < box[2]})
     ys = sorted({box[1], box[3]} | {b[1] for b in blockages if box[1] < b[1] < box[3]}
