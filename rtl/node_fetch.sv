@@ -171,9 +171,8 @@ module node_fetch #(
   logic [LANES-1:0][2:0]   drain_entry;
   logic [LANES-1:0][2:0]   drain_last;
   logic [ENTRIES-1:0]      drain_done;
-  logic [ENTRIES-1:0]      draining;
   logic [LANES-1:0]        chosen;
-  logic [3:0]              chosen_count;
+  logic [3:0]              written_count;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -228,17 +227,11 @@ module node_fetch #(
 
   always_comb begin
     drain_done = '0;
-    draining = '0;
-    chosen_count = '0;
+    written_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (drain_found[lane]) begin
-        draining[drain_entry[lane]] = 1'b1;
-      end
       if (phase == 2'd3 && drain_found[lane]) begin
         drain_done[drain_entry[lane]] = 1'b1;
-      end
-      if (phase == 2'd1 && chosen[lane]) begin
-        chosen_count = chosen_count + 4'd1;
+        written_count = written_count + 4'd1;
       end
     end
   end
@@ -257,10 +250,8 @@ module node_fetch #(
     end
   end
 
-  // credits: eight after reset, then one for each entry chosen for its
-  // lane. A credit returned at the choice can bring a response into the
-  // pool no earlier than the end of cycle 0, after the chosen entries have
-  // been written and freed, so the pool never holds more than eight.
+  // credits: eight after reset, then one for each entry written into its
+  // lane, the first in the cycle after the entry's second write
   logic [4:0] start_count;
   logic       start_window;
   logic       start_over;
@@ -270,7 +261,7 @@ module node_fetch #(
 
   assign start_window = start_count >= 5'd7 && start_count <= 5'd14;
   assign start_over = start_count == 5'd16;
-  assign credit_due = credit_owed + chosen_count;
+  assign credit_due = credit_owed + written_count;
   assign credit_give = start_over && credit_due != 4'd0;
 
   always_ff @(posedge clk) begin
@@ -295,15 +286,14 @@ module node_fetch #(
     end
   end
 
-  // credits held by the L1, in flight, owed and in entries not yet chosen
-  // always add up to the pool
+  // credits held by the L1, in flight and owed always add up to the pool
   logic [3:0] l1_credits;
   logic [3:0] pool_count;
 
   always_comb begin
     pool_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pool_count = pool_count + 4'(entry_valid[entry] && !draining[entry]);
+      pool_count = pool_count + 4'(entry_valid[entry]);
     end
   end
 
