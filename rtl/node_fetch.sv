@@ -85,7 +85,7 @@ module node_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (output_free) begin
+    if (output_free && (skid_valid || request_accept)) begin
       node_req_addr <= {skid_valid ? skid_addr : pick_addr, 6'd0};
       node_req_tag <= skid_valid ? skid_tag : pick_tag;
     end
