@@ -175,6 +175,7 @@ class Scene:
         self.rays = []
         self.traces = []
         self.watched = []
+        self.watched_node = 0xFFFFFFFF
         self.number(root)
         self.root_index = root.index
         self.store(root, rng)
@@ -235,7 +236,7 @@ class Scene:
         with open(prefix + "_scene.hex", "w") as out:
             out.write(HEADER)
             for value in (self.root_index, self.first_index, self.next_index - self.first_index,
-                          self.next_leaf, len(self.rays)):
+                          self.next_leaf, len(self.rays), self.watched_node):
                 out.write(f"{value:08x}\n")
 
     def summary(self):
@@ -345,6 +346,7 @@ def starve_scene(rng, rays):
     bait = Inner(corner, [Leaf(corner.inner(rng, 0.6, 0.8), 15)])
     root = Inner(world, [chain(region, 0, rng, 10, side_leaves=False), bait])
     scene = Scene("starve", root, rng, first_index=0x40)
+    scene.watched_node = bait.index
     core = Box.around(region.center(), [3.0] * 3)
     watched_at = rays // 3
     while len(scene.rays) < rays:
@@ -359,7 +361,8 @@ def starve_scene(rng, rays):
         target = [rng.uniform(lo, hi) for lo, hi in zip(core.low, core.high)]
         ray = make_ray(origin, target, rng)
         trace = scene.trace(ray)
-        if trace.leaf_visits == 0 and trace.box_visits >= 10:
+        bait_address = scene.config().node_address(bait.index)
+        if trace.leaf_visits == 0 and trace.box_visits >= 10 and bait_address not in trace.node_addresses:
             scene.add(ray)
     return scene
 

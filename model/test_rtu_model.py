@@ -138,6 +138,29 @@ class SlabChild(WorkedAtElevenBits):
             model.slab_child(node, ray, 0)
 
 
+class ProjectWidth(unittest.TestCase):
+    # the same cases worked by hand for the project's 7 fraction bits
+    def test_third(self):
+        self.assertEqual(model.RP_FRACTION_BITS, 7)
+        self.assertEqual(model.rd(Fraction(1, 3)), 0x3EAA0000)
+        self.assertEqual(model.ru(Fraction(1, 3)), 0x3EAB0000)
+
+    def test_carry_into_exponent(self):
+        self.assertEqual(model.ru(Fraction(2) - Fraction(1, 2 ** 20)), 0x40000000)
+        self.assertEqual(model.rd(Fraction(2) - Fraction(1, 2 ** 20)), 0x3FFF0000)
+
+    def test_inverse_third(self):
+        # inv_dn = 170/512 and inv_up = 171/512; 3 * inv_dn = 255/256 exactly,
+        # 6 * inv_up = 2 + 2^-8, which rounds up to 2 + 2^-6
+        node = model.make_node((0, 0, 0), (127, 127, 127), [box((3, 0, 0), (6, 255, 255))])
+        ray = model.make_ray((0, 0, 0), (0x3EAAAAAB, ONE, ONE), 0, BIG)
+        self.assertEqual(model.slab_child(node, ray, 0), (True, 0x3F7F0000))
+        cut = model.make_ray((0, 0, 0), (0x3EAAAAAB, ONE, ONE), 0, 0x40010000)
+        self.assertEqual(model.slab_child(node, cut, 0), (True, 0x3F7F0000))
+        below = model.make_ray((0, 0, 0), (0x3EAAAAAB, ONE, ONE), 0, 0x3F7EFFFF)
+        self.assertEqual(model.slab_child(node, below, 0), (False, 0x3F7F0000))
+
+
 class Conservative(unittest.TestCase):
     def random_value(self, rng, low_exp, high_exp, signed=True):
         value = rng.uniform(1, 2) * 2.0 ** rng.randint(low_exp, high_exp)

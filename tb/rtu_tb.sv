@@ -303,6 +303,10 @@ module rtu_tb;
   int           watched_start = -1;
   int           watched_end = -1;
   int           watched_rays_left = 0;
+  logic [31:0]  watched_node = '1;
+  int           watched_fill = -1;
+  int           watched_leaf_wait = -1;
+  logic [31:0]  tag_address [128];
   int           node_requests = 0;
 
   initial begin
@@ -329,7 +333,7 @@ module rtu_tb;
   logic [255:0] rays [RAY_TABLE];
   logic [63:0]  expected [RAY_TABLE];
   logic [7:0]   leaf_counts [LEAF_TABLE];
-  logic [31:0]  scene [5];
+  logic [31:0]  scene [6];
   logic [23:0]  root_index = '0;
   int           node_first = 0;
   int           node_count = 0;
@@ -339,11 +343,11 @@ module rtu_tb;
   task automatic load_scene(input string name);
     string prefix;
     prefix = {cases, "/", name};
-    for (int index = 0; index < 5; index++) begin
+    for (int index = 0; index < 6; index++) begin
       scene[index] = 'x;
     end
     $readmemh({prefix, "_scene.hex"}, scene);
-    if ($isunknown(scene[4])) begin
+    if ($isunknown(scene[4]) || scene[4] == 0 || scene[2] == 0) begin
       fail($sformatf("cannot read %s_scene.hex", prefix));
       finish_bench();
     end
@@ -352,6 +356,7 @@ module rtu_tb;
     node_count = int'(scene[2]);
     leaf_total = int'(scene[3]);
     ray_total = int'(scene[4]);
+    watched_node = scene[5];
     for (int index = 0; index < LEAF_TABLE; index++) begin
       leaf_counts[index] = '0;
     end
@@ -360,6 +365,8 @@ module rtu_tb;
     end
     watched_start = -1;
     watched_end = -1;
+    watched_fill = -1;
+    watched_leaf_wait = -1;
     $readmemh({prefix, "_leaves.hex"}, leaf_counts);
     $readmemh({prefix, "_rays.hex"}, rays);
     $readmemh({prefix, "_expect.hex"}, expected);
@@ -537,6 +544,9 @@ module rtu_tb;
     end
     leaf_out[id] = 1'b1;
     leaf_visits[id]++;
+    if (expected[index][34] && watched_fill >= 0) begin
+      watched_leaf_wait = cycle - watched_fill;
+    end
   endtask
 
   task automatic take_leaf_return();
@@ -617,7 +627,11 @@ module rtu_tb;
       if (leaf_req_valid && leaf_req_ready) begin
         take_leaf_request();
       end
+      if (node_rsp_valid && ((tag_address[node_rsp_tag] - node_base) >> 6) == watched_node) begin
+        watched_fill = cycle;
+      end
       if (node_req_valid && node_req_ready) begin
+        tag_address[node_req_tag] = node_req_addr;
         node_requests++;
         if (expect_root_fetch) begin
           expect_root_fetch = 1'b0;
@@ -943,6 +957,14 @@ module rtu_tb;
     drain(200000);
     check_all_done(0, ray_total);
     check_watched("leaf-bound", 2000, LANES * 16);
+
+    // box warps win until the leaf type has been passed over in 64 frames
+    $display("%t leaf request of the leaf-bound ray %0d cycles after the fill of its last node", $realtime,
+             watched_leaf_wait);
+    if (watched_leaf_wait < 64 * 4) begin
+      fail($sformatf("leaf request %0d cycles after the last node's fill, before the leaf type could starve",
+                     watched_leaf_wait));
+    end
   endtask
 
   task automatic run_core_reset();
@@ -983,9 +1005,23 @@ module rtu_tb;
     u_ahb.write(REG_NODE_BASE, 32'h0123_4000);
     wait_configured();
     node_base = 32'h0123_4000;
-    send_rays(240, 40);
+    send_rays(240, 20);
     drain(100000);
-    check_all_done(240, 40);
+    check_all_done(240, 20);
+
+    // a write while the core is held in reset is applied once it is out
+    fork
+      reset_core(150);
+      begin
+        fabric_cycles(20);
+        u_ahb.write(REG_NODE_BASE, 32'h0234_8000);
+      end
+    join
+    wait_configured();
+    node_base = 32'h0234_8000;
+    send_rays(260, 20);
+    drain(100000);
+    check_all_done(260, 20);
 
     // a core reset stops a BIST run and clears its results; a new run needs a new start
     release_test_reset();
@@ -1049,6 +1085,7 @@ module rtu_tb;
     logic resp;
     logic [31:0] rdata;
     int waits;
+    int second;
     int next;
 
     load_scene("general");
@@ -1072,8 +1109,28 @@ module rtu_tb;
     drain(100000);
     check_all_done(0, 64);
 
+    // a reset while a second write waits for the first one's handshake: the
+    // first value is delivered, the waiting one was never accepted
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0550_0000, ticket);
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0560_0000, second);
+    u_ahb.collect(ticket, resp, rdata, waits);
+    fabric_cycles(1);
+    if (hreadyout !== 1'b0) begin
+      fail("testbench: the second write did not wait");
+    end
+    #0.3;
+    fabric_rst_n = 1'b0;
+    fabric_release_with_write(REG_LEAF_BASE, 32'h0600_0000);
+    wait_configured();
+    u_ahb.expect_read(REG_NODE_BASE, 32'h0);
+    node_base = 32'h0550_0000;
+    expect_root_fetch = 1'b1;
+    send_rays(64, 12);
+    drain(100000);
+    check_all_done(64, 12);
+
     // a reset at each fabric cycle of a handshake; later rays show the applied values
-    next = 64;
+    next = 76;
     for (int edge_count = 0; edge_count < 12; edge_count++) begin
       node_value = 32'h1000_0000 * (edge_count + 1) + 32'h0004_0000;
       leaf_value = 32'h0800_0000 * (edge_count + 1) + 32'h0000_2000;
