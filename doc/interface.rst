@@ -327,8 +327,12 @@ stack      Nine stack entries of a ray   Ray row
 node       One half of a node            Node slot * 2 + half
 =========  ============================  ============================
 
-A stack word holds entry ``k`` (k = 0 is the bottom) in bits 28k+27:28k and
-zero in bits 255:252. Each lane has 32 node slots. A slot is taken by a node
+A stack word holds the nine entries as a ring. Bits 255:252 give the position
+``b`` (0 to 8) of the bottom entry, and the entry ``d`` places above the bottom
+lies at position ``p = (b + d) mod 9``, in bits 28p+27:28p. A push that
+overflows moves the bottom position up instead of shifting the entries. A new
+ray's stack word is not written: its first node request takes the root from
+ROOT_INDEX. Each lane has 32 node slots. A slot is taken by a node
 request and freed once the second half of its node has been read for the visit.
 
 The lanes run in lock step on a frame of four ``core_clk`` cycles, numbered 0
@@ -338,12 +342,12 @@ cycle of the frame:
 =====  =================================  ===================  ==========================
 Cycle  node memory                        ray memory           stack memory
 =====  =================================  ===================  ==========================
-0      read first half (box warp)         read (warp)          read (warp)
+0      read first half (box warp)         read (warp)          read (leaf warp)
 1      read second half (box warp)        read (leaf return)   read (node request pop)
-2      write first half (fill)            new ray write in     write root entry
-                                          even frames, result  (new ray)
+2      write first half (fill)            new ray write in     read (box visit, before
+                                          even frames, result  its pushes)
                                           read in odd frames
-3      write second half (fill)           write (leaf return)  write pushes (visit)
+3      write second half (fill)           write (leaf return)  write pushes (box visit)
 =====  =================================  ===================  ==========================
 
 The consequences for requests that meet on one resource are these.
@@ -358,6 +362,11 @@ The consequences for requests that meet on one resource are these.
   takes at most one new ray and completes at most one ray in every eight cycles.
 * A lane sends at most one node request and accepts at most one leaf return in
   each frame.
+* A box visit reads its ray's stack word again in cycle 2 of the frame before
+  its pushes. No other access to that word can come between, because the ray is
+  in no list during its visit.
+* The unit has one ray input register, so it takes at most one new ray in every
+  eight cycles in all.
 
 Lists and scheduler
 ~~~~~~~~~~~~~~~~~~~
@@ -476,6 +485,12 @@ TAP             The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST
 In the first cycle after its reset is released, each port behaves as in any
 other cycle: a ray, result, request or AHB transfer in that cycle is handled in
 full, or not accepted at all.
+
+The handshake outputs of the core ports come straight from flip-flops, which
+reset synchronously. At the first rising edge of ``core_clk`` at which
+``core_rst_n`` is low they can still be high. A transfer at that edge is
+dropped like every other ray or request in flight, since the cluster, the L1
+and the triangle unit take the same reset. From the next edge on they are low.
 
 Test access port
 ----------------
