@@ -1,4 +1,4 @@
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {ray_* result_* node_* leaf_* h* tdi tms scan_*} -filter "direction == input"]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
 set_load 8.0 [get_ports node_* -filter "direction == output"]
 
