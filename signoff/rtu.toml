@@ -1,0 +1,42 @@
+include = "signoff/rtu.limits.toml"
+name = "rtu"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rtu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rtu_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rtu_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rtu_bist.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+
+# the clock and reset pins are driven like every other port of the block
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fabric_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx2_ASAP7_75t_L"
