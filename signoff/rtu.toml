@@ -1,6 +1,9 @@
 include = "signoff/rtu.limits.toml"
 name = "rtu"
 
+[files]
+synth = "build/synth/rtu.v"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rtu_func.sdc"]
@@ -19,6 +22,7 @@ sdc = ["constraints/rtu_bist.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
+model = ["tb/fakeram7_64x256.sv"]
 
 # the clock and reset pins are driven like every other port of the block
 [[timing.port]]
