@@ -1,8 +1,11 @@
 include = "signoff/rtu.limits.toml"
 name = "rtu"
+design = "design.json"
 
 [files]
 synth = "build/synth/rtu.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,6 +26,12 @@ sdc = ["constraints/rtu_bist.sdc"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains and their lockup latches are stitched after global placement; functional use holds scan_en low"
 
 # the clock and reset pins are driven like every other port of the block
 [[timing.port]]
