@@ -288,6 +288,45 @@ def random_ray(box, rng, spread=1.5):
     return make_ray(origin, target, rng, t_min, t_max_bits, axis_parallel)
 
 
+def with_interval(ray, t_min_bits=None, t_max_bits=None):
+    if t_min_bits is not None:
+        ray = (ray & ~(model.MASK32 << 192)) | (t_min_bits << 192)
+    if t_max_bits is not None:
+        ray = model.ray_with_t_max(ray, t_max_bits)
+    return ray
+
+
+def usable_distance(bits):
+    exponent = (bits >> 23) & 0xFF
+    return bits >> 31 == 0 and 68 <= exponent <= 186
+
+
+def graze_pairs(scene, world, rng, pairs):
+    """Rays whose interval ends exactly on a child's entry or exit, each with a
+    partner one FP32 step outside it, kept where the two results differ, so a
+    slab tester one RP step off in either direction changes a result."""
+    rays = []
+    while len(rays) < 2 * pairs:
+        ray = random_ray(world, rng)
+        trace = scene.trace(ray)
+        node = scene.nodes[rng.choice(trace.node_addresses) // 64]
+        hit, entry, exit_bits = model.slab_detail(node, ray, rng.randrange(4))
+        t_min_bits = model.field(ray, 192, 32)
+        if not hit:
+            continue
+        if rng.random() < 0.5:
+            if not usable_distance(entry) or entry == t_min_bits:
+                continue
+            pair = [with_interval(ray, t_max_bits=entry), with_interval(ray, t_max_bits=entry - 1)]
+        else:
+            if not usable_distance(exit_bits) or exit_bits == model.ray_t_max(ray):
+                continue
+            pair = [with_interval(ray, t_min_bits=exit_bits), with_interval(ray, t_min_bits=exit_bits + 1)]
+        if scene.trace(pair[0]).result() != scene.trace(pair[1]).result():
+            rays += pair
+    return rays
+
+
 # scenes
 
 def general_scene(rng):
@@ -301,6 +340,8 @@ def general_scene(rng):
     scene = Scene("general", root, rng, first_index=0x20)
     for _ in range(320):
         scene.add(random_ray(world, rng))
+    for ray in graze_pairs(scene, world, rng, 200):
+        scene.add(ray)
     return scene
 
 
@@ -420,7 +461,7 @@ def main():
 
     scenes = [
         general_scene(random.Random(args.seed)),
-        deep_scene(random.Random(args.seed + 1), 768),
+        deep_scene(random.Random(args.seed + 1), 1000),
         starve_scene(random.Random(args.seed + 2), 192),
         overflow_scene(random.Random(args.seed + 3), 192),
     ]

@@ -279,6 +279,12 @@ def slab_child(node, ray, child, check=True):
     t_min is strictly greater than every t_near; on a tie the RP value is
     returned, which differs from t_min only for t_min = -0.
     """
+    hit, entry_bits, _ = slab_detail(node, ray, child, check)
+    return hit, entry_bits
+
+
+def slab_detail(node, ray, child, check=True):
+    """(hit, t_entry, t_exit) of one child, t_exit being the smallest t_far or t_max."""
     if check:
         check_ray(ray)
         check_node(node)
@@ -296,10 +302,13 @@ def slab_child(node, ray, child, check=True):
         if _compare(_decode(bits), _decode(entry_bits)) > 0:
             entry_bits = bits
 
-    entry = _decode(entry_bits)
-    exit_ok = all(_compare(entry, _decode(bits)) <= 0 for bits in far + [field(ray, 224, 32)])
-    hit = pointer_valid(child_pointer(node, child)) and exit_ok
-    return hit, entry_bits
+    exit_bits = field(ray, 224, 32)
+    for bits in far:
+        if _compare(_decode(bits), _decode(exit_bits)) < 0:
+            exit_bits = bits
+
+    hit = pointer_valid(child_pointer(node, child)) and _compare(_decode(entry_bits), _decode(exit_bits)) <= 0
+    return hit, entry_bits, exit_bits
 
 
 def slab_node(node, ray, check=True):

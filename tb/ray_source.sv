@@ -26,6 +26,7 @@ module ray_source #(
   int           gap_percent = 0;
   int           reuse_percent = 0;
   int           lane_mask = 15;
+  logic         lowest_row = 1'b0;
 
   // state
   int           errors = 0;
@@ -75,7 +76,7 @@ module ray_source #(
     return 1'b0;
   endfunction
 
-  // round robin over lanes, then over the rows of the lane
+  // round robin over lanes, then over the rows of the lane or from row 0
   function automatic int free_id();
     int lane;
     int row;
@@ -83,7 +84,7 @@ module ray_source #(
       lane = (last_lane + step) % 4;
       if (lane < LANES && lane_mask[lane]) begin
         for (int count = 0; count < 64; count++) begin
-          row = (next_row[lane] + count) % 64;
+          row = lowest_row ? count : (next_row[lane] + count) % 64;
           if (in_flight[lane * 64 + row] == 0) begin
             last_lane = lane;
             next_row[lane] = (row + 1) % 64;

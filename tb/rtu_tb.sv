@@ -872,6 +872,9 @@ module rtu_tb;
     u_l1.latency_max = 100;
     u_triangles.latency_min = 4;
     u_triangles.latency_max = 4;
+
+    // ids reuse the lowest free row, which starves high rows behind any list that is not fair
+    u_rays.lowest_row = 1'b1;
     send_rays(0, ray_total);
 
     while (accepted == 0) begin
