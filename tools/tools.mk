@@ -5,7 +5,7 @@ LAYPNR := $(shell command -v laypnr)
 EQCHECK := eqcheck
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
 	$(if $(CELL_AREA_ESTIMATE),CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE)) $(FLOW_SETTINGS)
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
