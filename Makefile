@@ -4,7 +4,7 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 BUILD := build
-LANES ?= 4
+LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 CELL_AREA_ESTIMATE ?=
 FLOW_SETTINGS ?=

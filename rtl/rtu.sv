@@ -1,5 +1,5 @@
 module rtu #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
