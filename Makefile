@@ -6,7 +6,9 @@ MAKEFLAGS += --no-builtin-rules
 BUILD := build
 LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-CELL_AREA_ESTIMATE ?=
+# standard-cell area that sizes the die at 56%: 14,900 um2 after global placement at three lanes,
+# plus about 4% for the clock tree and hold buffers
+CELL_AREA_ESTIMATE ?= 15500
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
@@ -27,12 +29,13 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fa
 CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
 .PHONY: synth floorplan place detail-place picture equiv early FORCE
+.PHONY: test ci cases model-test unit-test slab-test bench mutants
 
 synth: $(SYNTH_NETLIST)
 
 floorplan: $(LAYOUT)/2_floorplan.def
 
-place: $(LAYOUT)/3_3_place_gp_checks.txt $(LAYOUT)/3_3_place_gp_floorplan.txt
+place: $(LAYOUT)/3_3_place_gp_checks.txt $(LAYOUT)/3_3_place_gp_floorplan.txt $(LAYOUT)/3_3_place_gp_scan.txt
 
 detail-place: $(LAYOUT)/3_5_place_dp_floorplan.txt
 
@@ -72,8 +75,39 @@ $(LAYOUT)/%_floorplan.txt: $(LAYOUT)/%.def scripts/check_floorplan.py flow/confi
 	mv $@.new $@
 	grep -c PASS $@ | xargs echo "floorplan checks passed:"
 
+# scan chains of a placed layout against their description
+$(LAYOUT)/%_scan.txt: $(LAYOUT)/%.def $(RESULTS)/scan_chains.txt scripts/check_scan.py
+	python3 scripts/check_scan.py --chains $(RESULTS)/scan_chains.txt --def $< \
+	  $(foreach lef,$(LEF_FILES),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+
 # picture of the placed layout, drawn by OpenROAD from the DEF and cut to 16 colours
 doc/layout.png: $(LAYOUT)/3_5_place_dp.def flow/picture.tcl
 	DEF=$< PNG=$(LAYOUT)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	magick $(LAYOUT)/layout.png -colors 16 -strip PNG8:$@
+
+# reference model, generated scenes and the project's own tests
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	cd model && python3 -m unittest
+
+unit-test:
+	for unit in ahb_regs tap bist; do tests/unit/run.sh $$unit; done
+
+slab-test:
+	$(MAKE) -f tests/slab/Makefile
+
+# the testbench on the RTL, then with mutants
+bench:
+	signoff run signoff/rtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/rtu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# what CI runs on every landing
+test: model-test unit-test slab-test mutants place equiv early
+
+ci: test

@@ -58,7 +58,7 @@
       "+test=bist",
       "+test=bist_busy",
       "+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram +fail_bit=4",
-      "+test=bist_fault +ram_fault=u_ram +fail_mask=fff"
+      "+test=bist_fault +ram_fault=u_ram +fail_mask=1ff"
     ]
   },
   "spec": "doc/interface.rst",
