@@ -29,7 +29,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fa
 CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
 .PHONY: synth floorplan place detail-place picture equiv early FORCE
-.PHONY: test ci cases model-test unit-test slab-test bench mutants
+.PHONY: test cases model-test unit-test slab-test bench mutants
 
 synth: $(SYNTH_NETLIST)
 
@@ -107,7 +107,15 @@ bench:
 mutants:
 	signoff run signoff/rtu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
-# what CI runs on every landing
-test: model-test unit-test slab-test mutants place equiv early
+# what CI runs on every landing; every step runs, and the last line counts them
+TEST_STEPS := model-test unit-test slab-test mutants place equiv early
 
-ci: test
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
