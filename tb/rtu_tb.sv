@@ -3,7 +3,7 @@
 module rtu_tb;
 
   // must equal the design's LANES
-  localparam int LANES = 4;
+  localparam int LANES = 3;
 
   localparam int RAY_TABLE = 1024;
   localparam int LEAF_TABLE = 1024;
@@ -308,6 +308,12 @@ module rtu_tb;
   int           watched_leaf_wait = -1;
   logic [31:0]  tag_address [128];
   int           node_requests = 0;
+  int           last_activity = 0;
+  logic         check_order = 1'b0;
+  int           order_count [4];
+  int           order_first [4];
+  int           order_last [4];
+  logic         order_wrapped [4];
 
   initial begin
     for (int id = 0; id < IDS; id++) begin
@@ -473,6 +479,9 @@ module rtu_tb;
     if (cycle - started_at[id] > longest) begin
       longest = cycle - started_at[id];
     end
+    if (check_order) begin
+      check_result_order(id);
+    end
     if (word[34]) begin
       watched_end = cycle;
       watched_rays_left = in_flight();
@@ -485,6 +494,34 @@ module rtu_tb;
       held_id = -1;
       start_ray(id);
     end
+  endtask
+
+  // with every ray of a lane in the done list, the lane's results come out as
+  // one rotation of its rows: ascending, with at most one wrap, and after the
+  // wrap only rows below the first. The first few may have been picked before
+  // the port closed, so the check starts with the fifth.
+  task automatic check_result_order(input int id);
+    int lane;
+    int row;
+    lane = id / 64;
+    row = id % 64;
+    order_count[lane]++;
+    if (order_count[lane] <= 4) begin
+      return;
+    end
+    if (order_count[lane] == 5) begin
+      order_first[lane] = row;
+    end else if (row < order_last[lane]) begin
+      if (order_wrapped[lane]) begin
+        fail($sformatf("lane %0d results wrap twice (row %0d after %0d)", lane, row, order_last[lane]));
+      end
+      order_wrapped[lane] = 1'b1;
+    end
+    if (order_wrapped[lane] && row >= order_first[lane]) begin
+      fail($sformatf("lane %0d: row %0d comes after the wrap, but the rotation began at row %0d", lane, row,
+                     order_first[lane]));
+    end
+    order_last[lane] = row;
   endtask
 
   task automatic take_ray();
@@ -615,6 +652,10 @@ module rtu_tb;
         fail($sformatf("ray_ready high while a ray on id %02h waits for its earlier result", held_id));
       end
 
+      if ((node_req_valid && node_req_ready) || (leaf_req_valid && leaf_req_ready)
+          || (leaf_rsp_valid && leaf_rsp_ready) || (ray_valid && ray_ready)) begin
+        last_activity = cycle;
+      end
       if (result_valid && result_ready) begin
         take_result();
       end
@@ -1299,6 +1340,27 @@ module rtu_tb;
     send_rays(0, 24);
     drain(50000);
     check_all_done(0, 24);
+
+    // a full unit with the completion port closed, then opened
+    for (int lane = 0; lane < 4; lane++) begin
+      order_count[lane] = 0;
+      order_wrapped[lane] = 1'b0;
+    end
+    u_results.ready_percent = 0;
+    send_rays(24, LANES * 64);
+    while (accepted < 24 + LANES * 64 || cycle - last_activity < 400) begin
+      @(posedge core_clk);
+    end
+    check_order = 1'b1;
+    u_results.ready_percent = 100;
+    drain(50000);
+    check_order = 1'b0;
+    check_all_done(24, LANES * 64);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (order_count[lane] != 64) begin
+        fail($sformatf("lane %0d gave %0d results in the ordered phase, not 64", lane, order_count[lane]));
+      end
+    end
   endtask
 
   task automatic run_bist(input logic [11:0] expected_fail);
@@ -1477,8 +1539,10 @@ module rtu_tb;
         fail_mask = '0;
         if ($value$plusargs("fail_bit=%d", fail_bit)) begin
           fail_mask = 12'(1) << fail_bit;
+        end else if ($test$plusargs("fail_all")) begin
+          fail_mask = 12'((1 << (3 * LANES)) - 1);
         end else if (!$value$plusargs("fail_mask=%h", fail_mask)) begin
-          fail("bist_fault needs +fail_bit=N or +fail_mask=HEX with +ram_fault=NAME");
+          fail("bist_fault needs +fail_bit=N, +fail_mask=HEX or +fail_all with +ram_fault=NAME");
         end
         run_bist(fail_mask);
       end
