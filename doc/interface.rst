@@ -28,7 +28,11 @@ Port                      Direction  Description
 
 The three clocks are asynchronous to each other. ``core_rst_n`` and
 ``fabric_rst_n`` are asserted asynchronously and released inside the unit two
-rising edges of their own clock after the pin rises. ``trst_n`` resets the
+rising edges of their own clock after the pin rises. ``fabric_rst_n`` is
+released synchronously with ``fabric_clk``, as an AHB-Lite HRESETn is, because
+the slave also samples it directly (see `Fabric reset`_). At power-up both
+resets are held low for at least eight cycles of each clock with both clocks
+running. ``trst_n`` resets the
 test access port (TAP) directly, also while ``tck`` is stopped. In functional
 use the cluster holds ``trst_n`` low.
 
