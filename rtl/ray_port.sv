@@ -19,11 +19,12 @@ module ray_port #(
 
   logic full;
   logic held;
+  logic ready;
   logic accept;
   logic written;
   logic full_next;
 
-  assign accept = ray_valid && ray_ready;
+  assign accept = ray_valid && ready;
   assign written = |new_write;
   assign full_next = accept || (full && !written);
 
@@ -32,7 +33,7 @@ module ray_port #(
 
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (ray_ready),
+    .enable      (ready),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -47,10 +48,20 @@ module ray_port #(
     if (!rst_n) begin
       full <= 1'b0;
       held <= 1'b0;
-      ray_ready <= 1'b0;
     end else begin
       full <= full_next;
       held <= full && !written;
+    end
+  end
+
+  // Ready is registered twice. The port's own flip-flop drives only the pin
+  // and can stand beside it, while the copy serves the input register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      ray_ready <= 1'b0;
+    end else begin
+      ready <= !full_next && cfg_valid && !drain;
       ray_ready <= !full_next && cfg_valid && !drain;
     end
   end
