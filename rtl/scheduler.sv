@@ -58,26 +58,46 @@ module scheduler #(
   assign box_starving = box_wait == 7'(STARVE_FRAMES);
   assign leaf_starving = leaf_wait == 7'(STARVE_FRAMES);
 
-  // warp type
-  always_comb begin
-    issue_box = 1'b0;
-    issue_leaf = 1'b0;
-    if (decide) begin
-      if (leaf_starving && leaf_lanes != 3'd0 && leaf_allowed) begin
-        issue_leaf = 1'b1;
+  // The warp type is chosen in cycle 3, once for a leaf warp allowed and
+  // once for one barred, and taken in cycle 0 with that cycle's
+  // leaf_allowed, so that the lanes get it almost straight from flip-flops.
+  // The ready flags and the waits do not change between the two cycles.
+  logic       prepare;
+  logic       box_if_allowed;
+  logic       leaf_if_allowed;
+  logic       box_if_barred;
+  logic [2:0] reserve_lanes;
+
+  assign prepare = frame[1:0] == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      box_if_allowed <= 1'b0;
+      leaf_if_allowed <= 1'b0;
+      box_if_barred <= 1'b0;
+      reserve_lanes <= '0;
+    end else if (prepare) begin
+      box_if_allowed <= 1'b0;
+      leaf_if_allowed <= 1'b0;
+      if (leaf_starving && leaf_lanes != 3'd0) begin
+        leaf_if_allowed <= 1'b1;
       end else if (box_starving && box_lanes != 3'd0) begin
-        issue_box = 1'b1;
-      end else if (leaf_lanes > box_lanes && leaf_allowed) begin
-        issue_leaf = 1'b1;
+        box_if_allowed <= 1'b1;
+      end else if (leaf_lanes > box_lanes) begin
+        leaf_if_allowed <= 1'b1;
       end else if (box_lanes != 3'd0) begin
-        issue_box = 1'b1;
-      end else if (leaf_lanes != 3'd0 && leaf_allowed) begin
-        issue_leaf = 1'b1;
+        box_if_allowed <= 1'b1;
+      end else if (leaf_lanes != 3'd0) begin
+        leaf_if_allowed <= 1'b1;
       end
+      box_if_barred <= box_lanes != 3'd0;
+      reserve_lanes <= leaf_lanes;
     end
   end
 
-  assign leaf_reserve = issue_leaf ? leaf_lanes : 3'd0;
+  assign issue_box = decide && (leaf_allowed ? box_if_allowed : box_if_barred);
+  assign issue_leaf = decide && leaf_allowed && leaf_if_allowed;
+  assign leaf_reserve = issue_leaf ? reserve_lanes : 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
