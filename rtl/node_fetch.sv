@@ -27,20 +27,26 @@ module node_fetch #(
   localparam int ENTRIES = 8;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
-  // Request arbitration into the output register. A request taken while
-  // the output register is full waits in the skid register, so taking a
-  // lane's request never depends on node_req_ready, whose path into the
-  // lanes' registers would otherwise be long.
+  // Request arbitration into a two-entry queue, whose head goes to the
+  // output register with the node base added. A request is taken only
+  // while the second entry is free, so taking a lane's request never
+  // depends on node_req_ready, whose path into the lanes' registers would
+  // otherwise be long.
   logic                 request_found;
   logic                 request_accept;
   logic [LANE_BITS-1:0] request_lane;
   logic [LANE_BITS-1:0] request_last;
   logic [LANE_BITS-1:0] request_start;
-  logic [31:6]          pick_addr;
+  logic [23:0]          pick_index;
   logic [6:0]           pick_tag;
   logic                 output_free;
+  logic                 head_valid;
+  logic [23:0]          head_index;
+  logic [6:0]           head_tag;
+  logic                 head_move;
+  logic                 head_load;
   logic                 skid_valid;
-  logic [31:6]          skid_addr;
+  logic [23:0]          skid_index;
   logic [6:0]           skid_tag;
 
   assign request_start = (request_last == LANE_BITS'(LANES - 1)) ? '0 : request_last + 1'b1;
@@ -56,9 +62,11 @@ module node_fetch #(
   );
 
   assign request_accept = request_found && !skid_valid;
-  assign pick_addr = cfg_node_base + 26'(request_index[request_lane]);
+  assign pick_index = request_index[request_lane];
   assign pick_tag = {2'(request_lane), request_slot[request_lane]};
   assign output_free = !node_req_valid || node_req_ready;
+  assign head_move = output_free && head_valid;
+  assign head_load = head_move ? skid_valid || request_accept : request_accept && !head_valid;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -69,14 +77,19 @@ module node_fetch #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       node_req_valid <= 1'b0;
+      head_valid <= 1'b0;
       skid_valid <= 1'b0;
       request_last <= '0;
     end else begin
       if (output_free) begin
-        node_req_valid <= skid_valid || request_accept;
+        node_req_valid <= head_valid;
+      end
+      if (head_move) begin
+        head_valid <= skid_valid || request_accept;
         skid_valid <= 1'b0;
       end else if (request_accept) begin
-        skid_valid <= 1'b1;
+        head_valid <= 1'b1;
+        skid_valid <= head_valid;
       end
       if (request_accept) begin
         request_last <= request_lane;
@@ -85,12 +98,16 @@ module node_fetch #(
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && (skid_valid || request_accept)) begin
-      node_req_addr <= {skid_valid ? skid_addr : pick_addr, 6'd0};
-      node_req_tag <= skid_valid ? skid_tag : pick_tag;
+    if (head_move) begin
+      node_req_addr <= {cfg_node_base + 26'(head_index), 6'd0};
+      node_req_tag <= head_tag;
+    end
+    if (head_load) begin
+      head_index <= skid_valid ? skid_index : pick_index;
+      head_tag <= skid_valid ? skid_tag : pick_tag;
     end
     if (request_accept) begin
-      skid_addr <= pick_addr;
+      skid_index <= pick_index;
       skid_tag <= pick_tag;
     end
   end
@@ -282,7 +299,7 @@ module node_fetch #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !node_req_valid && !skid_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
+      idle <= !node_req_valid && !head_valid && !skid_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
     end
   end
 
