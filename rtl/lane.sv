@@ -92,6 +92,22 @@ module lane #(
     return position[3:0];
   endfunction
 
+  // a < b on 31 bits, written as a tree of bit pairs so that synthesis
+  // starts from log depth rather than a ripple chain
+  function automatic logic below_31(input logic [30:0] a, input logic [30:0] b);
+    logic [31:0] less;
+    logic [31:0] same;
+    less = {1'b0, ~a & b};
+    same = {1'b1, ~(a ^ b)};
+    for (int width = 1; width < 32; width = width * 2) begin
+      for (int low = 0; low < 32; low = low + 2 * width) begin
+        less[low] = less[low + width] | (same[low + width] & less[low]);
+        same[low] = same[low + width] & same[low];
+      end
+    end
+    return less[0];
+  endfunction
+
   // order of FP32 values as reals, with -0 equal to +0
   function automatic logic [31:0] order_key(input logic [31:0] value);
     if (value[30:0] == 31'd0) begin
@@ -598,18 +614,34 @@ module lane #(
   // results of the four children: each arriving child is compared with the
   // ones before it, so three comparators serve the six pairs
   logic [3:0]  child_hit;
-  logic [31:0] child_t [3];
-  logic [31:0] arriving_key;
+  logic [31:0] child_key [3];
+  logic [30:0] arriving_magnitude;
+  logic        arriving_negative;
+  logic        arriving_negative_zero;
+  logic [2:0]  arriving_below;
   logic [2:0]  arriving_nearer;
   logic        farther [4][4];
   logic        rank_go;
 
-  assign arriving_key = order_key(slab_t_entry);
+  // The stored children keep their order keys. The arriving value is not
+  // turned into a key first, so the comparators start at the slab tester's
+  // register: a negative value compares its inverted magnitude, and -0
+  // stands apart because its key equals that of +0.
+  assign arriving_negative = slab_t_entry[31];
+  assign arriving_magnitude = slab_t_entry[30:0] ^ {31{arriving_negative}};
+  assign arriving_negative_zero = arriving_negative && slab_t_entry[30:0] == 31'd0;
 
   // an earlier child with an equal key counts as nearer
   always_comb begin
     for (int child = 0; child < 3; child++) begin
-      arriving_nearer[child] = arriving_key < order_key(child_t[child]);
+      arriving_below[child] = below_31(arriving_magnitude, child_key[child][30:0]);
+      if (arriving_negative_zero) begin
+        arriving_nearer[child] = child_key[child][31] && child_key[child][30:0] != 31'd0;
+      end else if (arriving_negative) begin
+        arriving_nearer[child] = child_key[child][31] || arriving_below[child];
+      end else begin
+        arriving_nearer[child] = child_key[child][31] && arriving_below[child];
+      end
     end
   end
 
@@ -617,7 +649,7 @@ module lane #(
     if (slab_valid) begin
       child_hit[slab_child] <= slab_hit;
       if (slab_child != 2'd3) begin
-        child_t[slab_child] <= slab_t_entry;
+        child_key[slab_child] <= order_key(slab_t_entry);
       end
       for (int child = 0; child < 3; child++) begin
         if (child < int'(slab_child)) begin
