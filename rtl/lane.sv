@@ -120,6 +120,7 @@ module lane #(
   logic [1:0] phase;
   logic [1:0] frame_index;
   logic       even_frame;
+  logic       phase0;
   logic       phase1;
   logic       phase2;
   logic       phase3;
@@ -127,9 +128,22 @@ module lane #(
   assign phase = frame[1:0];
   assign frame_index = frame[3:2];
   assign even_frame = !frame[2];
+  assign phase0 = phase == 2'd0;
   assign phase1 = phase == 2'd1;
   assign phase2 = phase == 2'd2;
   assign phase3 = phase == 2'd3;
+
+  // the frame index one-hot, kept in the lane so that the context selects
+  // start from flip-flops nearby
+  logic [3:0] frame_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_hot <= 4'b0001;
+    end else if (phase3) begin
+      frame_hot <= {frame_hot[2:0], frame_hot[3]};
+    end
+  end
 
   // Per-ray state. A ray in the fetch list with depth 0 still has its root
   // entry to fetch. The next-top flag tells, for a ray waiting for its leaf
@@ -668,12 +682,12 @@ module lane #(
   end
 
   // ranks: a child goes as many entries above the depth as there are
-  // hit children farther than it
+  // hit children farther than it, and the nearest hit child goes on top
   logic [1:0]  child_position [4];
   logic [2:0]  rank_count;
-  logic [3:0]  push_hit;
-  logic [1:0]  push_position [4];
+  logic [3:0]  push_rank [4];
   logic [2:0]  push_count;
+  logic [3:0]  push_top;
 
   always_comb begin
     rank_count = '0;
@@ -692,23 +706,50 @@ module lane #(
 
   always_ff @(posedge clk) begin
     if (rank_go) begin
-      push_hit <= child_hit;
-      push_position <= child_position;
       push_count <= rank_count;
+      for (int child = 0; child < 4; child++) begin
+        push_rank[child] <= child_hit[child] ? 4'd1 << child_position[child] : 4'd0;
+        push_top[child] <= child_hit[child] && 3'(child_position[child]) + 3'd1 == rank_count;
+      end
     end
   end
 
   // The visit's stack row is read again in cycle 2 of its third frame, a
   // slot that no other access needs, so only one copy of a stack row is
   // held between its read and the write of the pushes.
-  logic [1:0]   reread_index;
+  logic [3:0]   reread_hot;
+  logic         reread_pending;
+  logic [5:0]   reread_row;
   logic         reread;
   logic         reread_loaded;
   logic         push_stack_clk;
   logic [255:0] push_stack;
 
-  assign reread_index = frame_index - 2'(PUSH_FRAMES - 1);
-  assign reread = phase2 && context_valid[reread_index];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_reread_hot
+    assign reread_hot[slot] = frame_hot[(slot + PUSH_FRAMES - 1) % 4];
+  end
+
+  // the reread's row is taken from its context in cycle 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reread_pending <= 1'b0;
+    end else if (phase1) begin
+      reread_pending <= (context_valid & reread_hot) != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase1) begin
+      reread_row <= '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (reread_hot[slot]) begin
+          reread_row <= context_row[slot];
+        end
+      end
+    end
+  end
+
+  assign reread = phase2 && reread_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -734,58 +775,143 @@ module lane #(
   // full stack loses its bottom entries by moving that position. The
   // pushes are written in cycle 3 of the push frame.
   logic [1:0]   push_index;
-  logic         push_valid;
+  logic [3:0]   push_hot;
+  logic [3:0]   depth_now;
+  logic [3:0]   bottom_now;
+  logic [3:0]   top_count;
+  logic         push_ready;
   logic [5:0]   push_row;
+  logic [3:0]   push_slot;
   logic [3:0]   old_depth;
   logic [3:0]   old_bottom;
-  logic [3:0]   old_top_count;
-  logic [3:0]   child_place [4];
-  logic [4:0]   push_total;
+  logic [3:0]   old_base;
+  logic [8:0]   old_base_hot;
+  logic         old_top_leaf;
+  logic [3:0]   push_child_leaf;
+  logic [4:0]   overflow_for;
+  logic [3:0]   depth_for [5];
+  logic [3:0]   bottom_for [5];
+  logic         push_valid;
+  logic [27:0]  push_child [4];
+  logic [3:0]   place_child [STACK_ENTRIES];
   logic         push_overflow;
   logic [3:0]   push_depth;
   logic [3:0]   push_bottom;
+  logic         push_empty;
   logic         push_top_leaf;
   logic [255:0] push_word;
 
   assign push_index = frame_index - 2'(PUSH_FRAMES);
-  assign push_valid = phase3 && context_valid[push_index];
-  assign push_row = context_row[push_index];
-  assign old_depth = context_depth[push_index];
 
-  // an empty stack's row may hold anything
-  assign old_bottom = old_depth == 4'd0 ? 4'd0 : push_stack[255:252];
+  for (genvar slot = 0; slot < 4; slot++) begin : g_push_hot
+    assign push_hot[slot] = frame_hot[(slot + PUSH_FRAMES) % 4];
+  end
 
   always_comb begin
-    old_top_count = '0;
-    for (int place = 0; place < STACK_ENTRIES; place++) begin
-      if (wrap(5'(old_bottom) + 5'(old_depth) + 5'd8) == 4'(place)) begin
-        old_top_count = push_stack[28 * place + 24 +: 4];
+    depth_now = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (push_hot[slot]) begin
+        depth_now = depth_now | context_depth[slot];
       end
     end
+  end
+
+  // an empty stack's row may hold anything
+  assign bottom_now = depth_now == 4'd0 ? 4'd0 : push_stack[255:252];
+
+  always_comb begin
+    top_count = '0;
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      if (wrap(5'(old_base) + 5'd8) == 4'(place)) begin
+        top_count = push_stack[28 * place + 24 +: 4];
+      end
+    end
+  end
+
+  // Everything that does not wait for the ranks is registered ahead of the
+  // pushes, one step a cycle from cycle 0 of the push frame, so that the
+  // pushes in cycle 3 start from flip-flops. Depth, overflow and bottom
+  // are prepared for each count of pushes. The context and the reread
+  // row hold still over the frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_ready <= 1'b0;
+    end else if (phase0) begin
+      push_ready <= (context_valid & push_hot) != 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase0) begin
+      push_row <= '0;
+      push_child_leaf <= '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (push_hot[slot]) begin
+          push_row <= context_row[slot];
+          for (int child = 0; child < 4; child++) begin
+            push_child_leaf[child] <= context_child[slot][child][27:24] != 4'd0;
+          end
+        end
+      end
+      push_slot <= push_hot;
+      old_depth <= depth_now;
+      old_bottom <= bottom_now;
+    end
+    if (phase1) begin
+      old_base <= wrap(5'(old_bottom) + 5'(old_depth));
+      old_base_hot <= 9'd1 << wrap(5'(old_bottom) + 5'(old_depth));
+    end
+    if (phase2) begin
+      old_top_leaf <= top_count != 4'd0;
+      for (int count = 0; count <= 4; count++) begin
+        overflow_for[count] <= 5'(old_depth) + 5'(count) > 5'(STACK_ENTRIES);
+        depth_for[count] <= 5'(old_depth) + 5'(count) > 5'(STACK_ENTRIES) ? 4'(STACK_ENTRIES) : old_depth + 4'(count);
+        bottom_for[count] <= 5'(old_depth) + 5'(count) > 5'(STACK_ENTRIES) ? wrap(5'(old_base) + 5'(count)) : old_bottom;
+      end
+    end
+  end
+
+  assign push_valid = phase3 && push_ready;
+
+  // the child that each ring position takes, from the base and the ranks
+  always_comb begin
     for (int child = 0; child < 4; child++) begin
-      child_place[child] = wrap(5'(old_bottom) + 5'(old_depth) + 5'(push_position[child]));
+      push_child[child] = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (push_slot[slot]) begin
+          push_child[child] = push_child[child] | context_child[slot][child];
+        end
+      end
+    end
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      for (int child = 0; child < 4; child++) begin
+        place_child[place][child] = 1'b0;
+        for (int rank = 0; rank < 4; rank++) begin
+          if (push_rank[child][rank] && old_base_hot[(place + STACK_ENTRIES - rank) % STACK_ENTRIES]) begin
+            place_child[place][child] = 1'b1;
+          end
+        end
+      end
     end
   end
 
   always_comb begin
-    push_total = 5'(old_depth) + 5'(push_count);
-    push_overflow = push_total > 5'(STACK_ENTRIES);
-    push_depth = push_overflow ? 4'(STACK_ENTRIES) : push_total[3:0];
-    push_bottom = push_overflow ? wrap(5'(old_bottom) + push_total - 5'(STACK_ENTRIES)) : old_bottom;
-    push_word = {push_bottom, push_stack[251:0]};
+    push_overflow = overflow_for[push_count];
+    push_depth = depth_for[push_count];
+    push_bottom = bottom_for[push_count];
+    push_word = {push_bottom, 252'd0};
     for (int place = 0; place < STACK_ENTRIES; place++) begin
+      if (place_child[place] == 4'd0) begin
+        push_word[28 * place +: 28] = push_stack[28 * place +: 28];
+      end
       for (int child = 0; child < 4; child++) begin
-        if (push_hit[child] && child_place[child] == 4'(place)) begin
-          push_word[28 * place +: 28] = context_child[push_index][child];
+        if (place_child[place][child]) begin
+          push_word[28 * place +: 28] = push_word[28 * place +: 28] | push_child[child];
         end
       end
     end
-    push_top_leaf = old_top_count != 4'd0;
-    for (int child = 0; child < 4; child++) begin
-      if (push_hit[child] && 3'(push_position[child]) + 3'd1 == push_count) begin
-        push_top_leaf = context_child[push_index][child][27:24] != 4'd0;
-      end
-    end
+    push_empty = old_depth == 4'd0 && push_count == 3'd0;
+    push_top_leaf = push_top == 4'd0 ? old_top_leaf : (push_top & push_child_leaf) != 4'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -795,7 +921,7 @@ module lane #(
       for (int slot = 0; slot < 4; slot++) begin
         if (visit1_valid && frame_index == 2'(slot)) begin
           context_valid[slot] <= 1'b1;
-        end else if (push_valid && push_index == 2'(slot)) begin
+        end else if (push_valid && push_slot[slot]) begin
           context_valid[slot] <= 1'b0;
         end
       end
@@ -1073,7 +1199,7 @@ module lane #(
         ray_addr = even_frame ? new_id[5:0] : done_row;
         ray_wdata = new_ray;
         stack_ce = reread;
-        stack_addr = context_row[reread_index];
+        stack_addr = reread_row;
       end
       default: begin
         node_ce = fill_valid;
@@ -1157,7 +1283,7 @@ module lane #(
     b_state_write = 1'b1;
     b_depth_write = 1'b0;
     b_depth = push_depth;
-    b_state = list_of(push_depth, push_top_leaf);
+    b_state = push_empty ? RAY_DONE : (push_top_leaf ? RAY_LEAF : RAY_FETCH);
     b_hit = 1'b0;
     b_overflow = 1'b0;
     case (phase)
