@@ -92,6 +92,24 @@ module lane #(
     return position[3:0];
   endfunction
 
+  // One-hot ring position (bottom + offset) mod 9, for a bottom field read
+  // from a stack word and an offset held one-hot in advance, so that the
+  // read data pass no adder.
+  function automatic logic [8:0] ring_place(input logic [3:0] bottom, input logic [8:0] offset);
+    logic [8:0] bottom_hot;
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      bottom_hot[place] = bottom == 4'(place);
+    end
+    ring_place = '0;
+    for (int place = 0; place < STACK_ENTRIES; place++) begin
+      for (int step = 0; step < STACK_ENTRIES; step++) begin
+        if (offset[step] && bottom_hot[(place + STACK_ENTRIES - step) % STACK_ENTRIES]) begin
+          ring_place[place] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
   // a < b on 31 bits, written as a tree of bit pairs so that synthesis
   // starts from log depth rather than a ripple chain
   function automatic logic below_31(input logic [30:0] a, input logic [30:0] b);
@@ -260,10 +278,14 @@ module lane #(
     end
   end
 
-  // fields of one ray a cycle: the warp's in cycle 0, the node request's
-  // in 1, the completion's in 2 and the leaf return's in 3
-  logic [5:0] lookup_row;
+  // Fields of one ray a cycle. The depth is read for the box pick in cycle
+  // 0, the node request in 1, the leaf pick in 2 and the leaf return in 3,
+  // so that the warp's depth does not wait for the warp type. The flags
+  // are read for the completion in cycle 2 and the leaf return in 3.
+  logic [5:0] depth_row;
+  logic [5:0] flag_row;
   logic [3:0] lookup_depth;
+  logic [3:0] leaf_depth;
   logic       lookup_next_leaf;
   logic       lookup_hit;
   logic       lookup_overflow;
@@ -272,17 +294,33 @@ module lane #(
 
   always_comb begin
     case (phase)
-      2'd0: lookup_row = warp_row;
-      2'd1: lookup_row = fetch_row;
-      2'd2: lookup_row = done_row;
-      default: lookup_row = return2_row;
+      2'd0: depth_row = box_row;
+      2'd1: depth_row = fetch_row;
+      2'd2: depth_row = leaf_pick;
+      default: depth_row = return2_row;
     endcase
+    flag_row = phase2 ? done_row : return2_row;
   end
 
-  assign lookup_depth = ray_depth[lookup_row];
-  assign lookup_next_leaf = ray_next_leaf[lookup_row];
-  assign lookup_hit = ray_hit[lookup_row];
-  assign lookup_overflow = ray_overflow[lookup_row];
+  assign lookup_depth = ray_depth[depth_row];
+  assign lookup_next_leaf = ray_next_leaf[flag_row];
+  assign lookup_hit = ray_hit[flag_row];
+  assign lookup_overflow = ray_overflow[flag_row];
+
+  // A ray in the leaf list keeps its depth until the warp takes it. The
+  // ring offsets of its top and next entries are prepared in cycle 3.
+  logic [8:0] leaf_top_offset;
+  logic [8:0] leaf_next_offset;
+
+  always_ff @(posedge clk) begin
+    if (phase2) begin
+      leaf_depth <= lookup_depth;
+    end
+    if (phase3) begin
+      leaf_top_offset <= 9'd1 << wrap(5'(leaf_depth) + 5'd8);
+      leaf_next_offset <= 9'd1 << wrap(5'(leaf_depth) + 5'd7);
+    end
+  end
 
   assign box_ready = box_found;
   assign leaf_ready = leaf_found;
@@ -384,7 +422,7 @@ module lane #(
   always_ff @(posedge clk) begin
     if (warp_issue) begin
       warp1_row <= warp_row;
-      warp1_depth <= lookup_depth;
+      warp1_depth <= issue_box ? lookup_depth : leaf_depth;
       visit1_slot <= box_slot;
     end
   end
@@ -937,10 +975,12 @@ module lane #(
   logic [3:0]  leaf_next_depth;
   logic        leaf_pop_pending;
   logic [3:0]  leaf_top_place;
-  logic [3:0]  leaf_next_place;
+  logic [8:0]  leaf_top_hot;
+  logic [8:0]  leaf_next_hot;
 
   assign leaf_top_place = wrap(5'(stack_rdata[255:252]) + 5'(warp1_depth) + 5'd8);
-  assign leaf_next_place = wrap(5'(stack_rdata[255:252]) + 5'(warp1_depth) + 5'd7);
+  assign leaf_top_hot = ring_place(stack_rdata[255:252], leaf_top_offset);
+  assign leaf_next_hot = ring_place(stack_rdata[255:252], leaf_next_offset);
 
   always_ff @(posedge clk) begin
     if (leaf1_valid) begin
@@ -948,11 +988,11 @@ module lane #(
       leaf1_count <= '0;
       leaf1_next_leaf <= 1'b0;
       for (int place = 0; place < STACK_ENTRIES; place++) begin
-        if (leaf_top_place == 4'(place)) begin
+        if (leaf_top_hot[place]) begin
           leaf1_index <= stack_rdata[28 * place +: 24];
           leaf1_count <= stack_rdata[28 * place + 24 +: 4];
         end
-        if (leaf_next_place == 4'(place)) begin
+        if (leaf_next_hot[place]) begin
           leaf1_next_leaf <= stack_rdata[28 * place + 24 +: 4] != 4'd0;
         end
       end
@@ -1035,20 +1075,28 @@ module lane #(
     end
   end
 
-  // the popped entry goes straight into the request register when that is
-  // free, and waits in the stage register otherwise
+  // The popped entry always passes the stage register beside the stack
+  // memory, so that the request register can stand near the node port.
+  logic [23:0] root_index;
   logic [23:0] fetch_entry_index;
   logic [3:0]  fetch_top_place;
-  logic        fetch_direct;
-  logic        request_load;
+  logic [8:0]  fetch_top_offset;
+  logic [8:0]  fetch_top_hot;
+
+  // a copy of the root index, so that its long wire ends in a register
+  always_ff @(posedge clk) begin
+    root_index <= cfg_root_index;
+  end
 
   assign fetch_top_place = wrap(5'(stack_rdata[255:252]) + 5'(fetch1_depth) + 5'd8);
+  assign fetch_top_offset = 9'd1 << wrap(5'(fetch1_depth) + 5'd8);
+  assign fetch_top_hot = ring_place(stack_rdata[255:252], fetch_top_offset);
 
   always_comb begin
-    fetch_entry_index = cfg_root_index;
+    fetch_entry_index = fetch1_root ? root_index : '0;
     for (int place = 0; place < STACK_ENTRIES; place++) begin
-      if (!fetch1_root && fetch_top_place == 4'(place)) begin
-        fetch_entry_index = stack_rdata[28 * place +: 24];
+      if (!fetch1_root && fetch_top_hot[place]) begin
+        fetch_entry_index = fetch_entry_index | stack_rdata[28 * place +: 24];
       end
     end
   end
@@ -1062,21 +1110,19 @@ module lane #(
     end
   end
 
-  assign fetch_direct = fetch1_valid && (!request_valid || request_take);
   assign request_move = fetch_stage_valid && (!request_valid || request_take);
-  assign request_load = fetch_direct || request_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_stage_valid <= 1'b0;
       request_valid <= 1'b0;
     end else begin
-      if (fetch1_valid && !fetch_direct) begin
+      if (fetch1_valid) begin
         fetch_stage_valid <= 1'b1;
       end else if (request_move) begin
         fetch_stage_valid <= 1'b0;
       end
-      if (request_load) begin
+      if (request_move) begin
         request_valid <= 1'b1;
       end else if (request_take) begin
         request_valid <= 1'b0;
@@ -1085,9 +1131,9 @@ module lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
-      request_index <= fetch_stage_valid ? fetch_stage_index : fetch_entry_index;
-      request_slot <= fetch_stage_valid ? fetch_stage_slot : fetch1_slot;
+    if (request_move) begin
+      request_index <= fetch_stage_index;
+      request_slot <= fetch_stage_slot;
     end
   end
 
