@@ -6,6 +6,7 @@ module lane #(
   input  logic         scan_en,
   input  logic [3:0]   frame,
   input  logic [23:0]  cfg_root_index,
+  input  logic [31:6]  cfg_leaf_base,
   output logic         box_ready,
   output logic         leaf_ready,
   input  logic         issue_box,
@@ -23,7 +24,7 @@ module lane #(
   input  logic [255:0] fill_data,
   output logic         leaf_valid,
   output logic [5:0]   leaf_row,
-  output logic [23:0]  leaf_index,
+  output logic [31:6]  leaf_addr,
   output logic [3:0]   leaf_count,
   output logic [255:0] leaf_ray,
   input  logic         leaf_take,
@@ -999,9 +1000,17 @@ module lane #(
     end
   end
 
+  // the request leaves with its full address, so the leaf port only
+  // selects; a copy of the leaf base keeps its long wire off the adder
+  logic [31:6] leaf_base;
+
+  always_ff @(posedge clk) begin
+    leaf_base <= cfg_leaf_base;
+  end
+
   always_ff @(posedge clk) begin
     if (leaf2_valid) begin
-      leaf_index <= leaf1_index;
+      leaf_addr <= leaf_base + 26'(leaf1_index);
       leaf_count <= leaf1_count;
       leaf_next_leaf <= leaf1_next_leaf;
       leaf_next_depth <= warp1_depth - 4'd1;

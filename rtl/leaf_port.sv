@@ -9,8 +9,7 @@ module leaf_port #(
   output logic                    leaf_allowed,
   input  logic [LANES-1:0]        request_valid,
   input  logic [LANES-1:0][5:0]   request_row,
-  input  logic [31:6]             cfg_leaf_base,
-  input  logic [LANES-1:0][23:0]  request_index,
+  input  logic [LANES-1:0][31:6]  request_addr,
   input  logic [LANES-1:0][3:0]   request_count,
   input  logic [LANES-1:0][255:0] request_ray,
   output logic [LANES-1:0]        request_take,
@@ -59,7 +58,7 @@ module leaf_port #(
   end
 
   assign write_id = {2'(write_lane), request_row[write_lane]};
-  assign write_addr = cfg_leaf_base + 26'(request_index[write_lane]);
+  assign write_addr = request_addr[write_lane];
   assign write_count = request_count[write_lane];
   assign write_ray = request_ray[write_lane];
 

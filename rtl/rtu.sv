@@ -213,7 +213,7 @@ module rtu #(
   logic [LANES-1:0][255:0] fill_data;
   logic [LANES-1:0]        leaf_valid;
   logic [LANES-1:0][5:0]   leaf_row;
-  logic [LANES-1:0][23:0]  leaf_index;
+  logic [LANES-1:0][31:6]  leaf_addr;
   logic [LANES-1:0][3:0]   leaf_count;
   logic [LANES-1:0][255:0] leaf_ray;
   logic [LANES-1:0]        leaf_take;
@@ -241,6 +241,7 @@ module rtu #(
       .scan_en         (scan_en),
       .frame           (lane_frame[index]),
       .cfg_root_index  (cfg_root_index),
+      .cfg_leaf_base   (cfg_leaf_base),
       .box_ready       (box_ready[index]),
       .leaf_ready      (leaf_ready[index]),
       .issue_box       (issue_box),
@@ -258,7 +259,7 @@ module rtu #(
       .fill_data       (fill_data[index]),
       .leaf_valid      (leaf_valid[index]),
       .leaf_row        (leaf_row[index]),
-      .leaf_index      (leaf_index[index]),
+      .leaf_addr       (leaf_addr[index]),
       .leaf_count      (leaf_count[index]),
       .leaf_ray        (leaf_ray[index]),
       .leaf_take       (leaf_take[index]),
@@ -330,8 +331,7 @@ module rtu #(
     .leaf_allowed   (leaf_allowed),
     .request_valid  (leaf_valid),
     .request_row    (leaf_row),
-    .cfg_leaf_base  (cfg_leaf_base),
-    .request_index  (leaf_index),
+    .request_addr   (leaf_addr),
     .request_count  (leaf_count),
     .request_ray    (leaf_ray),
     .request_take   (leaf_take),
