@@ -29,13 +29,21 @@ module result_port #(
   logic [LANES-1:0]       held_hit;
   logic [LANES-1:0]       held_overflow;
 
-  // output register
-  logic                 send_load;
+  // A finished ray passes a next register on its way to the output
+  // register. The next register takes a ray only while empty, so no held
+  // ray waits on result_ready, and the output register, fed from one
+  // place, can stand at the pins.
   logic                 send_found;
   logic [LANE_BITS-1:0] send_lane;
   logic [LANE_BITS-1:0] send_last;
   logic [LANE_BITS-1:0] send_start;
   logic                 send;
+  logic                 next_valid;
+  logic [7:0]           next_id;
+  logic [31:0]          next_t;
+  logic                 next_hit;
+  logic                 next_overflow;
+  logic                 output_free;
 
   assign send_start = (send_last == LANE_BITS'(LANES - 1)) ? '0 : send_last + 1'b1;
 
@@ -49,8 +57,8 @@ module result_port #(
     .index   (send_lane)
   );
 
-  assign send_load = !result_valid || result_ready;
-  assign send = send_load && send_found;
+  assign send = send_found && !next_valid;
+  assign output_free = !result_valid || result_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,22 +89,34 @@ module result_port #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      next_valid <= 1'b0;
       result_valid <= 1'b0;
       send_last <= '0;
-    end else if (send_load) begin
-      result_valid <= send_found;
-      if (send_found) begin
+    end else begin
+      if (send) begin
+        next_valid <= 1'b1;
         send_last <= send_lane;
+      end else if (output_free) begin
+        next_valid <= 1'b0;
+      end
+      if (output_free) begin
+        result_valid <= next_valid;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (send) begin
-      result_id <= {2'(send_lane), held_row[send_lane]};
-      result_t <= held_t[send_lane];
-      result_hit <= held_hit[send_lane];
-      result_overflow <= held_overflow[send_lane];
+      next_id <= {2'(send_lane), held_row[send_lane]};
+      next_t <= held_t[send_lane];
+      next_hit <= held_hit[send_lane];
+      next_overflow <= held_overflow[send_lane];
+    end
+    if (output_free && next_valid) begin
+      result_id <= next_id;
+      result_t <= next_t;
+      result_hit <= next_hit;
+      result_overflow <= next_overflow;
     end
   end
 
@@ -130,7 +150,7 @@ module result_port #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !result_valid && held_valid == '0 && !taken;
+      idle <= !result_valid && !next_valid && held_valid == '0 && !taken;
     end
   end
 
