@@ -314,10 +314,16 @@ def graze_pairs(scene, world, rng, pairs):
         t_min_bits = model.field(ray, 192, 32)
         if not hit:
             continue
-        if rng.random() < 0.5:
+        roll = rng.random()
+        if roll < 0.4:
             if not usable_distance(entry) or entry == t_min_bits:
                 continue
             pair = [with_interval(ray, t_max_bits=entry), with_interval(ray, t_max_bits=entry - 1)]
+        elif roll < 0.6:
+            # a point interval at the entry, and the same with t_max one step below t_min
+            if not usable_distance(entry):
+                continue
+            pair = [with_interval(ray, entry, entry), with_interval(ray, entry, entry - 1)]
         else:
             if not usable_distance(exit_bits) or exit_bits == model.ray_t_max(ray):
                 continue

@@ -27,6 +27,7 @@ module ray_source #(
   int           reuse_percent = 0;
   int           lane_mask = 15;
   logic         lowest_row = 1'b0;
+  int           force_id = -1;
 
   // state
   int           errors = 0;
@@ -130,13 +131,14 @@ module ray_source #(
 
     if (!(ray_valid && !(ray_ready && rst_n)) && enable && next_ray < last_ray
         && int'(next_random() % 100) >= gap_percent) begin
-      id = -1;
-      if (reuse_percent > 0 && int'(next_random() % 100) < reuse_percent && !holding()) begin
+      id = force_id;
+      if (id < 0 && reuse_percent > 0 && int'(next_random() % 100) < reuse_percent && !holding()) begin
         id = busy_id();
       end
       if (id < 0) begin
         id = free_id();
       end
+      force_id = -1;
       if (id >= 0) begin
         ray_valid <= 1'b1;
         ray_id <= 8'(id);

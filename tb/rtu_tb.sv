@@ -964,20 +964,24 @@ module rtu_tb;
     set_traffic(2);
     ray_limit = 40000;
 
-    // addresses wrap past 2^32 with the second seed
-    load_scene("general");
-    node_value = seed[0] ? 32'h1234_5600 : 32'hFFFF_F000 - 32'(node_first) * 64;
+    // The second seed puts addresses across 2^32, runs the overflow scene
+    // first so that its rows are reused, and reuses ids more often and back to back.
+    node_value = seed[0] ? 32'h1234_5600 : 32'hFFFF_F000 - 32'h0000_0800;
     leaf_value = seed[0] ? 32'h8000_0040 : 32'hFFFF_E000;
-    configure(node_value, leaf_value, root_index);
-    send_rays(0, ray_total);
-    drain(300000);
-    check_all_done(0, ray_total);
-
-    load_scene("overflow");
-    configure(node_value ^ 32'h0100_0000, leaf_value ^ 32'h0010_0000, root_index);
-    send_rays(0, ray_total);
-    drain(300000);
-    check_all_done(0, ray_total);
+    if (!seed[0]) begin
+      u_rays.lowest_row = 1'b1;
+      u_rays.reuse_percent = 10;
+      u_rays.gap_percent = 5;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      load_scene((phase == 0) == seed[0] ? "general" : "overflow");
+      configure(node_value, leaf_value, root_index);
+      send_rays(0, ray_total);
+      drain(300000);
+      check_all_done(0, ray_total);
+      node_value = node_value ^ 32'h0100_0000;
+      leaf_value = leaf_value ^ 32'h0010_0000;
+    end
   endtask
 
   task automatic check_watched(input string what, input int bound, input int busy);
@@ -1341,6 +1345,8 @@ module rtu_tb;
     drain(50000);
     check_all_done(0, 24);
 
+    held_after_idle(24 + LANES * 64);
+
     // a full unit with the completion port closed, then opened
     for (int lane = 0; lane < 4; lane++) begin
       order_count[lane] = 0;
@@ -1359,6 +1365,55 @@ module rtu_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       if (order_count[lane] != 64) begin
         fail($sformatf("lane %0d gave %0d results in the ordered phase, not 64", lane, order_count[lane]));
+      end
+    end
+  endtask
+
+  // A ray on an id in flight, taken when the input register last held a ray
+  // that has finished: the earlier ray waits at a closed leaf port, and the
+  // reused id must wait for its result. The reused ray comes one cycle later
+  // in each of eight rounds, so that it meets every cycle of the frame pair.
+  task automatic held_after_idle(input int first);
+    int next;
+    int waiting;
+    int quick;
+    int reused;
+    next = first;
+    for (int round = 0; round < 8; round++) begin
+      waiting = -1;
+      quick = -1;
+      for (int index = next; index < ray_total && (waiting < 0 || quick < 0); index++) begin
+        if (waiting < 0 && expected[index][63:48] != 0) begin
+          waiting = index;
+        end else if (quick < 0 && expected[index][63:48] == 0) begin
+          quick = index;
+        end
+      end
+      reused = (waiting > quick ? waiting : quick) + 1;
+      next = reused + 1;
+
+      u_triangles.ready_percent = 0;
+      u_rays.force_id = 8 + 2 * round;
+      send_rays(waiting, 1);
+      while (ray_state[waiting] == RAY_NEW) begin
+        @(posedge core_clk);
+      end
+      u_rays.force_id = 9 + 2 * round;
+      send_rays(quick, 1);
+      while (ray_state[quick] != RAY_DONE) begin
+        @(posedge core_clk);
+      end
+      core_cycles(20 + round);
+      if (ray_state[waiting] != RAY_FLYING) begin
+        fail("testbench: the ray at the leaf did not wait");
+      end
+      u_rays.force_id = 8 + 2 * round;
+      send_rays(reused, 1);
+      core_cycles(100);
+      u_triangles.ready_percent = 100;
+      drain(20000);
+      if (ray_state[waiting] != RAY_DONE || ray_state[reused] != RAY_DONE) begin
+        fail("a ray on a reused id or its predecessor did not finish");
       end
     end
   endtask
