@@ -380,7 +380,9 @@ done. Each list picks its next ray round robin: the first ray in the list at or
 after the row just past its previous pick, wrapping at 64.
 
 At cycle 0 of each frame the scheduler issues one warp of one type, box or
-leaf, taking one ray from each lane whose queue of that type is not empty. Let
+leaf, taking one ray from each lane whose queue of that type is not empty. The
+type is chosen in cycle 3 of the frame before, from the queue flags and the
+buffer's free count registered at that time. Let
 ``B`` and ``L`` be the number of lanes with a nonempty box or leaf queue, and
 let a leaf warp be allowed when the leaf request buffer has at least ``LANES``
 free entries. A type starves when it is nonempty and passed over in 64
@@ -438,8 +440,8 @@ ROOT_INDEX is sent to the core's applied copy through a request and acknowledge
 handshake. PENDING is high from the write's data phase until the handshake has
 ended. A write that starts while PENDING is high waits, with ``hreadyout`` low
 in its data phase, until the previous write has ended. The core applies each
-value as a whole, in the order written. The core reads its copy when it fetches
-a root node or forms an address, so a value applied while rays are in flight
+value as a whole, in the order written. The lanes read the applied copy through
+a register one cycle old when they fetch a root node or form an address, so a value applied while rays are in flight
 affects their later requests. Software changes the configuration only while the
 unit is idle.
 

@@ -78,8 +78,9 @@ so nothing else of a ray is held in flip-flops between visits.
 Pipeline of a box visit
 -----------------------
 
-A warp is decided in cycle 0 of a frame from registered queue flags, and the
-chosen row of each lane drives its memory addresses in the same cycle. The
+A warp's type is chosen in cycle 3 of the frame before, from registered queue
+flags, and the warp issues in cycle 0, when the chosen row of each lane drives
+its memory addresses. The
 node halves are read in cycles 0 and 1, the ray and stack rows in cycle 0. The
 slab tester takes the first half as soon as it is registered and tests one
 child a cycle. The hit children are sorted by distance and written back as
@@ -114,12 +115,12 @@ Node slots
 
 A node slot is taken when the request pops the stack and is freed when the
 second half of its node has been read for the visit. Its turn is the L1 round
-trip plus about 13 cycles of the unit's own: the stack read and request
-register (3), the response register, pool wait and two writes (up to 6), and
-the queue wait, decision and two reads (about 4). A lane visits one node every
-four cycles, so it needs ``(R + 13) / 4`` slots for a round trip of ``R``
-cycles. At the specified ``R`` of 100 cycles that is 28.3 slots, and 32 slots
-sustain full rate up to a round trip of 115 cycles.
+trip plus about 15 cycles of the unit's own: the stack read, the request
+register and the address stage (5), the response register, pool wait and two
+writes (up to 6), and the queue wait, decision and two reads (about 4). A lane
+visits one node every four cycles, so it needs ``(R + 15) / 4`` slots for a
+round trip of ``R`` cycles. At the specified ``R`` of 100 cycles that is 28.8
+slots, and 32 slots sustain full rate up to a round trip of 113 cycles.
 
 Response pool and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
