@@ -333,6 +333,55 @@ def graze_pairs(scene, world, rng, pairs):
     return rays
 
 
+def order_rays(scene, world, rng, count):
+    """Rays where t_min lies a few FP32 steps below the RP key of one hit child
+    while another hit child takes t_min as its key, kept where swapping the two
+    in the push order changes the result. A key that takes the wrong pattern
+    from t_min, or a wrong tie, then shows."""
+    rays = []
+    while len(rays) < count:
+        ray = random_ray(world, rng, spread=0.8)
+        trace = scene.trace(ray)
+        for index in sorted(set(address // 64 for address in trace.node_addresses)):
+            candidate = order_candidate(scene, ray, index, rng)
+            if candidate is not None:
+                rays.append(candidate)
+                break
+    return rays
+
+
+def order_candidate(scene, ray, index, rng):
+    node = scene.nodes[index]
+    details = [model.slab_detail(node, ray, child) for child in range(4)]
+    hit = [child for child in range(4) if details[child][0]]
+    pairs = [(far, near) for far in hit for near in hit if far != near]
+    rng.shuffle(pairs)
+    for far, near in pairs:
+        key = details[far][1]
+        if not usable_distance(key):
+            continue
+        candidate = with_interval(ray, t_min_bits=key - rng.randint(1, 3))
+        again = [model.slab_detail(node, candidate, child) for child in (near, far)]
+        t_min_bits = model.field(candidate, 192, 32)
+        if not (again[0][0] and again[1][0] and again[0][1] == t_min_bits and again[1][1] == key):
+            continue
+
+        def swapped(visited, order):
+            children = [child for child, _ in order]
+            if visited != index or near not in children or far not in children:
+                return order
+            a, b = children.index(near), children.index(far)
+            order = list(order)
+            order[a], order[b] = order[b], order[a]
+            return order
+
+        normal = scene.trace(candidate).result()
+        other = model.trace_ray(candidate, scene.nodes, scene.config(), reorder=swapped).result()
+        if normal != other:
+            return candidate
+    return None
+
+
 # scenes
 
 def general_scene(rng):
@@ -455,6 +504,8 @@ def overflow_scene(rng, rays):
     side = Box([2.0, 3.0, -2.0], [40.0, 8.0, 2.0])
     while len(scene.rays) < rays:
         scene.add(random_ray(side, rng, spread=0.8))
+    for ray in order_rays(scene, side, rng, 80):
+        scene.add(ray)
     return scene
 
 

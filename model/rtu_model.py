@@ -400,10 +400,12 @@ class Trace:
 
 
 def trace_ray(ray, nodes, config=None, triangle=triangle_unit, stack_entries=STACK_ENTRIES,
-              max_steps=1 << 20):
+              max_steps=1 << 20, reorder=None):
     """Traverse one ray; nodes maps a node index to its 512-bit record.
 
     Returns a Trace whose result() is (result_t bits, result_hit, result_overflow).
+    reorder(node_index, order), when given, may change a visit's push order, for
+    finding rays whose result depends on it.
     """
     config = config or Config()
     trace = Trace()
@@ -421,7 +423,10 @@ def trace_ray(ray, nodes, config=None, triangle=triangle_unit, stack_entries=STA
             trace.node_addresses.append(address)
             trace.box_visits += 1
             node = nodes[index]
-            for child, _ in push_order(node, current):
+            order = push_order(node, current)
+            if reorder is not None:
+                order = reorder(index, order)
+            for child, _ in order:
                 stack.append(pointer_entry(child_pointer(node, child)))
                 if len(stack) > stack_entries:
                     del stack[0]
