@@ -21,6 +21,8 @@ Function                                        Result
 ``slab_child(node, ray, child)``                ``(hit, t_entry)``, with ``t_entry`` as FP32 bits; ``node``
                                                 is the 512-bit record, ``ray`` the 256-bit record with the
                                                 current ``t_max``
+``slab_detail(node, ray, child)``               ``(hit, t_entry, t_exit)``, ``t_exit`` being the smallest
+                                                ``t_far`` or ``t_max``
 ``slab_node(node, ray)``                        the four children's results
 ``push_order(node, ray)``                       hit children, farthest first, as they are pushed
 ``trace_ray(ray, nodes, config, triangle)``     a ``Trace``; ``result()`` gives ``(result_t``,
@@ -30,6 +32,7 @@ Function                                        Result
 ``rd(value)``, ``ru(value)``                    RD and RU of an exact value to an RP bit pattern
 ==============================================  ===========================================================
 
+The RP fraction width is ``RP_FRACTION_BITS`` (7, as the section states).
 ``slab_child`` raises ``Unspecified`` for inputs outside the ranges of the
 section "Number formats", for which the specification defines no result. It
 returns ``t_entry`` for absent and missed children too.
@@ -38,10 +41,12 @@ returns ``t_entry`` for absent and missed children too.
 into the exponent, results below 2^-126, a slab test with ``inv = 1/3`` whose
 products round in both directions, a negative inverse, ``t_min`` above every
 ``t_near``, a ``t_max`` cut, an absent child, and the four, three and four
-pushes that fill exactly nine stack entries. A random test checks that the
-test never misses a child that exact arithmetic hits. Run it with
-``python3 -m unittest`` in ``model/``. With the choice of ``inv_dn`` and
-``inv_up`` swapped in a copy of the model, two of its cases fail.
+pushes that fill exactly nine stack entries. Most were worked for 11 fraction
+bits and run at that width; the rounding and ``inv = 1/3`` cases are also worked
+for 7 bits. A random test checks that the test never misses a child that exact
+arithmetic hits. Run it with ``python3 -m unittest`` in ``model/``. With the
+choice of ``inv_dn`` and ``inv_up`` swapped in a copy of the model, two of its
+cases fail.
 
 Triangle unit of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -70,23 +75,40 @@ traces every ray with the model and writes the files below to ``tests/cases/``.
 Node bases are the exact lower corners of the node boxes, scales are the
 smallest powers of two that cover them, and child bounds are quantized outward.
 Absent children carry random bounds and pointer fields, which the unit must
-ignore. Regenerate the files with ``python3 model/gen_cases.py`` (about 20 s);
+ignore. Regenerate the files with ``make cases`` (``python3
+model/gen_cases.py``, about 75 s);
 they are committed with the generator.
 
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
 Scene      Nodes  Leaves  Rays  Visits a ray     Hits  Overflow  Purpose
                                 (box, leaf)
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
-general    69     208     320   8.3, 1.1         132   0         BVH over 240 random boxes, rays from all sides,
+general    69     208     720   6.2, 0.8         172   0         BVH over 240 random boxes, rays from all sides,
                                                                  with ``t_max`` cuts, positive and negative
-                                                                 ``t_min`` and axis-parallel rays
-deep       47     59      768   26.8, 1.6        512   758       a chain of 18 nested boxes with side branches, so
+                                                                 ``t_min``, axis-parallel rays and the grazing
+                                                                 pairs below
+deep       47     59      1000  26.8, 1.7        697   991       a chain of 18 nested boxes with side branches, so
                                                                  box warps stay dense
-starve     45     19      192   22.0, 0.0        1     114       box-only rays, and one ray (the 65th) bound for a
-                                                                 leaf
-overflow   75     213     192   13.1, 11.6       86    51        overlapping subtrees; the first ray is the case
-                                                                 below
+starve     45     19      192   22.3, 0.0        1     123       box-only rays, and one ray (the 65th) bound for a
+                                                                 leaf under a node that no other ray visits
+overflow   75     213     272   15.3, 17.6       142   114       overlapping subtrees; the first ray is the case
+                                                                 below, the last 80 the near-key rays
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
+
+The last 400 rays of the general scene are 200 grazing pairs. In each, the
+interval of a random ray ends exactly on the ``t_entry`` (as ``t_max``) or the
+``t_exit`` (as ``t_min``) of a child on its path, or shrinks to the point
+``t_entry``, and its partner ends one FP32 step outside (for the point, with
+``t_max`` one step below ``t_min``). Only pairs whose two results differ are
+kept, so a slab tester one RP step off in either direction at that child
+changes a result.
+
+The last 80 rays of the overflow scene are near-key rays. Their ``t_min`` lies
+one to three FP32 steps below the RP key of one hit child, while another hit
+child of the same node takes ``t_min`` as its key. They are kept only where
+swapping the two children in the push order changes the result, so a key that
+takes the wrong pattern from ``t_min``, or a tie broken the wrong way, changes
+a result.
 
 The first ray of the overflow scene hits four children at the root, three at
 the next visit and four at the third, which takes its stack to nine entries.
@@ -100,7 +122,8 @@ the generator.
 ====================  ========================================================================
 File                  Content, one hexadecimal word a line
 ====================  ========================================================================
-``S_scene.hex``       root index, first node index, node count, leaf count, ray count
+``S_scene.hex``       root index, first node index, node count, leaf count, ray count, the node
+                      index that only the watched ray visits (all ones for none)
 ``S_nodes.hex``       node records (512 bits) from the first node index on
 ``S_leaves.hex``      triangle count of each leaf index (0 for none)
 ``S_rays.hex``        ray records (256 bits)
@@ -121,7 +144,8 @@ are asynchronous, with non-harmonic start offsets: ``core_clk`` from
 Module                 Drives and checks
 =====================  =========================================================================================
 ``ray_source``         ray port: valid held with stable data until taken, random gaps, ids round robin over
-                       lanes and rows, an id reused while its ray is in flight
+                       lanes and over rows or from the lowest free row, an id reused while its ray is in
+                       flight, or an id chosen by the run
 ``result_sink``        completion port: random ``result_ready`` with stalls; a result stays offered, unchanged,
                        until taken
 ``l1_model``           node ports: ``node_req_ready`` with random stalls, round trip of 1 to 100 cycles with an
@@ -175,51 +199,58 @@ Verilator's, for the RTL at the time of writing, on one thread.
 Run                                                                        Drives and checks                                                     Rules             Time
 =========================================================================  ====================================================================  ================  ========
 ``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  1.9 s
-                                                                           the unit takes them; counts node responses by tag lane in the 1,000   bank slots
-                                                                           cycles after 2,000 of warm-up
-``+test=random +seed=1``, ``+seed=2``                                      general then overflow scene, back-pressure on every port, L1 out of   Traversal, all    1.7 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             1.4 s
-                                                                           puts node and leaf addresses across 2^32
+                                                                           the unit takes them on the lowest free row; counts node responses     bank slots;
+                                                                           by tag lane in the 1,000 cycles after 2,000 of warm-up                lists
+``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    2.2 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             6.0 s
+                                                                           puts node and leaf addresses across 2^32, runs the overflow scene
+                                                                           first, takes the lowest free row and reuses ids back to back
 ``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.2 s
                                                                            within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
-                                                                           flight
+                                                                           flight, and its leaf request must come at least 64 frames after
+                                                                           the fill of its last node
 ``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     0.9 s
-                                                                           after each; a register write during the reload; a core reset during   domain, credits,
-                                                                           a March, after which ``done`` is clear and no run starts until the    configuration
-                                                                           start bit falls and rises again                                       after a core
-                                                                                                                                                 reset
-``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; then    Fabric reset      0.9 s
-                                                                           a reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
+                                                                           after each; a register write during the reload and one while the      domain, credits,
+                                                                           core is held in reset; a core reset during a March, after which       configuration
+                                                                           ``done`` is clear and no run starts until the start bit falls and     after a core
+                                                                           rises again                                                           reset
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.2 s
+                                                                           while a second write waits, which must not be applied; then a
+                                                                           reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
                                                                            value checked through the addresses of 12 later rays
-``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.7 s
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.5 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
-``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     0.1 s
-                                                                           and unaligned addresses and read-only writes; IDLE, BUSY and          registers
-                                                                           unselected transfers; PENDING and wait states of back-to-back
-                                                                           writes; the written values used by rays
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     0.7 s
+                                                                           and unaligned addresses and read-only writes; IDLE, BUSY and          registers; ray
+                                                                           unselected transfers; PENDING and wait states of back-to-back         port; lists
+                                                                           writes; the written values used by rays; eight rounds, a cycle
+                                                                           apart, of an id reused right after the port's last ray finished
+                                                                           while its own ray waits at a closed leaf port; then every row of
+                                                                           every lane filled with the completion port closed, after which each
+                                                                           lane's results must come out as one rotation of its rows (the
+                                                                           first four a lane, which may have been picked earlier, aside)
 ``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       0.7 s
                                                                            an unused code and an IR update with no shift; scans through the      port, Memory
                                                                            pause states; a run stopped by clearing the start bit; a full run     BIST
                                                                            with every fail bit clear; rays before and after
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.6 s
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.7 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes
 ``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.7 s
 ``+fail_bit=4``
-``+test=bist_fault +ram_fault=u_ram +fail_mask=fff``                       a stuck bit in every memory; every fail bit set (``1ff`` at           Memory BIST       0.6 s
-                                                                           ``LANES = 3``)
+``+test=bist_fault +ram_fault=u_ram +fail_mask=1ff``                       a stuck bit in every memory; every fail bit of the nine memories      Memory BIST       0.4 s
+                                                                           set (``+fail_all`` takes the mask from ``LANES``)
 =========================================================================  ====================================================================  ================  ========
 
-The twelve runs took 10.4 s together in the last measurement, and up to 18 s
-on a loaded machine. ``+cases=DIR`` reads the scenes from another folder. With the sign-off
-coverage check, the runs reached 98.8% of the RTL's lines and 96.2% of its
-branches (RTL of the first complete top level). Apart from TAP states that
-the runs now visit, the misses were the box starvation rule below, the
-scheduler's fifth rule (which the third always takes first), reset
-synchronizers in test mode and rounding corners inside the slab tester.
+The twelve runs took 16 s together in the last measurement. ``+cases=DIR``
+reads the scenes from another folder. With the sign-off coverage check on the
+three-lane RTL, the runs reached 99.1% of the RTL's lines and 98.4% of its
+branches. The misses are the box starvation rule below, the scheduler's fifth
+rule (which the third always takes first), the reset synchronizers in test
+mode, the BIST engine's default state and a few rounding corners.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -237,13 +268,38 @@ stack of eight entries instead of nine                       ``+test=random +see
 equal distance keys ordered the other way                    both ``random`` runs,      node requests outside the scene
                                                              ``+test=workload``
 lists pick the lowest row instead of round robin             ``+test=workload``         rays in flight over 20,000 cycles
+the same in lane 1 only                                      ``+test=workload``         a ray in flight for 28,070 cycles
 one credit withheld                                          ``+test=workload``,        seven credits held by an idle unit
                                                              ``+test=random +seed=1``
+an empty leaf type counted as passed over                    ``+test=starve``           leaf request 34 cycles after the fill
+bit 2 of ``t_min`` stuck at 1 in the slab tester             both ``random`` runs       grazing rays lose their hit
+``t_min`` kept as the key when RU(``t_min``) equals the      both ``random`` runs       near-key rays take the wrong leaves
+nearest ``t_near``
+ray port writes without waiting a cycle for the row check    ``+test=ahb``              the lane's own assertion fires
+overflow flag not cleared for a new ray                      both ``random`` runs,      a new ray reports overflow
+                                                             ``+test=workload``
 ===========================================================  =========================  ==========================================
 
-The round-robin edit passes both ``random`` runs and ``+test=starve``, whose
-lists are seldom full, so the workload's per-ray limit is the check that covers
-fair picking.
+The sign-off mutant check, run on the three-lane RTL of the time of writing,
+caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The
+survivors were:
+
+* ``t_min`` bit 2 stuck at 1, and the ``t_min`` key kept on a tie, each in one
+  lane's slab tester, which the near-key rays catch when the edit is made in
+  every lane but not always in one;
+* one row of one lane's list pick taken as if it followed the start, a
+  one-row priority change that a rotation started at that row hides;
+* the reset of one lane's box pick register, whose stale value the next reset
+  overwrites before it shows;
+* the fabric's copy of "core out of reset" stuck high, which changes only when
+  a handshake dropped by a core reset is sent again, with the same value;
+* the load condition of one lane's completion row register inverted.
+
+The round-robin edits pass both ``random`` runs and ``+test=starve``, whose
+lists are seldom full. In the workload the cluster reuses the lowest free row,
+so an unfair list keeps high rows waiting until the stream of new rays ends,
+and the per-ray limit catches it. With the rows taken in turn, as before, the
+edit in lane 1 alone stayed under the limit.
 
 Figures
 -------
@@ -298,5 +354,5 @@ Not covered
 * The order in which rays finish, which is free.
 * A fault in a memory other than the stack memory of lane 1, and faults other
   than a stuck-at-1 bit.
-* Throughput at ``LANES = 3``, which needs the testbench's ``LANES`` changed
+* Throughput at ``LANES = 4``, which needs the testbench's ``LANES`` changed
   with the design's.
