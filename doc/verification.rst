@@ -293,7 +293,9 @@ survivors were:
   overwrites before it shows;
 * the fabric's copy of "core out of reset" stuck high, which changes only when
   a handshake dropped by a core reset is sent again, with the same value;
-* the load condition of one lane's completion row register inverted.
+* the load condition of one lane's completion row register inverted, after
+  which the register loads the same row in the cycles before the pop and
+  holds it through the pop.
 
 The round-robin edits pass both ``random`` runs and ``+test=starve``, whose
 lists are seldom full. In the workload the cluster reuses the lowest free row,
