@@ -6,7 +6,7 @@ ray, and a self-checking testbench (``rtu_tb``) drives ``rtu`` with models of
 the shader cluster, the L1, the triangle unit, an AHB-Lite master and a TAP
 controller. Every finished ray is compared with the model's result, and every
 port is checked against the chapter "Interface and behaviour" in each cycle.
-Both were written from that chapter and the plan, without reference to the RTL.
+The expected results come from the model alone, which follows that chapter.
 
 Reference model
 ---------------
