@@ -100,12 +100,12 @@ unit-test:
 slab-test:
 	$(MAKE) -f tests/slab/Makefile
 
-# the testbench on the RTL, then with mutants
+# the testbench on the RTL, then its coverage and mutants
 bench:
 	signoff run signoff/rtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/rtu.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # what CI runs on every landing; every step runs, and the last line counts them
 TEST_STEPS := model-test unit-test slab-test mutants place equiv early
