@@ -29,7 +29,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fa
 CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
 .PHONY: synth floorplan place detail-place picture equiv early FORCE
-.PHONY: test cases model-test unit-test slab-test bench mutants
+.PHONY: signoff test cases model-test unit-test slab-test bench mutants
 
 synth: $(SYNTH_NETLIST)
 
@@ -119,3 +119,8 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# the whole sign-off run; the flow ends at placement for now, so the run fails on the missing
+# routed layout and GDS, and signoff/pending lists what stays open
+signoff: place
+	signoff run signoff/rtu.toml
