@@ -2,8 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Slack is at
-the slow corner in ps, with ideal clocks before the clock tree. Overflow and DRC
-counts need global and detailed routing, which no run has reached yet.
+the slow corner in ps, with ideal clocks before the clock tree. No run has
+reached detailed routing, so there is no DRC count yet.
 
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 Run         Commit   LANES   Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cell area (um2)   Record
@@ -21,7 +21,11 @@ place-4a    a40d5af  4       global placement    -71.5     -1,238      -7.6     
 place-3a    0254727  3       global placement    -192.1    -8,174      -8.8       \-        \-     14,888            Placement at three lanes
 mutants-1   936f98f  3       testbench, mutants                                                                      First mutant run
 place-3b    936f98f  3       global placement    -24.5     -114        -8.7       \-        \-     15,285            Placement at three lanes
+cts-1c      49e7866  3       global route        -61.8     -3,323      -10.8      1,529     \-     16,162            Clock tree and global route,
+                                                                                                                     first look
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
-any repair.
+any repair. The row ``cts-1c`` gives the slow corner's setup after global
+routing, the worse hold of the two corners, and the tracks over capacity; its
+run had no repair after routing.
