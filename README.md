@@ -10,9 +10,10 @@ It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Placed layout](doc/layout.png)
 
-The block is **not signed off**. It has been synthesized and placed; clock
-tree, routing and the whole sign-off run are still to come (see
-`signoff/pending`).
+The block is **not signed off**. The flow that `make` runs ends at placement.
+A first clock tree and global route were tried with separate settings
+(`flow/route.mk`, record in `runs/`); detailed routing, the GDS and the whole
+sign-off run are still to come, and `signoff/pending` lists what stays open.
 
 ## Targets and measured results
 
