@@ -193,37 +193,39 @@ Runs
 ----
 
 Every run is one build of the testbench, selected with ``+test``. Run times are
-Verilator's, for the RTL at the time of writing, on one thread.
+Verilator's, on one thread, from the sign-off bench check of the RTL with the
+late-row and ``STATUS`` checks.
 
 =========================================================================  ====================================================================  ================  ========
 Run                                                                        Drives and checks                                                     Rules             Time
 =========================================================================  ====================================================================  ================  ========
-``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  1.9 s
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.9 s
                                                                            the unit takes them on the lowest free row; counts node responses     bank slots;
                                                                            by tag lane in the 1,000 cycles after 2,000 of warm-up                lists
-``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    2.2 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             6.0 s
+``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    3.8 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             7.3 s
                                                                            puts node and leaf addresses across 2^32, runs the overflow scene
                                                                            first, takes the lowest free row and reuses ids back to back
-``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.2 s
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.4 s
                                                                            within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
                                                                            flight, and its leaf request must come at least 64 frames after
                                                                            the fill of its last node
-``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     0.9 s
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.2 s
                                                                            after each; a register write during the reload and one while the      domain, credits,
                                                                            core is held in reset; a core reset during a March, after which       configuration
                                                                            ``done`` is clear and no run starts until the start bit falls and     after a core
                                                                            rises again                                                           reset
-``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.2 s
+                                                                           ``STATUS`` reads 0 while the core is held in reset, before the write
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.6 s
                                                                            while a second write waits, which must not be applied; then a
                                                                            reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
                                                                            value checked through the addresses of 12 later rays
-``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.5 s
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.8 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
-``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     0.7 s
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.1 s
                                                                            and unaligned addresses and read-only writes; IDLE, BUSY and          registers; ray
                                                                            unselected transfers; PENDING and wait states of back-to-back         port; lists
                                                                            writes; the written values used by rays; eight rounds, a cycle
@@ -231,21 +233,24 @@ Run                                                                        Drive
                                                                            while its own ray waits at a closed leaf port; then every row of
                                                                            every lane filled with the completion port closed, after which each
                                                                            lane's results must come out as one rotation of its rows (the
-                                                                           first four a lane, which may have been picked earlier, aside)
-``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       0.7 s
+                                                                           first four a lane, which may have been picked earlier, aside); then,
+                                                                           with row 47 the last result of each lane, rows 48 to 63 and then
+                                                                           row 45 finish with the port closed, and every row given after row
+                                                                           45 must be lower than the row given before it
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.1 s
                                                                            an unused code and an IR update with no shift; scans through the      port, Memory
                                                                            pause states; a run stopped by clearing the start bit; a full run     BIST
                                                                            with every fail bit clear; rays before and after
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.7 s
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.9 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes
-``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.7 s
+``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.9 s
 ``+fail_bit=4``
-``+test=bist_fault +ram_fault=u_ram +fail_mask=1ff``                       a stuck bit in every memory; every fail bit of the nine memories      Memory BIST       0.4 s
+``+test=bist_fault +ram_fault=u_ram +fail_mask=1ff``                       a stuck bit in every memory; every fail bit of the nine memories      Memory BIST       0.8 s
                                                                            set (``+fail_all`` takes the mask from ``LANES``)
 =========================================================================  ====================================================================  ================  ========
 
-The twelve runs took 16 s together in the last measurement. ``+cases=DIR``
+The twelve runs took 22.6 s together in that check. ``+cases=DIR``
 reads the scenes from another folder. With the sign-off coverage check on the
 three-lane RTL, the runs reached 99.1% of the RTL's lines and 98.4% of its
 branches. The misses are the box starvation rule below, the scheduler's fifth
@@ -278,24 +283,53 @@ nearest ``t_near``
 ray port writes without waiting a cycle for the row check    ``+test=ahb``              the lane's own assertion fires
 overflow flag not cleared for a new ray                      both ``random`` runs,      a new ray reports overflow
                                                              ``+test=workload``
+row 45 of lane 1's list pick taken as if it followed the     ``+test=ahb``              row 45 given third of 17 in lane 1
+start
+"core out of reset" stuck high on the fabric side            ``+test=core_reset``       ``STATUS`` reads 1 while the core is held
+                                                                                        in reset
 ===========================================================  =========================  ==========================================
 
-The sign-off mutant check, run on the three-lane RTL of the time of writing,
-caught 26 of 30 mutants over all modules and 18 of 20 in control logic. The
-survivors were:
+The sign-off mutant check of commit 936f98f (run mutants-1) drew 50 mutants.
+Of the 30 drawn over all modules, 27 were caught, one hung the bench and two
+survived. Of the 20 drawn in control logic, 16 were caught, two hung and two
+survived. The survivors and the answer to each are listed below. The two new
+checks were each seen to fail with the edit made in a copy of the RTL.
 
-* ``t_min`` bit 2 stuck at 1, and the ``t_min`` key kept on a tie, each in one
-  lane's slab tester, which the near-key rays catch when the edit is made in
-  every lane but not always in one;
-* one row of one lane's list pick taken as if it followed the start, a
-  one-row priority change that a rotation started at that row hides;
-* the reset of one lane's box pick register, whose stale value the next reset
-  overwrites before it shows;
-* the fabric's copy of "core out of reset" stuck high, which changes only when
-  a handshake dropped by a core reset is sent again, with the same value;
-* the load condition of one lane's completion row register inverted, after
-  which the register loads the same row in the cycles before the pop and
-  holds it through the pop.
+* Row 45 of lane 1's list pick taken as if it followed the start. Row 45 then
+  wins whenever the start lies above it, and the pick goes on from row 46, so
+  a full list still comes out as a rotation, one that begins at row 45. The
+  late-row check of ``+test=ahb`` has row 45 finish while rows above it wait
+  behind a start above it. With the edit, lane 1 gave row 45 as its third
+  result of 17 and the run failed. The check is made in every lane, but the
+  row is fixed, so the same edit at another row is caught only where its
+  rotation happens to show it.
+* The reset of lane 2's box pick flag (``box_found``) removed. This edit
+  cannot change an output, and it is listed as a weakness of the mutant
+  check rather than of the testbench. The flag is read only by the scheduler,
+  through the box lane count of cycle 3 and the warp issue of cycle 0. The
+  core reset holds the frame counter and the lanes' copies of it at 0 and
+  clears the scheduler's prepared warp type, and the prepared type is the
+  only way the flag reaches an issue. After the release the lane writes the
+  flag in cycle 2 of its first frame from the list pick, which does not
+  depend on the flag, and the scheduler first samples the box lane count in
+  cycle 3 of that frame. The stale flag, X at power-up included, is therefore
+  overwritten one cycle before it is first read, for any reset length.
+* The fabric's synchronized copy of "core out of reset" stuck high. While the
+  core is held in reset the fabric side then sees a core that is up with no
+  valid configuration, starts a reload that cannot end, and reports PENDING
+  with no value written. ``+test=core_reset`` now reads ``STATUS`` while the
+  core is held in reset and expects 0. With the edit it read 1 and the run
+  failed.
+* Bit 2 of the trailing-zero count of the far z plane stuck at 1 in lane 1's
+  slab tester. No test catches it yet, and it stays a listed miss. The count
+  tells the product stage whether the plane distance lost bits in the window,
+  and only such a distance is rounded up. The edit adds 4 to a count whose
+  bit 2 is clear, so it changes a result only for a ray whose distance to
+  that one plane has its lowest set bit within four places of the window's
+  cut, rounds to a different RP step because of it, and runs in lane 1. The
+  slab tester's own vectors are not counted by the mutant check. Scene rays
+  of that kind, sent on a lane 1 id from a fixed-id run, were not written in
+  time.
 
 The round-robin edits pass both ``random`` runs and ``+test=starve``, whose
 lists are seldom full. In the workload the cluster reuses the lowest free row,
@@ -338,6 +372,9 @@ testbench takes them as follows.
   whether the old start bit is still a request.
 * A TAP reset stops a run; whether it clears ``done``, ``fail`` and ``cycles`` is
   not stated, and it is not checked.
+* ``STATUS`` reads 0 while the core is held in reset and no write has been
+  made since, because no value is then on its way to the core. The reload
+  that follows the release is not checked through ``STATUS``.
 * ``t_entry`` is ``t_min`` only when ``t_min`` is strictly greater than every
   ``t_near``. The two readings differ only for ``t_min = -0``.
 

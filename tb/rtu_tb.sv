@@ -313,6 +313,9 @@ module rtu_tb;
   int           order_count [4];
   int           order_first [4];
   int           order_last [4];
+  logic         watch_late = 1'b0;
+  int           late_count [4];
+  int           late_rows [4][64];
   logic         order_wrapped [4];
 
   initial begin
@@ -481,6 +484,10 @@ module rtu_tb;
     end
     if (check_order) begin
       check_result_order(id);
+    end
+    if (watch_late && late_count[id / 64] < 64) begin
+      late_rows[id / 64][late_count[id / 64]] = id % 64;
+      late_count[id / 64]++;
     end
     if (word[34]) begin
       watched_end = cycle;
@@ -1062,6 +1069,8 @@ module rtu_tb;
       reset_core(150);
       begin
         fabric_cycles(20);
+        // no value is on its way while the core is held in reset
+        u_ahb.expect_read(REG_STATUS, 32'h0);
         u_ahb.write(REG_NODE_BASE, 32'h0234_8000);
       end
     join
@@ -1367,7 +1376,92 @@ module rtu_tb;
         fail($sformatf("lane %0d gave %0d results in the ordered phase, not 64", lane, order_count[lane]));
       end
     end
+
+    late_row_order(24 + LANES * 64 + 300);
   endtask
+
+  task automatic send_on(input int index, input int id);
+    u_rays.force_id = id;
+    send_rays(index, 1);
+    while (ray_state[index] == RAY_NEW) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // With row 47 the last one taken, the completion pick starts at row 48.
+  // Rows 48 to 63 and then row 45 finish with the completion port closed.
+  // The first few of them may be picked before row 45 finishes, in any
+  // order, and round robin then takes the rest above the last one picked
+  // before wrapping to row 45, so every row after row 45 is lower than the
+  // row before it.
+  task automatic late_row_order(input int first);
+    int next;
+    next = first;
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_on(next, lane * 64 + 47);
+      next++;
+    end
+    while (cycle - last_activity < 400 || in_flight() > 0) begin
+      @(posedge core_clk);
+    end
+
+    // rows above the start, then one below it
+    for (int lane = 0; lane < 4; lane++) begin
+      late_count[lane] = 0;
+    end
+    u_results.ready_percent = 0;
+    for (int row = 48; row < 64; row++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        send_on(next, lane * 64 + row);
+        next++;
+      end
+    end
+    while (cycle - last_activity < 400) begin
+      @(posedge core_clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      send_on(next, lane * 64 + 45);
+      next++;
+    end
+    while (cycle - last_activity < 400) begin
+      @(posedge core_clk);
+    end
+
+    watch_late = 1'b1;
+    u_results.ready_percent = 100;
+    drain(50000);
+    watch_late = 1'b0;
+    check_all_done(first, next - first);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!late_wrapped(lane)) begin
+        fail($sformatf("lane %0d: row 45, behind the completion pick, came as result %0d of %0d", lane,
+                       late_position(lane), late_count[lane]));
+      end
+    end
+  endtask
+
+  function automatic logic late_wrapped(input int lane);
+    int position;
+    position = late_position(lane);
+    if (late_count[lane] != 17 || position < 2) begin
+      return 1'b0;
+    end
+    for (int count = position; count < late_count[lane]; count++) begin
+      if (late_rows[lane][count] > late_rows[lane][position - 2]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int late_position(input int lane);
+    for (int count = 0; count < late_count[lane]; count++) begin
+      if (late_rows[lane][count] == 45) begin
+        return count + 1;
+      end
+    end
+    return 0;
+  endfunction
 
   // A ray on an id in flight, taken when the input register last held a ray
   // that has finished: the earlier ray waits at a closed leaf port, and the
