@@ -371,6 +371,69 @@ def directed_cases(rng):
     return cases
 
 
+def entry_ties(rng, count=64):
+    """t_min at a child's entry and one FP32 step either side of it.
+
+    One step below a negative entry, RU(t_min) equals the entry, yet the
+    entry is returned because t_min is not strictly greater. Two thirds of
+    the entries are negative.
+    """
+    cases = []
+    while len(cases) < 3 * count:
+        node, ray = random_case(rng)
+        try:
+            model.check_node(node)
+            model.check_ray(ray)
+            entry, _ = child_limits(node, ray, rng.randrange(4))
+            negative = len(cases) < 2 * count
+            if entry & 0x7FFFFFFF == 0 or entry >> 31 != negative:
+                continue
+            t_max = random_fp32(rng, 150, 186, 0)
+            variants = [make_ray_t(ray, entry + step, t_max) for step in (-1, 0, 1)]
+            for variant in variants:
+                model.check_ray(variant)
+        except model.Unspecified:
+            continue
+        cases.extend((node, variant) for variant in variants)
+    return cases
+
+
+def interval_order(rng, count=32):
+    """t_min and t_max close together inside a child's interval.
+
+    The two differ by one step in one byte of the pattern, in either order,
+    so that the hit rests on their own order. Zeros of both signs are paired
+    where the interval holds zero.
+    """
+    cases = []
+    found = 0
+    while found < count:
+        node, ray = random_case(rng)
+        try:
+            model.check_node(node)
+            model.check_ray(ray)
+            entry, exit_value = child_limits(node, ray, rng.randrange(4))
+            low = model.fp32_value(entry)
+            high = model.fp32_value(exit_value)
+            if low > high:
+                continue
+            middle = model.fp32_from_float(float((low + high) / 2))
+            pairs = []
+            for step in (1, 1 << 8, 1 << 16, 1 << 23):
+                pairs.append((middle, middle + step))
+                pairs.append((middle + step, middle))
+            if low <= 0 <= high:
+                pairs.extend((t_min, t_max) for t_min in (0, NEGATIVE_ZERO) for t_max in (0, NEGATIVE_ZERO))
+            variants = [make_ray_t(ray, t_min, t_max) for t_min, t_max in pairs]
+            for variant in variants:
+                model.check_ray(variant)
+        except model.Unspecified:
+            continue
+        cases.extend((node, variant) for variant in variants)
+        found += 1
+    return cases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--count", type=int, default=4000, help="random cases")
@@ -381,7 +444,8 @@ def main():
 
     set_fraction_bits(arguments.fraction_bits)
     rng = random.Random(arguments.seed)
-    cases = directed_cases(rng)
+    cases = directed_cases(rng) + entry_ties(random.Random(arguments.seed + 1))
+    cases += interval_order(random.Random(arguments.seed + 2))
     drawn = 0
     while drawn < arguments.count:
         node, ray = random_case(rng)
