@@ -294,6 +294,8 @@ Of the 30 drawn over all modules, 27 were caught, one hung the bench and two
 survived. Of the 20 drawn in control logic, 16 were caught, two hung and two
 survived. The survivors and the answer to each are listed below. The two new
 checks were each seen to fail with the edit made in a copy of the RTL.
+Two survivors change no output under any input sequence, so no test can
+catch them.
 
 * Row 45 of lane 1's list pick taken as if it followed the start. Row 45 then
   wins whenever the start lies above it, and the pick goes on from row 46, so
@@ -320,16 +322,18 @@ checks were each seen to fail with the edit made in a copy of the RTL.
   with no value written. ``+test=core_reset`` now reads ``STATUS`` while the
   core is held in reset and expects 0. With the edit it read 1 and the run
   failed.
-* Bit 2 of the trailing-zero count of the far z plane stuck at 1 in lane 1's
-  slab tester. No test catches it yet, and it stays a listed miss. The count
-  tells the product stage whether the plane distance lost bits in the window,
-  and only such a distance is rounded up. The edit adds 4 to a count whose
-  bit 2 is clear, so it changes a result only for a ray whose distance to
-  that one plane has its lowest set bit within four places of the window's
-  cut, rounds to a different RP step because of it, and runs in lane 1. The
-  slab tester's own vectors are not counted by the mutant check. Scene rays
-  of that kind, sent on a lane 1 id from a fixed-id run, were not written in
-  time.
+* Bit 2 of the trailing-zero count of the far z plane forced high in lane 1's
+  slab tester, at the step of the count's chain that tests bit 12 of the
+  plane sum. This edit cannot change an output either, and it is listed as a
+  weakness. Each later step, for bits 11 to 0, replaces the count when its
+  bit is set, so the edit reaches the count only when bits 11 to 0 of the sum
+  are all zero. The count is then 12 to 18, and with the edit 12 to 15 or 28
+  to 30. The product stage reads the count only to decide whether the
+  distance lost bits, which it did when the leading and trailing counts add
+  up to less than 10 (the window of 18 bits less the 8-bit significand), so
+  a count of 12 or more gives an exact distance with and without the edit.
+  The trailing-zero counts were later removed from the slab tester, so the
+  edit no longer exists in the RTL.
 
 The round-robin edits pass both ``random`` runs and ``+test=starve``, whose
 lists are seldom full. In the workload the cluster reuses the lowest free row,
