@@ -85,6 +85,7 @@ module slab_offset #(
 
   // truncation to the reduced significand
   logic [4:0]                 leading;
+  logic [4:0]                 trailing;
   logic [25:0]                normalized;
   logic [FRACTION_BITS:0]     truncated;
   logic                       inexact;
@@ -92,28 +93,27 @@ module slab_offset #(
   logic                       zero;
   logic                       near_up;
   logic [9:0]                 leading_exponent;
-  logic [9:0]                 top_placement;
   logic [9:0]                 placement;
 
   always_comb begin
     leading = 5'd26;
+    trailing = 5'd26;
     for (int i = 0; i < 26; i++) begin
       if (sum_q[i]) leading = 5'(25 - i);
+      if (sum_q[25 - i]) trailing = 5'(25 - i);
     end
     normalized = sum_q << leading;
     truncated = normalized[25 -: FRACTION_BITS + 1];
     zero = ~normalized[25];
-    inexact = |normalized[24 - FRACTION_BITS:0];
+    inexact = ~zero & ({1'b0, leading} + {1'b0, trailing} < 6'(25 - FRACTION_BITS));
     incremented = {1'b0, truncated} + 1'b1;
 
     // the near offset is RD when the inverse is positive and RU when it is negative
     near_up = negative_q ^ swap_q;
 
-    // Leading bit exponent, and the lsb against the scale. The placement of
-    // a sum without leading zeros is ready before the count.
-    top_placement = {2'b00, exponent_q} - {2'b00, scale_q} + 10'(1 - FRACTION_BITS);
+    // leading bit exponent, and the lsb against the scale
     leading_exponent = {2'b00, exponent_q} + 10'd1 - {5'd0, leading};
-    placement = top_placement - {5'd0, leading};
+    placement = leading_exponent - {2'b00, scale_q} - 10'(FRACTION_BITS);
   end
 
   // The plane sum uses a grid FINE_LSB bits below the scale when the offset is

@@ -18,6 +18,7 @@ module slab_plane #(
   input  logic [7:0]                   plane,
   output logic [WINDOW - 1:0]          magnitude,
   output logic [LEADING_BITS - 1:0]    leading,
+  output logic [LEADING_BITS - 1:0]    trailing,
   output logic                         round_up,
   output logic                         distance_negative,
   output logic [7:0]                   exponent
@@ -64,13 +65,17 @@ module slab_plane #(
     sum_magnitude = sum[WINDOW] ? WINDOW'(-sum) : sum[WINDOW - 1:0];
   end
 
-  // leading zeros for the normalization in the product stage
+  // Leading zeros for the normalization in the product stage. Trailing zeros
+  // are counted before the negation, which keeps them.
   logic [LEADING_BITS - 1:0] leading_zeros;
+  logic [LEADING_BITS - 1:0] trailing_zeros_sum;
 
   always_comb begin
     leading_zeros = LEADING_BITS'(WINDOW);
+    trailing_zeros_sum = LEADING_BITS'(WINDOW);
     for (int i = 0; i < WINDOW; i++) begin
       if (sum_magnitude[i]) leading_zeros = LEADING_BITS'(WINDOW - 1 - i);
+      if (sum[WINDOW - 1 - i]) trailing_zeros_sum = LEADING_BITS'(WINDOW - 1 - i);
     end
   end
 
@@ -78,6 +83,7 @@ module slab_plane #(
   always_ff @(posedge clk) begin
     magnitude <= sum_magnitude;
     leading <= leading_zeros;
+    trailing <= trailing_zeros_sum;
     round_up <= sum[WINDOW] ^ up;
     distance_negative <= sum[WINDOW];
     exponent <= exact ? exact_exponent : grid_exponent;

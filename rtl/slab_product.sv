@@ -7,6 +7,7 @@ module slab_product #(
   input  logic                          clk,
   input  logic [WINDOW - 1:0]           magnitude,
   input  logic [LEADING_BITS - 1:0]     leading,
+  input  logic [LEADING_BITS - 1:0]     trailing,
   input  logic                          round_up,
   input  logic                          distance_negative,
   input  logic [7:0]                    exponent,
@@ -32,19 +33,11 @@ module slab_product #(
   assign distance = normalized[WINDOW - 1 -: SIGNIFICAND];
   assign distance_exponent = exponent - 8'(leading);
 
-  // An inexact distance rounds up when round_up asks. The bits below the
-  // kept ones are found from the leading-zero count, beside the shift.
-  logic distance_lost;
+  // an inexact distance rounds up when round_up asks
   logic distance_round;
 
-  always_comb begin
-    distance_lost = 1'b0;
-    for (int i = 0; i < WINDOW - SIGNIFICAND; i++) begin
-      distance_lost = distance_lost | magnitude[i] & (int'(leading) < WINDOW - SIGNIFICAND - i);
-    end
-  end
-
-  assign distance_round = round_up & distance_lost;
+  assign distance_round = round_up
+                        & ({1'b0, leading} + {1'b0, trailing} < (LEADING_BITS + 1)'(WINDOW - SIGNIFICAND));
 
   // Near products round down and far ones up. The inverse is rounded away from
   // zero when the product is.

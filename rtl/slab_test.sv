@@ -168,6 +168,7 @@ module slab_test #(
     for (genvar side = 0; side < 2; side++) begin : g_side
       logic [WINDOW - 1:0]       magnitude;
       logic [LEADING_BITS - 1:0] leading;
+      logic [LEADING_BITS - 1:0] trailing;
       logic                      round_up;
       logic                      distance_negative;
       logic [7:0]                exponent;
@@ -197,6 +198,7 @@ module slab_test #(
         .plane             (swap[axis] ^ (side == 1) ? high : low),
         .magnitude         (magnitude),
         .leading           (leading),
+        .trailing          (trailing),
         .round_up          (round_up),
         .distance_negative (distance_negative),
         .exponent          (exponent)
@@ -211,6 +213,7 @@ module slab_test #(
         .clk               (clk),
         .magnitude         (magnitude),
         .leading           (leading),
+        .trailing          (trailing),
         .round_up          (round_up),
         .distance_negative (distance_negative),
         .exponent          (exponent),
@@ -239,103 +242,59 @@ module slab_test #(
     end
   end
 
-  // The products are rounded where they arrive, and each axis is folded into
-  // the running entry, exit and hit terms, x at start + 4, y at start + 5 and
-  // z at start + 6. The initial terms are t_min and t_max.
-  logic [RP_BITS - 1:0] near_round [3];
-  logic [RP_BITS - 1:0] far_round [3];
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_round
-    assign near_round[axis] = round_key(near_key[axis], 1'b0);
-    assign far_round[axis] = round_key(far_key[axis], 1'b1);
-  end
-
-  // ray interval and child valid bits, kept past start + 3
-  logic [31:0]           early_t_min;
-  logic [RP_BITS - 1:0]  early_t_min_up;
-  logic [RP_BITS - 1:0]  early_t_max;
-  logic                  early_ordered;
-  logic [3:0]            valid_queue;
-  logic [31 - RP_BITS:0] t_min_low;
-
-  // t_min is compared with t_max byte by byte at start + 2 and the bytes are
-  // combined at start + 3, because the ray comes from the lane's working row
-  // over a long wire.
-  logic [3:0] byte_greater;
-  logic [3:0] byte_equal;
-  logic       t_min_negative;
-  logic       t_max_negative;
-  logic       magnitude_greater;
-  logic       magnitude_equal;
+  // Rounding is monotonic, so only the largest near and the smallest far
+  // product are rounded. x and y are combined first, one cycle ahead of z.
+  logic [KEY_BITS:0] near_x;
+  logic [KEY_BITS:0] far_x;
+  logic [KEY_BITS:0] near_xy;
+  logic [KEY_BITS:0] far_xy;
 
   always_ff @(posedge clk) begin
-    if (started[2]) begin
-      for (int group = 0; group < 3; group++) begin
-        byte_greater[group] <= ray[192 + 8 * group +: 8] > ray[224 + 8 * group +: 8];
-        byte_equal[group] <= ray[192 + 8 * group +: 8] == ray[224 + 8 * group +: 8];
-      end
-      byte_greater[3] <= ray[222:216] > ray[254:248];
-      byte_equal[3] <= ray[222:216] == ray[254:248];
-      t_min_negative <= ray[223] & (ray[222:192] != 31'd0);
-      t_max_negative <= ray[255] & (ray[254:224] != 31'd0);
-    end
+    near_x <= near_key[0];
+    far_x <= far_key[0];
+    near_xy <= greater(near_key[1], near_x) ? near_key[1] : near_x;
+    far_xy <= greater(far_x, far_key[1]) ? far_key[1] : far_x;
   end
 
+  logic [KEY_BITS:0]    near;
+  logic [KEY_BITS:0]    far;
+  logic [RP_BITS - 1:0] entry;
+  logic [RP_BITS - 1:0] exit;
+
   always_comb begin
-    magnitude_greater = byte_greater[3] | byte_equal[3] & (byte_greater[2] | byte_equal[2]
-                      & (byte_greater[1] | byte_equal[1] & byte_greater[0]));
-    magnitude_equal = &byte_equal;
+    near = greater(near_key[2], near_xy) ? near_key[2] : near_xy;
+    far = greater(far_xy, far_key[2]) ? far_key[2] : far_xy;
+    entry = round_key(near, 1'b0);
+    exit = round_key(far, 1'b1);
   end
+
+  // child valid bits and the ray interval, kept past start + 3
+  logic [3:0]           valid_queue;
+  logic [1:0]           valid_pipe;
+  logic [31:0]          early_t_min;
+  logic [RP_BITS - 1:0] early_t_max;
+  logic                 early_ordered;
+  logic [31:0]          t_min;
+  logic [RP_BITS - 1:0] t_max;
+  logic                 ordered;
 
   always_ff @(posedge clk) begin
     if (started[3]) begin
       early_t_min <= ray[223:192];
-      early_t_min_up <= reduce(ray[223:192], 1'b1);
       early_t_max <= reduce(ray[255:224], 1'b0);
-      early_ordered <= t_min_negative != t_max_negative ? t_min_negative
-                     : t_min_negative ? magnitude_greater | magnitude_equal : ~magnitude_greater;
+      early_ordered <= ordered_interval(ray[223:192], ray[255:224]);
     end
     if (started[5]) begin
-      t_min_low <= early_t_min[31 - RP_BITS:0];
+      t_min <= early_t_min;
+      t_max <= early_t_max;
+      ordered <= early_ordered;
     end
+  end
+
+  // the valid bit follows z, the last axis
+  always_ff @(posedge clk) begin
     valid_queue <= started[3] ? {node[479], node[447], node[415], node[383]} : {1'b0, valid_queue[3:1]};
-  end
-
-  // Running terms before each axis. entry is the largest lower bound with
-  // t_min as RU(t_min), and entry_bits the pattern that t_entry takes from it.
-  logic [RP_BITS - 1:0] entry [3];
-  logic [RP_BITS - 1:0] entry_bits [3];
-  logic [RP_BITS - 1:0] exit_bound [3];
-  logic                 t_min_kept [3];
-  logic                 open [3];
-
-  assign entry[0] = early_t_min_up;
-  assign entry_bits[0] = early_t_min[31 -: RP_BITS];
-  assign exit_bound[0] = early_t_max;
-  assign t_min_kept[0] = 1'b1;
-  assign open[0] = valid_queue[0] & early_ordered;
-
-  // The new near value takes over on a tie, since t_min only counts when
-  // strictly greater. It is compared before its rounding, which RD allows.
-  logic [2:0] takes;
-  logic [2:0] fits;
-
-  for (genvar axis = 0; axis < 3; axis++) begin : g_fold
-    assign takes[axis] = key_at_least(near_key[axis], entry[axis]);
-    assign fits[axis] = open[axis]
-                      & less_equal(near_round[axis], exit_bound[axis])
-                      & less_equal(entry[axis], far_round[axis])
-                      & less_equal(near_round[axis], far_round[axis]);
-  end
-
-  for (genvar axis = 0; axis < 2; axis++) begin : g_early_axis
-    always_ff @(posedge clk) begin
-      entry[axis + 1] <= takes[axis] ? near_round[axis] : entry[axis];
-      entry_bits[axis + 1] <= takes[axis] ? near_round[axis] : entry_bits[axis];
-      exit_bound[axis + 1] <= less_equal(exit_bound[axis], far_round[axis]) ? exit_bound[axis] : far_round[axis];
-      t_min_kept[axis + 1] <= t_min_kept[axis] & ~takes[axis];
-      open[axis + 1] <= fits[axis];
-    end
+    valid_pipe <= {valid_pipe[0], valid_queue[0]};
   end
 
   always_ff @(posedge clk) begin
@@ -349,11 +308,24 @@ module slab_test #(
     end
   end
 
+  // t_min is the entry only when it is strictly greater
+  logic [RP_BITS - 1:0] t_min_up;
+
+  assign t_min_up = reduce(t_min, 1'b1);
+
   always_ff @(posedge clk) begin
-    result_hit <= fits[2];
-    result_t_entry[31 -: RP_BITS] <= takes[2] ? near_round[2] : entry_bits[2];
-    result_t_entry[31 - RP_BITS:0] <= t_min_kept[2] & ~takes[2] ? t_min_low : '0;
+    result_hit <= valid_pipe[1] & ordered & less_equal(entry, exit)
+                & less_equal(entry, t_max) & less_equal(t_min_up, exit);
+    result_t_entry <= less_equal(t_min_up, entry) ? {entry, (32 - RP_BITS)'(0)} : t_min;
   end
+
+  // product order, sign first
+  function automatic logic greater(input logic [KEY_BITS:0] a, input logic [KEY_BITS:0] b);
+    if (a[KEY_BITS] != b[KEY_BITS]) begin
+      return b[KEY_BITS];
+    end
+    return a[KEY_BITS] ? a[KEY_BITS - 1:0] < b[KEY_BITS - 1:0] : a[KEY_BITS - 1:0] > b[KEY_BITS - 1:0];
+  endfunction
 
   // Product key to the reduced format. Results below 2^-126 go to zero or to
   // the smallest normal, by the rounding direction.
@@ -371,24 +343,23 @@ module slab_test #(
     return {negative_key, key[KEY_BITS - 4 -: 8], key[RP_FRACTION_BITS:1]} + {{(RP_BITS - 1){1'b0}}, away & key[0]};
   endfunction
 
-  // RD(key) >= value for an RP value, -0 equal to +0. The value is compared
-  // as a key: nonzero, a normal exponent and no sticky bit.
-  function automatic logic key_at_least(input logic [KEY_BITS:0] key, input logic [RP_BITS - 1:0] value);
-    logic              nonzero;
-    logic [KEY_BITS:0] bound;
-    nonzero = value[RP_BITS - 2:0] != '0;
-    bound = nonzero ? {value[RP_BITS - 1], 3'b110, value[RP_BITS - 2:0], 1'b0} : '0;
-    if (key[KEY_BITS] != bound[KEY_BITS]) begin
-      return bound[KEY_BITS];
-    end
-    return key[KEY_BITS] ? key[KEY_BITS - 1:0] <= bound[KEY_BITS - 1:0] : key[KEY_BITS - 1:0] >= bound[KEY_BITS - 1:0];
-  endfunction
-
   // FP32 to the reduced format
   function automatic logic [RP_BITS - 1:0] reduce(input logic [31:0] value, input logic up);
     logic increment;
     increment = (up ^ value[31]) & (|value[31 - RP_BITS:0]);
     return value[31 -: RP_BITS] + {{(RP_BITS - 1){1'b0}}, increment};
+  endfunction
+
+  // interval order, -0 equal to +0
+  function automatic logic ordered_interval(input logic [31:0] low, input logic [31:0] high);
+    logic low_negative;
+    logic high_negative;
+    low_negative = low[31] & (low[30:0] != 31'd0);
+    high_negative = high[31] & (high[30:0] != 31'd0);
+    if (low_negative != high_negative) begin
+      return low_negative;
+    end
+    return low_negative ? low[30:0] >= high[30:0] : low[30:0] <= high[30:0];
   endfunction
 
   // reduced order, -0 equal to +0
