@@ -332,8 +332,8 @@ catch them.
   distance lost bits, which it did when the leading and trailing counts add
   up to less than 10 (the window of 18 bits less the 8-bit significand), so
   a count of 12 or more gives an exact distance with and without the edit.
-  The trailing-zero counts were later removed from the slab tester, so the
-  edit no longer exists in the RTL.
+  A later version of the slab tester without the trailing-zero counts placed
+  worse and was withdrawn, so the counts and this survivor are back.
 
 The round-robin edits pass both ``random`` runs and ``+test=starve``, whose
 lists are seldom full. In the workload the cluster reuses the lowest free row,

@@ -44,8 +44,18 @@ the start register through the rounding adders to the trailing-zero count::
     g_lane[0].u_lane.u_slab_test...u_plane.trailing[1]   1058.1 arrival  -21.6
     g_lane[0].u_lane.u_slab_test...u_plane.leading[0]    1050.7 arrival  -14.2
 
-That is 2.2% of the period, within the 5% that this stage allows, and the slab
-tester's stages are being rebalanced at its fixed latency of seven cycles. The
+That is 2.2% of the period, within the 5% that this stage allows.
+
+Run ``place-3c`` (commit 366bfa0) tried a slab tester that folds the three axes
+into one plane unit a cycle and drops the trailing-zero counts. It placed
+worse, on the plane sum's leading-zero count::
+
+    g_lane[0].u_lane.u_slab_test...u_plane.leading[0]    1183.7 arrival  -135.5 slack
+    g_lane[2].u_lane.u_slab_test...u_plane.leading[0]    1156.8 arrival  -109.1
+    g_lane[0].u_lane.u_slab_test...u_plane.leading[1]    1146.0 arrival   -92.4
+
+with a TNS of -7,472 ps, so commit e0eaf84 returned the slab tester to the
+stage split of ``place-3b``. Run ``place-3d`` placed that commit. The
 hold misses are on scan inputs and are left to the hold repair after the clock
 tree. The utilization of 55.1% leaves too little room for the clock tree and
 hold buffers under the 56% target, so the die will grow when the outline is

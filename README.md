@@ -23,19 +23,19 @@ the clock tree and hold repair.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS -24.5 ps, TNS -114 ps after global placement | place-3b, 936f98f |
-| Fabric and test clocks | 500 MHz, 50 MHz | setup met after global placement | place-3b, 936f98f |
-| Hold | 8 ps uncertainty | -8.7 ps on scan inputs, before hold repair | place-3b, 936f98f |
-| Size | about 48,000 cells | 85,422 cells at three lanes, 75% over the plan (breakdown in runs/) | place-3b, 936f98f |
-| Outline | width 1.2 times height, 56% utilization | 226.2 x 188.5 um; 55.1% after global placement | place-3b, 936f98f |
-| Threshold voltages | SLVT at most 25% of cells | 10.1% after synthesis | place-3b, 936f98f |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup WNS -24.5 ps, TNS -114 ps after global placement | place-3d, e0eaf84 |
+| Fabric and test clocks | 500 MHz, 50 MHz | setup met after global placement | place-3d, e0eaf84 |
+| Hold | 8 ps uncertainty | -8.7 ps on scan inputs, before hold repair | place-3d, e0eaf84 |
+| Size | about 48,000 cells | 85,422 cells at three lanes, 78% over the plan (breakdown in runs/) | place-3d, e0eaf84 |
+| Outline | width 1.2 times height, 56% utilization | 226.2 x 188.5 um; 55.1% after global placement | place-3d, e0eaf84 |
+| Threshold voltages | SLVT at most 25% of cells | 10.1% after synthesis | place-3d, e0eaf84 |
 | Routing layers | signals M1 to M7, M8 and M9 for power | set in the flow; not routed yet | |
 | Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | not measured yet | |
-| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 2 lockup latches | place-3b, 936f98f |
+| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 2 lockup latches | place-3d, e0eaf84 |
 | Scan wiring | under 4% of routed wirelength | not routed yet | |
-| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model) | mutants-1, 936f98f |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | mutants-1, 936f98f |
-| Port budgets, modes | four modes, budgets by side | constraints pass the early sign-off run in all four modes | place-3b, 936f98f |
+| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model) | mutants-3, e0eaf84 |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | mutants-3, e0eaf84 |
+| Port budgets, modes | four modes, budgets by side | constraints pass the early sign-off run in all four modes | place-3d, e0eaf84 |
 
 ## Layout of the repository
 
