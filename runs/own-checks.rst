@@ -26,6 +26,13 @@ listed here.
    * - ``scripts/scan_shift_sim.py``
      - the same description with one flop removed; two flops swapped
      - 2,330 state errors, exit 1; two state errors
+   * - ``tests/netlist/x_check.py`` (X check after reset)
+     - the clock tree netlist with the output buffer of ``ray_ready`` cut from
+       its port; the same netlist with the core reset never asserted
+       (``+core_reset_cycles=0``)
+     - "ray_ready is z at 5.697 ns", 2,027 unknown samples, exit 1; "ray_ready
+       is x at 5.697 ns" and the other five core control outputs, 12,144
+       unknown samples, exit 1
    * - layout checks of ``make place`` (constraints read on the placed design,
        untimed endpoints, supplies)
      - the first stitched layout, whose added scan cells had no supply
