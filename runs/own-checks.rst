@@ -17,6 +17,42 @@ listed here.
        blockage between stacked memories removed
      - exit 1 with three failures (orientation, overlap, gap); exit 1 on the
        gap check
+   * - ``scripts/check_floorplan.py``, chain walk through any number of
+       buffers and the CKINVDC inverters
+     - the clock-tree DEF of commit 49e7866 with ``scan_out[5]`` taken off
+       its net
+     - exit 1, "23 chains from scan_in to scan_out"; the unedited DEF gives 24
+   * - ``scripts/check_targets.py``, outline
+     - the clock-tree DEF with a die outline of six corners; the same DEF
+       with the die widened to 235.8 um
+     - exit 1, "polygon of 6 corners"; exit 1, width/height 1.2512 (and 68
+       east ports then nearer the south edge)
+   * - ``scripts/check_targets.py``, utilization
+     - the unedited clock-tree DEF
+     - exit 1, 59.0% against 56%
+   * - ``scripts/check_targets.py``, SLVT share
+     - the clock-tree DEF with every RVT ``INVx1`` and ``AO32x1`` made SLVT
+     - exit 1, 29.9% of 106,074 cells
+   * - ``scripts/check_targets.py``, scan chains
+     - the chain description without chain 23 and with one flop renamed; the
+       clock-tree DEF with ``scan_out[5]`` taken off its net
+     - exit 1, "23 chains", one element not in the layout and chain 23 traced
+       but not described; exit 1, chain 5 not as described
+   * - ``scripts/check_targets.py``, memory orientation and ports
+     - the clock-tree DEF with lane 1's ray bank turned to E; the same DEF
+       with ``scan_in[3]`` moved to the west edge
+     - exit 1, "8 of 9 memories in R0 or MY"; exit 1, "scan_in[3] (west)"
+   * - ``scripts/check_targets.py``, signal layers and scan wirelength
+     - a small routed DEF of two scan flops, an inverter and a buffer
+       (T junction, via stacks, a patch, a mask and a wire extension); copies
+       with one net taken up to M8, with the wire to the second flop's SI
+       ending off the pin, with the net from that flop to the buffer left
+       unrouted, and with an unknown via
+     - the scan share is 38.81%, equal to the sum worked out from the
+       route's coordinates (7,450 of 19,195 database units), so it fails
+       against 4%; exit 1, "1 nets reach M8"; exit 1 twice, "1 pins not
+       joined to their driver"; exit 1, "cannot run" with the line and the
+       via's name
    * - ``scripts/check_scan.py``
      - a chain description with one flop removed (chain 7, position 600); a
        lockup latch bypassed in the layout; a chain rewired to end on a

@@ -25,6 +25,8 @@ def read_lef(paths):
     for path in paths:
         name = None
         in_pin = None
+        pin_name = None
+        layer = None
         with open(path) as lef:
             for line in lef:
                 words = line.split()
@@ -32,21 +34,28 @@ def read_lef(paths):
                     continue
                 if words[0] in ("MACRO", "SITE") and len(words) == 2:
                     name = words[1]
-                    macros[name] = {"size": None, "class": words[0], "pin_boxes": []}
+                    macros[name] = {"size": None, "class": words[0], "pin_boxes": [], "pins": {}}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS":
                     macros[name]["class"] = words[1]
                 elif name and words[0] == "PIN":
-                    in_pin = words[1]
-                elif name and in_pin and words[0] == "USE":
-                    if words[1] != "SIGNAL":
+                    in_pin = pin_name = words[1]
+                    macros[name]["pins"][pin_name] = {"direction": None, "use": "SIGNAL", "shapes": []}
+                elif name and pin_name and words[0] in ("DIRECTION", "USE"):
+                    macros[name]["pins"][pin_name][words[0].lower()] = words[1]
+                    if words[0] == "USE" and words[1] != "SIGNAL":
                         in_pin = None
-                elif name and in_pin and words[0] == "RECT":
-                    macros[name]["pin_boxes"].append(tuple(float(w) for w in words[1:5]))
+                elif name and pin_name and words[0] == "LAYER":
+                    layer = words[1]
+                elif name and pin_name and words[0] == "RECT":
+                    box = tuple(float(w) for w in words[1:5])
+                    macros[name]["pins"][pin_name]["shapes"].append((layer,) + box)
+                    if in_pin:
+                        macros[name]["pin_boxes"].append(box)
                 elif name and words[0] == "END" and len(words) > 1:
-                    if words[1] == in_pin:
-                        in_pin = None
+                    if words[1] == pin_name:
+                        in_pin = pin_name = None
                     elif words[1] == name:
                         name = None
     return macros
@@ -77,6 +86,7 @@ def read_def(path):
                     design["dbu"] = float(words[3])
                 elif words[0] == "DIEAREA":
                     numbers = [float(w) for w in words if re.match(r"^-?\d+$", w)]
+                    design["die_points"] = list(zip(numbers[0::2], numbers[1::2]))
                     design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
                 elif words[0] == "ROW":
                     x, y, count, step = float(words[3]), float(words[4]), int(words[7]), float(words[11])
@@ -111,12 +121,17 @@ def parse_statement(design, section, words):
         design["components"][name] = entry
     elif section == "PINS":
         name = words[1]
-        entry = {"net": words[words.index("NET") + 1] if "NET" in words else None, "layers": [], "placed": None}
+        entry = {"net": words[words.index("NET") + 1] if "NET" in words else None, "layers": [], "placed": None,
+                 "direction": words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None,
+                 "shapes": [], "orient": "N"}
         for index, word in enumerate(words):
             if word == "LAYER":
                 entry["layers"].append(words[index + 1])
+                corners = [float(w) for w in words[index + 2:index + 10] if re.match(r"^-?\d+$", w)]
+                entry["shapes"].append((words[index + 1],) + tuple(corners[:4]))
             elif word in ("PLACED", "FIXED"):
                 entry["placed"] = (float(words[index + 2]), float(words[index + 3]))
+                entry["orient"] = words[index + 5]
         design["pins"][name] = entry
     elif section == "BLOCKAGES":
         if words[1] == "PLACEMENT":
@@ -171,6 +186,62 @@ def expected_side(port):
     return "south", False
 
 
+def physical_only(master):
+    return re.match(r"^(FILLER|DECAP)", master) is not None
+
+
+def core_box(design, macros):
+    """Core rectangle in microns from the rows, or None when the rows or their site are missing."""
+    if not design["rows"]:
+        return None
+    site = macros.get(design["rows"][0][3])
+    if not site or not site["size"]:
+        return None
+    dbu = design["dbu"]
+    row_height = site["size"][1]
+    return (min(r[0] for r in design["rows"]) / dbu, min(r[1] for r in design["rows"]) / dbu,
+            max(r[2] for r in design["rows"]) / dbu, max(r[1] for r in design["rows"]) / dbu + row_height)
+
+
+def utilization(design, macros, core):
+    """Standard cells with buffers, clock tree and taps, without filler and decap, over the core less the memories."""
+    cell_area = block_area = 0.0
+    for component in design["components"].values():
+        view = macros.get(component["master"])
+        if not view:
+            continue
+        area = view["size"][0] * view["size"][1]
+        if view["class"] == "BLOCK":
+            block_area += area
+        elif not physical_only(component["master"]):
+            cell_area += area
+    free_area = (core[2] - core[0]) * (core[3] - core[1]) - block_area
+    return cell_area / free_area, cell_area, free_area
+
+
+def pin_faults(design):
+    """Ports off their side or layer, and ports without a place."""
+    dbu = design["dbu"]
+    die = [v / dbu for v in design["die"]]
+    wrong_side, wrong_layer, unplaced = [], [], []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        if pin["placed"] is None:
+            unplaced.append(name)
+            continue
+        x, y = pin["placed"][0] / dbu, pin["placed"][1] / dbu
+        sides = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
+        side = min(sides, key=sides.get)
+        want, lower_half = expected_side(re.sub(r"\[\d+\]$", "", name))
+        if side != want or (lower_half and y > (die[1] + die[3]) / 2):
+            wrong_side.append(f"{name} ({side})")
+        layer = SIDE_LAYERS.get(want)
+        if (layer and layer not in pin["layers"]) or any(l not in SIGNAL_LAYERS for l in pin["layers"]):
+            wrong_layer.append(f"{name} ({','.join(pin['layers'])})")
+    return wrong_side, wrong_layer, unplaced
+
+
 class Check:
     def __init__(self):
         self.failures = 0
@@ -215,28 +286,15 @@ def main():
 
     # utilization: standard cells with buffers, clock tree and taps, without filler and decap,
     # over the core less the memories
-    if not design["rows"]:
-        check.result(False, "rows", "the layout has no rows")
+    core = core_box(design, macros)
+    if core is None:
+        check.result(False, "rows", "the layout has no rows, or no LEF size for their site")
         return 1
-    site = macros.get(design["rows"][0][3])
-    if not site or not site["size"]:
-        check.result(False, "rows", f"no LEF size for the row site {design['rows'][0][3]}")
-        return 1
-    row_height = site["size"][1]
-    core = (min(r[0] for r in design["rows"]) / dbu, min(r[1] for r in design["rows"]) / dbu,
-            max(r[2] for r in design["rows"]) / dbu, max(r[1] for r in design["rows"]) / dbu + row_height)
+    row_height = macros[design["rows"][0][3]]["size"][1]
     blocks = {n: c for n, c in components.items() if macros.get(c["master"], {}).get("class") == "BLOCK"}
-    cell_area = 0.0
-    for component in components.values():
-        view = macros.get(component["master"])
-        if not view or view["class"] == "BLOCK" or re.match(r"^(FILLER|DECAP)", component["master"]):
-            continue
-        cell_area += view["size"][0] * view["size"][1]
-    block_area = sum(macros[c["master"]]["size"][0] * macros[c["master"]]["size"][1] for c in blocks.values())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    utilization = cell_area / (core_area - block_area)
-    check.result(UTILIZATION_FLOOR * UTILIZATION <= utilization <= UTILIZATION, "utilization",
-                 f"{utilization:.1%} ({cell_area:.0f} um2 of cells over {core_area - block_area:.0f} um2); "
+    used, cell_area, free_area = utilization(design, macros, core)
+    check.result(UTILIZATION_FLOOR * UTILIZATION <= used <= UTILIZATION, "utilization",
+                 f"{used:.1%} ({cell_area:.0f} um2 of cells over {free_area:.0f} um2); "
                  f"the target {UTILIZATION:.0%} must not be passed before clock tree and repair, "
                  f"and less than {UTILIZATION_FLOOR * UTILIZATION:.1%} means the die is oversized")
 
@@ -295,22 +353,7 @@ def main():
     check.result(len(blocks) in (9, 12), "macro count", f"{len(blocks)} memories")
 
     # pins by side; west and east pins on M6 above the memories
-    wrong_side, wrong_layer, unplaced = [], [], []
-    for name, pin in sorted(design["pins"].items()):
-        if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
-            continue
-        if pin["placed"] is None:
-            unplaced.append(name)
-            continue
-        x, y = pin["placed"][0] / dbu, pin["placed"][1] / dbu
-        sides = {"west": abs(x - die[0]), "east": abs(x - die[2]), "south": abs(y - die[1]), "north": abs(y - die[3])}
-        side = min(sides, key=sides.get)
-        want, lower_half = expected_side(re.sub(r"\[\d+\]$", "", name))
-        if side != want or (lower_half and y > (die[1] + die[3]) / 2):
-            wrong_side.append(f"{name} ({side})")
-        layer = SIDE_LAYERS.get(want)
-        if (layer and layer not in pin["layers"]) or any(l not in SIGNAL_LAYERS for l in pin["layers"]):
-            wrong_layer.append(f"{name} ({','.join(pin['layers'])})")
+    wrong_side, wrong_layer, unplaced = pin_faults(design)
     check.result(not unplaced, "pins", f"{len(unplaced)} pins unplaced {unplaced[:5]}")
     check.result(not wrong_side, "pin sides", f"{len(wrong_side)} pins on the wrong side {wrong_side[:5]}")
     check.result(not wrong_layer, "pin layers", f"{len(wrong_layer)} pins on the wrong layer {wrong_layer[:5]}")
@@ -354,7 +397,7 @@ def trace_chains(design, macros):
     def next_stop(start):
         # breadth first through buffers, inverters and latches to the next SI pin or scan output
         frontier, seen = [start], {start}
-        for _ in range(6):
+        while frontier:
             reached = []
             for net in frontier:
                 connections = design["nets"].get(net, [])
@@ -365,7 +408,7 @@ def trace_chains(design, macros):
                         return "flop", instance
                 for instance, pin in connections:
                     master = masters.get(instance, "")
-                    out = ("Y" if master.startswith(("BUF", "INV", "HB")) and pin == "A"
+                    out = ("Y" if master.startswith(("BUF", "INV", "CKINV", "HB")) and pin == "A"
                            else "Q" if master.startswith("DLL") and pin == "D" else None)
                     following = pin_net.get((instance, out)) if out else None
                     if following and following not in seen:
