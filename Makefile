@@ -6,9 +6,8 @@ MAKEFLAGS += --no-builtin-rules
 BUILD := build
 LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# standard-cell area that sizes the die at 56%: 14,900 um2 after global placement at three lanes,
-# plus about 4% for the clock tree and hold buffers
-CELL_AREA_ESTIMATE ?= 15500
+# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block
+CELL_AREA_ESTIMATE ?= 16100
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
@@ -22,14 +21,17 @@ MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints
 SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS := flow/config.mk flow/cts_memories.tcl flow/cts.tcl flow/scan_reorder.tcl
+ROUTE_INPUTS := flow/config.mk flow/route_checks.tcl
+FINAL_INPUTS := flow/config.mk flow/final.tcl
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
-.PHONY: synth floorplan place detail-place picture equiv early FORCE
-.PHONY: signoff test cases model-test unit-test slab-test bench mutants
+.PHONY: synth floorplan place detail-place cts global-route route final picture equiv early FORCE
+.PHONY: signoff scan-check test cases model-test unit-test slab-test bench mutants
 
 synth: $(SYNTH_NETLIST)
 
@@ -39,6 +41,14 @@ place: $(LAYOUT)/3_3_place_gp_checks.txt $(LAYOUT)/3_3_place_gp_floorplan.txt $(
 
 detail-place: $(LAYOUT)/3_5_place_dp_floorplan.txt
 
+cts: $(RESULTS)/4_cts.odb
+
+global-route: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds
+
 picture: doc/layout.png
 
 equiv: $(BUILD)/equiv/result.txt
@@ -47,6 +57,8 @@ early: $(LAYOUT)/3_3_place_gp.def
 	signoff run signoff/rtu.toml --early $<
 
 include tools/tools.mk
+include tools/sims.mk
+include scripts/targets.mk
 
 # stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
 # the content of its inputs changes and a later stage starts from the saved earlier one
@@ -67,6 +79,18 @@ $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 
 $(STAMPS)/detail-place: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_stamp,$(STAMPS)/place,$(TOOL_VERSIONS))
+
+$(STAMPS)/cts: $(RESULTS)/3_5_place_dp.odb FORCE
+	$(call write_stamp,$(STAMPS)/detail-place $(CTS_INPUTS),$(TOOL_VERSIONS))
+
+$(STAMPS)/global-route: $(RESULTS)/4_cts.odb FORCE
+	$(call write_stamp,$(STAMPS)/cts $(ROUTE_INPUTS),$(TOOL_VERSIONS))
+
+$(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
+	$(call write_stamp,$(STAMPS)/global-route,$(TOOL_VERSIONS))
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call write_stamp,$(STAMPS)/route $(FINAL_INPUTS),$(TOOL_VERSIONS))
 
 # floorplan and scan targets of a placed layout
 $(LAYOUT)/%_floorplan.txt: $(LAYOUT)/%.def scripts/check_floorplan.py flow/config.mk
@@ -120,7 +144,28 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the whole sign-off run; the flow ends at placement for now, so the run fails on the missing
-# routed layout and GDS, and signoff/pending lists what stays open
-signoff: place
-	signoff run signoff/rtu.toml
+# chain description after the clock tree's reordering
+$(RESULTS)/scan_chains_cts.txt: $(RESULTS)/4_cts.odb ;
+
+# scan chains of the final layout against that description
+scan-check: $(LAYOUT)/6_final_scan.txt
+
+$(LAYOUT)/6_final_scan.txt: $(LAYOUT)/6_final.def $(RESULTS)/scan_chains_cts.txt scripts/check_scan.py
+	python3 scripts/check_scan.py --chains $(RESULTS)/scan_chains_cts.txt --def $< \
+	  $(foreach lef,$(LEF_FILES),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	mv $@.new $@
+	tail -3 $@
+
+# the whole sign-off run on the final layout, then the project's own checks of what it does not
+# cover; every step runs, and each own check that misses stands in signoff/pending under its key
+OWN_CHECKS := targets scan-check scan-shift x-check
+
+signoff: final
+	@status=0; \
+	signoff run signoff/rtu.toml || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
+	  else echo "=== $$check FAILED"; status=1; fi; \
+	done; \
+	exit $$status

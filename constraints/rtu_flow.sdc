@@ -9,6 +9,8 @@ set north_budget 610.0
 set east_budget 500.0
 source constraints/rtu_ports.sdc
 
-# test_mode is left free so that synthesis and layout time and buffer the reset bypass too; the sign-off modes hold it
-set_input_delay {*}$core_io -max [expr {0.5 * $core_period}] [get_ports test_mode]
-set_input_delay {*}$core_io -min 0 [get_ports test_mode]
+# test_mode is left free so that synthesis and layout time and buffer the reset bypass too; the sign-off modes hold it.
+# It counts from the ideal clock edge, because it is static in every mode and a delay from the tree's mean
+# arrival would put the tree's latency into the crossing bounds that it meets on its way to the fabric side.
+set_input_delay -clock core_clk -max [expr {0.5 * $core_period}] [get_ports test_mode]
+set_input_delay -clock core_clk -min 0 [get_ports test_mode]

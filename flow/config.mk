@@ -19,8 +19,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# the platform sets this list after us, so it is overridden; Q-output flip-flops have no scan twin
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# the platform sets this list after us, so it is overridden; Q-output flip-flops have no scan twin.
+# The platform bars every fractional-drive cell; the hold buffers HB1xp67 to HB4xp67 are let through,
+# which cut the hold buffers after the clock tree by a fifth.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* F*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # routing layers
 export MIN_ROUTING_LAYER = M1
@@ -46,3 +49,23 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+
+# clock tree; the memories are kept off the tree and hung on it afterwards
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_memories.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
+export RTU_FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_flow.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 30 \
+	-buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
+
+# the tree's own hook repairs timing once the port budgets follow the tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# global route, with repair on its parasitics
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
+
+# final report; M8 and M9 carry no resistance in the platform, so they get the extraction rules' values
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -82,6 +82,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# scan chains by clock leaf, before hold repair
+if {[info exists ::env(SCAN_REORDER_TCL)] && $::env(SCAN_REORDER_TCL) ne ""} {
+  source $::env(SCAN_REORDER_TCL)
+}
+
 # memory clock against the registers, before repair
 set memories [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 set memory_inputs [get_pins -of_objects $memories -filter "direction == input && name != clk"]

@@ -27,9 +27,12 @@ set track_step 2.16
 set memory_width [expr {ceil([ord::dbu_to_microns [$master getWidth]] / $site_width) * $site_width}]
 set memory_height [ord::dbu_to_microns [$master getHeight]]
 
-# lanes in pairs round a channel, pins facing it: [0]> channel <[1][2]> channel <[3]
+# lanes in pairs round a channel, pins facing it: [0]> channel <[1][2]> channel <[3]; memories that
+# stand back to back keep a gap, because their obstructions reach their edges and abutted they break
+# metal spacing on M1 to M4
 set pairs [expr {($lanes + 1) / 2}]
-set channel [expr {($core_x1 - $core_x0 - $lanes * $memory_width) / $pairs}]
+set back_gap 0.54
+set channel [expr {($core_x1 - $core_x0 - $lanes * $memory_width - ($pairs - 1) * $back_gap) / $pairs}]
 
 # columns of node, stack and ray memories from north to south; 2.16 um is a whole number of rows and of
 # M4 tracks, so every memory pin lands on a track
@@ -41,7 +44,7 @@ set pin_halo $::env(MACRO_ROWS_HALO_X)
 foreach lane [lsort -integer [dict keys $columns]] {
   set pair [expr {$lane / 2}]
   set side [expr {$lane % 2}]
-  set x [expr {$core_x0 + $lane * $memory_width + ($pair + $side) * $channel}]
+  set x [expr {$core_x0 + $lane * $memory_width + ($pair + $side) * $channel + $pair * $back_gap}]
   set x [expr {round($x / $site_width) * $site_width}]
   set orientation [expr {$side ? "R0" : "MY"}]
   foreach role {ray stack node} level {0 1 2} {

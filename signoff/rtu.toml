@@ -2,10 +2,14 @@ include = "signoff/rtu.limits.toml"
 name = "rtu"
 design = "design.json"
 
+# the build folder, which another run of the flow can be given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/rtu.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+synth = "$build/synth/rtu.v"
+def = "$build/layout/6_final.def"
+gds = "$build/layout/6_final.gds"
 
 [[mode]]
 name = "func"

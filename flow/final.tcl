@@ -1,0 +1,4 @@
+# the platform gives the straps on M8 and M9 no resistance, which stops the grid's drop analysis,
+# so they take the extraction rules' sheet values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
