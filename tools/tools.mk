@@ -34,10 +34,33 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place
 $(RESULTS)/3_5_place_dp.odb: $(STAMPS)/detail-place
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp
 
-# DEF and netlists for the open tools and the checks
-$(BUILD)/layout/%.def: $(RESULTS)/%.odb
+# clock tree, with timing repair in the tree's hook once port budgets follow the tree
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+# global route and repair on its parasitics
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global-route
+	$(ORFS) do-5_1_grt
+
+# detailed route and filler cells
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# metal fill, final report and netlist, GDS
+$(RESULTS)/6_final.odb: $(STAMPS)/final
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+
+$(BUILD)/layout/6_final.gds: $(RESULTS)/6_final.gds
 	mkdir -p $(BUILD)/layout
-	ODB=$< DEF=$@ NETLIST=$(@:.def=.v) EQUIV_NETLIST=$(@:.def=_equiv.v) $(LAYPNR) -exit tools/export.tcl > $(@:.def=_export.log) 2>&1
+	cp $< $@
+
+# DEF and netlists for the open tools and the checks
+$(BUILD)/layout/%.def $(BUILD)/layout/%.v: $(RESULTS)/%.odb
+	mkdir -p $(BUILD)/layout
+	ODB=$< DEF=$(BUILD)/layout/$*.def NETLIST=$(BUILD)/layout/$*.v EQUIV_NETLIST=$(BUILD)/layout/$*_equiv.v \
+	  $(LAYPNR) -exit tools/export.tcl > $(BUILD)/layout/$*_export.log 2>&1
 
 # the placed design against every set of constraints, and its supplies
 $(BUILD)/layout/%_checks.txt: $(RESULTS)/%.odb $(SDC_FILES)
