@@ -1,4 +1,7 @@
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# the hand-off views set skip_port_drivers, since a timing model would count the driver into every arc
+if {![info exists ::skip_port_drivers] || !$::skip_port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 set_load 8.0 [get_ports node_* -filter "direction == output"]
 

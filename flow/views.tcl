@@ -1,0 +1,113 @@
+set corner $::env(VIEWS_CORNER)
+set_thread_count 4
+
+proc text_of {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# libraries of the corner; the memories have a typical view only
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+set process [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {L R SL} {
+  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date
+  }
+}
+read_liberty $lib_dir/fakeram7_64x256.lib
+read_db $::env(ODB)
+
+# the kit has one RC set, so the slow session extracts and every session times with that SPEF
+if {$corner eq "slow"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef rtu.spef
+}
+read_spef rtu.spef
+
+# functional constraints, with the port budgets at the built tree's mean arrival and without the
+# port drivers, because the model would count the clock port's driver into every arc
+set ::clock_tree_built 1
+set ::skip_port_drivers 1
+read_sdc constraints/rtu_func.sdc
+set_propagated_clock [all_clocks]
+
+# timing model and abstract
+write_timing_model -library_name rtu_$corner -cell_name rtu rtu_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers rtu.lef
+}
+
+# parasitics: a driver may lack them only where its net has no load
+report_parasitic_annotation -report_unannotated > logs/annotation_$corner.txt
+foreach line [split [text_of logs/annotation_$corner.txt] \n] {
+  if {[regexp {^Found (\d+) partially unannotated} $line -> count] && $count > 0} {
+    error "$count drivers are partly annotated by rtu.spef"
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set net [get_nets -of_objects [get_pins $name]]
+  if {$net eq "NULL"} continue
+  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    error "rtu.spef has no parasitics for [get_full_name $net], which $name drives"
+  }
+}
+
+# abstract: every pin of the block, on the block's layers, and M1 to M7 blocked
+read_lef rtu.lef
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster rtu]
+if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
+  error "rtu.lef has [llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set mterm [$master findMTerm [$bterm getName]]
+  set placed [lsort -unique [lmap bpin [$bterm getBPins] { [[lindex [$bpin getBoxes] 0] getTechLayer] getName }]]
+  set written [lsort -unique [lmap mpin [$mterm getMPins] { [[lindex [$mpin getGeometry] 0] getTechLayer] getName }]]
+  if {$placed ne $written} {
+    error "rtu.lef puts [$bterm getName] on $written, the layout on $placed"
+  }
+}
+set blocked [lmap box [$master getObstructions] { [$box getTechLayer] getName }]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $blocked} { error "rtu.lef leaves $layer open" }
+}
+
+# timing model: every port, a clock arc to every output, and a check at every input the mode times
+read_liberty rtu_$corner.lib
+set model rtu_$corner/rtu
+set ports [get_ports * -filter "direction == input || direction == output"]
+if {[llength [get_lib_pins $model/*]] != [llength $ports]} {
+  error "rtu_$corner.lib has [llength [get_lib_pins $model/*]] pins for [llength $ports] ports"
+}
+report_lib_cell $model > logs/model_$corner.txt
+set arcs [text_of logs/model_$corner.txt]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
+}
+foreach port $ports {
+  set name [get_full_name $port]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  if {[get_property $port direction] eq "output"} {
+    if {![regexp -line "^ \\S+ -> $pattern\\n  Reg Clk to Q" $arcs]} { error "rtu_$corner.lib has no clock arc to $name" }
+  } elseif {![regexp -line "^ \\S+ -> $pattern\\n  setup" $arcs]} {
+    # clocks, the test pins that the mode holds and unread inputs have no check
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
+    if {$name ni [concat $clock_ports {scan_en test_mode}] && [llength $loads] > 0} {
+      error "rtu_$corner.lib has no setup check at $name"
+    }
+  }
+}
+
+# figures of one west output and one west input, at zero input slew and the least load
+make_instance view_check $model
+report_dcalc -from view_check/core_clk -to view_check/result_valid -digits 1 > logs/figures_$corner.txt
+report_dcalc -from view_check/core_clk -to view_check/ray_valid -digits 1 >> logs/figures_$corner.txt
+report_dcalc -from view_check/core_clk -to view_check/ray_valid -min -digits 1 >> logs/figures_$corner.txt
+set delays [regexp -all -inline {Delay = (-?[0-9.]+)} [text_of logs/figures_$corner.txt]]
+if {![llength $delays]} { error "rtu_$corner.lib gives no delay from core_clk to result_valid" }
+foreach {text delay} $delays {
+  if {$delay <= 0} { error "rtu_$corner.lib gives a clock-to-output delay of $delay to result_valid" }
+}
