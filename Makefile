@@ -23,6 +23,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.
 PLACE_INPUTS := flow/config.mk flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
 CTS_INPUTS := flow/config.mk flow/cts_memories.tcl flow/cts.tcl flow/scan_reorder.tcl
 ROUTE_INPUTS := flow/config.mk flow/route_checks.tcl
+DETAIL_ROUTE_INPUTS := flow/config.mk tools/route_finish.tcl
 FINAL_INPUTS := flow/config.mk flow/final.tcl
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -59,6 +60,7 @@ early: $(LAYOUT)/3_3_place_gp.def
 include tools/tools.mk
 include tools/sims.mk
 include scripts/targets.mk
+include tools/views.mk
 
 # stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
 # the content of its inputs changes and a later stage starts from the saved earlier one
@@ -87,7 +89,7 @@ $(STAMPS)/global-route: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,$(STAMPS)/cts $(ROUTE_INPUTS),$(TOOL_VERSIONS))
 
 $(STAMPS)/route: $(RESULTS)/5_1_grt.odb FORCE
-	$(call write_stamp,$(STAMPS)/global-route,$(TOOL_VERSIONS))
+	$(call write_stamp,$(STAMPS)/global-route $(DETAIL_ROUTE_INPUTS),$(TOOL_VERSIONS))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call write_stamp,$(STAMPS)/route $(FINAL_INPUTS),$(TOOL_VERSIONS))

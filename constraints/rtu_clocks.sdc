@@ -28,6 +28,13 @@ if {!$core_fabric_synchronous} {
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks fabric_clk]
   # the clocks are unrelated, so no hold relation exists between them
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+} else {
+  set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "name == D"]
+  set fabric_data_pins [get_pins -of_objects [all_registers -clock fabric_clk -edge_triggered] -filter "name == D"]
+  # in shift every scan flip-flop takes its scan input, so a functional path from the fabric ends at a data input that captures nothing; scan paths and lockup latches between the domains keep their checks
+  set_false_path -hold -from [get_clocks fabric_clk] -to $core_data_pins
+  # in shift every scan flip-flop takes its scan input, so a functional path from the core ends at a data input that captures nothing; scan paths and lockup latches between the domains keep their checks
+  set_false_path -hold -from [get_clocks core_clk] -to $fabric_data_pins
 }
 
 # core and tck crossings

@@ -67,5 +67,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 0
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
 
+# detailed route, then its leftover markers and the timing on extracted parasitics
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_finish.tcl
+
 # final report; M8 and M9 carry no resistance in the platform, so they get the extraction rules' values
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
