@@ -40,6 +40,7 @@ module ahb_master (
   int          data_waits = 0;
   logic        error_first = 1'b0;
   int          reset_edges = 0;
+  logic        reset_seen = 1'b0;
 
   initial begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -70,18 +71,22 @@ module ahb_master (
 
   // address and data phases, pipelined
   always @(posedge clk) begin
-    // hreadyout is registered, so it is checked from the second edge in reset
+    // the outputs are registered, so they are judged from the second edge in reset; before the first
+    // reset has acted they hold whatever the registers powered up with
+    if (rst_n || reset_edges > 0) begin
+      reset_seen = 1'b1;
+    end
     if (!rst_n && reset_edges > 0 && hready !== 1'b1) begin
       fail("hreadyout low while fabric_rst_n is low");
     end
     reset_edges = rst_n ? 0 : reset_edges + 1;
-    if (error_first && !(hready && hresp)) begin
+    if (reset_seen && error_first && !(hready && hresp)) begin
       fail("ERROR response not two cycles long");
     end
-    if (hready && hresp && !error_first) begin
+    if (reset_seen && hready && hresp && !error_first) begin
       fail("ERROR response without its first cycle");
     end
-    error_first = !hready && hresp;
+    error_first = reset_seen && !hready && hresp;
 
     if (hready) begin
       if (data_active) begin
