@@ -7,7 +7,7 @@ BUILD := build
 LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 # standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block
-CELL_AREA_ESTIMATE ?= 16100
+CELL_AREA_ESTIMATE ?= 16200
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth

@@ -347,6 +347,9 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 set pin_order [lmap entry [lsort -real -index 1 $pin_order] { lindex $entry 0 }]
 
+# domains by flop count
+set domain_order [lmap entry [lsort -integer -index 1 [lmap domain [dict keys $domains] { list $domain [dict get $domains $domain] }]] { lindex $entry 0 }]
+
 # order within each strip
 set lockup_count 0
 for { set strip 0 } { $strip < $chain_count } { incr strip } {
@@ -364,8 +367,10 @@ for { set strip 0 } { $strip < $chain_count } { incr strip } {
   set out_far [expr { [lindex $pin_at(scan_out\[$chain\]) 1] > $depth / 2.0 }]
   set in_high [expr { [lindex $pin_at(scan_in\[$chain\]) 0] > [lindex $pin_at(scan_out\[$chain\]) 0] }]
 
+  # domains with fewer flops come first, so that every chain ends in the core domain and the scan
+  # outputs, which are timed against core_clk, leave from its tree
   set groups {}
-  foreach domain [lsort [dict keys $domains]] {
+  foreach domain $domain_order {
     set group [lmap flop $members { expr { $domain_of($flop) eq $domain ? $flop : [continue] } }]
     if { [llength $group] == 0 } {
       continue
