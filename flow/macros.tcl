@@ -65,6 +65,14 @@ foreach lane [lsort -integer [dict keys $columns]] {
   }
   create_blockage -region [list $halo_x0 $y0 [expr {$halo_x0 + $pin_halo}] $y1]
 
+  # Where the channel opens onto the south strip, the ray bank's pin wiring meets the ray write
+  # bus and the strip's own logic; global routing put its tightest spots at these corners in
+  # every run, so cells there are kept at half density.
+  set mouth_x0 [expr {$side ? $halo_x0 - 12.0 : $halo_x0 - 8.0}]
+  set mouth_x1 [expr {$side ? $halo_x0 + $pin_halo + 8.0 : $halo_x0 + $pin_halo + 12.0}]
+  create_blockage -region [list [expr {max($mouth_x0, $core_x0)}] $core_y0 [expr {min($mouth_x1, $core_x1)}] [expr {$y0 + 4.0}]] \
+    -max_density 50
+
   # gaps between stacked memories take no cells
   foreach lower {ray stack} upper {stack node} {
     set box_lower [[dict get $columns $lane $lower] getBBox]
