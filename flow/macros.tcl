@@ -67,11 +67,12 @@ foreach lane [lsort -integer [dict keys $columns]] {
 
   # Where the channel opens onto the south strip, the ray bank's pin wiring meets the ray write
   # bus and the strip's own logic; global routing put its tightest spots at these corners in
-  # every run, so cells there are kept at half density.
+  # every run, so global placement leaves them to the wires. The blockage is soft, because the
+  # rows there keep their tap cells and repair may still place buffers.
   set mouth_x0 [expr {$side ? $halo_x0 - 12.0 : $halo_x0 - 8.0}]
   set mouth_x1 [expr {$side ? $halo_x0 + $pin_halo + 8.0 : $halo_x0 + $pin_halo + 12.0}]
   create_blockage -region [list [expr {max($mouth_x0, $core_x0)}] $core_y0 [expr {min($mouth_x1, $core_x1)}] [expr {$y0 + 4.0}]] \
-    -max_density 50
+    -soft
 
   # gaps between stacked memories take no cells
   foreach lower {ray stack} upper {stack node} {
