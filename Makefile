@@ -32,7 +32,7 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fa
 CHAINS ?= $(if $(wildcard flow/scan_stitch.tcl),expected,absent)
 
 .PHONY: synth floorplan place detail-place cts global-route route final picture equiv early FORCE
-.PHONY: signoff scan-check test cases model-test unit-test slab-test bench mutants
+.PHONY: signoff scan-check bumps test cases model-test unit-test slab-test bench mutants
 
 synth: $(SYNTH_NETLIST)
 
@@ -107,8 +107,8 @@ $(LAYOUT)/%_scan.txt: $(LAYOUT)/%.def $(RESULTS)/scan_chains.txt scripts/check_s
 	  $(foreach lef,$(LEF_FILES),--lef $(lef)) > $@.new || { cat $@.new; rm $@.new; exit 1; }
 	mv $@.new $@
 
-# picture of the placed layout, drawn by OpenROAD from the DEF and cut to 16 colours
-doc/layout.png: $(LAYOUT)/3_5_place_dp.def flow/picture.tcl
+# picture of the routed layout, drawn by OpenROAD from the DEF and cut to 16 colours
+doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
 	DEF=$< PNG=$(LAYOUT)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	magick $(LAYOUT)/layout.png -colors 16 -strip PNG8:$@
@@ -158,13 +158,21 @@ $(LAYOUT)/6_final_scan.txt: $(LAYOUT)/6_final.def $(RESULTS)/scan_chains_cts.txt
 	mv $@.new $@
 	tail -3 $@
 
+# the bump plan's feed points that sign-off reads must match the final die
+$(LAYOUT)/bumps.toml: $(LAYOUT)/6_final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --output $@
+
+bumps: $(LAYOUT)/bumps.toml
+	cmp $< signoff/bumps.toml || { echo "signoff/bumps.toml was made for another die: copy $< there"; exit 1; }
+
 # the whole sign-off run on the final layout, then the project's own checks of what it does not
 # cover; every step runs, and each own check that misses stands in signoff/pending under its key
 OWN_CHECKS := targets scan-check scan-shift x-check
 
 signoff: final
 	@status=0; \
-	signoff run signoff/rtu.toml || status=1; \
+	$(MAKE) --no-print-directory bumps || status=1; \
+	signoff run signoff/rtu.toml -D build=$(BUILD) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \

@@ -6,11 +6,10 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# cells, memories, blockages and pins; no wires, so the picture stays small
+# signal wiring, cells, memories and pins; supplies and filler cells are left out so that the picture stays readable
 save_image -width 640 \
-  -display_option {Nets/* false} \
-  -display_option {Shape\ Types/Routing/* false} \
-  -display_option {Instances/* true} \
-  -display_option {Instances/StdCells/* true} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
   -display_option {Misc/Detailed\ view true} \
   $::env(PNG)

@@ -1,4 +1,4 @@
-include = "signoff/rtu.limits.toml"
+include = ["signoff/rtu.limits.toml", "signoff/bumps.toml"]
 name = "rtu"
 design = "design.json"
 
@@ -111,3 +111,8 @@ reason = "the TAP takes trst_n as its asynchronous reset, which must work with t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "htrans[0]"]
+reason = "the slave serves every transfer as a single word, so AHB-Lite's burst, protection and sequential information change nothing"
