@@ -440,6 +440,18 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     set net [[$buffer getFirstOutput] getNet]
   }
 
+  # an unread port has no buffer yet, and every port that switches gets one
+  if { $net == [$in_port getNet] } {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+    lassign [[lindex [lindex $chain_groups($chain) 0] 0] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$buffer findITerm Y] connect $net
+    set_dont_touch [get_cells scan_in_buffer_$chain]
+  }
+
   set position 0
   set flop_total 0
   set previous ""

@@ -61,12 +61,6 @@ driver = "BUFx2_ASAP7_75t_L"
 # crossings
 
 [[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["scan_out"]
-reason = "two chains end on fabric registers; scan_out is read only in shift mode, where fabric_clk runs in phase with core_clk, and nothing reads it in the other modes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.request", "u_ahb_regs.acknowledge", "u_ahb_regs.cfg_valid", "u_ahb_regs.core_up", "u_tap.bist_start", "u_bist.done"]
 reason = "handshake and status bits between the core, fabric and TAP domains, each through a two-flop synchronizer"
