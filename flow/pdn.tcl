@@ -11,16 +11,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7, M8 and M9 pairs on a 12.5 um pitch with one net under each half of a bump pad: the bumps stand on a
-# 50 um checkerboard from (25, 25), so VDD is centred 3.125 um before each bump line and VSS 3.125 um after it.
-# M8 and M9 are 3.2 um wide, because with 1.6 um the drop on VSS at the die corner farthest from its bumps
-# was 2.45% against the 2.4% limit (run r4)
+# The bumps stand on a 50 um checkerboard from (25, 25). M7 pairs on a 12.5 um pitch carry the via stacks,
+# VDD centred 3.125 um before each bump line and VSS 3.125 um after it. M8 and M9 pairs stand on a 6.25 um
+# pitch, VDD 1.5625 um before each bump line, so that two straps of each net lie under every bump pad; with
+# one strap of each net a pad on a 12.5 um pitch, VSS dropped 2.45% at the die corner farthest from its bumps
+# against the 2.4% limit (run r4), and 2 um is the widest strap that the layers allow.
 set core [[ord::get_db_block] getCoreArea]
-set offset_x [expr {9.375 - [ord::dbu_to_microns [$core xMin]]}]
-set offset_y [expr {9.375 - [ord::dbu_to_microns [$core yMin]]}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset $offset_x -starts_with POWER
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 3.05 -pitch 12.5 -offset $offset_y -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 3.2 -spacing 3.05 -pitch 12.5 -offset $offset_x -starts_with POWER
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset [expr {9.375 - $core_x0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset [expr {4.6875 - $core_y0}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.525 -pitch 6.25 -offset [expr {4.6875 - $core_x0}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
