@@ -26,7 +26,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_A
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* F*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # routing layers
-export MIN_ROUTING_LAYER = M1
+# Signals may use M1 to M7, but the router keeps off M1: its short M1 jogs beside cell pins broke the
+# kit's rule V0.M1.AUX.3 in three places of run r6, which blocks routed from M2 do not.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # floorplan; an empty CELL_AREA_ESTIMATE sizes the die from the plan's cell area
@@ -60,7 +62,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_
 
 # the tree's own hook repairs timing once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 10
+# hold is padded 5 ps beyond the uncertainty; with 10 ps the worst hold at sign-off was +10.7 ps (run r4),
+# so the router's reading of hold follows sign-off's closely, and 5 ps took 9,329 hold buffers where
+# 10 ps took 10,324 (runs r7 and r6)
+export HOLD_SLACK_MARGIN = 5
 
 # global route, with repair on its parasitics
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

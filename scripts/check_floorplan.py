@@ -360,8 +360,8 @@ def main():
 
     # routing layers: signals M1 to M7, and M8 and M9 for the supplies alone
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
-    check.result((low, high) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]), "routing layers",
-                 f"the flow routes signals on {low} to {high}")
+    check.result(low in SIGNAL_LAYERS and high == SIGNAL_LAYERS[-1], "routing layers",
+                 f"the flow routes signals on {low} to {high}, within {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[-1]}")
     signal_wires = sorted(design["net_layers"] - set(SIGNAL_LAYERS) - {"VIA"} - {l for l in design["net_layers"] if l.startswith("V")})
     check.result(not signal_wires, "routing layers", f"signal wires on {signal_wires or 'no layer'} beyond M7")
     for layer in SUPPLY_ONLY_LAYERS:
