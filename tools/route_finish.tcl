@@ -12,26 +12,38 @@ repair_routed_timing -rounds 3 -hold_margin 5 -extract_args [list -ext_model_fil
 set markers [finish_route]
 puts "route finish: $markers markers left after timing repair"
 
-# nets that the markers still name are taken up and routed again first, the wires around them free to move
-set report $::env(REPORTS_DIR)/5_route_left.rpt
-drt::check_drc -output_file $report
-set nets {}
-set file [open $report]
-while { [gets $file line] >= 0 } {
-  if { [regexp {srcs:(.*)$} $line -> sources] } {
-    foreach source $sources {
-      if { [string match net:* $source] } {
-        lappend nets [string range $source 4 end]
+# Nets that the markers still name are taken up and routed again first, with the wires around them free to
+# move. The try is kept only if it leaves fewer markers and no new fault of wiring, because a knot that the
+# router could not open before can end as an open net, which is worse than the marker.
+proc marker_nets {report} {
+  drt::check_drc -output_file $report
+  set nets {}
+  set count 0
+  set file [open $report]
+  while { [gets $file line] >= 0 } {
+    if { [string match "violation type:*" $line] } {
+      incr count
+    }
+    if { [regexp {srcs:(.*)$} $line -> sources] } {
+      foreach source $sources {
+        if { [string match net:* $source] } {
+          lappend nets [string range $source 4 end]
+        }
       }
     }
   }
+  close $file
+  return [list $count [lsort -unique $nets]]
 }
-close $file
-set nets [lsort -unique $nets]
-puts "route finish: [llength $nets] nets named by the markers left: $nets"
+
+set report $::env(REPORTS_DIR)/5_route_left.rpt
+lassign [marker_nets $report] markers nets
+puts "route finish: $markers markers naming [llength $nets] nets: $nets"
 if { [llength $nets] > 0 } {
   source $::env(FASTROUTE_TCL)
   set block [ord::get_db_block]
+  set faults_before [check_wiring]
+  begin_trial
   global_route -start_incremental
   foreach name $nets {
     set net [$block findNet $name]
@@ -41,9 +53,13 @@ if { [llength $nets] > 0 } {
   }
   global_route -end_incremental
   detailed_route -first_nets $nets -output_drc $::env(REPORTS_DIR)/5_route_mend.rpt -verbose 1
-  drt::check_drc -output_file $report
+  set faults [check_wiring]
+  lassign [marker_nets $report] markers_after nets_after
+  if { $faults > $faults_before || $markers_after >= $markers } {
+    end_trial -undo
+    puts "route finish: rerouting left $markers_after markers and $faults wiring faults, so it was taken back"
+  } else {
+    end_trial -keep
+    puts "route finish: rerouting left $markers_after markers"
+  }
 }
-report_tns -digits 1
-report_tns -min -digits 1
-report_worst_slack -digits 1
-report_worst_slack -min -digits 1
