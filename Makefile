@@ -6,9 +6,9 @@ MAKEFLAGS += --no-builtin-rules
 BUILD := build
 LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block, which
-# came out between 16,224 and 16,503 um2 in runs r4, r6 and r7
-CELL_AREA_ESTIMATE ?= 16300
+# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block with signals
+# from M2 (16,518 um2 in run r8); it moved between 16,224 and 16,518 um2 over runs r4 to r8
+CELL_AREA_ESTIMATE ?= 16450
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
