@@ -32,9 +32,10 @@ Resets
 * ``fabric_rst_n`` is asserted asynchronously and released synchronously with
   ``fabric_clk``, as an AHB-Lite HRESETn is. The slave samples it directly to
   hold a transfer that arrives in the first cycles after the release.
-* ``core_rst_n`` may be asserted and released at any time. The L1 and the
-  triangle unit of the cluster must discard what they hold for the unit under
-  the same reset.
+* ``core_rst_n`` may be asserted and released at any time, and is held low
+  for at least eight ``core_clk`` cycles also when it is asserted alone. The
+  L1 and the triangle unit of the cluster must discard what they hold for the
+  unit under the same reset.
 * ``trst_n`` is held low in functional use. It resets the TAP asynchronously,
   also with ``tck`` stopped.
 
@@ -68,7 +69,10 @@ There are 24 chains between ``scan_in[i]`` and ``scan_out[i]``. Shift with
 ``scan_en`` low. The scan flip-flops drive only their inverted output, so a
 chain inverts at some positions: the chain description gives the order, the
 clock domain and the inversion parity of every position, and the lockup
-latches.
+latches. The flow writes it as ``scan_chains_cts.txt`` beside the final
+database, after the chains are reordered by clock leaf. Every chain ends in
+the core domain, and a chain that also holds fabric registers begins with
+them and passes to the core through a lockup latch.
 
 Pins and budgets
 ----------------
@@ -94,9 +98,13 @@ Power
 -----
 
 Signals use M1 to M7. The block's grid has M8 and M9 straps for the bumps above
-it, which stand on a 50 um pitch in a checkerboard of VDD and VSS, the first at
-(25, 25) um from the block's lower-left corner. The block's static drop stays
-within its own share of 3% at 1.25 times the peak workload's power.
+it, which stand on a 50 um pitch in a checkerboard of VDD and VSS, the first
+(VDD) at (25, 25) um from the block's lower-left corner. The straps come in
+VDD and VSS pairs on a 12.5 um pitch, 3.2 um wide, with the VDD strap centred
+3.125 um before each bump line and the VSS strap 3.125 um after it, so one strap
+of each net lies under every bump pad. The sign-off drop is computed with five
+feed points on that strap within 6 um of the bump's centre. The block's static
+drop stays within its own share of 3% at 1.25 times the peak workload's power.
 
 Hand-off views
 --------------

@@ -488,6 +488,15 @@ TAP             The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST
                 back to the lanes. The rays and the configuration are untouched.
 ==============  =================================================================
 
+A core or fabric reset is held low for at least eight cycles of its own clock,
+also when it is asserted alone. A shorter core reset can release the core
+before the handshake between the fabric and the core has settled, and the
+configuration reload then starts from an unknown state.
+
+While a port's valid is low its other outputs carry no meaning and may take any
+value, also unknown values in simulation. ``scan_out`` carries the last scan
+flip-flop of each chain and has a meaning only in shift mode.
+
 In the first cycle after its reset is released, each port behaves as in any
 other cycle: a ray, result, request or AHB transfer in that cycle is handled in
 full, or not accepted at all.

@@ -110,6 +110,21 @@ LANES    Memories (um2)  Cells (um2, est.)  Core (um2)   Core (um)
 The cell areas are the plan's estimates. The outline is fixed at RTL freeze
 from the measured standard-cell area of the routed block.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e0eaf84, at three lanes. The routed block of that
+RTL (run r9, flow of commit a906276) holds 16,469 um2 of standard cells with
+the clock tree, hold buffers and taps, against 9,800 um2 in the plan's
+estimate, because the netlist has 85,422 cells where the plan expected about
+48,000. The routed cell area moved between 16,224 and 16,518 um2 over five
+routed runs of the same netlist. With the memories' 14,005 um2 the core for
+56% is 43,414 um2, and in whole rows the die is 230.688 by 192.240 um (core
+228.528 by 190.080 um), on which the routed block measures 56.0%.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, recorded in ``runs/``.
+
 Node slots
 ~~~~~~~~~~
 

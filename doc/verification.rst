@@ -358,6 +358,26 @@ Figure                             Value  Run                            Meaning
 The testbench prints the throughput figure and does not judge it. The limit of
 237.5 is the specification's goal and is judged at sign-off.
 
+Gate-level runs and BIST on the final netlist
+---------------------------------------------
+
+The sign-off command runs every run of the testbench on the synthesized and
+the final netlist, from three random register states and from all ones. Its
+runs ``+test=bist`` and ``+test=bist_fault`` are the simulation of the final
+netlist in which BIST runs on every memory through the TAP and reports pass or
+fail per memory. The netlist keeps each memory's instance name as one escaped
+identifier, which ``+ram_fault`` matches, so the faults land in the named
+memories. ``+test=bist`` shows all nine memories pass with done set; the run
+with ``+ram_fault=u_ram`` puts a fault into every memory and shows all nine
+fail bits set and bits 9 to 11 clear; the run on lane 1's stack memory shows
+exactly fail bit 4 set. The mapping of the other eight fail bits to their
+memories is not shown by these runs: a swap of two lanes' bits, or of two
+memories of one lane, other than bit 4 would pass them.
+
+The protocol checks of the testbench judge an output only from the second
+clock edge of its reset, because the netlists start from random register
+values.
+
 Readings of the specification
 -----------------------------
 

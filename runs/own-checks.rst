@@ -88,6 +88,20 @@ listed here.
    * - testbench
      - ``general_expect.hex`` with one bit of one ray's ``result_t`` flipped
      - ``+test=ahb`` reports the ray and ends with ``BENCH FAIL``
+   * - bump feed points against the die (``make bumps``,
+       ``scripts/bump_sources.py``)
+     - the routed DEF of run r1 (die 231.3 x 192.8 um) against the feed points
+       made for the die of r4; a DEF without a rectangular die
+     - ``cmp`` reports the files differ, exit 1; "no UNITS or rectangular
+       DIEAREA", exit 1
+   * - read-back checks of the hand-off views (``make views``)
+     - a LEF without one pin, with a pin on another layer and without the M7
+       obstruction; a Liberty model without one output's arcs, without one
+       pin, with zeroed clock-to-output tables and without one input's setup
+       check; a SPEF without the net of ``result_valid``; a netlist with a
+       filler and with an unknown cell; a missing ``rtu_clocks.sdc``
+     - each failed with its message, and passed on the good files
 
-The scan shift simulation runs on a stitched netlist; it joins ``make signoff``
-once the flow produces the final netlist.
+``make signoff`` runs the target check, the scan check, the scan shift
+simulation and the X check on the final layout and netlist after the sign-off
+run, and compares the bump feed points with the final die before it.

@@ -1,9 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at
-the slow corner in ps, with ideal clocks before the clock tree. No run has
-reached detailed routing, so there is no DRC count yet.
+Each run that decided something has a record beside this table. Slack is in
+ps, at the slow corner with ideal clocks before the clock tree.
 
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 Run         Commit   LANES   Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cell area (um2)   Record
@@ -27,9 +26,22 @@ mutants-2   366bfa0  3       testbench, mutants                                 
 place-3c    366bfa0  3       global placement    -135.5    -7,472      -9.4       \-        \-     15,298            Placement at three lanes
 mutants-3   e0eaf84  3       testbench, mutants                                                                      Mutant runs
 place-3d    e0eaf84  3       global placement    -24.5     -114        -8.7       \-        \-     15,285            Placement at three lanes
+r1          60f4524  3       GDS, sign-off       +10.7 s   0 s         -197 s     795       12     16,654            First routed runs
+r2a         7ea753a  3       clock tree          \-        \-          \-         \-        \-     \-                First routed runs
+r2b         7ea753a  3       clock tree          \-        \-          \-         \-        \-     \-                First routed runs
+r3          7ea753a  3       detailed route      +1.1 x    0 x         +11.5 x    660       1      16,156            First routed runs
+r4          05a5ac8  3       GDS, sign-off       +63.7 s   0 s         +10.7 s    455       0      16,224            Routed block at RTL freeze
+r6          57305f7  3       GDS, sign-off       +23.8 s   0 s         +10.7 s    425       0      16,503            Routed block at RTL freeze
+r7          57305f7  3       GDS                 +20.3 x   0 x         +8.8 x     423       1      16,455            Routed block at RTL freeze
+r8          d64596b  3       GDS                 +22.3 x   0 x         +8.1 x     415       0      16,518            Routed block at RTL freeze
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
-any repair. The row ``cts-1c`` gives the slow corner's setup after global
+any repair. Figures marked s come from the whole sign-off run (extracted
+parasitics, every mode and corner; the worst setup and the worst hold of any
+mode), and those marked x from the router's own extraction after its timing
+repair. The DRC column of the routed runs counts the router's markers left
+after detailed routing; run r1 was made from commit 60f4524 with the route
+stages of 7ea753a added by hand. The row ``cts-1c`` gives the slow corner's setup after global
 routing, the worse hold of the two corners, and the tracks over capacity; its
 run had no repair after routing.
