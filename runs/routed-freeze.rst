@@ -140,12 +140,64 @@ It routed 16,518 um2 of cells, 56.6% of its die, one row short of the target.
 Commit a906276 sizes the die from that area (230.688 x 192.240 um), and run r9
 is the flow of that commit.
 
+Run r9
+------
+
+Run r9 (``make final BUILD=build/r9``, about 10 minutes on an idle machine)
+routed 16,469 um2 of cells, 56.0% of its die, with 9,405 hold buffers, 220
+tracks over the adjusted capacity after global routing and no marker after the
+route finish (routed setup +16.9 ps and hold +9.6 ps by the router's own
+extraction). Its whole sign-off run gave:
+
+=====================================  =======================================
+Check or figure                        r9
+=====================================  =======================================
+worst setup slack                      +37.3 ps (slow corner, functional,
+                                       capture and BIST modes)
+worst hold slack                       +9.3 ps (fast corner, every mode)
+shift mode                             +4.12 ns setup, +9.3 ps hold
+static drop, VSS                       7.5 mV (1.07%); VDD not computed, see
+                                       below
+power at the workload (typical)        83.9 mW
+DRC                                    passed on 96 of the die's 480 windows
+LVS, equivalence, RTL check            passed
+gate-level runs                        passed on both netlists from every start
+crossings, structure, electrical       passed
+=====================================  =======================================
+
+The run ended ``SIGNOFF FAIL`` with 27 checks passed and one failed: the drop
+check stopped on VDD, because one of its feed points lay off the core::
+
+    ERROR ir           1 of 2 items passed, 2637 s
+            error drop/VDD: power.sources: ['M9', 229.688, 19.0] lies on no wire of VDD
+
+The feed points had been made from the die alone, and the strap that the bump
+at x = 225 um would feed on the right lies beyond the core's edge on the wider
+die. ``scripts/bump_sources.py`` now reads the M9 straps of each net from the
+DEF and keeps only the points that lie on one. The constraint checks (sdc,
+constrained, exceptions, clocks) passed in all four modes; they had not
+finished in any earlier whole run. An excerpt of the report is in
+``runs/signoff-r9.txt``, and the run's main figures in ``runs/signoff.csv``.
+
+The project's own checks on r9 passed: every target (utilization 56.0%, SLVT
+7.1%, scan wiring 3.45%, 24 chains of 889 to 890 flops), the scan check
+against the reordered description, the scan shift simulation of the final
+netlist (85,584 checks, no error) and the X check after reset. ``make views``
+wrote and read back every hand-off view from r9's database.
+
 Failed or unchecked
 -------------------
 
-* The utilization of 56.1% is 0.06% over 56%. The die is the nearest whole
-  number of rows to 56%; the next row up gives 55.8%.
+* The routed cell area moves by up to 300 um2 (1.8%) between runs of one
+  netlist, so the utilization of a later run can leave the half percent round
+  56% on the same die.
+* The DRC deck runs on a fifth of the die's windows, drawn afresh by each run;
+  r4's draw found no V0.M1.AUX.3 marker where r6's found three, so a pass
+  covers only the windows drawn.
 * The memories' timing and power come from their typical-only model, so the
   memory paths, the power and the drop are estimates.
-* The drop was computed with five feed points on the one strap of each net
-  under each bump, which assumes a pad of about 16 um.
+* The drop was computed with five feed points on each of the two straps of
+  each net under each bump, within 6 um of its centre, which assumes a pad of
+  about 16 um.
+* The timing sign-off runs of r1, r4 and r6 were stopped before their last
+  checks of the constraints, once a later layout had replaced them.

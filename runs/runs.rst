@@ -34,6 +34,7 @@ r4          05a5ac8  3       GDS, sign-off       +63.7 s   0 s         +10.7 s  
 r6          57305f7  3       GDS, sign-off       +23.8 s   0 s         +10.7 s    425       0      16,503            Routed block at RTL freeze
 r7          57305f7  3       GDS                 +20.3 x   0 x         +8.8 x     423       1      16,455            Routed block at RTL freeze
 r8          d64596b  3       GDS                 +22.3 x   0 x         +8.1 x     415       0      16,518            Routed block at RTL freeze
+r9          a906276  3       GDS, sign-off       +37.3 s   0 s         +9.3 s     220       0      16,469            Routed block at RTL freeze
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before

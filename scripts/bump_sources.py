@@ -26,6 +26,45 @@ def die_size(path):
     return x1, y1
 
 
+def m9_straps(path):
+    """M9 stripes of VDD and VSS in the DEF's special nets: (x, half width, y0, y1) in um."""
+    straps = {"VDD": [], "VSS": []}
+    net = None
+    scale = None
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and len(words) >= 4:
+                scale = float(words[3])
+            if words[0] == "SPECIALNETS":
+                inside = True
+                continue
+            if words[:2] == ["END", "SPECIALNETS"]:
+                break
+            if not inside:
+                continue
+            if words[0] == "-" and len(words) > 1:
+                net = words[1]
+            match = re.search(r"(?:ROUTED|NEW)\s+M9\s+(\d+)\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", line)
+            if match and net in straps and scale:
+                width, x0, y0, x1, y1 = match.groups()
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                if x0 == x1:
+                    low, high = sorted((int(y0), int(y1)))
+                    straps[net].append((int(x0) / scale, int(width) / scale / 2.0, low / scale, high / scale))
+    if not straps["VDD"] or not straps["VSS"]:
+        raise ValueError("%s: no M9 stripes of VDD and VSS" % path)
+    return straps
+
+
+def on_strap(straps, x, y):
+    return any(abs(x - centre) <= half and low <= y <= high for centre, half, low, high in straps)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="DEF of the block, for its die")
@@ -33,6 +72,7 @@ def main():
     args = parser.parse_args()
     try:
         width, height = die_size(args.def_path)
+        straps = m9_straps(args.def_path)
     except (OSError, ValueError) as error:
         print("FAIL %s" % error)
         return 1
@@ -49,7 +89,7 @@ def main():
             for strap_offset in STRAP_OFFSETS[net]:
                 strap_x = x + strap_offset
                 for offset in PAD_POINTS:
-                    if 0.0 < y + offset < height and 0.0 < strap_x < width:
+                    if on_strap(straps[net], strap_x, y + offset):
                         points[net].append((strap_x, y + offset))
             row += 1
             y += BUMP_PITCH
