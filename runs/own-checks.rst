@@ -91,9 +91,10 @@ listed here.
    * - bump feed points against the die (``make bumps``,
        ``scripts/bump_sources.py``)
      - the routed DEF of run r1 (die 231.3 x 192.8 um) against the feed points
-       made for the die of r4; a DEF without a rectangular die
+       made for the die of r4; a DEF without a rectangular die; a DEF with a
+       die but no M9 stripes
      - ``cmp`` reports the files differ, exit 1; "no UNITS or rectangular
-       DIEAREA", exit 1
+       DIEAREA", exit 1; "no M9 stripes of VDD and VSS", exit 1
    * - read-back checks of the hand-off views (``make views``)
      - a LEF without one pin, with a pin on another layer and without the M7
        obstruction; a Liberty model without one output's arcs, without one
