@@ -157,7 +157,7 @@ worst setup slack                      +37.3 ps (slow corner, functional,
 worst hold slack                       +9.3 ps (fast corner, every mode)
 shift mode                             +4.12 ns setup, +9.3 ps hold
 static drop, VSS                       7.5 mV (1.07%); VDD not computed, see
-                                       below
+                                       below (rerun: 7.1 mV, 1.01%)
 power at the workload (typical)        83.9 mW
 DRC                                    passed on 96 of the die's 480 windows
 LVS, equivalence, RTL check            passed
@@ -174,7 +174,15 @@ check stopped on VDD, because one of its feed points lay off the core::
 The feed points had been made from the die alone, and the strap that the bump
 at x = 225 um would feed on the right lies beyond the core's edge on the wider
 die. ``scripts/bump_sources.py`` now reads the M9 straps of each net from the
-DEF and keeps only the points that lie on one. The constraint checks (sdc,
+DEF and keeps only the points that lie on one (commit 0e17675). The drop check
+alone, run again on r9 with those points (``--only ir``), passed: VDD 7.1 mV
+(1.01%) and VSS 7.5 mV (1.07%) against 2.4%::
+
+    PASS  ir           2 of 2 items passed, 1201 s
+            note: static, with ideal supplies: VDD at the 90 points of power.sources; VSS at the 100 points of power.sources
+
+Every check of the sign-off has thus passed on r9, in the whole run or in the
+rerun of its drop check, but no single whole run has given SIGNOFF PASS. The constraint checks (sdc,
 constrained, exceptions, clocks) passed in all four modes; they had not
 finished in any earlier whole run. An excerpt of the report is in
 ``runs/signoff-r9.txt``, and the run's main figures in ``runs/signoff.csv``.

@@ -34,7 +34,7 @@ estimates.
 | Outline | width 1.2 times height, 56% utilization | 230.688 x 192.240 um; 56.0% routed (16,469 um2 of cells) | r9, a906276 |
 | Threshold voltages | SLVT at most 25% of cells | 7.1% routed | r9, a906276 |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r9, a906276 |
-| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VSS 7.5 mV (1.07%) at the workload's 83.9 mW (estimate); VDD not judged, a feed point lay off the core (signoff/pending) | r9 sign-off, a906276 |
+| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.1 mV (1.01%), VSS 7.5 mV (1.07%) at the workload's 83.9 mW (estimate) | r9 sign-off and its drop check run again, 0e17675 |
 | Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 3 lockup latches | r9, a906276 |
 | Scan wiring | under 4% of routed wirelength | 3.45% (scan_en tree, not counted: 2.54%) | r9, a906276 |
 | BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model) | r9 sign-off, a906276 |
