@@ -370,13 +370,40 @@ identifier, which ``+ram_fault`` matches, so the faults land in the named
 memories. ``+test=bist`` shows all nine memories pass with done set; the run
 with ``+ram_fault=u_ram`` puts a fault into every memory and shows all nine
 fail bits set and bits 9 to 11 clear; the run on lane 1's stack memory shows
-exactly fail bit 4 set. The mapping of the other eight fail bits to their
-memories is not shown by these runs: a swap of two lanes' bits, or of two
-memories of one lane, other than bit 4 would pass them.
+exactly fail bit 4 set.
 
 The protocol checks of the testbench judge an output only from the second
 clock edge of its reset, because the netlists start from random register
 values.
+
+The mapping of every fail bit to its memory is shown by the netlist BIST run
+(``make bist-macros``, where ``NETLIST`` can name another netlist). It
+simulates the final netlist in four states from X with the kit's cell models
+and without timing, in the testbench ``tests/netlist/bist_macros_tb.sv`` and
+its driver ``tests/netlist/bist_macros.py``. The clocks run at their functional
+periods with ``test_mode`` and ``scan_en`` low. ``core_rst_n`` and
+``fabric_rst_n`` are held low for 16 cycles of their own clocks, ``trst_n`` is
+pulsed, and every other input is idle with its ready high. BIST is started and
+read through the TAP alone, with ``tap_driver``. BIST_STATUS is read once, the
+start bit is set through BIST_CTRL, and BIST_STATUS is then read until ``done``
+is set, at most 20 times.
+
+The testbench is run ten times, once with every memory good and once with
+``+ram_fault`` on each of the nine memories alone. The driver expects ``done``
+low before the start and high at the end, the fail bit of the faulty memory and
+no other (none in the good run), and 1,283 cycles, the figure ``bist_cycles``
+above. The fail bits come from the driver's own table of memory names, written
+from the rule of the section "Test access port". A run also fails when the
+fault did not land in the named memory alone, when the TAP driver reports an
+error, and on a simulator error, a time-out or a status it cannot read. The
+driver prints one line a run and a summary, and writes them to ``result.txt``
+beside the logs in ``sims/bist_macros`` of the build folder.
+
+On the final netlist of run r9, with a table in which lane 0's node memory and
+lane 2's ray memory trade fail bits (``--bit-map-file``), the runs of those two
+memories fail and the other eight pass. With a fault planted in lane 1's node
+memory (``--run none --plusarg``), the good run reads fail bit 3 and fails.
+Only the memory model's own fault, bit 17 of word 9 read as 1, is planted.
 
 Readings of the specification
 -----------------------------
