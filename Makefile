@@ -168,12 +168,14 @@ bumps: $(LAYOUT)/bumps.toml
 
 # the whole sign-off run on the final layout, then the project's own checks of what it does not
 # cover; every step runs, and each own check that misses stands in signoff/pending under its key
-OWN_CHECKS := targets scan-check scan-shift x-check
+OWN_CHECKS := targets scan-check scan-shift x-check bist-macros
+# --record renews runs/signoff.csv from a run that is to be recorded
+SIGNOFF_FLAGS ?=
 
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory bumps || status=1; \
-	signoff run signoff/rtu.toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/rtu.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
