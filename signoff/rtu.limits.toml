@@ -169,3 +169,10 @@ min = 237.5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# outline at RTL freeze: 56% of the frozen RTL's routed standard-cell area (16,469 um2 with clock
+# tree, hold buffers and taps) plus nine 64x256 memories, width 1.2 times height, 230.688 x 192.240 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 44348
