@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by readings
 that took concrete cases through it step by step: ordinary operation at full
 rate, limits, errors and mode changes, and the budgets. A second reading of the
 plan added the cases S1 to S4. Each finding below held for the plan as written,
-and the fix is part of the specification. Runs are named by their testbench
+and the fix is part of the specification. T1 was found after RTL freeze, by
+reading the TAP against IEEE 1149.1, and its fix went into the frozen RTL with
+the reason recorded in the runs. Runs are named by their testbench
 arguments, as in the chapter "Verification".
 
 .. list-table::
@@ -102,3 +104,8 @@ arguments, as in the chapter "Verification".
      - medium
      - The address-phase capture is left out of the delayed reset. A transfer captured during the internal reset waits with ``hreadyout`` low and is carried out after the release.
      - ``test=fabric_reset``
+   * - T1
+     - The instruction register's and BIST_CTRL's parallel outputs loaded on the rising edge of ``tck`` that leaves Update-IR or Update-DR, half a period later than IEEE 1149.1 requires, so a new instruction or start bit was seen one falling edge late.
+     - low
+     - Both load on the falling edge of ``tck`` in Update-IR and Update-DR. The TAP is not scanned, so no chain changes.
+     - TAP unit test (update edge steps), ``test=bist``, ``test=tap_reset``

@@ -113,6 +113,66 @@ module tap_tb;
     step(1'b0);
   endtask
 
+  // from Run-Test/Idle to Exit1-IR or Exit1-DR
+  task automatic scan_to_exit1(input bit ir, input int length, input logic [63:0] value);
+    bit unused;
+    step(1'b1);
+    if (ir) begin
+      step(1'b1);
+    end
+    step(1'b0);
+    step(1'b0);
+    in_shift = 1'b1;
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, value[i], unused);
+    end
+    in_shift = 1'b0;
+  endtask
+
+  // One period in Update-IR or Update-DR, from Exit1 to Run-Test/Idle. The
+  // instruction and the start bit are sampled just after the rising edge, just
+  // before and after the falling edge, and just before the next rising edge.
+  // The instruction has no port of its own, so it is read inside the TAP.
+  typedef logic [3:0] samples_t [4];
+  samples_t instruction_seen;
+  samples_t start_seen;
+
+  task automatic sample_update(input int index);
+    instruction_seen[index] = dut.instruction;
+    start_seen[index] = {3'd0, bist_start};
+  endtask
+
+  task automatic update_period();
+    tms = 1'b1;
+    #(HALF_PERIOD);
+    tck = 1'b1;
+    #1.0;
+    sample_update(0);
+    #(HALF_PERIOD - 2.0);
+    sample_update(1);
+    #1.0;
+    tck = 1'b0;
+    #1.0;
+    sample_update(2);
+    tms = 1'b0;
+    #(HALF_PERIOD - 2.0);
+    sample_update(3);
+    #1.0;
+    tck = 1'b1;
+    #(HALF_PERIOD);
+    tck = 1'b0;
+  endtask
+
+  task automatic check_update(input samples_t seen, input logic [3:0] old_value, input logic [3:0] new_value,
+                              input string what);
+    check(seen[0] == old_value && seen[1] == old_value,
+          $sformatf("%s: %h after the rising edge and %h before the falling edge, expected %h", what, seen[0],
+                    seen[1], old_value));
+    check(seen[2] == new_value && seen[3] == new_value,
+          $sformatf("%s: %h after the falling edge and %h before the next rising edge, expected %h", what,
+                    seen[2], seen[3], new_value));
+  endtask
+
   // A data register of length n shifts out n captured bits and then the
   // first bits shifted in.
   task automatic check_dr(input logic [3:0] instruction, input int length, input logic [31:0] expected, input string what);
@@ -253,6 +313,17 @@ module tap_tb;
     check(bist_start == 1'b1, "start bit set again");
     reset_by_tms();
     check(bist_start == 1'b0, "Test-Logic-Reset clears the start bit");
+
+    // instruction and start bit load on the falling edge in Update-IR and Update-DR
+    scan_to_exit1(1'b1, 4, {60'd0, BIST_CTRL});
+    update_period();
+    check_update(instruction_seen, IDCODE, BIST_CTRL, "instruction in Update-IR");
+    scan_to_exit1(1'b0, 1, 64'd1);
+    update_period();
+    check_update(start_seen, 4'd0, 4'd1, "start bit set in Update-DR");
+    scan_to_exit1(1'b0, 1, 64'd0);
+    update_period();
+    check_update(start_seen, 4'd1, 4'd0, "start bit cleared in Update-DR");
 
     // trst_n with tck stopped in the middle of a shift
     load_ir(BIST_CTRL);
