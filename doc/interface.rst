@@ -452,6 +452,14 @@ A core reset clears the core's copy. After the release the core asks the fabric
 side to send all three values again, and ``ray_ready`` stays low until they have
 arrived. A write during that reload waits as above and is applied after it.
 
+A core reset also ends any handshake under way. While ``core_clk`` runs,
+PENDING reads 0 from the fourth rising edge of ``fabric_clk`` after
+``core_rst_n`` falls until the release. A write in that time completes with no
+wait state and changes its register, and the value reaches the core with the
+reload. PENDING rises within three ``core_clk`` cycles and three ``fabric_clk``
+cycles of the release and stays high until the reload has delivered all three
+values, the written one included.
+
 Fabric reset
 ~~~~~~~~~~~~
 
@@ -519,7 +527,9 @@ Port         Dir    Description
 ===========  =====  ===================================================
 
 The TAP follows IEEE 1149.1. The instruction register is four bits long and
-captures 0101. ``tdo`` is low outside the Shift-IR and Shift-DR states. The
+captures 0101. A new instruction takes effect on the falling edge of ``tck``
+in Update-IR, and a new start bit on the falling edge in Update-DR. ``tdo`` is
+low outside the Shift-IR and Shift-DR states. The
 block has no pads, so the boundary-scan instructions select the bypass register.
 
 ============  ========  ==========================================================

@@ -30,6 +30,10 @@ Function                                        Result
                                                 leaf visits
 ``triangle_unit(leaf_index, count, ray)``       the testbench's triangle unit, ``(hit, t)``
 ``rd(value)``, ``ru(value)``                    RD and RU of an exact value to an RP bit pattern
+``ConfigRegisters()``                           the registers, STATUS.PENDING and the core's applied copy,
+                                                event by event: ``write`` (True when the write waits),
+                                                ``core_reset``, ``core_release``, ``deliver`` and
+                                                ``complete_reload``
 ==============================================  ===========================================================
 
 The RP fraction width is ``RP_FRACTION_BITS`` (7, as the section states).
@@ -44,9 +48,13 @@ products round in both directions, a negative inverse, ``t_min`` above every
 pushes that fill exactly nine stack entries. Most were worked for 11 fraction
 bits and run at that width; the rounding and ``inv = 1/3`` cases are also worked
 for 7 bits. A random test checks that the test never misses a child that exact
-arithmetic hits. Run it with ``python3 -m unittest`` in ``model/``. With the
-choice of ``inv_dn`` and ``inv_up`` swapped in a copy of the model, two of its
-cases fail.
+arithmetic hits. Four event sequences follow the section "Configuration after
+a core reset": writes back to back, a write while the core is held in reset, a
+reset that ends one handshake and a waiting write, and a write during the
+reload. Run it with ``python3 -m unittest`` in ``model/``. With the choice of
+``inv_dn`` and ``inv_up`` swapped in a copy of the model, two of its cases fail.
+With a core reset that leaves the handshake under way, in a copy of the model,
+the reset case fails with PENDING still high.
 
 Triangle unit of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,11 +219,13 @@ Run                                                                        Drive
                                                                            flight, and its leaf request must come at least 64 frames after
                                                                            the fill of its last node
 ``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.2 s
-                                                                           after each; a register write during the reload and one while the      domain, credits,
-                                                                           core is held in reset; a core reset during a March, after which       configuration
-                                                                           ``done`` is clear and no run starts until the start bit falls and     after a core
-                                                                           rises again                                                           reset
-                                                                           ``STATUS`` reads 0 while the core is held in reset, before the write
+                                                                           after each; a register write during the reload; one while the core    domain, credits,
+                                                                           is held in reset, with no wait state and ``STATUS`` 0 before and      configuration
+                                                                           after it, then ``STATUS`` read back to back from the release, 1 from  after a core
+                                                                           three core and three fabric cycles on until the reload ends and 0     reset
+                                                                           after it, and rays on the written value; a core reset during a
+                                                                           March, after which ``done`` is clear and no run starts until the
+                                                                           start bit falls and rises again
 ``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.6 s
                                                                            while a second write waits, which must not be applied; then a
                                                                            reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
@@ -263,7 +273,9 @@ Checks seen to fail
 With ``general_expect.hex`` changed in one bit of one ray's ``result_t`` (a copy
 under ``build/``), ``+test=ahb`` reports that ray and ends with ``BENCH FAIL``.
 ``+test=bist_fault`` fails with the wrong ``+fail_bit`` and without
-``+ram_fault``. Single edits of a copy of the RTL were caught as follows.
+``+ram_fault``. With the bound of the PENDING rise cut to 2 ns in a copy of the
+testbench, ``+test=core_reset`` reports PENDING low 2.7 ns after the release.
+Single edits of a copy of the RTL were caught as follows.
 
 ===========================================================  =========================  ==========================================
 Edit                                                         Run                        Failure
@@ -287,6 +299,12 @@ row 45 of lane 1's list pick taken as if it followed the     ``+test=ahb``      
 start
 "core out of reset" stuck high on the fabric side            ``+test=core_reset``       ``STATUS`` reads 1 while the core is held
                                                                                         in reset
+PENDING from the handshakes alone, without the reload        ``+test=core_reset``       PENDING high again 43.7 ns after the
+                                                                                        release, after reading 0
+request kept while the core is held in reset                 ``+test=core_reset``       ``STATUS`` reads 1 after the write
+writes held while the core is held in reset                  ``+test=core_reset``       the write in reset took 89 wait states
+a ``NODE_BASE`` write ignored while the core is held in      ``+test=core_reset``       the old value read back, and node requests
+reset                                                                                   outside the scene
 ===========================================================  =========================  ==========================================
 
 The sign-off mutant check of commit 936f98f (run mutants-1) drew 50 mutants.
@@ -423,9 +441,14 @@ testbench takes them as follows.
   whether the old start bit is still a request.
 * A TAP reset stops a run; whether it clears ``done``, ``fail`` and ``cycles`` is
   not stated, and it is not checked.
-* ``STATUS`` reads 0 while the core is held in reset and no write has been
-  made since, because no value is then on its way to the core. The reload
-  that follows the release is not checked through ``STATUS``.
+* A ``STATUS`` read counts at the ``fabric_clk`` edge that samples its address
+  phase. The release is the rise of the ``core_rst_n`` pin, so every read from
+  three ``core_clk`` and three ``fabric_clk`` cycles (9.3 ns) after it must give
+  PENDING high until the first read of 0, and reads before that may give
+  either value. The reload is taken as ended at that first 0, after which
+  PENDING must stay low while nothing is written. A PENDING that fell before
+  the third value arrived would not be seen, because ``ray_ready`` still
+  holds the rays back until the reload ends.
 * ``t_entry`` is ``t_min`` only when ``t_min`` is strictly greater than every
   ``t_near``. The two readings differ only for ``t_min = -0``.
 

@@ -480,3 +480,85 @@ def make_node(base, exponents, children):
 
 def make_pointer(index, count=0, valid=True):
     return (int(valid) << 31) | ((count & 0xF) << 24) | (index & 0xFFFFFF)
+
+
+# configuration registers and the core's applied copy
+
+REGISTER_MASKS = {
+    "node_base": 0xFFFFFFC0,
+    "leaf_base": 0xFFFFFFC0,
+    "root_index": 0x00FFFFFF,
+}
+
+
+class ConfigRegisters:
+    """The registers, their handshakes to the core and STATUS.PENDING, event by event.
+
+    The order of events is what matters, not their timing. core_reset() stands
+    for the state from the fourth rising edge of fabric_clk after core_rst_n
+    falls, core_release() for the state from the rise of PENDING after the
+    release. PENDING is not specified in between. A new instance is an idle
+    unit whose core holds the reset values.
+    """
+
+    def __init__(self):
+        self.registers = dict.fromkeys(REGISTER_MASKS, 0)
+        self.applied = Config()
+        self.in_reset = False
+        self.reload_left = 0
+        self.on_the_way = []
+
+    @property
+    def pending(self):
+        return not self.in_reset and bool(self.on_the_way)
+
+    @property
+    def configured(self):
+        """The core holds the configuration, so ray_ready may rise."""
+        return not self.in_reset and self.reload_left == 0
+
+    def status(self):
+        return int(self.pending)
+
+    def read(self, name):
+        return self.registers[name]
+
+    def write(self, name, value):
+        """Accept a write; True when it waits in its data phase for the handshakes before it.
+
+        A waiting write completes when those end, or when a core reset ends them.
+        """
+        waits = self.pending
+        value &= REGISTER_MASKS[name]
+        self.registers[name] = value
+        # in reset the value travels with the reload instead
+        if not self.in_reset:
+            self.on_the_way.append((name, value))
+        return waits
+
+    def core_reset(self):
+        self.in_reset = True
+        self.applied = Config()
+        self.reload_left = 0
+        self.on_the_way = []
+
+    def core_release(self):
+        # No write can complete while the reload is pending, so the values sent
+        # are those the registers hold at the release.
+        self.in_reset = False
+        self.on_the_way = [(name, self.registers[name]) for name in REGISTER_MASKS]
+        self.reload_left = len(REGISTER_MASKS)
+
+    def deliver(self):
+        """End the oldest handshake; returns the (name, value) applied by the core."""
+        if not self.pending:
+            raise ValueError("no handshake under way")
+        name, value = self.on_the_way.pop(0)
+        setattr(self.applied, name, value)
+        if self.reload_left:
+            self.reload_left -= 1
+        return name, value
+
+    def complete_reload(self):
+        while self.reload_left:
+            self.deliver()

@@ -228,5 +228,77 @@ class Traversal(unittest.TestCase):
         self.assertEqual(eight.result(), (BIG, False, True))
 
 
+class ConfigurationRegisters(unittest.TestCase):
+    def setUp(self):
+        self.registers = model.ConfigRegisters()
+
+    def applied(self):
+        config = self.registers.applied
+        return config.node_base, config.leaf_base, config.root_index
+
+    def test_writes_wait_and_apply_in_order(self):
+        self.assertEqual(self.registers.status(), 0)
+        self.assertFalse(self.registers.write("node_base", 0x0A00_0000))
+        self.assertEqual(self.registers.status(), 1)
+        self.assertTrue(self.registers.write("node_base", 0x0B00_0000))
+        self.assertTrue(self.registers.write("root_index", 0xFFFF_FFFF))
+        self.assertEqual(self.registers.read("root_index"), 0x00FF_FFFF)
+        self.assertEqual(self.registers.deliver(), ("node_base", 0x0A00_0000))
+        self.assertEqual(self.registers.deliver(), ("node_base", 0x0B00_0000))
+        self.assertEqual(self.registers.status(), 1)
+        self.assertEqual(self.registers.deliver(), ("root_index", 0x00FF_FFFF))
+        self.assertEqual(self.registers.status(), 0)
+        self.assertEqual(self.applied(), (0x0B00_0000, 0, 0x00FF_FFFF))
+        with self.assertRaises(ValueError):
+            self.registers.deliver()
+
+    def test_write_in_core_reset(self):
+        self.registers.write("leaf_base", 0x0080_0000)
+        self.registers.deliver()
+        self.registers.core_reset()
+        self.assertEqual(self.applied(), (0, 0, 0))
+        self.assertEqual(self.registers.status(), 0)
+        self.assertFalse(self.registers.write("node_base", 0x0234_8010))
+        self.assertEqual(self.registers.status(), 0)
+        self.assertEqual(self.registers.read("node_base"), 0x0234_8000)
+        self.assertEqual(self.applied(), (0, 0, 0))
+        self.assertFalse(self.registers.configured)
+
+        self.registers.core_release()
+        self.assertEqual(self.registers.status(), 1)
+        self.assertFalse(self.registers.configured)
+        self.registers.deliver()
+        self.registers.deliver()
+        self.assertEqual(self.registers.status(), 1)
+        self.registers.deliver()
+        self.assertEqual(self.registers.status(), 0)
+        self.assertTrue(self.registers.configured)
+        self.assertEqual(self.applied(), (0x0234_8000, 0x0080_0000, 0))
+
+    def test_reset_ends_a_handshake(self):
+        # the first value is cut off and the second was waiting; both reach the core with the reload
+        self.assertFalse(self.registers.write("node_base", 0x0100_0000))
+        self.assertTrue(self.registers.write("root_index", 7))
+        self.registers.core_reset()
+        self.assertEqual(self.registers.status(), 0)
+        self.registers.core_release()
+        self.registers.complete_reload()
+        self.assertEqual(self.registers.status(), 0)
+        self.assertEqual(self.applied(), (0x0100_0000, 0, 7))
+
+    def test_write_during_reload_follows_it(self):
+        self.registers.write("root_index", 3)
+        self.registers.deliver()
+        self.registers.core_reset()
+        self.registers.core_release()
+        self.assertTrue(self.registers.write("root_index", 9))
+        self.registers.complete_reload()
+        self.assertTrue(self.registers.configured)
+        self.assertEqual(self.applied(), (0, 0, 3))
+        self.assertEqual(self.registers.status(), 1)
+        self.assertEqual(self.registers.deliver(), ("root_index", 9))
+        self.assertEqual(self.registers.status(), 0)
+
+
 if __name__ == "__main__":
     unittest.main()

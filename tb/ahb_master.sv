@@ -33,6 +33,7 @@ module ahb_master (
   logic        slot_resp [SLOTS];
   logic [31:0] slot_rdata [SLOTS];
   int          slot_waits [SLOTS];
+  realtime     slot_sampled [SLOTS];
   logic        address_active = 1'b0;
   int          address_ticket = 0;
   logic        data_active = 1'b0;
@@ -53,6 +54,7 @@ module ahb_master (
       slot_resp[slot] = 1'b0;
       slot_rdata[slot] = '0;
       slot_waits[slot] = 0;
+      slot_sampled[slot] = 0.0;
     end
     hsel = 1'b0;
     haddr = '0;
@@ -97,6 +99,9 @@ module ahb_master (
       end
       data_active = address_active;
       data_ticket = address_ticket;
+      if (address_active) begin
+        slot_sampled[address_ticket % SLOTS] = $realtime;
+      end
       data_waits = 0;
       if (address_active && slot_write[address_ticket % SLOTS]) begin
         hwdata <= slot_wdata[address_ticket % SLOTS];
@@ -141,6 +146,11 @@ module ahb_master (
     rdata = slot_rdata[ticket % SLOTS];
     waits = slot_waits[ticket % SLOTS];
   endtask
+
+  // the edge at which the slave sampled the transfer's address phase
+  function automatic realtime sampled_at(input int ticket);
+    return slot_sampled[ticket % SLOTS];
+  endfunction
 
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic expect_error = 1'b0,
                        input logic [2:0] size = 3'd2);

@@ -827,6 +827,8 @@ module rtu_tb;
     u_rays.reuse_percent = stress > 1 ? 3 : 0;
   endtask
 
+  realtime core_released = 0.0;
+
   task automatic reset_core(input int length);
     // asserted and released away from the clock edges, as the pin is asynchronous
     @(posedge core_clk);
@@ -835,6 +837,7 @@ module rtu_tb;
     core_cycles(length);
     #(core_period * 0.6);
     core_rst_n = 1'b1;
+    core_released = $realtime;
   endtask
 
   // TAP access
@@ -847,9 +850,19 @@ module rtu_tb;
     end
   endtask
 
+  // A cleared start bit falls on the falling edge in Update-DR, half a tck
+  // period before the scan ends, and ray_ready may rise from then on.
   task automatic bist_request(input logic value);
     logic [63:0] captured;
     u_tap.instruction(IR_BIST_CTRL);
+    if (!value) begin
+      fork
+        begin
+          @(u_tap.update_time);
+          no_ray_expected = 1'b0;
+        end
+      join_none
+    end
     u_tap.shift_dr({63'b0, value}, 1, captured);
   endtask
 
@@ -1022,8 +1035,71 @@ module rtu_tb;
     end
   endtask
 
+  // STATUS read back to back from a core reset release. Each read counts at the
+  // edge that sampled its address phase. PENDING must be high from three core
+  // and three fabric cycles after the release until the reload ends, and then
+  // stay low, since nothing is written meanwhile.
+  task automatic check_reload_pending(input realtime released);
+    realtime     bound;
+    realtime     sampled;
+    realtime     fell;
+    int          tickets [8];
+    logic        resp;
+    logic [31:0] data;
+    int          waits;
+    int          high;
+    int          low;
+    logic        late;
+    bound = released + 3 * core_period + 3 * 2.0;
+    fell = 0.0;
+    high = 0;
+    low = 0;
+    late = 1'b0;
+    for (int batch = 0; batch < 40 && low < 8; batch++) begin
+      for (int index = 0; index < 8; index++) begin
+        u_ahb.post(1'b1, 2'b10, 1'b0, REG_STATUS, 3'd2, 32'h0, tickets[index]);
+      end
+      for (int index = 0; index < 8; index++) begin
+        u_ahb.collect(tickets[index], resp, data, waits);
+        sampled = u_ahb.sampled_at(tickets[index]);
+        if (resp || waits != 0) begin
+          fail($sformatf("STATUS read after the core reset gave %0s with %0d wait states", resp ? "ERROR" : "OKAY",
+                         waits));
+        end else if (sampled >= bound && data[0]) begin
+          if (low > 0) begin
+            fail($sformatf("PENDING high again %0.1f ns after the core reset release, with no write",
+                           sampled - released));
+          end
+          high++;
+        end else if (sampled >= bound && high == 0) begin
+          if (!late) begin
+            fail($sformatf("PENDING reads 0 %0.1f ns after the core reset release, expected 1 from %0.1f ns",
+                           sampled - released, bound - released));
+          end
+          late = 1'b1;
+        end else if (sampled >= bound) begin
+          if (low == 0) begin
+            fell = sampled;
+          end
+          low++;
+        end
+      end
+    end
+    if (low == 0 && high > 0) begin
+      fail("PENDING still high 320 reads after the core reset release");
+    end
+    if (low > 0) begin
+      $display("%t PENDING read high %0d times after the core reset release, low from %0.1f ns after it",
+               $realtime, high, fell - released);
+    end
+  endtask
+
   task automatic run_core_reset();
     logic [28:0] status;
+    int          ticket;
+    logic        resp;
+    logic [31:0] data;
+    int          waits;
     load_scene("general");
     configure(32'h0040_0000, 32'h0080_0000, root_index);
     u_l1.seed(seed);
@@ -1064,17 +1140,26 @@ module rtu_tb;
     drain(100000);
     check_all_done(240, 20);
 
-    // a write while the core is held in reset is applied once it is out
+    // a write while the core is held in reset completes at once and travels with the reload
     fork
       reset_core(150);
       begin
         fabric_cycles(20);
-        // no value is on its way while the core is held in reset
         u_ahb.expect_read(REG_STATUS, 32'h0);
-        u_ahb.write(REG_NODE_BASE, 32'h0234_8000);
+        u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0234_8000, ticket);
+        u_ahb.collect(ticket, resp, data, waits);
+        if (resp || waits != 0) begin
+          fail($sformatf("write while the core is held in reset gave %0s with %0d wait states, expected OKAY and none",
+                         resp ? "ERROR" : "OKAY", waits));
+        end
+        u_ahb.expect_read(REG_STATUS, 32'h0);
+        u_ahb.expect_read(REG_NODE_BASE, 32'h0234_8000);
+        if (core_rst_n !== 1'b0) begin
+          fail("testbench: the core left reset before STATUS was read");
+        end
       end
     join
-    wait_configured();
+    check_reload_pending(core_released);
     node_base = 32'h0234_8000;
     send_rays(260, 20);
     drain(100000);
@@ -1107,7 +1192,6 @@ module rtu_tb;
     bist_wait(status);
     bist_check(status, 12'h0);
     bist_request(1'b0);
-    no_ray_expected = 1'b0;
   endtask
 
   task automatic fabric_reset_after(input int fabric_edges);
@@ -1261,7 +1345,6 @@ module rtu_tb;
     bist_wait(status);
     bist_check(status, 12'h0);
     bist_request(1'b0);
-    no_ray_expected = 1'b0;
     send_rays(200, 60);
     drain(100000);
     check_all_done(200, 60);
@@ -1576,7 +1659,6 @@ module rtu_tb;
       expect_drain_after_request();
       core_cycles(500);
       bist_request(1'b0);
-      no_ray_expected = 1'b0;
       send_rays(32, 16);
       drain(50000);
       check_all_done(32, 16);
@@ -1598,7 +1680,6 @@ module rtu_tb;
     bist_check(status, expected_fail);
 
     bist_request(1'b0);
-    no_ray_expected = 1'b0;
 
     // a faulty memory would corrupt later rays
     if (expected_fail == 0) begin
@@ -1632,7 +1713,6 @@ module rtu_tb;
       fail("ray_valid fell while BIST ran");
     end
     bist_request(1'b0);
-    no_ray_expected = 1'b0;
     drain(200000);
     check_all_done(0, ray_total);
   endtask
