@@ -125,6 +125,46 @@ routed runs of the same netlist. With the memories' 14,005 um2 the core for
 After the freeze, an RTL change needs a reason from a report, a review or a
 failing test, recorded in ``runs/``.
 
+Cell count
+~~~~~~~~~~
+
+The first estimate of about 48,000 cells at three lanes, and 60,000 at four,
+was made from a count of flip-flops before any RTL existed, with about 40,000
+combinational cells assumed for four lanes. Trial synthesis of the whole RTL
+at the slow corner gave the counts below (record "Trial synthesis and the lane
+count").
+
+=========  =====  =======  ==========  ===============
+Run        LANES  Cells    Registers   Cell area (um2)
+=========  =====  =======  ==========  ===============
+synth-4    4      109,619  24,994      15,576
+synth-3    3      83,861   20,792      12,289
+=========  =====  =======  ==========  ===============
+
+Three lanes come nearest the estimate, so ``LANES`` is 3. With the hierarchy
+kept, the three-lane RTL divides as follows.
+
+=================================================  ==========  =======
+Unit                                               Instances   Cells
+=================================================  ==========  =======
+Lane logic: per-ray state, lists, node slots,      3           35,334
+visit pipeline and round-robin pickers
+Slab tester                                        3           25,080
+Node fetch: response register and pool (8 x 519)   1           10,799
+Memory wrappers: BIST multiplexers, comparators    9           6,394
+Leaf port: eight-entry request buffer              1           5,395
+AHB registers, ray and result ports, BIST, TAP,    1 each      2,629
+scheduler, synchronizers
+=================================================  ==========  =======
+
+The estimate left out most of the slab tester, which forms two plane offsets
+and two products with directed rounding for each axis in every cycle (six
+adders and six 8 x 8 multipliers a lane), and it counted the lanes' state
+without its update sources, lists and four visit contexts. The planned size is
+therefore the measured one, about 85,400 cells at three lanes. The design was
+neither padded nor cut to approach the first estimate, and it stays under the
+specification's ceiling of 96,000 cells.
+
 Node slots
 ~~~~~~~~~~
 
