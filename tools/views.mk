@@ -1,33 +1,47 @@
-# hand-off views of the routed block, one laypnr session for each corner
+# hand-off views of the routed block, each read back as soon as it is written; laypnr writes the
+# timing models, one session for each corner
 
 VIEWS := $(BUILD)/views
-VIEW_SDC_FILES := $(addprefix $(VIEWS)/,$(MODE_SDC_FILES) constraints/rtu_clocks.sdc constraints/rtu_ports.sdc)
+VIEW_MODES := func shift capture bist
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS)/rtu_$(mode).sdc)
 VIEW_FILES := $(VIEWS)/rtu.gds $(VIEWS)/rtu.lef $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib \
-	$(VIEWS)/rtu.spef $(VIEWS)/rtu.v $(VIEW_SDC_FILES)
+	$(VIEWS)/rtu.spef $(VIEWS)/rtu.v $(VIEW_SDC_FILES) $(VIEWS)/rtu.stil
+PYTHON_EXE ?= python3
 
-.PHONY: views
+.PHONY: views views-manifest
 
-views: $(VIEW_FILES)
+views: $(VIEWS)/manifest.rst
 
-# constraints as committed, beside the files that they source
-$(VIEW_SDC_FILES): $(VIEWS)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+views-manifest: $(VIEWS)/manifest.rst
+	@cat $<
 
-$(VIEWS)/rtu.gds: $(LAYOUT)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
+# size and hash of every view, for the run record
+$(VIEWS)/manifest.rst: $(VIEW_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --folder $(VIEWS) $(notdir $(VIEW_FILES)) > $@.new
+	mv $@.new $@
 
-# the views read the copied constraints from their own folder
-VIEW_SESSION = cd $(VIEWS) && VIEWS_CORNER=$(1) ODB=$(abspath $(RESULTS)/6_final.odb) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(LAYPNR) -exit $(CURDIR)/flow/views.tcl > logs/$(1).log 2>&1 || { tail -5 logs/$(1).log; exit 1; }
+# layout: one top cell, rtu, on exactly the DEF's die, with shapes on M9, whose GDS layer the kit's map gives
+$(VIEWS)/rtu.gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.py
+	mkdir -p $(VIEWS)/logs
+	cp $< $@.new
+	$(PYTHON_EXE) scripts/check_gds.py $@.new $(LAYOUT)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  > $(VIEWS)/logs/gds.txt 2>&1 || { cat $(VIEWS)/logs/gds.txt; rm $@.new; exit 1; }
+	cat $(VIEWS)/logs/gds.txt
+	mv $@.new $@
+
+# timing models, abstract and parasitics, run from the repository's root so that the committed
+# constraints find the files that they source
+VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	BUMPS=signoff/bumps.toml $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
+	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
+VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) signoff/bumps.toml
 
 # the slow session also extracts the parasitics and writes the abstract
-$(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef &: $(RESULTS)/6_final.odb flow/views.tcl $(VIEW_SDC_FILES)
+$(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS)
 	mkdir -p $(VIEWS)/logs
 	$(call VIEW_SESSION,slow)
 
-$(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib: $(VIEWS)/rtu_%.lib: $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef flow/views.tcl $(VIEW_SDC_FILES)
+$(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib: $(VIEWS)/rtu_%.lib: $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef $(VIEW_SESSION_INPUTS)
 	$(call VIEW_SESSION,$*)
 
 # final netlist with scan and BIST; the flow leaves out taps, fillers and decaps, and every
@@ -40,4 +54,34 @@ $(VIEWS)/rtu.v: $(RESULTS)/6_final.odb
 	grep -q 'u_bist' $@.new
 	yosys -q -l $(VIEWS)/logs/netlist.log -p "$(foreach lib,$(SS_LIBS),read_liberty -lib $(lib);) \
 	  read_verilog $@.new; hierarchy -check -top rtu"
+	mv $@.new $@
+
+# constraints of each mode, written whole from the routed database with the port budgets on the built
+# tree, then timed from the netlist and the parasitics in a fresh session at the slow corner, where
+# they must give the committed file's worst slacks and constrained endpoints
+TIMING_SESSION = VIEWS_CORNER=slow NETLIST=$(VIEWS)/rtu.v SPEF=$(VIEWS)/rtu.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	SDC=$(1) FIGURES=$(2) $(3) $(LAYPNR) -exit flow/views_timing.tcl > $(2:.txt=.log) 2>&1 \
+	|| { tail -5 $(2:.txt=.log); exit 1; }
+
+$(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/rtu.v $(VIEWS)/rtu.spef flow/views_timing.tcl flow/views_libraries.tcl \
+		$(SDC_FILES)
+	$(call TIMING_SESSION,constraints/rtu_$*.sdc,$@)
+
+$(VIEW_SDC_FILES): $(VIEWS)/rtu_%.sdc: $(VIEWS)/logs/sdc_%_committed.txt $(RESULTS)/6_final.odb flow/views_sdc.tcl
+	VIEWS_MODE=$* ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/rtu.spef PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$@.new \
+	  $(LAYPNR) -exit flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/logs/sdc_$*.log; exit 1; }
+	$(call TIMING_SESSION,$@.new,$(VIEWS)/logs/sdc_$*_written.txt,REFERENCE=$<)
+	tail -1 $(VIEWS)/logs/sdc_$*_written.log
+	mv $@.new $@
+
+# scan chains and test protocol in STIL, read back against the chain description and the netlist
+STIL_INPUTS = --chains $(RESULTS)/scan_chains_cts.txt --netlist $(VIEWS)/rtu.v \
+	--shift-sdc constraints/rtu_shift.sdc --capture-sdc constraints/rtu_capture.sdc
+
+$(VIEWS)/rtu.stil: $(RESULTS)/scan_chains_cts.txt $(VIEWS)/rtu.v constraints/rtu_shift.sdc constraints/rtu_capture.sdc \
+		scripts/write_stil.py scripts/check_stil.py scripts/check_scan.py
+	python3 scripts/write_stil.py $(STIL_INPUTS) --output $@.new
+	python3 scripts/check_stil.py --stil $@.new $(STIL_INPUTS) $(foreach lef,$(LEF_FILES),--lef $(lef)) \
+	  > $(VIEWS)/logs/stil.txt || { cat $(VIEWS)/logs/stil.txt; rm $@.new; exit 1; }
+	tail -1 $(VIEWS)/logs/stil.txt
 	mv $@.new $@
