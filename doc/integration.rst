@@ -110,8 +110,14 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/views/`` from
-the final routed database. Each view is read back as soon as it is written, and
-the target stops at the first check that fails.
+the final routed database (``6_final.odb``), its GDS and the scan chain
+description that the clock tree step leaves beside it. Each view is read back
+as soon as it is written, and a view whose read-back fails is removed, so the
+target stops at the first view that fails. The target is incremental, and a
+view is written again only when one of its inputs has changed. A whole run on
+the database of run r9 took four to five minutes.
+``make views-manifest`` prints the size and SHA-256 of every view as a table
+for the run record (``build/views/manifest.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -120,29 +126,32 @@ the target stops at the first check that fails.
    * - View
      - File
      - Made by
-     - Checked by
+     - Read back
    * - Layout
      - ``rtu.gds``
      - a copy of the final GDS
-     - not checked by this target; sign-off runs DRC and LVS on the
-       layout's GDS
+     - the only top cell is ``rtu``, its bounding box equals the DEF's die,
+       and it has shapes on M9 (KLayout's Python module). Sign-off runs DRC
+       and LVS on the same GDS
    * - Abstract
      - ``rtu.lef``
      - OpenROAD's ``write_abstract_lef -bloat_occupied_layers``
-     - read back: one pin for every port, each signal pin on the layer of
-       its pin in the layout, M1 to M7 blocked
+     - one pin for every port, each signal pin on the layer of its pin in the
+       layout, M1 to M7 blocked, VDD and VSS on M9 only, and every feed point
+       of the bump plan (``signoff/bumps.toml``) on an M9 shape of its own
+       net's pin
    * - Timing models
      - ``rtu_slow.lib``, ``rtu_typical.lib``, ``rtu_fast.lib``
      - OpenROAD's ``write_timing_model``, one session for each corner (SS,
        TT and FF cell libraries)
-     - read back: one pin for every port, a clock-to-output arc at every
-       output, a setup check at every input that the functional mode times,
-       and a clock-to-output delay above zero at ``result_valid``
+     - one pin for every port, a clock-to-output arc at every output, a setup
+       check at every input that the functional mode times, and a
+       clock-to-output delay above zero at ``result_valid``
    * - Parasitics
      - ``rtu.spef``
      - extraction of the routed wires with the platform's rules
-     - read back onto the routed netlist in every corner's session, where
-       only drivers without a load may lack parasitics
+     - read onto the routed netlist in every corner's session, where only
+       drivers without a load may lack parasitics
    * - Netlist
      - ``rtu.v``
      - the final netlist with scan and BIST, without taps, fillers and
@@ -150,13 +159,27 @@ the target stops at the first check that fails.
      - no physical-only cell, scan flip-flops and the BIST present, every
        cell linked to the slow Liberty by Yosys
    * - Constraints
-     - ``constraints/rtu_func.sdc``, ``rtu_shift.sdc``, ``rtu_capture.sdc``,
-       ``rtu_bist.sdc``, with ``rtu_clocks.sdc`` and ``rtu_ports.sdc``
-     - the committed files, copied unchanged
-     - the functional mode is read from the copies by every timing-model
-       session; the other three modes are not read by this target
+     - ``rtu_func.sdc``, ``rtu_shift.sdc``, ``rtu_capture.sdc``,
+       ``rtu_bist.sdc``
+     - OpenSTA's ``write_sdc``, after the committed mode file is read on the
+       routed database with its parasitics and the built tree, one session
+       for each mode (``flow/views_sdc.tcl``)
+     - a fresh session at the slow corner reads the netlist, the SPEF and the
+       written file, which must source nothing and raise no warning, and must
+       give the committed file's worst setup and hold slack to 1 ps and the
+       same number of constrained endpoints (``flow/views_timing.tcl``)
+   * - Scan chains and test protocol
+     - ``rtu.stil``
+     - ``scripts/write_stil.py``, from ``scan_chains_cts.txt`` and the
+       periods of the shift and capture mode files
+     - ``scripts/check_stil.py`` parses the file and compares each chain's
+       ports, length, cells in order, inversions, lockup latches and output
+       inversion with the chain description and with the chain traced through
+       the SI pins of the netlist. It also checks the periods and the pins
+       that each procedure holds
 
-Each check was seen to fail once on a damaged copy of its view.
+Each read-back was seen to fail once on a damaged input or a damaged copy of
+its view.
 
 Abstract
 ~~~~~~~~
@@ -223,9 +246,61 @@ because they may rest on memory paths).
 Constraints
 ~~~~~~~~~~~
 
-The mode files source ``constraints/rtu_clocks.sdc`` and
-``constraints/rtu_ports.sdc`` by these relative paths, so they are copied with
-them and read with ``build/views/`` as the working directory. ``rtu_ports.sdc``
-sources the sign-off command's ``/opt/signoff/sdc.tcl``, which places the port
-budgets at the mean clock arrival of the registers. A parent that reads the
-constraints elsewhere needs that file, or its own ``at_mean_arrival``.
+Each mode's file stands alone. It holds the clocks and their propagation,
+the uncertainty, the derates, the case analysis, the crossing and reset
+exceptions with the reason of each as a comment above it, the port loads and
+driving cells, and the port delays. The committed mode files reach the same
+constraints through ``constraints/rtu_clocks.sdc``,
+``constraints/rtu_ports.sdc`` and the sign-off command's ``at_mean_arrival``,
+which a parent does not have. Where the timer merges exceptions of equal kind
+and value into one command, the comments above it give the reason of each.
+
+The port delays keep the ``-reference_pin`` form. Each counts from the clock
+pin of the register nearest the mean arrival of its clock, so it follows the
+tree's latency at whichever corner the parent times, where a number would hold
+at one corner only. The register is chosen at the slow corner. At the fast
+corner the committed files choose their own register, whose latency can differ
+by about a picosecond. With the database of run r9, the written files gave
+exactly the committed files' worst slacks and constrained endpoints at the slow
+corner, and at the fast corner the same worst hold slack and a worst setup
+slack 0.96 ps lower. The driving cell (``BUFx2_ASAP7_75t_L``) is named without
+its library, so that the line holds at every corner.
+
+The four files of run r9 were also read without a warning by OpenSTA 3.1 on
+its own, with the netlist and the slow libraries. The timing models are not
+written from these files but from the committed functional file, without the
+port drivers, as described above.
+
+Scan chains and test protocol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rtu.stil`` gives the chains and their protocol in STIL (IEEE 1450), without
+patterns. Each chain lists its cells from scan input to scan output by their
+instance names in the flat netlist, with ``ScanLength``, ``ScanIn``,
+``ScanOut`` and ``ScanInversion``, the inversion from scan input to scan
+output. A ``!`` before a cell marks a cell that holds the complement of the
+cell before it, because each scan flip-flop feeds the next one from QN. A
+comment at its place in the list names each lockup latch and its clock, and a
+comment above each chain gives its clock domains in order. Every chain ends in
+the core domain. In run r9, chains 5, 6 and 7 begin with fabric registers and
+pass to the core through their lockup latch.
+
+The test setup and every procedure hold ``test_mode``, ``core_rst_n`` and
+``fabric_rst_n`` at 1 and ``tck`` and ``trst_n`` at 0, which keeps the TAP in
+reset.
+
+========================  ========  ===========  ===============================
+Procedure                 Period    ``scan_en``  Clocks
+========================  ========  ===========  ===============================
+``test_setup`` (macro)    10 ns     0            low
+``load_unload``           10 ns     1            ``core_clk`` and ``fabric_clk``
+                                                 pulsed in phase in every shift
+``capture``               1.111 ns  0            low
+``capture_core_clk``      1.111 ns  0            ``core_clk`` pulsed once
+``capture_fabric_clk``    2 ns      0            ``fabric_clk`` pulsed once
+========================  ========  ===========  ===============================
+
+Inputs change at the start of each cycle and outputs are strobed at a fifth
+of it. A pulsed clock is high from a quarter to three quarters of the cycle,
+with the duty cycle of the mode files' clocks. Capture pulses one clock at its
+functional period, because the two domains are asynchronous outside shift.

@@ -1,4 +1,5 @@
 set corner $::env(VIEWS_CORNER)
+set views $::env(VIEWS)
 set_thread_count 4
 
 proc text_of {path} {
@@ -8,23 +9,15 @@ proc text_of {path} {
   return $text
 }
 
-# libraries of the corner; the memories have a typical view only
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {L R SL} {
-  foreach {group date} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date
-  }
-}
-read_liberty $lib_dir/fakeram7_64x256.lib
+source [file join [file dirname [info script]] views_libraries.tcl]
 read_db $::env(ODB)
 
 # the kit has one RC set, so the slow session extracts and every session times with that SPEF
 if {$corner eq "slow"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef rtu.spef
+  write_spef $views/rtu.spef
 }
-read_spef rtu.spef
+read_spef $views/rtu.spef
 
 # functional constraints, with the port budgets at the built tree's mean arrival and without the
 # port drivers, because the model would count the clock port's driver into every arc
@@ -34,14 +27,14 @@ read_sdc constraints/rtu_func.sdc
 set_propagated_clock [all_clocks]
 
 # timing model and abstract
-write_timing_model -library_name rtu_$corner -cell_name rtu rtu_$corner.lib
+write_timing_model -library_name rtu_$corner -cell_name rtu $views/rtu_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers rtu.lef
+  write_abstract_lef -bloat_occupied_layers $views/rtu.lef
 }
 
 # parasitics: a driver may lack them only where its net has no load
-report_parasitic_annotation -report_unannotated > logs/annotation_$corner.txt
-foreach line [split [text_of logs/annotation_$corner.txt] \n] {
+report_parasitic_annotation -report_unannotated > $views/logs/annotation_$corner.txt
+foreach line [split [text_of $views/logs/annotation_$corner.txt] \n] {
   if {[regexp {^Found (\d+) partially unannotated} $line -> count] && $count > 0} {
     error "$count drivers are partly annotated by rtu.spef"
   }
@@ -54,7 +47,7 @@ foreach line [split [text_of logs/annotation_$corner.txt] \n] {
 }
 
 # abstract: every pin of the block, on the block's layers, and M1 to M7 blocked
-read_lef rtu.lef
+read_lef $views/rtu.lef
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster rtu]
 if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
@@ -74,15 +67,46 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   if {$layer ni $blocked} { error "rtu.lef leaves $layer open" }
 }
 
+# supply pins: M9 straps only, with every feed point of the bump plan on a strap of its own net
+set bumps [text_of $::env(BUMPS)]
+foreach net {VDD VSS} {
+  set mterm [$master findMTerm $net]
+  if {$mterm eq "NULL"} { error "rtu.lef has no $net pin" }
+  set straps {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer ne "M9"} { error "rtu.lef has a $net shape on $layer" }
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![regexp -line "^sources\\.$net\\s*=\\s*\\\[(.*)\\\]\\s*$" $bumps -> entries]} {
+    error "$::env(BUMPS) gives no feed points for $net"
+  }
+  set points [regexp -all -inline {\[\s*"(\w+)"\s*,\s*(-?[0-9.]+)\s*,\s*(-?[0-9.]+)\s*\]} $entries]
+  if {![llength $points]} { error "$::env(BUMPS) gives no feed points for $net" }
+  foreach {entry layer x y} $points {
+    set px [ord::microns_to_dbu $x]
+    set py [ord::microns_to_dbu $y]
+    set found 0
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$layer eq "M9" && $x0 <= $px && $px <= $x1 && $y0 <= $py && $py <= $y1} { set found 1 }
+    }
+    if {!$found} { error "the $net feed point $entry of $::env(BUMPS) lies on no M9 shape of the $net pin in rtu.lef" }
+  }
+  puts "rtu.lef: [expr {[llength $points] / 4}] feed points of $net, each on one of its [llength $straps] M9 shapes"
+}
+
 # timing model: every port, a clock arc to every output, and a check at every input the mode times
-read_liberty rtu_$corner.lib
+read_liberty $views/rtu_$corner.lib
 set model rtu_$corner/rtu
 set ports [get_ports * -filter "direction == input || direction == output"]
 if {[llength [get_lib_pins $model/*]] != [llength $ports]} {
   error "rtu_$corner.lib has [llength [get_lib_pins $model/*]] pins for [llength $ports] ports"
 }
-report_lib_cell $model > logs/model_$corner.txt
-set arcs [text_of logs/model_$corner.txt]
+report_lib_cell $model > $views/logs/model_$corner.txt
+set arcs [text_of $views/logs/model_$corner.txt]
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
@@ -103,10 +127,10 @@ foreach port $ports {
 
 # figures of one west output and one west input, at zero input slew and the least load
 make_instance view_check $model
-report_dcalc -from view_check/core_clk -to view_check/result_valid -digits 1 > logs/figures_$corner.txt
-report_dcalc -from view_check/core_clk -to view_check/ray_valid -digits 1 >> logs/figures_$corner.txt
-report_dcalc -from view_check/core_clk -to view_check/ray_valid -min -digits 1 >> logs/figures_$corner.txt
-set delays [regexp -all -inline {Delay = (-?[0-9.]+)} [text_of logs/figures_$corner.txt]]
+report_dcalc -from view_check/core_clk -to view_check/result_valid -digits 1 > $views/logs/figures_$corner.txt
+report_dcalc -from view_check/core_clk -to view_check/ray_valid -digits 1 >> $views/logs/figures_$corner.txt
+report_dcalc -from view_check/core_clk -to view_check/ray_valid -min -digits 1 >> $views/logs/figures_$corner.txt
+set delays [regexp -all -inline {Delay = (-?[0-9.]+)} [text_of $views/logs/figures_$corner.txt]]
 if {![llength $delays]} { error "rtu_$corner.lib gives no delay from core_clk to result_valid" }
 foreach {text delay} $delays {
   if {$delay <= 0} { error "rtu_$corner.lib gives a clock-to-output delay of $delay to result_valid" }
