@@ -63,6 +63,27 @@ include tools/sims.mk
 include scripts/targets.mk
 include tools/views.mk
 
+# clock arrival at the port registers of the routed block, one session for each corner
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+CORNER_LIBS = $(foreach vt,L R SL,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+	SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)) $(NLDM)/fakeram7_64x256.lib
+
+.PHONY: port-clocks
+
+port-clocks: $(LAYOUT)/port_clocks.txt
+
+$(LAYOUT)/port_clocks_slow.txt $(LAYOUT)/port_clocks_fast.txt: $(LAYOUT)/port_clocks_%.txt: $(LAYOUT)/6_final.def \
+		$(VIEWS)/rtu.spef scripts/port_clocks.tcl constraints/rtu_func.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc
+	DEF=$< SPEF=$(VIEWS)/rtu.spef SDC=constraints/rtu_func.sdc REPORT=$@.new \
+	  LIBERTY="$(call CORNER_LIBS,$(if $(filter slow,$*),SS,FF))" \
+	  openroad -no_init -exit scripts/port_clocks.tcl > $(LAYOUT)/port_clocks_$*.log 2>&1 || \
+	  { cat $@.new; tail -1 $(LAYOUT)/port_clocks_$*.log; exit 1; }
+	mv $@.new $@
+
+$(LAYOUT)/port_clocks.txt: $(LAYOUT)/port_clocks_slow.txt $(LAYOUT)/port_clocks_fast.txt
+	cat $^ > $@
+
 # stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
 # the content of its inputs changes and a later stage starts from the saved earlier one
 define write_stamp

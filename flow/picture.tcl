@@ -6,10 +6,55 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram7_64x256.lef
 read_def $::env(DEF)
 
-# signal wiring, cells, memories and pins; supplies and filler cells are left out so that the picture stays readable
-save_image -width 640 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} \
-  -display_option {Misc/Detailed\ view true} \
-  $::env(PNG)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set png [file normalize $::env(PNG)]
+file delete $png
+
+# placement density of the cells, fillers and taps left out, on a 5 um grid
+gui::set_heatmap Placement GridX 5
+gui::set_heatmap Placement GridY 5
+gui::set_heatmap Placement Alpha 255
+gui::set_heatmap Placement ShowLegend 1
+
+# labels and highlights draw only in the GUI, so the picture is taken in a GUI session that closes again;
+# the memories are highlighted over the density map, which counts each of them as full
+gui::show {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {g_lane\\?\[(\d+)\\?\].*u_(\w+)_bank} [$inst getName] -> lane bank]} {
+      error "no lane and bank in the memory name [$inst getName]"
+    }
+    set box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    add_label -position [list $x $y] -anchor center -color white -size 12 "L$lane $bank"
+    gui::highlight_inst [$inst getName] 0
+  }
+
+  # legend title
+  set x [expr {[ord::dbu_to_microns [$die xMax]] + 25}]
+  set y [expr {[ord::dbu_to_microns [$die yMax]] - 72}]
+  add_label -position [list $x $y] -anchor center -color white -size 11 "cell density"
+
+  # the die with a narrow margin for the pins and room on the east for the legend, at a scale rounded
+  # up to 10 nm a pixel, because other scales can leave the image a pixel narrow
+  set scale [expr {ceil(([ord::dbu_to_microns [$die xMax]] + 56) / 6.4) / 100.0}]
+  set area [list -6 -6 [expr {640 * $scale - 6}] [expr {[ord::dbu_to_microns [$die yMax]] + 6}]]
+
+  # wiring, supplies and filler cells off
+  save_image -area $area -width 640 \
+    -display_option {Shape\ Types/Routing/* false} \
+    -display_option {Shape\ Types/Special\ Routing/* false} \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} \
+    -display_option {Misc/Instances/Names false} \
+    -display_option {Heat\ Maps/Placement\ Density true} \
+    $png
+} false
+
+# the image writer only warns when it fails
+if {![file exists $png]} {
+  error "no picture was written to $png"
+}
