@@ -100,6 +100,28 @@ report_clock_latency -digits 1
 report_checks -path_delay min -to $memory_inputs -group_path_count 3 -format end -digits 1
 report_checks -path_delay min -to $memory_inputs -digits 1
 
+# Every signal port keeps the buffer or inverter that placement gave it. Timing repair after the tree
+# once took the buffer off core_rst_n and left a NAND gate on the pin (run r10), which the block's
+# electrical rules do not allow, so the nets between the pins and those cells are not touched from here on.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lsort -unique [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]]
+  if {[llength [$net getITerms]] == 0} {
+    continue
+  }
+  if {[llength [$net getITerms]] != 1 || ![regexp {^(BUF|HB|INV)} $cells]} {
+    puts "port [$bterm getName] has [llength [$net getITerms]] cell pins on its net: $cells"
+    continue
+  }
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets held: $port_nets"
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
