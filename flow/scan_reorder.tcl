@@ -79,12 +79,52 @@ if { [llength $group] > 0 } {
 # Within each group the first and last flops stay, so that lockup latches, the
 # scan ports and the rule that no chain ends on a synchronizer hold as stitched.
 # A hop between flops of different clock leaves usually needs hold buffers,
-# because the leaves' arrivals spread by tens of ps. Each flop between may move
-# up to 32 places along its chain where that lowers the wire of its hops plus
-# 2 um for every change of leaf, which roughly halves such hops while the scan
-# wiring stays near its stitched length.
+# because the leaves' arrivals spread by tens of ps and their paths part high in
+# the tree. In windows of 48 flops along the stitched order, the flops are first
+# gathered by leaf, each leaf taking its flops in stitched order and the leaves
+# following the mean place of their flops. Gathering whole groups cut the leaf
+# changes from 11,970 to 3,586 but tripled the scan wiring (10.75% against the
+# 4% target, run r11); in windows it leaves 6,294 changes and 3.9% (run r12).
+# Each flop may then move up to 32 places where that lowers the wire of its hops
+# plus 2 um for every change of leaf.
 set window 32
 set ::scan_leaf_change_cost 2000
+set ::scan_gather_window 48
+
+# flops of a group gathered by clock leaf; the ends stay in place
+proc scan_gather_by_leaf {group} {
+  set first [lindex $group 0]
+  set last [lindex $group end]
+  set sums [dict create]
+  set counts [dict create]
+  set index 0
+  foreach name $group {
+    dict incr sums $::scan_leaf($name) $index
+    dict incr counts $::scan_leaf($name)
+    incr index
+  }
+  set keys {}
+  dict for {leaf count} $counts {
+    set place [expr { double([dict get $sums $leaf]) / $count }]
+    if { $leaf eq $::scan_leaf($first) } {
+      set place -1.0
+    } elseif { $leaf eq $::scan_leaf($last) } {
+      set place [expr { [llength $group] + 1.0 }]
+    }
+    lappend keys [list $place $leaf]
+  }
+  set order [list $first]
+  foreach key [lsort -real -index 0 $keys] {
+    set leaf [lindex $key 1]
+    foreach name [lrange $group 1 end-1] {
+      if { $::scan_leaf($name) eq $leaf } {
+        lappend order $name
+      }
+    }
+  }
+  lappend order $last
+  return $order
+}
 
 # wire of a hop plus a price for changing clock leaf
 proc scan_hop_cost {from to} {
@@ -119,7 +159,17 @@ foreach group $groups {
   }
   incr changes_before [scan_leaf_changes $group]
 
-  set order $group
+  # gathered in windows along the stitched order, so that no flop leaves its neighbourhood
+  set order [lrange $group 0 0]
+  for { set start 1 } { $start < [llength $group] - 1 } { incr start $::scan_gather_window } {
+    set end [expr { min($start + $::scan_gather_window, [llength $group] - 1) }]
+    set piece [lrange $group [expr { $start - 1 }] $end]
+    if { [llength $piece] > 3 } {
+      set piece [scan_gather_by_leaf $piece]
+    }
+    lappend order {*}[lrange $piece 1 end-1]
+  }
+  lappend order [lindex $group end]
   for { set pass 0 } { $pass < 4 } { incr pass } {
     set moved 0
     for { set index 1 } { $index < [llength $order] - 1 } { incr index } {
