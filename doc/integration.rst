@@ -53,13 +53,42 @@ alone, the core fetches the values again by itself.
 Memory BIST
 -----------
 
-1. Select BIST_CTRL (instruction 1000) and shift in 1 (the start bit).
+BIST runs only through the TAP. ``trst_n`` is released with ``tck`` stopped or
+low, and the controller leaves Test-Logic-Reset on the first rising edge with
+``tms`` low. The core clock and reset must be running and released, because
+the March runs at ``core_clk``.
+
+1. Select BIST_CTRL (instruction 1000) and shift in 1, the start bit. It takes
+   effect on the falling edge of ``tck`` in Update-DR.
 2. The unit lowers ``ray_ready``, finishes the rays in flight and runs March C-
-   on every memory at once, in about 1,300 core cycles. The L1, the triangle
-   unit and the cluster must keep answering until the rays have drained.
+   on every memory at once. The L1, the triangle unit and the cluster must keep
+   answering until the rays have drained. With no ray in flight the run takes
+   1,283 ``core_clk`` cycles from its first March operation.
 3. Select BIST_STATUS (instruction 1001) and shift out 29 bits until ``done``
-   is 1. A fail bit of 1 names a faulty memory.
-4. Shift 0 into BIST_CTRL to give the memories back to the lanes.
+   (bit 0) is 1. Bits 12 to 1 are the fail bits and bits 28 to 13 the cycle
+   count, both valid while ``done`` is 1.
+4. Shift 0 into BIST_CTRL to give the memories back to the lanes. A TAP reset
+   also ends the run.
+
+=================  =========  ======================
+BIST_STATUS bit    Fail bit   Memory
+=================  =========  ======================
+1                  0          lane 0 node memory
+2                  1          lane 0 stack memory
+3                  2          lane 0 ray memory
+4                  3          lane 1 node memory
+5                  4          lane 1 stack memory
+6                  5          lane 1 ray memory
+7                  6          lane 2 node memory
+8                  7          lane 2 stack memory
+9                  8          lane 2 ray memory
+10 to 12           9 to 11    none, read 0
+=================  =========  ======================
+
+The table gives the BIST_STATUS bit of each memory. The memory instances are
+``g_lane[n].u_lane.u_{node,stack,ray}_bank.u_ram``. The mapping of every bit
+was shown on the final netlist (``make bist-macros``), one run with every
+memory good and one with each memory faulty alone.
 
 Scan
 ----
@@ -90,21 +119,40 @@ scan and test pins         south   half the shift period
 clocks and resets          south
 =========================  ======  ================================================
 
-The delays count from the mean clock arrival at the block's registers. Every
-functional port is registered inside the block. The west and east pins are on
-M6, the north and south pins on M5.
+The delays count from the mean clock arrival at the block's registers. The
+west and east pins are on M6, the north and south pins on M5. Every functional
+input and output meets a register inside the block, with three exceptions that
+fan out further: the ready inputs ``leaf_req_ready``, ``node_req_ready`` and
+``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
+queues, and ``hrdata`` comes from the AHB registers through the read
+multiplexer (7 to 11 registers a bit). Their budgets were met at sign-off all
+the same (figures from the routed layout of run r9).
 
 Power
 -----
 
 Signals use M1 to M7. The block's grid has M8 and M9 straps for the bumps above
 it, which stand on a 50 um pitch in a checkerboard of VDD and VSS, the first
-(VDD) at (25, 25) um from the block's lower-left corner. The straps come in
-VDD and VSS pairs on a 12.5 um pitch, 3.2 um wide, with the VDD strap centred
-3.125 um before each bump line and the VSS strap 3.125 um after it, so one strap
-of each net lies under every bump pad. The sign-off drop is computed with five
-feed points on that strap within 6 um of the bump's centre. The block's static
-drop stays within its own share of 3% at 1.25 times the peak workload's power.
+(VDD) at (25, 25) um from the block's lower-left corner. M8 runs across and M9
+up the block, both as 1.6 um straps in VDD and VSS pairs on a 6.25 um pitch.
+The VDD strap nearest a bump line is centred 1.5625 um before it, so that two
+straps of each net lie under every bump pad. M7 straps on a 12.5 um pitch carry
+only the via stacks down to the M6 and M5 stripes and the M1 and M2 rails. The
+memories' M4 supply pins meet the M5 stripes above them.
+
+The bump plan of the drop check (``signoff/bumps.toml``) feeds each bump at
+five points on each of the two M9 straps of its net under the pad, at most
+6 um from the bump's centre, which assumes a pad of about 16 um. Its 90 VDD
+and 100 VSS points are generated from the final DEF's straps by
+``scripts/bump_sources.py``, and ``make bumps`` checks the committed copy
+against the die.
+
+The drop limit of 3% at 1.25 times the peak workload's power is the whole
+supply path's. The block takes 2.4% of it at the workload's own power, which
+is the same drop scaled to the workload's current, and leaves the rest to the
+bumps and the package. The figures of the release run are in the chapter
+"Runs"; every memory counts 3 mW, and the memories' power rests on their
+typical-only model, so the power and drop are estimates.
 
 Hand-off views
 --------------
