@@ -84,6 +84,23 @@ $(LAYOUT)/port_clocks_slow.txt $(LAYOUT)/port_clocks_fast.txt: $(LAYOUT)/port_cl
 $(LAYOUT)/port_clocks.txt: $(LAYOUT)/port_clocks_slow.txt $(LAYOUT)/port_clocks_fast.txt
 	cat $^ > $@
 
+# hold buffers of the routed layout by the endpoints they feed, timed at the slow and then the fast corner;
+# HOLD_STAGES may give each repair step's name and first buffer number
+.PHONY: hold-buffers
+HOLD_STAGES ?=
+
+hold-buffers: $(LAYOUT)/6_final_hold.txt
+
+$(LAYOUT)/6_final_hold.txt: $(LAYOUT)/6_final.def $(RESULTS)/scan_chains_cts.txt scripts/hold_buffers.tcl $(SDC_FILES)
+	DEF=$< SDC=constraints/rtu_flow.sdc CHAINS=$(RESULTS)/scan_chains_cts.txt HOLD_STAGES="$(HOLD_STAGES)" CORNER=slow \
+	  REPORT=$(LAYOUT)/6_final_hold_slow.txt BUFFERS=$(LAYOUT)/6_final_hold_slow.tsv \
+	  openroad -no_init -threads 4 -exit scripts/hold_buffers.tcl > $(LAYOUT)/6_final_hold_slow.log 2>&1
+	DEF=$< SDC=constraints/rtu_flow.sdc CHAINS=$(RESULTS)/scan_chains_cts.txt HOLD_STAGES="$(HOLD_STAGES)" CORNER=fast \
+	  SPEF=$(LAYOUT)/6_final_hold_slow.spef OTHER_BUFFERS=$(LAYOUT)/6_final_hold_slow.tsv \
+	  REPORT=$@.new TABLE=$(LAYOUT)/6_final_hold_endpoints.tsv BUFFERS=$(LAYOUT)/6_final_hold_fast.tsv \
+	  openroad -no_init -threads 4 -exit scripts/hold_buffers.tcl > $(LAYOUT)/6_final_hold.log 2>&1
+	mv $@.new $@
+
 # stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
 # the content of its inputs changes and a later stage starts from the saved earlier one
 define write_stamp
