@@ -128,6 +128,42 @@ queues, and ``hrdata`` comes from the AHB registers through the read
 multiplexer (7 to 11 registers a bit). Their budgets were met at sign-off all
 the same (figures from the routed layout of run r9).
 
+Clock arrival at the port registers
+-----------------------------------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the parent needs the insertion delay of each clock at the registers behind
+the ports. ``make port-clocks`` measures it on the routed block from the DEF,
+the SPEF of the views and the functional constraints, one corner a session
+(``scripts/port_clocks.tcl``). The figures are late arrivals of the active edge
+at the register clock pins, from the clock port, with the constraints' 5%
+derate, so the underated insertion is about 5% lower. The release layout gave
+the following (ps).
+
+==============  ================  =========  =========================  =========================
+Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
+                                             (skew)                     (skew)
+==============  ================  =========  =========================  =========================
+``core_clk``    west (ray,        321        307.9 / 320.5 / 333.6      175.2 / 185.3 / 201.2
+                completion)                  (25.7)                     (26.1)
+``core_clk``    north (node)      594        310.7 / 321.2 / 340.6      180.6 / 194.6 / 207.3
+                                             (29.9)                     (26.7)
+``core_clk``    east (leaf)       403        312.2 / 320.0 / 341.2      184.8 / 190.3 / 201.0
+                                             (28.9)                     (16.2)
+``core_clk``    ``core_rst_n``    2          331.0 / 331.4 / 331.8      196.8 / 197.1 / 197.4
+``core_clk``    all functional    1,320      307.9 / 320.7 / 341.2      175.2 / 191.0 / 207.3
+                                             (33.2)                     (32.1)
+``fabric_clk``  AHB-Lite,         116        71.0 / 72.4 / 73.4         40.6 / 41.3 / 42.2
+                ``fabric_rst_n``             (2.3)                      (1.6)
+``tck``         TAP               46         81.4 / 82.5 / 84.5         42.3 / 43.9 / 48.8
+                                             (3.1)                      (6.5)
+==============  ================  =========  =========================  =========================
+
+The scan inputs reach their first flops at 313.0 to 334.7 ps (slow) and 179.3
+to 199.5 ps (fast) of ``core_clk``. The constraints hand the parent the same
+reference as ``-reference_pin`` on a register near the mean, and the timing
+models carry the insertion delay in their clock-to-output arcs.
+
 Power
 -----
 
@@ -272,7 +308,8 @@ against more than one clock, so this changes no port arc. The memories have a
 typical view only and are read at every corner, so the figures of paths
 through them, among them the minimum period, are estimates.
 
-The figures below are from the routed layout of run r1, at zero input slew
+The figures below are from the routed layout of run r1 and were not measured
+again on later layouts. They are at zero input slew
 and the least load of the tables (10.24 fF at ``result_valid``, its own pin
 and wire). The clock-to-output is that of ``result_valid``, and the setup and
 hold checks are those of ``ray_valid``, each the worse of rise and fall. The
@@ -352,3 +389,26 @@ Inputs change at the start of each cycle and outputs are strobed at a fifth
 of it. A pulsed clock is high from a quarter to three quarters of the cycle,
 with the duty cycle of the mode files' clocks. Capture pulses one clock at its
 functional period, because the two domains are asynchronous outside shift.
+
+Known deviations and estimates
+------------------------------
+
+* The memories have a typical view only, read at every corner with a 10%
+  derate. Paths through them, the minimum period in the timing models, their
+  3 mW each of power and the static drop are estimates.
+* The block synthesizes to about 85,000 cells, against the first estimate of
+  about 48,000 in the plan, which was made before the RTL and left out most of
+  the slab testers (chapter "Implementation plan", section "Cell count").
+* ``leaf_req_ready``, ``node_req_ready`` and ``result_ready`` fan out to more
+  than one register, and ``hrdata`` comes through the read multiplexer, as
+  given under "Pins and budgets". Their budgets are met.
+* Sign-off runs the kit's DRC deck on a fifth of the die's 10 um windows in a
+  run, not on the whole die. ASAP7 has no LVS deck, so LVS traces the GDS's
+  metal and vias to the cells' pins and extracts no device.
+* The drop assumes a bump pad of about 16 um, with feed points within 6 um of
+  the bump's centre.
+* The timing models cover the functional mode only, and their figures above
+  come from run r1.
+* The STIL file holds the chains and the protocol, without patterns.
+* The routed block holds about 10,200 hold buffers. Their causes and the fixes
+  that were not yet taken are in the run record "Hold buffers".

@@ -38,7 +38,19 @@ registers, 26,589 um2 against 26,633 um2, and synthesis's layout estimate of
 the worst slack went from +3 ps to -98 ps (-4 ps with clock trees). The TAP
 itself gained no cells of note, so the rest is the mapper's response to a
 different netlist. After routing, r10 holds 16,472 um2 of cells (56.0% on the
-frozen die) and the router's worst setup slack is +7.3 ps.
+frozen die) and the router's worst setup slack is +7.7 ps.
+
+The timing checks of sign-off alone (``--only timing``) on r10 met setup and
+hold in every mode and corner, worst +16.9 ps setup and +8.0 ps hold, both at
+the slow corner, but the electrical check failed on one item::
+
+    FAIL  electrical   24 of 25 items passed, 1776 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: core_rst_n
+
+Placement had given ``core_rst_n`` a buffer, and timing repair after the clock
+tree removed it and drove a NAND gate and a hold buffer from the pin. From the
+clock tree on, the net between each port and its buffer or inverter is now
+held, so that no later repair touches it (1,358 nets in run r12).
 
 PENDING during a core reset
 ---------------------------

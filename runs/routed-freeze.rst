@@ -144,7 +144,7 @@ Run r9
 ------
 
 Run r9 (``make final BUILD=build/r9``, about 10 minutes on an idle machine)
-routed 16,469 um2 of cells, 56.0% of its die, with 9,405 hold buffers, 220
+routed 16,469 um2 of cells, 56.0% of its die, with 9,405 hold buffers from the tree and global route (12,212 with the route finish's, record "Hold buffers"), 220
 tracks over the adjusted capacity after global routing and no marker after the
 route finish (routed setup +16.9 ps and hold +9.6 ps by the router's own
 extraction). Its whole sign-off run gave:

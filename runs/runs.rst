@@ -35,6 +35,12 @@ r6          57305f7  3       GDS, sign-off       +23.8 s   0 s         +10.7 s  
 r7          57305f7  3       GDS                 +20.3 x   0 x         +8.8 x     423       1      16,455            Routed block at RTL freeze
 r8          d64596b  3       GDS                 +22.3 x   0 x         +8.1 x     415       0      16,518            Routed block at RTL freeze
 r9          a906276  3       GDS, sign-off       +37.3 s   0 s         +9.3 s     220       0      16,469            Routed block at RTL freeze
+r10         ff74850  3       GDS, timing         +7.7 x    0 x         +9.6 x     438       0      16,472            Changes after RTL freeze
+r11         ff74850  3       GDS                 +4.0 x    0 x         +10.6 x    457       0      16,225            Hold buffers (reorder of whole
+            + local                                                                                                  groups)
+r12         dc4b38c  3       GDS                 +1.5 x    0 x         +10.5 x    377       0      16,340            Hold buffers
+r13         dc4b38c  3       GDS                 +37.1 x   0 x         +4.4 x     281       0      16,211            Hold buffers (route finish
+            + local                                                                                                  margin, test_mode)
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
