@@ -41,6 +41,8 @@ r11         ff74850  3       GDS                 +4.0 x    0 x         +10.6 x  
 r12         dc4b38c  3       GDS                 +1.5 x    0 x         +10.5 x    377       0      16,340            Hold buffers
 r13         dc4b38c  3       GDS                 +37.1 x   0 x         +4.4 x     281       0      16,211            Hold buffers (route finish
             + local                                                                                                  margin, test_mode)
+r14         94a6e3a  3       GDS, sign-off,      +32.0 s   0 s         +10.1 s    377       0      16,340            Whole sign-off from a clean
+            clean    \-      own checks                                                                              checkout
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
