@@ -120,9 +120,22 @@ clocks and resets          south
 =========================  ======  ================================================
 
 The delays count from the mean clock arrival at the block's registers. The
-west and east pins are on M6, the north and south pins on M5. Every functional
-input and output meets a register inside the block, with three exceptions that
-fan out further: the ready inputs ``leaf_req_ready``, ``node_req_ready`` and
+pins of the routed block (run r14) stand as follows.
+
+=====  =====  =====  ==============================================================
+Side   Layer  Pins   Ports
+=====  =====  =====  ==============================================================
+west   M6     310    ``ray_*`` (266) and ``result_*`` (44), in the lower half
+north  M5     562    ``node_req_*`` (41) and ``node_rsp_*`` (521)
+east   M6     345    ``leaf_req_*`` (302) and ``leaf_rsp_*`` (43), in the lower half
+south  M5     152    AHB-Lite (``h*``, 93), TAP with ``tck`` and ``trst_n`` (5),
+                     ``scan_in`` (24), ``scan_out`` (24), ``scan_en``,
+                     ``test_mode``, ``core_clk``, ``fabric_clk``, ``core_rst_n``
+                     and ``fabric_rst_n``
+=====  =====  =====  ==============================================================
+
+Every functional input and output meets a register inside the block, with
+three exceptions that fan out further: the ready inputs ``leaf_req_ready``, ``node_req_ready`` and
 ``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
 queues, and ``hrdata`` comes from the AHB registers through the read
 multiplexer (7 to 11 registers a bit). Their budgets were met at sign-off all
@@ -182,6 +195,23 @@ five points on each of the two M9 straps of its net under the pad, at most
 and 100 VSS points are generated from the final DEF's straps by
 ``scripts/bump_sources.py``, and ``make bumps`` checks the committed copy
 against the die.
+
+The workload run of the testbench is the peak workload (dense box warps,
+every bank busy in each of its slots, node fills at full rate). On the release
+layout sign-off computes 84.2 mW for it at the typical corner (0.7 V), so each
+rail carries about 120 mA, VDD in and VSS out. At 1.25 times that power,
+105.3 mW, each rail carries about 150 mA.
+
+==========================  ==========  ==========  ==========  ==========
+Rail                        Drop at     Share of    Drop at     Share of
+                            workload    0.7 V       1.25 times  0.7 V
+==========================  ==========  ==========  ==========  ==========
+VDD                         7.09 mV     1.01%       8.9 mV      1.26%
+VSS                         7.67 mV     1.10%       9.6 mV      1.38%
+==========================  ==========  ==========  ==========  ==========
+
+The figures at 1.25 times are the workload's scaled with the current, since a
+static drop is linear in it (run r14, estimates).
 
 The drop limit of 3% at 1.25 times the peak workload's power is the whole
 supply path's. The block takes 2.4% of it at the workload's own power, which
