@@ -423,6 +423,26 @@ memories fail and the other eight pass. With a fault planted in lane 1's node
 memory (``--run none --plusarg``), the good run reads fail bit 3 and fails.
 Only the memory model's own fault, bit 17 of word 9 read as 1, is planted.
 
+On the final netlist of run r14, with the TAP that loads its start bit on the
+falling edge, all ten runs passed, each reading ``done``, exactly the expected
+fail bit and 1,283 cycles:
+
+======================  ===========  ===========
+Faulty memory           Fail bit     Fail bits
+                        expected     read (hex)
+======================  ===========  ===========
+none                    \-           000
+lane 0 node             0            001
+lane 0 stack            1            002
+lane 0 ray              2            004
+lane 1 node             3            008
+lane 1 stack            4            010
+lane 1 ray              5            020
+lane 2 node             6            040
+lane 2 stack            7            080
+lane 2 ray              8            100
+======================  ===========  ===========
+
 Readings of the specification
 -----------------------------
 
@@ -465,7 +485,8 @@ Not covered
 * ``hready`` low from another slave, and AHB bursts.
 * A configuration change while rays are in flight.
 * The order in which rays finish, which is free.
-* A fault in a memory other than the stack memory of lane 1, and faults other
-  than a stuck-at-1 bit.
+* In the RTL testbench, a fault in a memory other than the stack memory of
+  lane 1; the netlist BIST run covers every memory. In both, faults other than
+  a stuck-at-1 bit.
 * Throughput at ``LANES = 4``, which needs the testbench's ``LANES`` changed
   with the design's.
