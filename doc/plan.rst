@@ -123,7 +123,10 @@ routed runs of the same netlist. With the memories' 14,005 um2 the core for
 228.528 by 190.080 um), on which the routed block measures 56.0%.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, recorded in ``runs/``.
+failing test, recorded in ``runs/``. The die stays at the frozen outline,
+which the specification's limits hold as a goal of at most 44,348 um2. The
+signed-off run r14, with the TAP changed after the freeze and fewer hold
+buffers, routes 16,340 um2 of cells on it, 55.5%.
 
 Cell count
 ~~~~~~~~~~
@@ -161,7 +164,9 @@ The estimate left out most of the slab tester, which forms two plane offsets
 and two products with directed rounding for each axis in every cycle (six
 adders and six 8 x 8 multipliers a lane), and it counted the lanes' state
 without its update sources, lists and four visit contexts. The planned size is
-therefore the measured one, about 85,400 cells at three lanes. The design was
+therefore the measured one, about 85,000 cells at three lanes (85,422 at the
+freeze and 84,755 after the TAP change recorded in "Changes after RTL
+freeze"). The design was
 neither padded nor cut to approach the first estimate, and it stays under the
 specification's ceiling of 96,000 cells.
 
