@@ -377,6 +377,34 @@ came to 4.13%, so two targets failed, and it was not taken. The scan wiring of
 the windowed order varies from 3.90% to 4.13% between these runs, too close to
 the 4% target. Run r13 was not signed off.
 
+Trial of four fixes together
+----------------------------
+
+Run r15 took the flow of commit 4468b5a with four of the fixes above: the
+route finish at ``-hold_margin 2``, the hold false path from ``test_mode`` in
+the flow's constraints, the memory clock buffers fed two levels above their
+nearest leaf buffer, and leaf gathering in windows of 32 flops. Its die was
+sized for 16,200 um2 of cells (229.392 x 191.160 um, 43,851 um2), since fewer
+buffers leave less area.
+
+=====================================  ==============  ==============
+Figure                                 r12 (= r14)     r15
+=====================================  ==============  ==============
+hold buffers, repair messages          10,212          6,726
+leaf changes after reorder             6,294           6,006
+scan wiring                            3.90%           3.84%
+utilization                            55.5%           55.6%
+sign-off setup, slow corner            +32.0 ps        +68.8 ps
+sign-off hold, fast corner             +10.1 ps        +6.9 ps
+=====================================  ==============  ==============
+
+The route finish inserted no buffer (the router read +7.4 ps of hold), and
+sign-off's timing checks alone (``--only timing``) passed in every mode and
+corner. Its worst hold path runs from ``stage_scale[1]`` to
+``work_scale_inverted[1]`` in lane 2, the pair under two clock gates that the
+lane clock gate fix above would join. Run r15 had no whole sign-off, and its
+bump plan would need new feed points for the smaller die.
+
 Open
 ----
 

@@ -43,6 +43,8 @@ r13         dc4b38c  3       GDS                 +37.1 x   0 x         +4.4 x   
             + local                                                                                                  margin, test_mode)
 r14         94a6e3a  3       GDS, sign-off,      +32.0 s   0 s         +10.1 s    377       0      16,340            Whole sign-off from a clean
             clean    \-      own checks                                                                              checkout
+r15         4468b5a  3       GDS, timing         +68.8 s   0 s         +6.9 s     360       0      16,095            Hold buffers (four fixes,
+            + local                                                                                                  die 229.392 x 191.160 um)
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
