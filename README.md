@@ -27,6 +27,13 @@ commit e0eaf84, and the TAP was changed after the freeze for a reason recorded
 in `runs/` (see doc/plan.rst, "RTL freeze", and the run record "Changes after
 RTL freeze").
 
+Release 1.0 is being made from commit 5094a2e (run r16, record "Release 1.0"):
+in a clean checkout the flow, the own checks and `make views` passed, and the
+views read back, but the sign-off with the release bars ran out of memory
+beside another run after 18 checks had passed and none had failed. It was
+started again alone, and the release is not made until its verdict is
+recorded.
+
 Open items, none of which fails a check: the routed block holds 10,147 hold
 buffers, whose causes and the fixes not yet taken are in the run record "Hold
 buffers"; the utilization (55.5%) and the scan wiring (3.90%) pass close to
@@ -50,7 +57,7 @@ rest on their typical-only model and are estimates.
 | Threshold voltages | SLVT at most 25% of cells | 8.8% | r14, 94a6e3a |
 | Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r14, 94a6e3a |
 | Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.1 mV (1.01%), VSS 7.7 mV (1.10%) at the workload's 84.2 mW (estimate) | r14, 94a6e3a |
-| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 3 lockup latches | r14, 94a6e3a |
+| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r14, 94a6e3a |
 | Scan wiring | under 4% of routed wirelength | 3.90% (scan_en tree, not counted: 2.53%) | r14, 94a6e3a |
 | BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r14, 94a6e3a |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r14, 94a6e3a |
