@@ -60,14 +60,39 @@ written.
 Release sign-off
 ----------------
 
-The release sign-off did not finish. Eighteen checks had passed, the lock
-check among them (2 of 2 items), and none had failed, when the machine ran out
-of memory 2,054 s into the run and stopped it::
+The first release sign-off did not finish. Eighteen checks had passed, the
+lock check among them, and none had failed, when the machine ran out of memory
+2,054 s into the run and stopped it::
 
     PASS  power        5 of 5 items passed, 2054 s
     /bin/bash: line 9:  3757 Killed                  signoff run signoff/rtu.toml -D build=build --release
 
 A timing run of trial r15 had been started beside it, and together they took
-more memory than the machine has. The release sign-off was started again alone
-on the same build folder. Until its verdict is recorded here, release 1.0 is
-not made.
+more memory than the machine has. The release sign-off was then run again
+alone on the same build folder (``signoff run signoff/rtu.toml -D build=build
+--release``), in 5,544 s::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        84 of 84 items passed, 2057 s
+    PASS  drc          3 of 3 items passed, 2473 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run r14's: setup +32.0 ps (slow), hold +10.1 ps (fast),
+84.2 mW, 1,283 BIST cycles and 250 box visits per 1,000 cycles in the slowest
+lane. The lock and the record checks, not applicable in run r14, passed here.
+The report's main lines are in ``runs/signoff-r16-release.txt``.
+
+Release 1.0 is therefore commit 5094a2e, with the views listed above.
+
+What failed or went unchecked
+-----------------------------
+
+* The first release sign-off, stopped by the lack of memory, as above.
+* DRC ran on 96 of the die's 480 windows, which sign-off draws for the run.
+* LVS traced metal and vias only, since ASAP7 has no LVS deck, and the
+  memories are black boxes.
+* The memories' timing, power and drop rest on their typical-only model and
+  are estimates.
+* The timing models' figures in the integration notes come from run r1 and
+  were not measured again.

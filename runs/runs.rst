@@ -45,9 +45,9 @@ r14         94a6e3a  3       GDS, sign-off,      +32.0 s   0 s         +10.1 s  
             clean    \-      own checks                                                                              checkout
 r15         4468b5a  3       GDS, timing         +68.8 s   0 s         +6.9 s     360       0      16,095            Hold buffers (four fixes,
             + local                                                                                                  die 229.392 x 191.160 um)
-r16         5094a2e  3       GDS, own checks,    \-        \-          \-         377       0      16,340            Release 1.0
-            clean    \-      views; release                                                                          
-                             sign-off stopped
+r16         5094a2e  3       GDS, release        +32.0 s   0 s         +10.1 s    377       0      16,340            Release 1.0
+            clean    \-      sign-off, own
+                             checks, views
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before

@@ -27,12 +27,12 @@ commit e0eaf84, and the TAP was changed after the freeze for a reason recorded
 in `runs/` (see doc/plan.rst, "RTL freeze", and the run record "Changes after
 RTL freeze").
 
-Release 1.0 is being made from commit 5094a2e (run r16, record "Release 1.0"):
-in a clean checkout the flow, the own checks and `make views` passed, and the
-views read back, but the sign-off with the release bars ran out of memory
-beside another run after 18 checks had passed and none had failed. It was
-started again alone, and the release is not made until its verdict is
-recorded.
+**Release 1.0 is commit 5094a2e** (run r16, record "Release 1.0"). In a clean
+checkout of it, `make signoff` rebuilt the same layout and its own checks
+passed, `make views` wrote and read back every hand-off view, and
+`signoff run signoff/rtu.toml --release` gave SIGNOFF PASS with 29 checks
+passed, the lock and the record among them. A first release sign-off ran out
+of memory beside another run and was run again alone.
 
 Open items, none of which fails a check: the routed block holds 10,147 hold
 buffers, whose causes and the fixes not yet taken are in the run record "Hold
