@@ -6,8 +6,10 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 set markers [finish_route]
 puts "route finish: $markers markers left after mending"
 
+# the router's extracted hold came within 0.5 ps of sign-off's (+9.64 against +9.29 ps, +7.4 against +6.9 ps),
+# so a margin of 2 ps covers it; setup keeps the flow's margin
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -rounds 3 -hold_margin 5 -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -rounds 3 -setup_margin 30 -hold_margin 2 -hold_args -hold_missed_only -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 set markers [finish_route]
 puts "route finish: $markers markers left after timing repair"
