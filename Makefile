@@ -6,9 +6,9 @@ MAKEFLAGS += --no-builtin-rules
 BUILD := build
 LANES ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block with signals
-# from M2 (16,518 um2 in run r8); it moved between 16,224 and 16,518 um2 over runs r4 to r8
-CELL_AREA_ESTIMATE ?= 16450
+# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block once hold repair
+# works at its causes (15,640 um2 in run r24); it moved between 15,583 and 15,877 um2 over runs r18 to r27
+CELL_AREA_ESTIMATE ?= 15640
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
@@ -21,9 +21,9 @@ LAYOUT := $(BUILD)/layout
 MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints/rtu_capture.sdc constraints/rtu_bist.sdc
 SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
-PLACE_INPUTS := flow/config.mk flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
-CTS_INPUTS := flow/config.mk flow/cts_memories.tcl flow/cts.tcl flow/scan_reorder.tcl
-ROUTE_INPUTS := flow/config.mk flow/route_checks.tcl
+PLACE_INPUTS := flow/config.mk flow/global_place.tcl flow/scan_pins.tcl $(wildcard flow/scan_stitch.tcl)
+CTS_INPUTS := flow/config.mk flow/cts_memories.tcl flow/cts.tcl flow/scan_reorder.tcl tools/repair_hold.tcl
+ROUTE_INPUTS := flow/config.mk flow/route_checks.tcl tools/repair_hold.tcl
 DETAIL_ROUTE_INPUTS := flow/config.mk tools/route_finish.tcl
 FINAL_INPUTS := flow/config.mk flow/final.tcl
 
@@ -62,6 +62,28 @@ include tools/tools.mk
 include tools/sims.mk
 include scripts/targets.mk
 include tools/views.mk
+
+# global route congestion of the routed block: overflow by layer and by place, its hotspots with the nets
+# and units that cross them, and a map
+.PHONY: congestion
+
+congestion: $(LAYOUT)/congestion.txt
+
+$(LAYOUT)/congestion.txt: $(LAYOUT)/6_final.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --report $(FLOW_WORK)/reports/asap7/rtu/base/congestion.rpt --def $< \
+	  --log $(FLOW_WORK)/logs/asap7/rtu/base/5_1_grt.log --out $@.new --png $(LAYOUT)/congestion.png > /dev/null
+	mv $@.new $@
+	sed -n '/^hotspots/,/^$$/p' $@ | head -12
+
+# figures of the timing models for the integration notes
+.PHONY: views-figures
+
+views-figures: $(VIEWS)/figures.rst
+
+$(VIEWS)/figures.rst: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib scripts/views_figures.py
+	python3 scripts/views_figures.py $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib > $@.new
+	mv $@.new $@
+	cat $@
 
 # clock arrival at the port registers of the routed block, one session for each corner
 NLDM := $(PLATFORM_DIR)/lib/NLDM

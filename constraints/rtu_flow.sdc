@@ -14,3 +14,8 @@ source constraints/rtu_ports.sdc
 # arrival would put the tree's latency into the crossing bounds that it meets on its way to the fabric side.
 set_input_delay -clock core_clk -max [expr {0.5 * $core_period}] [get_ports test_mode]
 set_input_delay -clock core_clk -min 0 [get_ports test_mode]
+
+# test_mode is a mode pin, held by case analysis in every sign-off mode (0 in func and bist, 1 in shift and
+# capture), so no mode has a hold check from it. Timed for hold here it took 108 hold buffers on the reset
+# bypass (record of the hold buffers).
+set_false_path -hold -from [get_ports test_mode]

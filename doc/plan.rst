@@ -123,10 +123,16 @@ routed runs of the same netlist. With the memories' 14,005 um2 the core for
 228.528 by 190.080 um), on which the routed block measures 56.0%.
 
 After the freeze, an RTL change needs a reason from a report, a review or a
-failing test, recorded in ``runs/``. The die stays at the frozen outline,
-which the specification's limits hold as a goal of at most 44,348 um2. The
-signed-off run r14, with the TAP changed after the freeze and fewer hold
-buffers, routes 16,340 um2 of cells on it, 55.5%.
+failing test, recorded in ``runs/``. The specification's limits hold the die
+to at most 44,348 um2. Release 1.0 (run r14, with the TAP changed after the
+freeze) routes 16,340 um2 of cells on the frozen outline, 55.5%.
+
+Release 1.1 takes most of the hold buffers out at their causes (record
+"Release 1.1"), and the die follows the smaller cell area. It is sized for
+15,640 um2 of cells, the routed area of run r24, which gives 226.800 by
+189.000 um (42,865 um2). The routed cell area of that flow moved between
+15,583 and 15,877 um2 over runs r18 to r27, so the die is sized again from the
+latest area whenever the utilization leaves 55.5% to 56.5%.
 
 Cell count
 ~~~~~~~~~~
@@ -265,6 +271,18 @@ back at the centre, so two channels of about 40 um each serve two lanes.
    +-------------------------------------------------------------------------+
      west pins (lower half)    south: AHB, TAP, BIST, clocks    east pins (lower half)
 
+With three lanes, channel A serves lanes 0 and 1 and channel B lane 2 alone,
+so the channels are not equal. Each is as wide as its share of the registers
+that stand in it: its lanes' registers, those of the ray port and the
+completion logic in channel A and of the leaf port in channel B, and half of
+the rest each. The memory columns leave 65% of the remaining height to the
+south strip and 35% to the north one, because the west and east pins stand in
+the lower half, and the traffic between the ray port, the lanes and the leaf
+port crosses under the centre memories. With the memories centred, global
+routing overflowed in the south strip and nowhere in the north one
+(record "Release 1.1"). The scan inputs and outputs stand in pairs along the
+south edge, each pair under the strip of flops that its chain serves.
+
 The memories are placed in R0 or MY only, because their pins lie on M4 along
 one edge. The channels hold what must stand at the memory pins: read
 registers, slab testers, memory multiplexers, BIST comparators and hold
@@ -303,7 +321,7 @@ North input to response register   1,111 - 610 ps = 501 ps, so the register sits
                                    edge
 West ports                         666 ps inside
 East ports                         611 ps inside
-Memory input hold                  50 ps at every corner, met by clocking the memories ahead of
-                                   the register tree by a measured offset, with about one hold
+Memory input hold                  50 ps at every corner, met by clocking the memories two tree
+                                   levels ahead of the registers around them, with about one hold
                                    buffer per memory input budgeted
 =================================  ==============================================================

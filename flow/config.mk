@@ -51,25 +51,34 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export SCAN_STITCH_TCL ?= $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scan_pins.tcl
 
 # clock tree; the memories are kept off the tree and hung on it afterwards
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_memories.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export REPAIR_HOLD_TCL = $(PROJECT_DIR)/tools/repair_hold.tcl
 export SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
 export RTU_FLOW_SDC = $(PROJECT_DIR)/constraints/rtu_flow.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 30 \
+# With a skew limit of 30 ps the tree builder held back what routing may add and balanced the rest by adding
+# levels, up to 10 to 12 buffers deep with 357 to 371 ps of latency, where registers shared only the first
+# level (runs r21 and r22). With 56 ps, the limit that it reports as leaving room, it built 7 to 10 levels
+# and 307 to 327 ps, the skew stayed at 20 ps, and the hold buffers fell by a sixth (run r23).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 56 \
 	-buf_list "BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L"
 
 # the tree's own hook repairs timing once the port budgets follow the tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold is padded 5 ps beyond the uncertainty; with 10 ps the worst hold at sign-off was +10.7 ps (run r4),
-# so the router's reading of hold follows sign-off's closely, and 5 ps took 9,329 hold buffers where
-# 10 ps took 10,324 (runs r7 and r6)
-export HOLD_SLACK_MARGIN = 5
+# hold is padded 2 ps beyond the uncertainty: the routed block's extracted hold came within 0.5 ps of sign-off's
+# (runs r9 and r15), and the route finish takes up what the estimates of the earlier steps miss
+export HOLD_SLACK_MARGIN = 2
+# repairs aim 30 ps beyond setup: aiming at 0, the routed block's setup slack by the router's extraction came
+# out anywhere from +7 to +35 ps (runs r17 to r24)
+export SETUP_SLACK_MARGIN = 30
 
 # global route, with repair on its parasitics
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(REPAIR_HOLD_TCL)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
 
 # detailed route, then its leftover markers and the timing on extracted parasitics

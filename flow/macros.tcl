@@ -32,19 +32,54 @@ set memory_height [ord::dbu_to_microns [$master getHeight]]
 # metal spacing on M1 to M4
 set pairs [expr {($lanes + 1) / 2}]
 set back_gap 0.54
-set channel [expr {($core_x1 - $core_x0 - $lanes * $memory_width - ($pairs - 1) * $back_gap) / $pairs}]
+set channel_total [expr {$core_x1 - $core_x0 - $lanes * $memory_width - ($pairs - 1) * $back_gap}]
+
+# Each channel is as wide as its share of the registers: its lanes', the west port units' in the first
+# channel and the leaf port's in the last, and an equal share of the units in the north and south strips.
+# With three lanes, equal channels left the first at its density limit, a third of lane 1 was placed in
+# the second, and its wires crossed the centre memories in the south strip, where global routing
+# overflowed (congestion map of run r14).
+set registers [lrepeat $pairs 0.0]
+set shared 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp {^g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    set pair [expr {$lane / 2}]
+  } elseif {[regexp {^(u_ray_port|u_result_port)\.} $name]} {
+    set pair 0
+  } elseif {[regexp {^u_leaf_port\.} $name]} {
+    set pair [expr {$pairs - 1}]
+  } else {
+    incr shared
+    continue
+  }
+  lset registers $pair [expr {[lindex $registers $pair] + 1}]
+}
+set registers [lmap count $registers {expr {$count + double($shared) / $pairs}}]
+set register_total [tcl::mathop::+ {*}$registers]
+set channels [lmap count $registers {expr {floor($channel_total * $count / $register_total / $site_width) * $site_width}}]
 
 # columns of node, stack and ray memories from north to south; 2.16 um is a whole number of rows and of
 # M4 tracks, so every memory pin lands on a track
 set row_pitch [expr {ceil(($memory_height + 2.5) / $track_step) * $track_step}]
 set stack_height [expr {2 * $row_pitch + $memory_height}]
-set stack_y0 [expr {floor(($core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2) / $track_step) * $track_step}]
+# The west and east ports stand in the lower half, so the traffic between the ray port, the lanes and the
+# leaf port crosses under the centre memories, and global routing overflowed there and nowhere in the north
+# strip (congestion map of the 1.1 trials). The south strip takes 65% of the height that the memories leave.
+set south_share 0.65
+set stack_y0 [expr {floor(($core_y0 + ($core_y1 - $core_y0 - $stack_height) * $south_share) / $track_step) * $track_step}]
 set pin_halo $::env(MACRO_ROWS_HALO_X)
 
 foreach lane [lsort -integer [dict keys $columns]] {
   set pair [expr {$lane / 2}]
   set side [expr {$lane % 2}]
-  set x [expr {$core_x0 + $lane * $memory_width + ($pair + $side) * $channel + $pair * $back_gap}]
+  set x [expr {$core_x0 + $lane * $memory_width + $side * [lindex $channels $pair] + $pair * $back_gap}]
+  for {set before 0} {$before < $pair} {incr before} {
+    set x [expr {$x + [lindex $channels $before]}]
+  }
   set x [expr {round($x / $site_width) * $site_width}]
   set orientation [expr {$side ? "R0" : "MY"}]
   foreach role {ray stack node} level {0 1 2} {
@@ -82,5 +117,6 @@ foreach lane [lsort -integer [dict keys $columns]] {
       [ord::dbu_to_microns [$box_lower xMax]] [ord::dbu_to_microns [$box_upper yMin]]]
   }
 }
-utl::info FLW 9013 [format "%d memory columns, channels %.2f um wide, memory rows %.2f um apart from y %.2f" \
-  $lanes $channel $row_pitch $stack_y0]
+utl::info FLW 9013 [format "%d memory columns, channels %s um wide for %s registers, memory rows %.2f um apart from y %.2f" \
+  $lanes [join [lmap width $channels {format %.2f $width}] " and "] [join [lmap count $registers {format %.0f $count}] " and "] \
+  $row_pitch $stack_y0]

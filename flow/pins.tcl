@@ -16,14 +16,15 @@ set_io_pin_constraint -region top:* -pin_names [port_names node_*]
 # leaf request and return, east, lower half
 set_io_pin_constraint -region right:0-$lower_half -pin_names [port_names leaf_*]
 
-# AHB-Lite, test access port, scan, resets, south; the core clock at the middle
-set_io_pin_constraint -region bottom:* -pin_names [port_names {h* fabric_* tck trst_n tms tdi tdo scan_* test_mode core_rst_n}]
+# AHB-Lite, test access port, scan enable, resets, south; the core clock at the middle. The scan inputs and
+# outputs are placed with the cells, under the strips of their chains.
+set_io_pin_constraint -region bottom:* -pin_names [port_names {h* fabric_* tck trst_n tms tdi tdo scan_en test_mode core_rst_n}]
 set_io_pin_constraint -region bottom:[format %.3f [expr {$width / 2 - 5}]]-[format %.3f [expr {$width / 2 + 5}]] -pin_names core_clk
 
-# every bus in bit order
+# every bus in bit order, but for the scan pins
 set buses [dict create]
 foreach name [port_names *] {
-  if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit]} {
+  if {[regexp {^(.+)\[(\d+)\]$} $name -> base bit] && $base ni {scan_in scan_out}} {
     dict lappend buses $base [list $bit $name]
   }
 }
