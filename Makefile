@@ -85,6 +85,15 @@ $(VIEWS)/figures.rst: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rt
 	mv $@.new $@
 	cat $@
 
+# the slow corner's timing model against flat timing of the netlist and the SPEF, at result_valid and ray_valid
+.PHONY: views-check
+
+views-check: $(VIEWS)/model_check/model_table.txt
+
+$(VIEWS)/model_check/model_table.txt: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.v $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef \
+		scripts/model_check.sh scripts/model_check.tcl scripts/model_top.v $(SDC_FILES)
+	PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/model_check.sh $(VIEWS) . $(VIEWS)/model_check
+
 # clock arrival at the port registers of the routed block, one session for each corner
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 CORNER_LIBS = $(foreach vt,L R SL,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \

@@ -3,16 +3,16 @@ rtu,bench_bist_cycles,1283
 rtu,bench_lane_visits_per_kcycle,250
 rtu,bench_workload_end_ns,3457.9
 rtu,bench_workload_start_ns,2345.9
-rtu,cell_area_um2,16214.3
-rtu,core_area_um2,43438.6
-rtu,die_area_um2,44347.5
+rtu,cell_area_um2,15579.8
+rtu,core_area_um2,41971.7
+rtu,die_area_um2,42865.2
 rtu,excepted_endpoints,7293
 rtu,exceptions,25
-rtu,hold_slack_ns,0.010126
+rtu,hold_slack_ns,0.00135
 rtu,max_delays_ns,13.111
 rtu,period_ns,1.111
-rtu,power_mw,84.2205
-rtu,setup_slack_ns,0.032007
+rtu,power_mw,83.6557
+rtu,setup_slack_ns,0.045121
 rtu,synth_cells,84746
 rtu,timed_endpoints,182625
-rtu,wire_length_um,896192
+rtu,wire_length_um,861866
