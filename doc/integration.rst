@@ -99,9 +99,12 @@ There are 24 chains between ``scan_in[i]`` and ``scan_out[i]``. Shift with
 chain inverts at some positions: the chain description gives the order, the
 clock domain and the inversion parity of every position, and the lockup
 latches. The flow writes it as ``scan_chains_cts.txt`` beside the final
-database, after the chains are reordered by clock leaf. Every chain ends in
-the core domain, and a chain that also holds fabric registers begins with
-them and passes to the core through a lockup latch.
+database, after the chains are reordered for the clock skew of each hop. Every
+chain ends in the core domain, and a chain that also holds fabric registers
+begins with them and passes to the core through a lockup latch. Each chain
+serves one strip of flops across the die, and its ``scan_in`` and
+``scan_out`` stand together on the south edge under that strip, in the order
+of the strips from west to east.
 
 Pins and budgets
 ----------------
@@ -120,7 +123,7 @@ clocks and resets          south
 =========================  ======  ================================================
 
 The delays count from the mean clock arrival at the block's registers. The
-pins of the routed block (run r14) stand as follows.
+pins of the routed block (run r28) stand as follows.
 
 =====  =====  =====  ==============================================================
 Side   Layer  Pins   Ports
@@ -138,8 +141,8 @@ Every functional input and output meets a register inside the block, with
 three exceptions that fan out further: the ready inputs ``leaf_req_ready``, ``node_req_ready`` and
 ``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
 queues, and ``hrdata`` comes from the AHB registers through the read
-multiplexer (7 to 11 registers a bit). Their budgets were met at sign-off all
-the same (figures from the routed layout of run r9).
+multiplexer (up to 11 registers a bit). Their budgets were met at sign-off all
+the same (figures from the routed layout of run r28, ``make port-clocks``).
 
 Clock arrival at the port registers
 -----------------------------------
@@ -150,30 +153,31 @@ the ports. ``make port-clocks`` measures it on the routed block from the DEF,
 the SPEF of the views and the functional constraints, one corner a session
 (``scripts/port_clocks.tcl``). The figures are late arrivals of the active edge
 at the register clock pins, from the clock port, with the constraints' 5%
-derate, so the underated insertion is about 5% lower. The release layout gave
-the following (ps).
+derate, so the underated insertion is about 5% lower. The layout of release
+1.1 (run r28) gave the following (ps).
 
 ==============  ================  =========  =========================  =========================
 Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
                                              (skew)                     (skew)
 ==============  ================  =========  =========================  =========================
-``core_clk``    west (ray,        321        307.9 / 320.5 / 333.6      175.2 / 185.3 / 201.2
-                completion)                  (25.7)                     (26.1)
-``core_clk``    north (node)      594        310.7 / 321.2 / 340.6      180.6 / 194.6 / 207.3
-                                             (29.9)                     (26.7)
-``core_clk``    east (leaf)       403        312.2 / 320.0 / 341.2      184.8 / 190.3 / 201.0
-                                             (28.9)                     (16.2)
-``core_clk``    ``core_rst_n``    2          331.0 / 331.4 / 331.8      196.8 / 197.1 / 197.4
-``core_clk``    all functional    1,320      307.9 / 320.7 / 341.2      175.2 / 191.0 / 207.3
-                                             (33.2)                     (32.1)
-``fabric_clk``  AHB-Lite,         116        71.0 / 72.4 / 73.4         40.6 / 41.3 / 42.2
-                ``fabric_rst_n``             (2.3)                      (1.6)
-``tck``         TAP               46         81.4 / 82.5 / 84.5         42.3 / 43.9 / 48.8
-                                             (3.1)                      (6.5)
+``core_clk``    west (ray,        321        330.5 / 343.4 / 366.2      187.0 / 198.8 / 209.5
+                completion)                  (35.7)                     (22.5)
+``core_clk``    north (node)      594        343.2 / 372.0 / 386.6      195.1 / 215.3 / 228.7
+                                             (43.4)                     (33.7)
+``core_clk``    east (leaf)       403        338.4 / 352.5 / 409.0      196.7 / 204.7 / 230.9
+                                             (70.6)                     (34.2)
+``core_clk``    ``core_rst_n``    2          351.1 / 351.3 / 351.5      200.5 / 200.7 / 200.8
+                                             (0.4)                      (0.2)
+``core_clk``    all functional    1,320      330.5 / 359.1 / 409.0      187.0 / 208.0 / 230.9
+                                             (78.5)                     (43.9)
+``fabric_clk``  AHB-Lite,         116        69.5 / 70.2 / 71.0         39.7 / 40.1 / 40.6
+                ``fabric_rst_n``             (1.5)                      (1.0)
+``tck``         TAP               46         104.1 / 104.7 / 105.9      56.8 / 57.5 / 59.3
+                                             (1.8)                      (2.5)
 ==============  ================  =========  =========================  =========================
 
-The scan inputs reach their first flops at 313.0 to 334.7 ps (slow) and 179.3
-to 199.5 ps (fast) of ``core_clk``. The constraints hand the parent the same
+The scan and test inputs reach their 44 registers at 338.7 to 374.1 ps (slow)
+and 189.0 to 218.4 ps (fast) of ``core_clk``. The constraints hand the parent the same
 reference as ``-reference_pin`` on a register near the mean, and the timing
 models carry the insertion delay in their clock-to-output arcs.
 
@@ -197,21 +201,21 @@ and 100 VSS points are generated from the final DEF's straps by
 against the die.
 
 The workload run of the testbench is the peak workload (dense box warps,
-every bank busy in each of its slots, node fills at full rate). On the release
-layout sign-off computes 84.2 mW for it at the typical corner (0.7 V), so each
-rail carries about 120 mA, VDD in and VSS out. At 1.25 times that power,
-105.3 mW, each rail carries about 150 mA.
+every bank busy in each of its slots, node fills at full rate). On the layout
+of release 1.1 (run r28) sign-off computes 83.7 mW for it at the typical
+corner (0.7 V), so each rail carries about 120 mA, VDD in and VSS out. At 1.25
+times that power, 104.6 mW, each rail carries about 150 mA.
 
 ==========================  ==========  ==========  ==========  ==========
 Rail                        Drop at     Share of    Drop at     Share of
                             workload    0.7 V       1.25 times  0.7 V
 ==========================  ==========  ==========  ==========  ==========
-VDD                         7.09 mV     1.01%       8.9 mV      1.26%
-VSS                         7.67 mV     1.10%       9.6 mV      1.38%
+VDD                         7.12 mV     1.02%       8.9 mV      1.27%
+VSS                         7.65 mV     1.09%       9.6 mV      1.37%
 ==========================  ==========  ==========  ==========  ==========
 
 The figures at 1.25 times are the workload's scaled with the current, since a
-static drop is linear in it (run r14, estimates).
+static drop is linear in it (run r28, estimates).
 
 The drop limit of 3% at 1.25 times the peak workload's power is the whole
 supply path's. The block takes 2.4% of it at the workload's own power, which
@@ -229,7 +233,7 @@ description that the clock tree step leaves beside it. Each view is read back
 as soon as it is written, and a view whose read-back fails is removed, so the
 target stops at the first view that fails. The target is incremental, and a
 view is written again only when one of its inputs has changed. A whole run on
-the database of run r9 took four to five minutes.
+the database of run r28 took three and a half minutes.
 ``make views-manifest`` prints the size and SHA-256 of every view as a table
 for the run record (``build/views/manifest.rst``).
 
@@ -324,11 +328,26 @@ clock tree's insertion delay, which the clock-tree-path arcs of each clock
 state as well. A parent timed with ideal clocks subtracts it, as OpenSTA does.
 The delays carry no derate, while the setup and hold checks carry the block's
 own 5% derates. The parent therefore applies its derates to the delays and its
-own clock uncertainty to the checks. This was compared with flat timing of the
-same layout at the slow corner at two ports only. The clock-to-output at
-``result_valid`` with no external load is the flat arrival without the 5%
-derate (673.4 ps against 706.6 ps), and the setup and hold checks of
-``ray_valid`` equal the flat ones with derates (-38.2 ps and 206.7 ps).
+own clock uncertainty to the checks. ``make views-check`` compares the slow
+model with flat timing of the netlist and the SPEF at two ports, in OpenROAD
+with the functional constraints (``scripts/model_check.sh``). On the release
+views of run r28 the clock-to-output at ``result_valid`` with no external
+load equals the flat arrival without the derate, and the setup and hold checks
+of ``ray_valid`` equal the flat ones with the derates:
+
+==================================  ============  ============  ========  ==========
+Figure (slow, ps)                   Flat,         Flat,         Model     Model
+                                    derated       underated               equals
+==================================  ============  ============  ========  ==========
+``result_valid`` rise late          658.10        626.77        626.92    underated
+``result_valid`` fall late          655.28        624.08        624.23    underated
+``result_valid`` rise early         566.10        595.89        595.89    underated
+``result_valid`` fall early         562.84        592.47        592.47    underated
+``ray_valid`` rise setup            -49.67        -76.16        -49.66    derated
+``ray_valid`` fall setup            -32.49        -58.97        -32.54    derated
+``ray_valid`` rise hold             199.49        176.99        199.45    derated
+``ray_valid`` fall hold             224.55        202.22        224.54    derated
+==================================  ============  ============  ========  ==========
 
 The models cover the functional mode only. Scan shift, capture and BIST are
 timed flat at the parent, from the netlist, the SPEF and the mode's
@@ -338,25 +357,24 @@ against more than one clock, so this changes no port arc. The memories have a
 typical view only and are read at every corner, so the figures of paths
 through them, among them the minimum period, are estimates.
 
-The figures below are from the routed layout of run r1 and were not measured
-again on later layouts. They are at zero input slew
-and the least load of the tables (10.24 fF at ``result_valid``, its own pin
-and wire). The clock-to-output is that of ``result_valid``, and the setup and
-hold checks are those of ``ray_valid``, each the worse of rise and fall. The
-insertion delay is that of ``core_clk``.
+``make views-figures`` reads the figures below from the three models
+(``scripts/views_figures.py``), here from the views of run r29. They are at
+zero input slew and the least load of the tables (4.51 fF at
+``result_valid``, its own pin and wire). The clock-to-output is that of
+``result_valid``, and the setup and hold checks are those of ``ray_valid``,
+each the worse of rise and fall. The insertion delay is that of ``core_clk``,
+from the least of its early clock-tree-path arcs to the greatest of its late
+ones, over both edges. The minimum period is the model's minimum period check
+on the ``core_clk`` pin, an estimate because it may rest on memory paths.
 
-=========  ==============  ===============  ===============  ======  ======
-Corner     Insertion (ps)  Clock to output  Clock to output  Setup   Hold
-                           early (ps)       late (ps)        (ps)    (ps)
-=========  ==============  ===============  ===============  ======  ======
-slow       307.6 to 351.0  638.9            673.4            -38.2   206.7
-typical    224.0 to 260.0  464.0            486.2            -44.0   158.2
-fast       176.7 to 210.1  362.9            380.9            -44.4   132.2
-=========  ==============  ===============  ===============  ======  ======
-
-The minimum period of ``core_clk`` in the models is 1,106.3 ps at the slow
-corner, 797.8 ps at the typical one and 648.2 ps at the fast one (estimates,
-because they may rest on memory paths).
+=======  ==============  ===============  ===============  =====  =====  ===========
+Corner   Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
+                         early (ps)       late (ps)        (ps)   (ps)   period (ps)
+=======  ==============  ===============  ===============  =====  =====  ===========
+slow     257.8 to 389.9  592.5            626.9            -32.5  224.5  1,072.5
+typical  187.5 to 284.0  415.7            437.4            -39.2  168.0  776.7
+fast     145.9 to 225.0  313.3            329.6            -42.2  137.7  623.7
+=======  ==============  ===============  ===============  =====  =====  ===========
 
 Constraints
 ~~~~~~~~~~~
@@ -375,14 +393,16 @@ pin of the register nearest the mean arrival of its clock, so it follows the
 tree's latency at whichever corner the parent times, where a number would hold
 at one corner only. The register is chosen at the slow corner. At the fast
 corner the committed files choose their own register, whose latency can differ
-by about a picosecond. With the database of run r9, the written files gave
-exactly the committed files' worst slacks and constrained endpoints at the slow
-corner, and at the fast corner the same worst hold slack and a worst setup
-slack 0.96 ps lower. The driving cell (``BUFx2_ASAP7_75t_L``) is named without
+by about a picosecond. On the views of run r28 the written files gave exactly
+the committed files' worst slacks and constrained endpoints at the slow corner
+(functional mode: setup +38.5 ps, hold +6.0 ps, 45,724 endpoints). The fast
+corner was compared on the database of run r9 only, where the written files
+gave the same worst hold slack and a worst setup slack 0.96 ps lower. The driving cell (``BUFx2_ASAP7_75t_L``) is named without
 its library, so that the line holds at every corner.
 
 The four files of run r9 were also read without a warning by OpenSTA 3.1 on
-its own, with the netlist and the slow libraries. The timing models are not
+its own, with the netlist and the slow libraries; this was not repeated on
+later views. The timing models are not
 written from these files but from the committed functional file, without the
 port drivers, as described above.
 
@@ -397,7 +417,7 @@ output. A ``!`` before a cell marks a cell that holds the complement of the
 cell before it, because each scan flip-flop feeds the next one from QN. A
 comment at its place in the list names each lockup latch and its clock, and a
 comment above each chain gives its clock domains in order. Every chain ends in
-the core domain. In run r9, chains 5, 6 and 7 begin with fabric registers and
+the core domain. In run r28, chains 5, 6, 7 and 8 begin with fabric registers and
 pass to the core through their lockup latch.
 
 The test setup and every procedure hold ``test_mode``, ``core_rst_n`` and
@@ -437,8 +457,8 @@ Known deviations and estimates
   metal and vias to the cells' pins and extracts no device.
 * The drop assumes a bump pad of about 16 um, with feed points within 6 um of
   the bump's centre.
-* The timing models cover the functional mode only, and their figures above
-  come from run r1.
+* The timing models cover the functional mode only.
 * The STIL file holds the chains and the protocol, without patterns.
-* The routed block holds about 10,200 hold buffers. Their causes and the fixes
-  that were not yet taken are in the run record "Hold buffers".
+* The routed block holds 1,946 hold buffers, against 10,147 in release 1.0.
+  Their causes and the fixes are in the run records "Hold buffers" and
+  "Release 1.1".

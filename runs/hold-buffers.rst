@@ -405,8 +405,15 @@ corner. Its worst hold path runs from ``stage_scale[1]`` to
 lane clock gate fix above would join. Run r15 had no whole sign-off, and its
 bump plan would need new feed points for the smaller die.
 
-Open
-----
+Fixes taken in release 1.1
+--------------------------
+
+Release 1.1 takes every fix above and found the largest cause in the repair
+itself, which padded ends that already met its margin. The record "Release
+1.1" gives each cause, the trials and the counts of the release run.
+
+Open in release 1.0
+-------------------
 
 * The route finish margin, the ``test_mode`` hold exception, the port input
   registers, the lane clock gates and the memory clock feed, each proposed

@@ -48,6 +48,30 @@ r15         4468b5a  3       GDS, timing         +68.8 s   0 s         +6.9 s   
 r16         5094a2e  3       GDS, release        +32.0 s   0 s         +10.1 s    377       0      16,340            Release 1.0
             clean    \-      sign-off, own
                              checks, views
+r17         f396eb4  3       GDS                 +34.8 x   0 x         +2.9 x     \-        \-     \-                Release 1.1 (trials)
+            + local
+r18         f396eb4  3       GDS, timing         +19.0 x   0 x         +2.1 x     393       \-     15,851            Release 1.1 (trials)
+            + local
+r19         f396eb4  3       GDS                 +16.8 x   0 x         +2.4 x     282       \-     15,699            Release 1.1 (trials)
+            + local
+r20         f396eb4  3       GDS                 +27.9 x   0 x         +2.2 x     411       \-     15,877            Release 1.1 (trials)
+            + local
+r21         f396eb4  3       GDS                 +7.8 x    0 x         +2.1 x     366       0      \-                Release 1.1 (trials)
+            + local
+r22         f396eb4  3       GDS                 +10.1 x   0 x         +2.2 x     382       \-     \-                Release 1.1 (trials)
+            + local
+r23         f396eb4  3       GDS                 +22.5 x   0 x         +2.3 x     380       \-     15,583            Release 1.1 (trials)
+            + local
+r24         f396eb4  3       GDS                 +7.1 x    0 x         +2.6 x     418       \-     15,640            Release 1.1 (trials)
+            + local
+r25         f396eb4  3       GDS                 +37.6 x   0 x         +2.2 x     732       0      15,829            Release 1.1 (trials)
+            + local
+r26         f396eb4  3       GDS                 +31.0 x   0 x         +2.1 x     268       0      15,664            Release 1.1 (trials)
+            + local
+r27         f396eb4  3       GDS, timing         +38.6 x   0 x         +2.2 x     166       0      15,701            Release 1.1 (trials)
+            + local
+r28         d0b3202  3       GDS, sign-off,      +45.1 s   0 s         +1.4 s     166       0      15,701            Release 1.1
+            clean    \-      own checks, views
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -56,6 +80,8 @@ parasitics, every mode and corner; the worst setup and the worst hold of any
 mode), and those marked x from the router's own extraction after its timing
 repair. The DRC column of the routed runs counts the router's markers left
 after detailed routing; run r1 was made from commit 60f4524 with the route
-stages of 7ea753a added by hand. The row ``cts-1c`` gives the slow corner's setup after global
+stages of 7ea753a added by hand. Runs r17 to r26 were made from commit f396eb4 with the changes of their row
+in the record "Release 1.1" and those above it (``+ local``). Run r27 was made
+the same way, and a run of commit d0b3202 gave its DEF byte for byte. The row ``cts-1c`` gives the slow corner's setup after global
 routing, the worse hold of the two corners, and the tracks over capacity; its
 run had no repair after routing.

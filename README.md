@@ -10,58 +10,74 @@ It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
 ![Routed block: placement density, the nine memories and the pins on their sides](doc/layout.png)
 
-The picture shows the routed block as cell density, drawn from the DEF of run
-r12, which equals run r14's byte for byte, with signal wiring and supplies
-left out: the nine memories in their three
-columns, lane 0 on the west and lanes 1 and 2 back to back, the channels and
-strips between them, and the pins on the west, north, east and south edges.
+The picture shows the routed block of release 1.1 as cell density, drawn from
+the DEF of run r28 with signal wiring and supplies left out: the nine
+memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
+back, the wider channel A between lanes 0 and 1, the strips below and above
+the columns, and the pins on the west, north, east and south edges.
 
-The block is **signed off** at its outline. `make signoff` builds it from synthesis to the
-routed GDS, runs the whole sign-off and then the project's own checks. Run r14,
-a clean checkout of commit 94a6e3a with an empty build folder, gave
-SIGNOFF PASS (27 checks passed, the others not applicable), and every own
-check passed (record "Whole sign-off from a clean checkout"). Sign-off's lock
-item was not applicable in that checkout, which had no locked files beside it
-to compare with, and passed when run alone on the same files. The RTL was frozen at
-commit e0eaf84, and the TAP was changed after the freeze for a reason recorded
-in `runs/` (see doc/plan.rst, "RTL freeze", and the run record "Changes after
-RTL freeze").
+The block is **signed off**. `make signoff` builds it from synthesis to the
+routed GDS, runs the whole sign-off and then the project's own checks.
 
-**Release 1.0 is commit 5094a2e** (run r16, record "Release 1.0"). In a clean
-checkout of it, `make signoff` rebuilt the same layout and its own checks
-passed, `make views` wrote and read back every hand-off view, and
-`signoff run signoff/rtu.toml --release` gave SIGNOFF PASS with 29 checks
-passed, the lock and the record among them. A first release sign-off ran out
-of memory beside another run and was run again alone.
+**Release 1.1 is commit 2258fdc** (record "Release 1.1"). It takes release
+1.0's hold buffers out at their causes, from 10,147 to 1,946, and sizes the die
+for the smaller cell area, 226.800 x 189.000 um where release 1.0 had
+230.688 x 192.240 um. The RTL and the testbench are release 1.0's. Run r28, a
+clean checkout of commit d0b3202 (the release's flow) with an empty build
+folder, gave SIGNOFF PASS with 28 checks passed and recorded its figures in
+`runs/signoff.csv`; every own check passed, and `make views` wrote and read
+back every hand-off view. The release run r29 (`make signoff
+SIGNOFF_FLAGS=--release` and `make views` in a clean checkout of the release
+commit) was still running when this was written.
 
-Open items, none of which fails a check: the routed block holds 10,147 hold
-buffers, whose causes and the fixes not yet taken are in the run record "Hold
-buffers"; the utilization (55.5%) and the scan wiring (3.90%) pass close to
-their bounds; DRC runs on a fifth of the die's windows in a run; the
-memories' timing, power and drop rest on a typical-only model.
+**Release 1.0 is commit 5094a2e** (run r16, record "Release 1.0"). It stays
+buildable: `git checkout 5094a2e`, then `make signoff` in that checkout with an
+empty build folder rebuilds its layout (run r16 equals run r14 byte for byte).
+
+Open items, none of which fails a check: the worst hold slack is +1.4 ps, on a
+scan hop between the registers behind a lane's two clock gates; the registers
+behind `node_rsp_data` and `ray_data` still take 1,288 hold buffers; global
+routing overflows by 166 tracks at the ray banks' pin edges, which detailed
+routing resolves; the routed cell area moves by up to 1.9% with small changes,
+against the ±0.9% that the utilization target allows; the sign-off's RTL check
+rests 347 of 66,998 compare points on random cycles; DRC runs on a fifth of the
+die's windows in a run; the memories' timing, power and drop rest on a
+typical-only model.
 
 ## Targets and measured results
 
-Figures come from run r14 (commit 94a6e3a, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout) unless the row names another
-run; records are in `runs/`. Memory paths, the memories' power and the drop
-rest on their typical-only model and are estimates.
+Figures come from run r28 (commit d0b3202, `make signoff` and then the whole
+sign-off with `--record` from a clean checkout) unless the row names another
+run; records are in `runs/`. Memory paths, the memories' power and the drop rest on their
+typical-only model and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +32.0 ps (slow) | r14, 94a6e3a |
-| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r14, 94a6e3a |
-| Hold | 8 ps uncertainty, every mode and corner | met; worst +10.1 ps (fast) | r14, 94a6e3a |
-| Size | about 48,000 cells (a first estimate, made before the RTL) | 84,755 cells after synthesis; the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r14, 94a6e3a |
-| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 230.688 x 192.240 um (44,347 um2); 55.5% routed (16,340 um2 of cells) | r14, 94a6e3a |
-| Threshold voltages | SLVT at most 25% of cells | 8.8% | r14, 94a6e3a |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r14, 94a6e3a |
-| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.1 mV (1.01%), VSS 7.7 mV (1.10%) at the workload's 84.2 mW (estimate) | r14, 94a6e3a |
-| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r14, 94a6e3a |
-| Scan wiring | under 4% of routed wirelength | 3.90% (scan_en tree, not counted: 2.53%) | r14, 94a6e3a |
-| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r14, 94a6e3a |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r14, 94a6e3a |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 96 of 480 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r14, 94a6e3a |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +45.1 ps (slow) | r28, d0b3202 |
+| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r28, d0b3202 |
+| Hold | 8 ps uncertainty, every mode and corner | met; worst +1.4 ps (fast) | r28, d0b3202 |
+| Size | about 48,000 cells (a first estimate, made before the RTL) | 84,755 cells after synthesis; the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r28, d0b3202 |
+| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 226.800 x 189.000 um (42,865 um2); 56.1% routed (15,701 um2 of cells) | r28, d0b3202 |
+| Threshold voltages | SLVT at most 25% of cells | 9.2% | r28, d0b3202 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r28, d0b3202 |
+| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.1 mV (1.02%), VSS 7.7 mV (1.09%) at the workload's 83.7 mW (estimate) | r28, d0b3202 |
+| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r28, d0b3202 |
+| Scan wiring | under 4% of routed wirelength | 3.14% (2.98% to 3.16% over runs r23 to r28) | r28, d0b3202 |
+| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r28, d0b3202 |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r28, d0b3202 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r28, d0b3202 |
+
+Release 1.1 also had targets of its own against release 1.0 (record
+"Release 1.1"):
+
+| Figure | Release 1.0 (r14) | Target | Release 1.1 (r28) |
+| --- | --- | --- | --- |
+| Hold buffers (`make hold-buffers`) | 10,147 | at most 5,000 | 1,946 |
+| Hold buffers on the worst setup path, slow corner | 3 | none | none |
+| Worst setup slack, every mode, slow corner | +32.0 ps | at least +32.0 ps | +45.1 ps |
+| Worst hold slack, every mode, fast corner | +10.1 ps | at least 0 | +1.4 ps |
+| Power at the workload | 84.2 mW | lower | 83.7 mW |
+| Global route overflow | 377 tracks | hotspots named, causes taken out where they allow | 166 tracks (record "Release 1.1", section "Congestion") |
 
 ## Layout of the repository
 
@@ -73,7 +89,7 @@ rest on their typical-only model and are estimates.
 | `tests/` | generated scenes (`cases/`), unit tests, the X check and the BIST run of the final netlist |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, power grid, placement, scan, clock tree and view scripts for the layout flow |
-| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs, port clocks, hold buffers |
+| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing model check, port clocks, hold buffers, congestion map |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the open items |
 | `doc/` | plan, interface, integration, verification, design review |
@@ -113,7 +129,11 @@ the routed GDS, the final netlist, a LEF abstract with the supply pins on the
 M9 straps, Liberty for the slow, typical and fast corners, the SPEF, the
 constraints of each mode written whole from the routed database, and the scan
 chains with their test protocol in STIL; `build/views/manifest.rst` lists their
-sizes and checksums. `make port-clocks` measures the clock arrival at the port
-registers, and `make hold-buffers` breaks the hold buffers down by endpoint.
+sizes and checksums. `make views-figures` reads the timing models' figures for
+the integration notes, and `make views-check` compares the slow model with flat
+timing at two ports. `make port-clocks` measures the clock arrival at the port
+registers, `make hold-buffers` breaks the hold buffers down by endpoint, and
+`make congestion` groups the global route's overflow into hotspots with the
+nets and units that cross them, and draws a map.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make picture`, `make cases`, `make bench`. Build products go to `build/`.
