@@ -31,8 +31,8 @@ Padding by the hold repair
 By default the router's hold repair also pads ends that already meet its
 margin, and it inserts the delay near the start points. On release 1.0's clock
 tree database, with global-route parasitics and this release's flow
-constraints, it inserted 3,805 buffers for 745 failing ends, and 813 when told to pad only the
-ends that miss. With every other fix of this release in place, the padding
+constraints, it inserted 3,805 buffers for 745 failing ends, and 813 when
+told to pad only the ends that miss. With every other fix of this release in place, the padding
 still cost 6,455 buffers in the clock tree and global route steps of run r17,
 against 2,382 in run r18 without it. The repair is now told to pad only the
 ends that miss (``tools/repair_hold.tcl``), in the clock tree's hook, at
@@ -44,9 +44,9 @@ Hold buffers on setup-critical paths
 Release 1.0's worst setup path, from ``g_lane[0].u_lane.ray_state[61][0]`` to
 ``g_lane[0].u_lane.done_row[0]``, held ``hold23725`` and ``hold31646`` on the
 launching flop's output and ``hold28852`` at the D pin. The first was inserted
-by the clock tree step, where the path through it had +69 ps of hold slack at
-the fast corner with the buffer and about +46 ps without it, so no end behind
-it missed hold. It was padding, and so were the other two, whose paths have
+by the clock tree step. On that step's database every path through it had at
+least +69 ps of hold slack at the fast corner with the buffer, about +46 ps
+without it, so no end behind it missed hold. It was padding, and so were the other two, whose paths have
 +88 and +94 ps of hold in the routed block. The same padding at the
 start point put the delay on the long branch as well as the short one. Without
 the padding the repair buffers the ends that miss, on their own branches.
@@ -56,8 +56,8 @@ repair sized the input buffer of ``node_req_ready`` up to a delay cell, which
 mended hold on its short branches and took 70 ps from its long ones, so the
 cells at the ports now keep their size as well as their nets. In runs r21 and
 r22 the clock tree was 10 to 12 buffers deep, registers shared only its first
-level, and the worst setup path carried two hold buffers (175 ps) that its
-clock skew called for. With the tree built to a skew limit of 56 ps (below), no
+level, and the worst setup path carried two hold buffers (175 ps) that the
+repair had placed for failing ends sharing its first and last cells. With the tree built to a skew limit of 56 ps (below), no
 hold buffer stands on the worst setup path of any later run.
 
 On the release layout (run r28) the worst setup path at the slow corner runs
@@ -142,7 +142,7 @@ tracks) is the pin edge of lane 1's ray bank, crossed by lane 1's own nets to
 that bank and by the ray write bus from the ray port to lanes 1 and 2, which
 can only take M6 over the memories. The others sit where the south strip meets
 the centre columns (6 to 14 tracks each) and at lane 2's ray bank pin edge.
-Neither was taken out: moving the ray port's bus off the pin edges needs the
+None of these was taken out: moving the ray port's bus off the pin edges needs the
 ray port closer to lanes 1 and 2 or a wider halo at the ray banks, which was
 not tried. The detailed router leaves no marker.
 
@@ -156,8 +156,9 @@ Setup is met in all four modes at the slow, typical and fast corners, worst
 holds the registers on port paths near the mean arrival at every corner,
 passed its 44 items. DRC ran on 88 of the die's 437 windows. The rtl check
 passed with 347 of its 66,998 compare points resting on 20,000 random cycles
-instead of a proof (slab tester product bits among them); the equivalence of
-the final and the synthesized netlist was proved in full. The own checks all
+instead of a proof (slab tester product bits among them); the equivalence
+check of the final against the synthesized netlist passed without that note,
+with ``scan_en`` at 0 and the scan outputs left out as before. The own checks all
 passed::
 
     === targets passed
