@@ -15,7 +15,8 @@ gave SIGNOFF PASS (28 checks passed, excerpt ``runs/signoff-r28.txt``), and
 ``make views views-figures port-clocks hold-buffers congestion`` and the model
 check followed. Run r29 is the release run: a clean checkout of commit 2258fdc
 with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release`` and
-``make views``.
+``make views``. It gave SIGNOFF PASS with 29 checks passed, the lock and the
+record among them.
 
 Causes and fixes
 ----------------
@@ -192,9 +193,17 @@ rtu.stil           1,368,619  9610743d2ee6abad0f2150ac8da83da2fdb52aa6b5d2666c3d
 Release run (run r29)
 ---------------------
 
-Run r29 was started in a clean checkout of commit 2258fdc with an empty build
-folder when this record was written, and its result is recorded here once it
-has ended.
+In a clean checkout of commit 2258fdc with an empty build folder and the
+locked files beside it, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the
+layout of run r28, whose DEF it equals byte for byte, and the whole sign-off
+with the release bars gave SIGNOFF PASS with 29 checks passed, the lock (3 of 3
+items) and the record (19 of 19 figures equal to ``runs/signoff.csv``) among
+them; frozen, antenna, rebuilt, levels and faults were not applicable (excerpt
+``runs/signoff-r29-release.txt``). Every own check passed, with the same lines
+as in run r28. ``make views`` then wrote and read back every view in three
+minutes. Each view has the checksum of run r28's above, but for the GDS, whose
+header holds the time it was written (SHA-256 66c0814e...). The run took 91
+minutes for the flow, the sign-off and the own checks, and 3 for the views.
 
 Before and after
 ----------------

@@ -72,6 +72,9 @@ r27         f396eb4  3       GDS, timing         +38.6 x   0 x         +2.2 x   
             + local
 r28         d0b3202  3       GDS, sign-off,      +45.1 s   0 s         +1.4 s     166       0      15,701            Release 1.1
             clean    \-      own checks, views
+r29         2258fdc  3       GDS, release        +45.1 s   0 s         +1.4 s     166       0      15,701            Release 1.1
+            clean    \-      sign-off, own
+                             checks, views
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before

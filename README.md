@@ -19,16 +19,16 @@ the columns, and the pins on the west, north, east and south edges.
 The block is **signed off**. `make signoff` builds it from synthesis to the
 routed GDS, runs the whole sign-off and then the project's own checks.
 
-**Release 1.1 is commit 2258fdc** (record "Release 1.1"). It takes release
-1.0's hold buffers out at their causes, from 10,147 to 1,946, and sizes the die
-for the smaller cell area, 226.800 x 189.000 um where release 1.0 had
-230.688 x 192.240 um. The RTL and the testbench are release 1.0's. Run r28, a
-clean checkout of commit d0b3202 (the release's flow) with an empty build
-folder, gave SIGNOFF PASS with 28 checks passed and recorded its figures in
-`runs/signoff.csv`; every own check passed, and `make views` wrote and read
-back every hand-off view. The release run r29 (`make signoff
-SIGNOFF_FLAGS=--release` and `make views` in a clean checkout of the release
-commit) was still running when this was written.
+**Release 1.1 is commit 2258fdc** (run r29, record "Release 1.1"). It takes
+release 1.0's hold buffers out at their causes, from 10,147 to 1,946, and sizes
+the die for the smaller cell area, 226.800 x 189.000 um where release 1.0 had
+230.688 x 192.240 um. The RTL and the testbench are release 1.0's. In a clean
+checkout of the release commit with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the layout of run r28 byte for byte and gave
+SIGNOFF PASS with the release bars, 29 checks passed with the lock and the
+record among them, and every own check passed; `make views` wrote and read
+back every hand-off view. Run r28, a clean checkout of commit d0b3202 (the
+release's flow), recorded the figures in `runs/signoff.csv` with `--record`.
 
 **Release 1.0 is commit 5094a2e** (run r16, record "Release 1.0"). It stays
 buildable: `git checkout 5094a2e`, then `make signoff` in that checkout with an
@@ -47,8 +47,9 @@ typical-only model.
 ## Targets and measured results
 
 Figures come from run r28 (commit d0b3202, `make signoff` and then the whole
-sign-off with `--record` from a clean checkout) unless the row names another
-run; records are in `runs/`. Memory paths, the memories' power and the drop rest on their
+sign-off with `--record` from a clean checkout), whose layout the release run
+r29 rebuilt byte for byte and signed off with the same figures, unless the row
+names another run; records are in `runs/`. Memory paths, the memories' power and the drop rest on their
 typical-only model and are estimates.
 
 | Target | Specification | Measured | Run, commit |
