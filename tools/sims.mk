@@ -25,5 +25,5 @@ scan-shift: $(NETLIST) $(SCAN_CHAINS) scripts/scan_shift_sim.py $(MEMORY_MODEL)
 # BIST through the TAP, every memory good and then each with a stuck bit; one cache keeps the compiled netlist
 bist-macros: $(NETLIST) tests/netlist/bist_macros.py tests/netlist/bist_macros_tb.sv tb/tap_driver.sv $(MEMORY_MODEL)
 	python3 tests/netlist/bist_macros.py --netlist $(NETLIST) $(foreach model,$(CELL_MODELS),--cells $(model)) \
-	  --model $(MEMORY_MODEL) --work $(SIM_DIR)/bist_macros \
+	  --model $(MEMORY_MODEL) --lanes $(LANES) --work $(SIM_DIR)/bist_macros \
 	  --simulator "$(SIMULATE) --cache $(SIM_DIR)/bist_macros/cache"

@@ -24,7 +24,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top rtu -parameter LANES=$lanes {*}$rtl_files
+read_rtl -top rtu -define RTU_LANES=$lanes {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # clock gates stay even where an enable looks constant

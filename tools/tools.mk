@@ -5,7 +5,7 @@ LAYPNR := $(shell command -v laypnr)
 EQCHECK := eqcheck
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) RTU_LANES=$(LANES) \
 	$(if $(CELL_AREA_ESTIMATE),CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE)) $(FLOW_SETTINGS)
 
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version)
@@ -83,7 +83,7 @@ SS_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*V
 $(BUILD)/equiv/result.txt: $(BUILD)/layout/3_3_place_gp.def $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	$(GATESYN) ref --top rtu $(foreach lib,$(SS_LIBS),--lib $(lib)) -G LANES=$(LANES) --remove-port scan_out \
+	$(GATESYN) ref --top rtu $(foreach lib,$(SS_LIBS),--lib $(lib)) -D RTU_LANES=$(LANES) --remove-port scan_out \
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(SYNTH_DIR)/rtl/*.sv 2> $(EQUIV_DIR)/reference.log
 	cp $(BUILD)/layout/3_3_place_gp_equiv.v $(EQUIV_DIR)/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages

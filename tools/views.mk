@@ -32,9 +32,9 @@ $(VIEWS)/rtu.gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.
 # timing models, abstract and parasitics, run from the repository's root so that the committed
 # constraints find the files that they source
 VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	BUMPS=signoff/bumps.toml $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
+	BUMPS=$(BUMPS) $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
-VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) signoff/bumps.toml
+VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) $(BUMPS)
 
 # the slow session also extracts the parasitics and writes the abstract
 $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS)
