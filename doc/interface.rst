@@ -8,8 +8,9 @@ returns each finished ray with its nearest hit distance. This chapter gives
 every port, format, register and rule that can be seen from outside the block,
 in enough detail to build a checking testbench and a reference model from it.
 
-``LANES`` is the number of SIMT lanes (3 or 4). Each lane owns 64 rays, so the
-unit holds ``64 * LANES`` rays. All multi-bit fields are little-endian: bit 0 is
+``LANES`` is the number of SIMT lanes, 3 in ``rtu`` and 4 in the derivative
+``rtu4``. It is taken from the define ``RTU_LANES``, and is 3 where that is not
+defined. Each lane owns 64 rays, so the unit holds ``64 * LANES`` rays. All multi-bit fields are little-endian: bit 0 is
 the least significant bit and the first field of a table starts at bit 0.
 
 Clocks and resets
@@ -267,14 +268,15 @@ Port                        Dir    Description
 ``node_rsp_credit``         out    One credit returned for each cycle it is high
 ==========================  =====  ================================================
 
-The response port has no ready. The unit has a pool of eight response
-entries, and the L1 may deliver a response only while it holds a credit; each
-response uses one. Responses may arrive in any order and in consecutive cycles,
-each with the tag of an outstanding request.
+The response port has no ready. The unit has a pool of ``P`` response
+entries, eight when ``LANES`` is 3 and ten when it is 4, and the L1 may deliver
+a response only while it holds a credit; each response uses one. Responses may
+arrive in any order and in consecutive cycles, each with the tag of an
+outstanding request.
 
 After the core reset is released inside the unit, ``node_rsp_credit`` stays low
-for eight ``core_clk`` cycles and is then high for eight consecutive cycles,
-which grants the L1 the eight credits of the empty pool. Counted from the
+for eight ``core_clk`` cycles and is then high for ``P`` consecutive cycles,
+which grants the L1 the ``P`` credits of the empty pool. Counted from the
 rising edge of ``core_rst_n``, no credit is returned in the first ten cycles,
 so an L1 released up to that late still counts every credit. Later, one credit
 is returned for each pool entry that has been written into its lane.
@@ -484,7 +486,7 @@ Reset           Effect
 Core            Every lane is emptied and every ray in flight is dropped, with
                 its pending node and leaf requests. The node response and leaf
                 return ports are ignored while it is asserted. After the release
-                the eight credits are returned as above and the configuration is
+                the ``P`` credits are returned as above and the configuration is
                 reloaded. A BIST run is stopped, its results are cleared, and a
                 new run waits until the BIST start bit has fallen and risen
                 again. The L1 and the triangle unit discard what they hold for

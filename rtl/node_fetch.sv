@@ -1,5 +1,6 @@
 module node_fetch #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -24,8 +25,9 @@ module node_fetch #(
   output logic                    idle
 );
 
-  localparam int ENTRIES = 8;
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + LANES + 1);
 
   // Request arbitration into a two-entry queue, whose head goes to the
   // output register with the node base added. A request is taken only
@@ -137,13 +139,13 @@ module node_fetch #(
   logic [ENTRIES-1:0] entry_valid;
   logic [6:0]         entry_tag [ENTRIES];
   logic [511:0]       entry_data [ENTRIES];
-  logic [2:0]         entry_free;
+  logic [ENTRY_BITS-1:0] entry_free;
 
   always_comb begin
     entry_free = '0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
       if (!entry_valid[entry]) begin
-        entry_free = 3'(entry);
+        entry_free = ENTRY_BITS'(entry);
       end
     end
   end
@@ -153,7 +155,7 @@ module node_fetch #(
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (response_valid && entry_free == 3'(entry)),
+      .enable      (response_valid && entry_free == ENTRY_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -185,22 +187,22 @@ module node_fetch #(
   logic [ENTRIES-1:0]      incoming;
   logic [6:0]              candidate_tag [ENTRIES];
   logic [LANES-1:0]        drain_found;
-  logic [LANES-1:0][2:0]   drain_entry;
-  logic [LANES-1:0][2:0]   drain_last;
-  logic [ENTRIES-1:0]      drain_done;
-  logic [LANES-1:0]        chosen;
-  logic [3:0]              written_count;
+  logic [LANES-1:0][ENTRY_BITS-1:0] drain_entry;
+  logic [LANES-1:0][ENTRY_BITS-1:0] drain_last;
+  logic [ENTRIES-1:0]               drain_done;
+  logic [LANES-1:0]                 chosen;
+  logic [COUNT_BITS-1:0]            written_count;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      incoming[entry] = response_valid && entry_free == 3'(entry);
+      incoming[entry] = response_valid && entry_free == ENTRY_BITS'(entry);
       candidate_tag[entry] = incoming[entry] ? response_tag : entry_tag[entry];
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_drain
-    logic [ENTRIES-1:0] candidate;
-    logic [2:0]         candidate_entry;
+    logic [ENTRIES-1:0]    candidate;
+    logic [ENTRY_BITS-1:0] candidate_entry;
 
     always_comb begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -212,7 +214,7 @@ module node_fetch #(
       .WIDTH (ENTRIES)
     ) u_drain_pick (
       .request (candidate),
-      .start   (drain_last[lane] + 3'd1),
+      .start   (drain_last[lane] + 1'b1),
       .found   (chosen[lane]),
       .index   (candidate_entry)
     );
@@ -248,7 +250,7 @@ module node_fetch #(
     for (int lane = 0; lane < LANES; lane++) begin
       if (phase == 2'd3 && drain_found[lane]) begin
         drain_done[drain_entry[lane]] = 1'b1;
-        written_count = written_count + 4'd1;
+        written_count = written_count + 1'b1;
       end
     end
   end
@@ -267,19 +269,20 @@ module node_fetch #(
     end
   end
 
-  // credits: eight after reset, then one for each entry written into its
-  // lane, the first in the cycle after the entry's second write
-  logic [4:0] start_count;
-  logic       start_window;
-  logic       start_over;
-  logic [3:0] credit_owed;
-  logic [3:0] credit_due;
-  logic       credit_give;
+  // credits: one for each entry after reset, then one for each entry
+  // written into its lane, the first in the cycle after the entry's second
+  // write
+  logic [4:0]            start_count;
+  logic                  start_window;
+  logic                  start_over;
+  logic [COUNT_BITS-1:0] credit_owed;
+  logic [COUNT_BITS-1:0] credit_due;
+  logic                  credit_give;
 
-  assign start_window = start_count >= 5'd7 && start_count <= 5'd14;
-  assign start_over = start_count == 5'd16;
+  assign start_window = start_count >= 5'd7 && start_count < 5'(7 + ENTRIES);
+  assign start_over = start_count == 5'(8 + ENTRIES);
   assign credit_due = credit_owed + written_count;
-  assign credit_give = start_over && credit_due != 4'd0;
+  assign credit_give = start_over && credit_due != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -290,7 +293,7 @@ module node_fetch #(
       if (!start_over) begin
         start_count <= start_count + 5'd1;
       end
-      credit_owed <= credit_due - 4'(credit_give);
+      credit_owed <= credit_due - COUNT_BITS'(credit_give);
       node_rsp_credit <= start_window || credit_give;
     end
   end
@@ -299,18 +302,18 @@ module node_fetch #(
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !node_req_valid && !head_valid && !skid_valid && !response_valid && entry_valid == '0 && credit_owed == 4'd0 && start_over;
+      idle <= !node_req_valid && !head_valid && !skid_valid && !response_valid && entry_valid == '0 && credit_owed == '0 && start_over;
     end
   end
 
   // credits held by the L1, in flight and owed always add up to the pool
-  logic [3:0] l1_credits;
-  logic [3:0] pool_count;
+  logic [COUNT_BITS-1:0] l1_credits;
+  logic [COUNT_BITS-1:0] pool_count;
 
   always_comb begin
     pool_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      pool_count = pool_count + 4'(entry_valid[entry]);
+      pool_count = pool_count + COUNT_BITS'(entry_valid[entry]);
     end
   end
 
@@ -318,16 +321,16 @@ module node_fetch #(
     if (!rst_n) begin
       l1_credits <= '0;
     end else begin
-      l1_credits <= l1_credits + 4'(node_rsp_credit) - 4'(node_rsp_valid);
+      l1_credits <= l1_credits + COUNT_BITS'(node_rsp_credit) - COUNT_BITS'(node_rsp_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (l1_credits <= 4'(ENTRIES));
-      assert (!(node_rsp_valid && l1_credits == 4'd0));
+      assert (l1_credits <= COUNT_BITS'(ENTRIES));
+      assert (!(node_rsp_valid && l1_credits == '0));
       if (start_over) begin
-        assert (l1_credits + 4'(response_valid) + pool_count + credit_owed + 4'(node_rsp_credit) == 4'(ENTRIES));
+        assert (l1_credits + COUNT_BITS'(response_valid) + pool_count + credit_owed + COUNT_BITS'(node_rsp_credit) == COUNT_BITS'(ENTRIES));
       end
       if (response_valid) begin
         assert (!entry_valid[entry_free]);

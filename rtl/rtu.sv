@@ -1,5 +1,9 @@
+`ifndef RTU_LANES
+`define RTU_LANES 3
+`endif
+
 module rtu #(
-  parameter int LANES = 3
+  parameter int LANES = `RTU_LANES
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -288,11 +292,16 @@ module rtu #(
     );
   end
 
-  // node requests and responses
+  // node requests and responses; eight pool entries carry one response a
+  // cycle over the credit loop, and four lanes add two for a lane that
+  // receives two responses in one frame
+  localparam int POOL_ENTRIES = (LANES > 3) ? 10 : 8;
+
   logic fetch_idle;
 
   node_fetch #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (POOL_ENTRIES)
   ) u_node_fetch (
     .clk             (core_clk),
     .rst_n           (rst_n),
