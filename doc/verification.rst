@@ -144,9 +144,23 @@ Testbench
 
 ``tb/rtu_tb.sv`` instantiates the unit as ``dut`` with its default parameters
 and reads the scenes with ``$readmemh``. It uses no DPI, writes no file and
-does not look inside ``dut``. Its ``LANES`` must equal the design's. The clocks
-are asynchronous, with non-harmonic start offsets: ``core_clk`` from
-``+period_ns`` (default 1.111 ns), ``fabric_clk`` 2.0 ns and ``tck`` 20 ns.
+does not look inside ``dut``. The clocks are asynchronous, with non-harmonic
+start offsets: ``core_clk`` from ``+period_ns`` (default 1.111 ns),
+``fabric_clk`` 2.0 ns and ``tck`` 20 ns.
+
+The same testbench verifies both levels of the unit. The top and the testbench
+take ``LANES`` from the define ``RTU_LANES`` (3 where it is not defined), which
+the level's design file sets, so the two cannot differ. The testbench's
+``POOL``, the size ``P`` of the node response pool of the section "Node
+response port", follows ``LANES`` as the unit's does, and the L1 model takes it
+as a parameter.
+
+=========  =====  ========  ====  =====================  =====================
+Level      Lanes  Memories  P     Design file            Sign-off configuration
+=========  =====  ========  ====  =====================  =====================
+``rtu``    3      9         8     ``design.json``        ``signoff/rtu.toml``
+``rtu4``   4      12        10    ``designs/rtu4.json``  ``signoff/rtu4.toml``
+=========  =====  ========  ====  =====================  =====================
 
 =====================  =========================================================================================
 Module                 Drives and checks
@@ -159,7 +173,7 @@ Module                 Drives and checks
 ``l1_model``           node ports: ``node_req_ready`` with random stalls, round trip of 1 to 100 cycles with an
                        extra delay for each lane, responses out of order and only while a credit is held; checks
                        request stability, tag lane and reuse, that the address is a node of the scene, and that
-                       credits held plus responses not yet credited never exceed eight
+                       credits held plus responses not yet credited never exceed ``P``
 ``triangle_model``     leaf ports: ``leaf_req_ready`` random, low for 200 to 1,200 cycles at a time and dropped
                        just after a request; returns out of order, held until taken; checks request stability,
                        lane and one request a ray
@@ -186,12 +200,15 @@ The scoreboard follows every ray id. In every run it checks:
 * from the second edge of a core reset: ``ray_ready``, ``leaf_rsp_ready``,
   ``node_rsp_credit`` and every valid output low; the L1 model and triangle unit
   leave reset a cycle after the unit;
-* after the release: no credit in the first ten cycles, then eight in
-  consecutive cycles, and exactly eight before the first response;
-* eight credits held by the L1 whenever the unit is idle, and no node response
+* after the release: no credit in the first ten cycles, then ``P`` in
+  consecutive cycles, and exactly ``P`` before the first response;
+* ``P`` credits held by the L1 whenever the unit is idle, and no node response
   without a credit, counted at the port;
 * a per-ray latency limit (20,000 cycles, 40,000 in the random runs) and a
   global limit of 200 us, either of which fails the run.
+
+The workload and random runs also print the rays finished in each lane, and
+fail when a lane has finished none, so neither can pass with a lane unused.
 
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by one
 ``$error`` that counts the failed checks. Each failed check is printed on its
@@ -200,25 +217,28 @@ own line, and a run stops after 20.
 Runs
 ----
 
-Every run is one build of the testbench, selected with ``+test``. Run times are
-Verilator's, on one thread, from the sign-off bench check of the RTL with the
-late-row and ``STATUS`` checks.
+Every run is one build of the testbench, selected with ``+test``. Both levels
+run the same twelve, whose plusargs in the two design files differ only in the
+memory that the single-memory fault run names and in the mask of the all-memory
+run. Run times are the CPU seconds on one thread that Verilator reports in the
+sign-off bench check of each level.
 
-=========================================================================  ====================================================================  ================  ========
-Run                                                                        Drives and checks                                                     Rules             Time
-=========================================================================  ====================================================================  ================  ========
-``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.9 s
+=========================================================================  ====================================================================  ================  ========  ========
+Run                                                                        Drives and checks                                                     Rules             ``rtu``   ``rtu4``
+=========================================================================  ====================================================================  ================  ========  ========
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.5 s     2.6 s
                                                                            the unit takes them on the lowest free row; counts node responses     bank slots;
-                                                                           by tag lane in the 1,000 cycles after 2,000 of warm-up                lists
-``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    3.8 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             7.3 s
+                                                                           by tag lane in the 1,000 cycles after 2,000 of warm-up, and the       lists
+                                                                           cycles in them with a response due but no credit
+``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    4.5 s,    4.6 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             7.7 s     10.8 s
                                                                            puts node and leaf addresses across 2^32, runs the overflow scene
                                                                            first, takes the lowest free row and reuses ids back to back
-``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.4 s
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.3 s     0.4 s
                                                                            within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
                                                                            flight, and its leaf request must come at least 64 frames after
                                                                            the fill of its last node
-``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.2 s
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.1 s     1.5 s
                                                                            after each; a register write during the reload; one while the core    domain, credits,
                                                                            is held in reset, with no wait state and ``STATUS`` 0 before and      configuration
                                                                            after it, then ``STATUS`` read back to back from the release, 1 from  after a core
@@ -226,16 +246,16 @@ Run                                                                        Drive
                                                                            after it, and rays on the written value; a core reset during a
                                                                            March, after which ``done`` is clear and no run starts until the
                                                                            start bit falls and rises again
-``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.6 s
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.4 s     2.1 s
                                                                            while a second write waits, which must not be applied; then a
                                                                            reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
                                                                            value checked through the addresses of 12 later rays
-``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.8 s
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.8 s     1.0 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
-``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.1 s
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.0 s     1.5 s
                                                                            and unaligned addresses and read-only writes; IDLE, BUSY and          registers; ray
                                                                            unselected transfers; PENDING and wait states of back-to-back         port; lists
                                                                            writes; the written values used by rays; eight rounds, a cycle
@@ -247,25 +267,30 @@ Run                                                                        Drive
                                                                            with row 47 the last result of each lane, rows 48 to 63 and then
                                                                            row 45 finish with the port closed, and every row given after row
                                                                            45 must be lower than the row given before it
-``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.1 s
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.2 s     1.3 s
                                                                            an unused code and an IR update with no shift; scans through the      port, Memory
                                                                            pause states; a run stopped by clearing the start bit; a full run     BIST
                                                                            with every fail bit clear; rays before and after
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.9 s
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.8 s     1.0 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes
-``+test=bist_fault +ram_fault=g_lane[1].u_lane.u_stack_bank.u_ram``        a stuck bit in lane 1's stack memory; exactly fail bit 4 set          Memory BIST       0.9 s
-``+fail_bit=4``
-``+test=bist_fault +ram_fault=u_ram +fail_mask=1ff``                       a stuck bit in every memory; every fail bit of the nine memories      Memory BIST       0.8 s
-                                                                           set (``+fail_all`` takes the mask from ``LANES``)
-=========================================================================  ====================================================================  ================  ========
+``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set. ``rtu`` names    Memory BIST       0.6 s     0.9 s
+                                                                           lane 1's stack memory (``g_lane[1].u_lane.u_stack_bank.u_ram``,
+                                                                           bit 4), ``rtu4`` lane 3's ray memory
+                                                                           (``g_lane[3].u_lane.u_ray_bank.u_ram``, bit 11)
+``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, mask    Memory BIST       0.7 s     0.9 s
+                                                                           ``1ff`` in ``rtu`` and ``fff`` in ``rtu4`` (``+fail_all`` takes the
+                                                                           mask from ``LANES``)
+=========================================================================  ====================================================================  ================  ========  ========
 
-The twelve runs took 22.6 s together in that check. ``+cases=DIR``
-reads the scenes from another folder. With the sign-off coverage check on the
-three-lane RTL, the runs reached 99.1% of the RTL's lines and 98.4% of its
-branches. The misses are the box starvation rule below, the scheduler's fifth
-rule (which the third always takes first), the reset synchronizers in test
-mode, the BIST engine's default state and a few rounding corners.
+The twelve runs took 22.6 s together at three lanes and 28.7 s at four. The
+longest, ``+test=random +seed=2``, ends at 168 us of simulated time at four
+lanes, within the global limit of 200 us. ``+cases=DIR`` reads the scenes from
+another folder. With the sign-off coverage check, the runs reached 99.14% of the
+RTL's lines and 98.39% of its branches, with the same misses at both levels. The
+misses are the box starvation rule below, the scheduler's fifth rule (which the
+third always takes first), the reset synchronizers in test mode, the BIST
+engine's default state and a few rounding corners.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -273,9 +298,13 @@ Checks seen to fail
 With ``general_expect.hex`` changed in one bit of one ray's ``result_t`` (a copy
 under ``build/``), ``+test=ahb`` reports that ray and ends with ``BENCH FAIL``.
 ``+test=bist_fault`` fails with the wrong ``+fail_bit`` and without
-``+ram_fault``. With the bound of the PENDING rise cut to 2 ns in a copy of the
-testbench, ``+test=core_reset`` reports PENDING low 2.7 ns after the release.
-Single edits of a copy of the RTL were caught as follows.
+``+ram_fault``. At four lanes it fails with ``+fail_bit=10`` on lane 3's ray
+memory and with ``+fail_mask=1ff``, and at three lanes with ``+fail_mask=fff``.
+With the bound of the PENDING rise cut to 2 ns in a copy of the testbench,
+``+test=core_reset`` reports PENDING low 2.7 ns after the release. A copy of
+the testbench that sends no ray to lane 3 fails at four lanes with "no ray
+finished in lane 3". Single edits of a copy of the RTL were caught as follows,
+at three lanes unless the edit says otherwise.
 
 ===========================================================  =========================  ==========================================
 Edit                                                         Run                        Failure
@@ -305,14 +334,17 @@ request kept while the core is held in reset                 ``+test=core_reset`
 writes held while the core is held in reset                  ``+test=core_reset``       the write in reset took 89 wait states
 a ``NODE_BASE`` write ignored while the core is held in      ``+test=core_reset``       the old value read back, and node requests
 reset                                                                                   outside the scene
+a pool of eight entries at four lanes                        ``+test=workload``,        credit burst broken after 8 credits; 8
+                                                             ``+test=core_reset``       credits before the first response, not 10;
+                                                                                        an idle L1 holds 8, expected 10
 ===========================================================  =========================  ==========================================
 
-The sign-off mutant check of commit 936f98f (run mutants-1) drew 50 mutants.
-Of the 30 drawn over all modules, 27 were caught, one hung the bench and two
-survived. Of the 20 drawn in control logic, 16 were caught, two hung and two
-survived. The survivors and the answer to each are listed below. The two new
-checks were each seen to fail with the edit made in a copy of the RTL.
-Two survivors change no output under any input sequence, so no test can
+The sign-off mutant check of commit 936f98f (run mutants-1), at three lanes,
+drew 50 mutants. Of the 30 drawn over all modules, 27 were caught, one hung the
+bench and two survived. Of the 20 drawn in control logic, 16 were caught, two
+hung and two survived. The survivors and the answer to each are listed below.
+The two new checks were each seen to fail with the edit made in a copy of the
+RTL. Two survivors change no output under any input sequence, so no test can
 catch them.
 
 * Row 45 of lane 1's list pick taken as if it followed the start. Row 45 then
@@ -359,89 +391,142 @@ so an unfair list keeps high rows waiting until the stream of new rays ends,
 and the per-ray limit catches it. With the rows taken in turn, as before, the
 edit in lane 1 alone stayed under the limit.
 
+With the testbench as it now stands, the mutant check of each level's
+sign-off configuration gave the results below. Its bars are 85% of the draw
+over all modules and 70% of the draw in control logic.
+
+=========  =====================  ===========  =============  =============
+Level      Configuration          All modules  Control logic  Survivors
+=========  =====================  ===========  =============  =============
+``rtu``    ``signoff/rtu.toml``   29 of 30     19 of 20       20, 107
+``rtu4``   ``signoff/rtu4.toml``  29 of 30     18 of 20       21, 108, 102
+=========  =====================  ===========  =============  =============
+
+Survivors 20 and 107 are the reset of lane 2's ``box_found`` and the
+trailing-zero count of lane 1's far z plane, described above. The draw at four
+lanes numbers the same two edits 21 and 108. Survivor 102 is new at four lanes
+and is a weakness of the test scenes. It inverts bit 2 of the registered
+trailing-zero count of lane 3's near z plane, which changes a result only
+where a negative ``t_near`` sets the entry distance. No scene has a grazing
+pair whose entry lies on a negative near plane, so no run sees the edit. Such
+pairs have not been added yet, and the survivor stays listed until they are.
+
 Figures
 -------
 
-=================================  =====  =============================  ===========================================
-Figure                             Value  Run                            Meaning
-=================================  =====  =============================  ===========================================
-``lane_visits_per_kcycle``         250    ``+test=workload``             node fills of the slowest lane in the
-                                                                         window, each fetched node being visited once
-``workload_start_ns``,             2346,  ``+test=workload``             the window, for power analysis
-``workload_end_ns``                3458
-``bist_cycles``                    1283   ``+test=bist``                 ``cycles`` of BIST_STATUS; the memory model
-                                                                         is behavioural, so this is an estimate
-=================================  =====  =============================  ===========================================
+The figures are the same at both levels, from the sign-off bench check of each.
+
+=================================  =======  =============================  ===========================================
+Figure                             Value    Run                            Meaning
+=================================  =======  =============================  ===========================================
+``lane_visits_per_kcycle``         250      ``+test=workload``             node fills of the slowest lane in the
+                                                                           window, each fetched node being visited once
+``workload_start_ns``,             2345.9,  ``+test=workload``             the window, for power analysis
+``workload_end_ns``                3457.9
+``bist_cycles``                    1283     ``+test=bist``                 ``cycles`` of BIST_STATUS; the memory model
+                                                                           is behavioural, so this is an estimate
+=================================  =======  =============================  ===========================================
 
 The testbench prints the throughput figure and does not judge it. The limit of
-237.5 is the specification's goal and is judged at sign-off.
+237.5 is the specification's goal and is judged at sign-off. Every lane made
+250 in the window, lanes 0 to 2 at three lanes and lanes 0 to 3 at four, and at
+both levels no cycle of the window had a node response due without a credit.
+
+At four lanes and 250 visits a lane, the workload takes one node response a
+cycle, the port's full rate, so the credit loop was measured in a copy of the
+testbench whose L1 model records the fewest credits it held after a response,
+from cycle 2,500 to the end of the workload run. With ten pool entries the L1
+held at least two credits, so the loop used at most eight entries. With eight
+entries, in a copy of the RTL, the L1 ran down to no credit, but no response was
+ever due without one and every lane still made 250. The two spare entries of the
+ten serve a lane that receives two responses in one frame.
 
 Gate-level runs and BIST on the final netlist
 ---------------------------------------------
 
-The sign-off command runs every run of the testbench on the synthesized and
-the final netlist, from three random register states and from all ones. Its
-runs ``+test=bist`` and ``+test=bist_fault`` are the simulation of the final
-netlist in which BIST runs on every memory through the TAP and reports pass or
-fail per memory. The netlist keeps each memory's instance name as one escaped
-identifier, which ``+ram_fault`` matches, so the faults land in the named
-memories. ``+test=bist`` shows all nine memories pass with done set; the run
-with ``+ram_fault=u_ram`` puts a fault into every memory and shows all nine
-fail bits set and bits 9 to 11 clear; the run on lane 1's stack memory shows
-exactly fail bit 4 set.
+The sign-off command runs every run of the testbench on the synthesized and the
+final netlist, from three random register states and from all ones. Its runs
+``+test=bist`` and ``+test=bist_fault`` are the simulation of the final netlist
+in which BIST runs on every memory through the TAP and reports pass or fail per
+memory. The netlist keeps each memory's instance name as one escaped identifier,
+which ``+ram_fault`` matches, so the faults land in the named memories.
+``+test=bist`` shows every memory of the level pass with done set. The run with
+``+ram_fault=u_ram`` puts a fault into every memory and shows all of the level's
+fail bits set, nine in ``rtu`` with bits 9 to 11 clear and twelve in ``rtu4``.
+The single-memory run shows exactly the named memory's fail bit set. For
+``rtu4`` none of these runs has been made, because its routed netlist does not
+exist yet. They follow in its first full sign-off.
 
 The protocol checks of the testbench judge an output only from the second
 clock edge of its reset, because the netlists start from random register
 values.
 
 The mapping of every fail bit to its memory is shown by the netlist BIST run
-(``make bist-macros``, where ``NETLIST`` can name another netlist). It
-simulates the final netlist in four states from X with the kit's cell models
-and without timing, in the testbench ``tests/netlist/bist_macros_tb.sv`` and
-its driver ``tests/netlist/bist_macros.py``. The clocks run at their functional
-periods with ``test_mode`` and ``scan_en`` low. ``core_rst_n`` and
-``fabric_rst_n`` are held low for 16 cycles of their own clocks, ``trst_n`` is
-pulsed, and every other input is idle with its ready high. BIST is started and
-read through the TAP alone, with ``tap_driver``. BIST_STATUS is read once, the
-start bit is set through BIST_CTRL, and BIST_STATUS is then read until ``done``
-is set, at most 20 times.
+(``make bist-macros``, with ``LEVEL=rtu4`` for the derivative, where ``NETLIST``
+can name another netlist). It simulates the final netlist in four states from X
+with the kit's cell models and without timing, in the testbench
+``tests/netlist/bist_macros_tb.sv`` and its driver
+``tests/netlist/bist_macros.py``. The clocks run at their functional periods
+with ``test_mode`` and ``scan_en`` low. ``core_rst_n`` and ``fabric_rst_n`` are
+held low for 16 cycles of their own clocks, ``trst_n`` is pulsed, and every
+other input is idle with its ready high. BIST is started and read through the
+TAP alone, with ``tap_driver``. BIST_STATUS is read once, the start bit is set
+through BIST_CTRL, and BIST_STATUS is then read until ``done`` is set, at most
+20 times.
 
-The testbench is run ten times, once with every memory good and once with
-``+ram_fault`` on each of the nine memories alone. The driver expects ``done``
-low before the start and high at the end, the fail bit of the faulty memory and
-no other (none in the good run), and 1,283 cycles, the figure ``bist_cycles``
-above. The fail bits come from the driver's own table of memory names, written
-from the rule of the section "Test access port". A run also fails when the
-fault did not land in the named memory alone, when the TAP driver reports an
-error, and on a simulator error, a time-out or a status it cannot read. The
-driver prints one line a run and a summary, and writes them to ``result.txt``
-beside the logs in ``sims/bist_macros`` of the build folder.
+The testbench is run once with every memory good and once with ``+ram_fault`` on
+each memory alone, ten runs for ``rtu`` and 13 for ``rtu4``. The driver expects
+``done`` low before the start and high at the end, the fail bit of the faulty
+memory and no other (none in the good run), and 1,283 cycles, the figure
+``bist_cycles`` above. The driver takes the memories from the netlist and gives
+each its fail bit by the rule of the section "Test access port", from the lane
+and the kind in its instance name. The make target passes the level's lane count
+``N`` (``--lanes``), and the netlist must then hold exactly the ``3N`` memories
+of lanes 0 to ``N - 1``. Another set of memories, or a memory whose name does
+not fit the rule, stops the driver with "cannot run", which fails. A run also
+fails when the fault did not land in the named memory alone, when the TAP driver
+reports an error, and on a simulator error, a time-out or a status it cannot
+read. The driver prints one line a run and a summary, and writes them to
+``result.txt`` beside the logs in ``sims/bist_macros`` of the build folder.
 
 On the final netlist of run r9, with a table in which lane 0's node memory and
 lane 2's ray memory trade fail bits (``--bit-map-file``), the runs of those two
 memories fail and the other eight pass. With a fault planted in lane 1's node
 memory (``--run none --plusarg``), the good run reads fail bit 3 and fails.
 Only the memory model's own fault, bit 17 of word 9 read as 1, is planted.
+With the fail bits taken from the rule, the driver stops with "cannot run"
+when given the wrong lane count for a netlist, and when one memory of a
+four-lane netlist is renamed. On a four-lane netlist in which lane 0's node
+memory and lane 3's ray memory trade names, the runs of those two memories
+fail, and the good run and that of lane 3's stack memory pass.
 
 On the final netlist of run r14, with the TAP that loads its start bit on the
-falling edge, all ten runs passed, each reading ``done``, exactly the expected
-fail bit and 1,283 cycles:
+falling edge, all ten runs of ``rtu`` passed, each reading ``done``, exactly the
+expected fail bit and 1,283 cycles. The routed ``rtu4`` netlist does not exist
+yet. On its netlist after global placement all 13 runs passed in the same way,
+and the four-state check of functional use from reset passed too. Both are run
+again on the routed netlist in the first full sign-off of ``rtu4``.
 
-======================  ===========  ===========
-Faulty memory           Fail bit     Fail bits
-                        expected     read (hex)
-======================  ===========  ===========
-none                    \-           000
-lane 0 node             0            001
-lane 0 stack            1            002
-lane 0 ray              2            004
-lane 1 node             3            008
-lane 1 stack            4            010
-lane 1 ray              5            020
-lane 2 node             6            040
-lane 2 stack            7            080
-lane 2 ray              8            100
-======================  ===========  ===========
+======================  ===========  ==============  ==============
+Faulty memory           Fail bit     ``rtu``, r14    ``rtu4``,
+                        expected                     placed
+======================  ===========  ==============  ==============
+none                    \-           000             000
+lane 0 node             0            001             001
+lane 0 stack            1            002             002
+lane 0 ray              2            004             004
+lane 1 node             3            008             008
+lane 1 stack            4            010             010
+lane 1 ray              5            020             020
+lane 2 node             6            040             040
+lane 2 stack            7            080             080
+lane 2 ray              8            100             100
+lane 3 node             9            \-              200
+lane 3 stack            10           \-              400
+lane 3 ray              11           \-              800
+======================  ===========  ==============  ==============
+
+The last two columns give the fail bits read, in hexadecimal.
 
 Readings of the specification
 -----------------------------
@@ -485,8 +570,9 @@ Not covered
 * ``hready`` low from another slave, and AHB bursts.
 * A configuration change while rays are in flight.
 * The order in which rays finish, which is free.
-* In the RTL testbench, a fault in a memory other than the stack memory of
-  lane 1; the netlist BIST run covers every memory. In both, faults other than
-  a stuck-at-1 bit.
-* Throughput at ``LANES = 4``, which needs the testbench's ``LANES`` changed
-  with the design's.
+* In the RTL testbench, a fault in one memory alone other than lane 1's stack
+  memory in ``rtu`` and lane 3's ray memory in ``rtu4``. The netlist BIST run
+  covers every memory. In both, faults other than a stuck-at-1 bit.
+* A grazing pair whose entry distance is set by a negative ``t_near``, which
+  survivor 102 of the four-lane mutant check needs.
+* For ``rtu4``, every run on its routed netlist, which does not exist yet.

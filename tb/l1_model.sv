@@ -1,7 +1,8 @@
 `timescale 1ns / 1ps
 
 module l1_model #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int POOL = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,7 +18,6 @@ module l1_model #(
 );
 
   localparam int NODE_TABLE = 1024;
-  localparam int POOL = 8;
   localparam int TAGS = 128;
 
   logic [511:0] nodes [NODE_TABLE];

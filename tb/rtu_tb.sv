@@ -1,9 +1,14 @@
 `timescale 1ns / 1ps
 
+`ifndef RTU_LANES
+`define RTU_LANES 3
+`endif
+
 module rtu_tb;
 
-  // must equal the design's LANES
-  localparam int LANES = 3;
+  // lanes and node response pool, as the design takes them from RTU_LANES
+  localparam int LANES = `RTU_LANES;
+  localparam int POOL = (LANES > 3) ? 10 : 8;
 
   localparam int RAY_TABLE = 1024;
   localparam int LEAF_TABLE = 1024;
@@ -218,7 +223,10 @@ module rtu_tb;
     .result_overflow (result_overflow)
   );
 
-  l1_model #(.LANES(LANES)) u_l1 (
+  l1_model #(
+    .LANES (LANES),
+    .POOL  (POOL)
+  ) u_l1 (
     .clk             (core_clk),
     .rst_n           (cluster_rst_n),
     .node_req_valid  (node_req_valid),
@@ -317,6 +325,7 @@ module rtu_tb;
   int           late_count [4];
   int           late_rows [4][64];
   logic         order_wrapped [4];
+  int           lane_results [4];
 
   initial begin
     for (int id = 0; id < IDS; id++) begin
@@ -331,6 +340,9 @@ module rtu_tb;
     end
     for (int index = 0; index < RAY_TABLE; index++) begin
       ray_state[index] = RAY_NEW;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_results[lane] = 0;
     end
   end
 
@@ -477,6 +489,7 @@ module rtu_tb;
     end
     ray_state[index] = RAY_DONE;
     completed++;
+    lane_results[id / 64]++;
     hits += int'(result_hit);
     overflows += int'(result_overflow);
     if (cycle - started_at[id] > longest) begin
@@ -637,7 +650,7 @@ module rtu_tb;
       in_reset_edges = 0;
       since_release++;
 
-      // credits: none in the first ten cycles, then a burst of eight
+      // credits: none in the first ten cycles, then a burst of one for each pool entry
       if (node_rsp_credit !== 1'b0 && node_rsp_credit !== 1'b1) begin
         fail("node_rsp_credit is unknown");
       end
@@ -646,12 +659,12 @@ module rtu_tb;
       end
       if (credit_burst_left > 0) begin
         if (!node_rsp_credit) begin
-          fail($sformatf("initial credit burst broken after %0d credits", 8 - credit_burst_left));
+          fail($sformatf("initial credit burst broken after %0d credits", POOL - credit_burst_left));
         end
         credit_burst_left--;
       end else if (!credit_burst_seen && node_rsp_credit) begin
         credit_burst_seen = 1'b1;
-        credit_burst_left = 7;
+        credit_burst_left = POOL - 1;
       end
 
       // ray held behind an id in flight
@@ -778,9 +791,9 @@ module rtu_tb;
   endtask
 
   task automatic check_idle();
-    if (u_l1.credits != 8 || u_l1.outstanding != 0) begin
-      fail($sformatf("idle unit: the L1 holds %0d credits with %0d responses unreturned, expected 8 and 0",
-                     u_l1.credits, u_l1.outstanding));
+    if (u_l1.credits != POOL || u_l1.outstanding != 0) begin
+      fail($sformatf("idle unit: the L1 holds %0d credits with %0d responses unreturned, expected %0d and 0",
+                     u_l1.credits, u_l1.outstanding, POOL));
     end
     if (result_valid || node_req_valid || leaf_req_valid) begin
       fail("idle unit still offers a result or a request");
@@ -972,6 +985,16 @@ module rtu_tb;
 
     drain(200000);
     check_all_done(0, ray_total);
+    check_every_lane();
+  endtask
+
+  task automatic check_every_lane();
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%t lane %0d: %0d rays finished", $realtime, lane, lane_results[lane]);
+      if (lane_results[lane] == 0) begin
+        fail($sformatf("no ray finished in lane %0d", lane));
+      end
+    end
   endtask
 
   task automatic run_random();
@@ -1002,6 +1025,7 @@ module rtu_tb;
       node_value = node_value ^ 32'h0100_0000;
       leaf_value = leaf_value ^ 32'h0010_0000;
     end
+    check_every_lane();
   endtask
 
   task automatic check_watched(input string what, input int bound, input int busy);

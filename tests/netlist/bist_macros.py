@@ -13,18 +13,10 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "scripts"))
 from scan_shift_sim import cell_models, read_ports  # noqa: E402
 
-# fail bit 3n + m of BIST_STATUS for memory m of lane n (node 0, stack 1, ray 2)
-FAIL_BITS = {
-    "g_lane[0].u_lane.u_node_bank.u_ram": 0,
-    "g_lane[0].u_lane.u_stack_bank.u_ram": 1,
-    "g_lane[0].u_lane.u_ray_bank.u_ram": 2,
-    "g_lane[1].u_lane.u_node_bank.u_ram": 3,
-    "g_lane[1].u_lane.u_stack_bank.u_ram": 4,
-    "g_lane[1].u_lane.u_ray_bank.u_ram": 5,
-    "g_lane[2].u_lane.u_node_bank.u_ram": 6,
-    "g_lane[2].u_lane.u_stack_bank.u_ram": 7,
-    "g_lane[2].u_lane.u_ray_bank.u_ram": 8,
-}
+# fail bit 3n + m of BIST_STATUS for memory m of lane n
+MEMORY_KINDS = {"node": 0, "stack": 1, "ray": 2}
+MEMORY_NAME = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.u_(node|stack|ray)_bank\.u_ram$")
+FAIL_FIELD = 12
 
 # 1,280 operations of March C- (ten a word on each background) and three cycles that end the run, as
 # the RTL testbench measured it for the figure bist_cycles
@@ -47,6 +39,24 @@ def read_bit_map(path):
             if len(words) != 2 or not words[1].isdigit():
                 raise ValueError("%s:%d: expected a memory name and a fail bit" % (path, number))
             bits[words[0]] = int(words[1])
+    return bits
+
+
+def rule_bits(memories, lanes):
+    """Fail bit of each memory of the netlist by its lane and kind, for lanes 0 to lanes - 1 complete."""
+    bits = {}
+    for name in memories:
+        match = MEMORY_NAME.match(name)
+        if not match:
+            raise ValueError("memory %s is not the node, stack or ray memory of a lane" % name)
+        bits[name] = 3 * int(match.group(1)) + MEMORY_KINDS[match.group(2)]
+    if lanes is None:
+        lanes = max(bits.values()) // 3 + 1 if bits else 0
+    expected = ["g_lane[%d].u_lane.u_%s_bank.u_ram" % (lane, kind)
+                for lane in range(lanes) for kind in MEMORY_KINDS]
+    if lanes < 1 or 3 * lanes > FAIL_FIELD or sorted(bits) != sorted(expected):
+        raise ValueError("the netlist's memories %s are not the %d of lanes 0 to %d" % (sorted(bits), 3 * lanes,
+                                                                                        lanes - 1))
     return bits
 
 
@@ -121,9 +131,13 @@ def main():
                         help="command that runs a simulation, with {filelist} and {top} in place of the file "
                              "list and the top module")
     parser.add_argument("--run", action="append", default=[],
-                        help="run only this one, '%s' or a memory name (repeat; default all ten)" % GOOD)
+                        help="run only this one, '%s' or a memory name (repeat; default the good run and each "
+                             "memory)" % GOOD)
     parser.add_argument("--plusarg", action="append", default=[], help="further plusarg for every run (repeat)")
-    parser.add_argument("--bit-map-file", help="memory names and fail bits to expect instead of the built-in map")
+    parser.add_argument("--lanes", type=int,
+                        help="lanes the netlist must hold, three memories each (default: up to its highest lane)")
+    parser.add_argument("--bit-map-file",
+                        help="memory names and fail bits to expect instead of those of the lane and memory rule")
     parser.add_argument("--cycles", type=int, default=MARCH_CYCLES, help="expected cycles of BIST_STATUS")
     parser.add_argument("--timeout", type=int, default=900, help="seconds before a run counts as failed")
     args = parser.parse_args()
@@ -133,8 +147,8 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         if os.path.exists(result):
             os.remove(result)
-        bits = read_bit_map(args.bit_map_file) if args.bit_map_file else dict(FAIL_BITS)
         found = memories_in(args.netlist)
+        bits = read_bit_map(args.bit_map_file) if args.bit_map_file else rule_bits(found, args.lanes)
         if found != sorted(bits):
             raise ValueError("the netlist's memories %s differ from the map's %s" % (found, sorted(bits)))
         runs = args.run or [GOOD] + sorted(bits, key=bits.get)
