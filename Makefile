@@ -3,12 +3,26 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 MAKEFLAGS += --no-builtin-rules
 
-BUILD := build
-LANES ?= 3
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# the level: rtu, three lanes, or the derivative rtu4, four lanes; each builds in a folder of its own
+LEVEL ?= rtu
+ifeq ($(LEVEL),rtu)
+LANES := 3
 # standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block once hold repair
 # works at its causes (15,640 um2 in run r24); it moved between 15,583 and 15,877 um2 over runs r18 to r27
 CELL_AREA_ESTIMATE ?= 15640
+else ifeq ($(LEVEL),rtu4)
+LANES := 4
+# standard-cell area that sizes the die at 56%: the routed cell area of the first four-lane pass (20,660 um2
+# in run r4-1, on a die sized from the plan's 19,900)
+CELL_AREA_ESTIMATE ?= 20660
+else
+$(error LEVEL is rtu or rtu4, not $(LEVEL))
+endif
+BUILD := build/$(LEVEL)
+PICTURE := doc/$(if $(filter rtu,$(LEVEL)),layout,layout-$(LEVEL)).png
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+BUMPS := signoff/$(LEVEL).bumps.toml
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SETTINGS ?=
 
 SYNTH_DIR := $(BUILD)/synth
@@ -51,12 +65,12 @@ route: $(RESULTS)/5_route.odb
 
 final: $(LAYOUT)/6_final.def $(LAYOUT)/6_final.gds
 
-picture: doc/layout.png
+picture: $(PICTURE)
 
 equiv: $(BUILD)/equiv/result.txt
 
 early: $(LAYOUT)/3_3_place_gp.def
-	signoff run signoff/rtu.toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $<
 
 include tools/tools.mk
 include tools/sims.mk
@@ -74,6 +88,17 @@ $(LAYOUT)/congestion.txt: $(LAYOUT)/6_final.def scripts/congestion_map.py
 	  --log $(FLOW_WORK)/logs/asap7/rtu/base/5_1_grt.log --out $@.new --png $(LAYOUT)/congestion.png > /dev/null
 	mv $@.new $@
 	sed -n '/^hotspots/,/^$$/p' $@ | head -12
+
+# standard-cell density by region of a placed layout: the strips, the channels and the gaps of spread columns
+.PHONY: density
+
+density: $(LAYOUT)/3_3_place_gp_density.txt
+
+$(LAYOUT)/%_density.txt: $(LAYOUT)/%.def scripts/region_density.tcl
+	DEF=$< openroad -no_init -exit scripts/region_density.tcl > $@.log 2>&1
+	grep -E '^(south|north|channel|gap)' $@.log > $@.new
+	mv $@.new $@
+	cat $@
 
 # figures of the timing models for the integration notes
 .PHONY: views-figures
@@ -178,7 +203,7 @@ $(LAYOUT)/%_scan.txt: $(LAYOUT)/%.def $(RESULTS)/scan_chains.txt scripts/check_s
 	mv $@.new $@
 
 # picture of the routed layout, drawn by OpenROAD from the DEF and cut to 16 colours
-doc/layout.png: $(LAYOUT)/6_final.def flow/picture.tcl
+$(PICTURE): $(LAYOUT)/6_final.def flow/picture.tcl
 	DEF=$< PNG=$(LAYOUT)/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	magick $(LAYOUT)/layout.png -colors 16 -strip PNG8:$@
@@ -198,23 +223,37 @@ slab-test:
 
 # the testbench on the RTL, then its coverage and mutants
 bench:
-	signoff run signoff/rtu.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/rtu.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
-# what CI runs on every landing; every step runs, and the last line counts them
-TEST_STEPS := model-test unit-test slab-test mutants place equiv early
+# what CI runs on every landing: the steps of each level, the two levels side by side with a log each;
+# every step runs, and the last lines count them
+TEST_STEPS_rtu := model-test unit-test slab-test mutants place equiv early
+TEST_STEPS_rtu4 := mutants place equiv early
+.PHONY: test-steps
+
+test-steps:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS_$(LEVEL)); do \
+	  echo "=== $(LEVEL) $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $(LEVEL) $$step passed"; \
+	  else failed=$$((failed + 1)); echo "=== $(LEVEL) $$step FAILED"; fi; \
+	done; \
+	echo "$(LEVEL): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory LEVEL=rtu test-steps > build/test-rtu.log 2>&1 & rtu=$$!; \
+	$(MAKE) --no-print-directory LEVEL=rtu4 test-steps > build/test-rtu4.log 2>&1 & rtu4=$$!; \
+	wait $$rtu || status=1; \
+	wait $$rtu4 || status=1; \
+	cat build/test-rtu.log build/test-rtu4.log; \
+	grep -h "^=== .* FAILED" build/test-rtu.log build/test-rtu4.log || true; \
+	tail -qn 1 build/test-rtu.log build/test-rtu4.log; \
+	exit $$status
 
 # chain description after the clock tree's reordering
 $(RESULTS)/scan_chains_cts.txt: $(RESULTS)/4_cts.odb ;
@@ -233,7 +272,7 @@ $(LAYOUT)/bumps.toml: $(LAYOUT)/6_final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --output $@
 
 bumps: $(LAYOUT)/bumps.toml
-	cmp $< signoff/bumps.toml || { echo "signoff/bumps.toml was made for another die: copy $< there"; exit 1; }
+	cmp $< $(BUMPS) || { echo "$(BUMPS) was made for another die: copy $< there"; exit 1; }
 
 # the whole sign-off run on the final layout, then the project's own checks of what it does not
 # cover; every step runs, and each own check that misses stands in signoff/pending under its key
@@ -244,7 +283,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory bumps || status=1; \
-	signoff run signoff/rtu.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \

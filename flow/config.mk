@@ -6,8 +6,9 @@ export DESIGN_NICKNAME = rtu
 export PLATFORM = asap7
 export NUM_CORES = 8
 
-# synthesis, done beforehand
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/rtu.v
+# synthesis, done beforehand; the Makefile gives the netlist and the lane count
+export SYNTH_NETLIST_FILES ?=
+export RTU_LANES ?= 3
 export SDC_FILE = $(PROJECT_DIR)/constraints/rtu_flow.sdc
 
 # libraries and corners
@@ -37,6 +38,12 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Four lanes spread each memory column; over 190 um the south strip was 14 um tall, and the wires that cross
+# the centre columns there to the leaf port and the ray banks of lanes 2 and 3 overflowed global routing
+# under lane 2's ray memory (congestion map of run r4-1)
+ifeq ($(RTU_LANES),4)
+export MEMORY_COLUMN_SPAN = 180
+endif
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 1.44
 export IO_PLACER_H = M6

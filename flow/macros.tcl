@@ -65,6 +65,14 @@ set channels [lmap count $registers {expr {floor($channel_total * $count / $regi
 # columns of node, stack and ray memories from north to south; 2.16 um is a whole number of rows and of
 # M4 tracks, so every memory pin lands on a track
 set row_pitch [expr {ceil(($memory_height + 2.5) / $track_step) * $track_step}]
+
+# Four lanes widen the die by less than a fourth column, so beside stacked memories the channels would
+# reach about 76% density. MEMORY_COLUMN_SPAN spreads each column over that height instead, and the gaps
+# between its memories stay open for cells and for east-west wires below M5.
+set spread [expr {[info exists ::env(MEMORY_COLUMN_SPAN)] && $::env(MEMORY_COLUMN_SPAN) ne ""}]
+if {$spread} {
+  set row_pitch [expr {floor(($::env(MEMORY_COLUMN_SPAN) - $memory_height) / 2 / $track_step) * $track_step}]
+}
 set stack_height [expr {2 * $row_pitch + $memory_height}]
 # The west and east ports stand in the lower half, so the traffic between the ray port, the lanes and the
 # leaf port crosses under the centre memories, and global routing overflowed there and nowhere in the north
@@ -89,7 +97,8 @@ foreach lane [lsort -integer [dict keys $columns]] {
     $inst setPlacementStatus FIRM
   }
 
-  # halo along the pin edge; the tap step also cuts the rows there
+  # halo along the pin edge, over each memory alone where the column is spread, so that the rows of the
+  # gaps keep their tap cells; the tap step also cuts the rows there
   set box [[dict get $columns $lane node] getBBox]
   set y0 [ord::dbu_to_microns [[[dict get $columns $lane ray] getBBox] yMin]]
   set y1 [ord::dbu_to_microns [$box yMax]]
@@ -98,7 +107,15 @@ foreach lane [lsort -integer [dict keys $columns]] {
   } else {
     set halo_x0 [ord::dbu_to_microns [$box xMax]]
   }
-  create_blockage -region [list $halo_x0 $y0 [expr {$halo_x0 + $pin_halo}] $y1]
+  if {$spread} {
+    foreach role {ray stack node} {
+      set memory_box [[dict get $columns $lane $role] getBBox]
+      create_blockage -region [list $halo_x0 [ord::dbu_to_microns [$memory_box yMin]] [expr {$halo_x0 + $pin_halo}] \
+        [ord::dbu_to_microns [$memory_box yMax]]]
+    }
+  } else {
+    create_blockage -region [list $halo_x0 $y0 [expr {$halo_x0 + $pin_halo}] $y1]
+  }
 
   # Where the channel opens onto the south strip, the ray bank's pin wiring meets the ray write
   # bus and the strip's own logic; global routing put its tightest spots at these corners in
@@ -109,7 +126,10 @@ foreach lane [lsort -integer [dict keys $columns]] {
   create_blockage -region [list [expr {max($mouth_x0, $core_x0)}] $core_y0 [expr {min($mouth_x1, $core_x1)}] [expr {$y0 + 4.0}]] \
     -soft
 
-  # gaps between stacked memories take no cells
+  # gaps between stacked memories take no cells, unless the column is spread
+  if {$spread} {
+    continue
+  }
   foreach lower {ray stack} upper {stack node} {
     set box_lower [[dict get $columns $lane $lower] getBBox]
     set box_upper [[dict get $columns $lane $upper] getBBox]

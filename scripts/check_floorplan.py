@@ -14,6 +14,8 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_ONLY_LAYERS = ["M8", "M9"]
 SIDE_LAYERS = {"west": "M6", "east": "M6"}
 ORIENTATIONS = {"N": "R0", "FN": "MY"}
+# rows shorter than this beside a memory get no tap cells
+OPEN_GAP_MIN = 14.0
 
 
 class Fault(Exception):
@@ -346,7 +348,14 @@ def main():
             continue
         upper = min(above, key=lambda n: boxes[n][1])
         gap = (boxes[first][0], boxes[first][3], boxes[first][2], boxes[upper][1])
-        if gap[3] - gap[1] > 1e-6:
+        if len(blocks) == 12:
+            # four lanes: the columns are spread, and each gap is open and tall enough for rows with taps
+            blocked = any(b[4] == "hard" and overlap(gap, b[:4]) for b in design["blockages"])
+            tall = gap[3] - gap[1] >= OPEN_GAP_MIN
+            check.result(not blocked and tall, "keep-out",
+                         f"the gap between {first} and {upper} is {gap[3] - gap[1]:.2f} um tall and "
+                         f"{'blocked' if blocked else 'open'}, where four lanes need it open and at least {OPEN_GAP_MIN} um")
+        elif gap[3] - gap[1] > 1e-6:
             blocked = covered(gap, design["blockages"])
             check.result(blocked, "keep-out",
                          f"the gap between {first} and {upper} is {'' if blocked else 'not '}blocked for placement")

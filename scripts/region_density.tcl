@@ -27,6 +27,28 @@ foreach inst [$block getInsts] {
 }
 set columns [lsort -unique -real -index 0 $columns]
 
+# gaps between the memories of a column, where a column is spread
+set gaps {}
+foreach column $columns {
+  lassign $column left right
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {abs([ord::dbu_to_microns [$box xMin]] - $left) < 0.01} {
+      lappend spans [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  set spans [lsort -real -index 0 $spans]
+  for {set index 1} {$index < [llength $spans]} {incr index} {
+    set bottom [lindex $spans [expr {$index - 1}] 1]
+    set top [lindex $spans $index 0]
+    if {$top - $bottom > 10.0} {
+      lappend gaps [list gap[expr {[llength $gaps] + 1}] $left $bottom $right $top]
+    }
+  }
+}
+
 # regions: the strips, and the channels between and beside the columns
 set regions [list [list south $x0 $y0 $x1 $low] [list north $x0 $high $x1 $y1]]
 set edge $x0
@@ -42,7 +64,7 @@ if {$x1 - $edge > 1.0} {
   lappend regions [list channel[incr count] $edge $low $x1 $high]
 }
 
-foreach region $regions {
+foreach region [concat $regions $gaps] {
   lassign $region name left bottom right top
   set used 0.0
   foreach inst [$block getInsts] {

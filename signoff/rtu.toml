@@ -1,10 +1,10 @@
-include = ["signoff/rtu.limits.toml", "signoff/bumps.toml"]
+include = ["signoff/rtu.limits.toml", "signoff/rtu.bumps.toml"]
 name = "rtu"
 design = "design.json"
 
 # the build folder, which another run of the flow can be given with -D build=FOLDER
 [vars]
-build = "build"
+build = "build/rtu"
 
 [files]
 synth = "$build/synth/rtu.v"
