@@ -7,8 +7,11 @@ rate, limits, errors and mode changes, and the budgets. A second reading of the
 plan added the cases S1 to S4. Each finding below held for the plan as written,
 and the fix is part of the specification. T1 was found after RTL freeze, by
 reading the TAP against IEEE 1149.1, and its fix went into the frozen RTL with
-the reason recorded in the runs. Runs are named by their testbench
-arguments, as in the chapter "Verification".
+the reason recorded in the runs. The four-lane derivative ``rtu4`` was read
+the same way, through ordinary operation, limits and mode changes and its
+budgets, against the released block's RTL, testbench and flow; its findings
+are D1 to D5, and runs at four lanes are those of ``signoff/rtu4.toml``. Runs
+are named by their testbench arguments, as in the chapter "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +112,28 @@ arguments, as in the chapter "Verification".
      - low
      - Both load on the falling edge of ``tck`` in Update-IR and Update-DR. The TAP is not scanned, so no chain changes.
      - TAP unit test (update edge steps), ``test=bist``, ``test=tap_reset``
+   * - D1
+     - The testbench fixed ``LANES`` at 3. Against ``rtu4`` it sent no ray to lane 3, took the slowest of lanes 0 to 2 as the throughput figure with the response port at three quarters of its rate, and expected nine fail bits, so lane 3 and the four-lane pool were never exercised.
+     - high
+     - The testbench takes ``LANES`` from the design's define, every run stays, each fails when a lane finishes no ray, and the fault runs expect twelve fail bits at four lanes.
+     - At four lanes: ``test=workload`` (figure over four lanes), ``test=random`` (both seeds), ``test=bist_fault`` on lane 3's ray memory (bit 11) and on all memories (``fff``)
+   * - D2
+     - At a width 1.2 times the height the die gains less than a fourth column's width, so beside stacked memories the two channels reach about 76% density, and slab testers and read registers spill away from the 768-bit read data.
+     - high
+     - Each column's memories are spread over about 180 um with the gaps open for cells and for east-west wires below M5, and the channels are sized by their registers.
+     - Runs ``place-4b`` and r4-2: density by region (``make density``), congestion map (``make congestion``)
+   * - D3
+     - Limits drafted with twice the measured four-lane count would have let sign-off accept 330,000 cells, where the specification gives 48,000 for four lanes and twelve memories.
+     - medium
+     - The limits keep the cell setting of 96,000, so the ceiling is 144,000. The outline joins the limits after the first full pass.
+     - Sign-off's size check on ``rtu4`` (run r4-2, 113,352 cells)
+   * - D4
+     - With every lane freeing its pool entry in the same cycle of the frame, eight entries carry exactly one node a cycle, and a lane that receives two responses in one frame lowers the throughput figure towards the bar.
+     - medium
+     - Pool and credits after reset follow the lane count: eight at three lanes, ten at four.
+     - ``test=workload`` at four lanes (250 in every lane; the loop used at most eight of ten entries), the reset runs (ten credits before the first response)
+   * - D5
+     - A 50 um bump grid from (25, 25) um puts 5 by 4 bumps on both dies, so each bump carries a third more current and the farthest grid point is 91 um from a bump, against 69 um.
+     - low
+     - The bump plan is generated for the die, and the drop is expected at 1.5 to 1.8% per rail at the workload, against 2.4%.
+     - Sign-off's drop check on ``rtu4`` (run r4-2: VDD 1.74%, VSS 1.27%)

@@ -6,6 +6,14 @@ gives what the top level must provide around it. The behaviour at the ports is
 specified in the chapter "Interface and behaviour", and the timing targets in
 the chapter "Implementation plan".
 
+The block comes in two variants with the same ports, port sides, budgets and
+top module ``rtu``: ``rtu`` with three lanes, which is released, and ``rtu4``
+with four lanes, whose first full pass is recorded but which is not signed off.
+A chip carries one of the two. The figures of this chapter are ``rtu``'s. The
+variants differ at the ports only in the node response pool, which the L1 must
+count: ``rtu`` grants 8 credits after reset and ``rtu4`` grants 10, and the
+BIST status of ``rtu4`` has twelve fail bits where ``rtu``'s has nine.
+
 Clocks
 ------
 
@@ -227,7 +235,7 @@ typical-only model, so the power and drop are estimates.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views/`` from
+``make views`` writes the views of the routed block into ``build/rtu/views/`` from
 the final routed database (``6_final.odb``), its GDS and the scan chain
 description that the clock tree step leaves beside it. Each view is read back
 as soon as it is written, and a view whose read-back fails is removed, so the
@@ -235,7 +243,7 @@ target stops at the first view that fails. The target is incremental, and a
 view is written again only when one of its inputs has changed. A whole run on
 the database of run r28 took three and a half minutes.
 ``make views-manifest`` prints the size and SHA-256 of every view as a table
-for the run record (``build/views/manifest.rst``).
+for the run record (``build/rtu/views/manifest.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -325,3 +325,90 @@ Memory input hold                  50 ps at every corner, met by clocking the me
                                    levels ahead of the registers around them, with about one hold
                                    buffer per memory input budgeted
 =================================  ==============================================================
+
+Four-lane derivative
+--------------------
+
+The derivative ``rtu4`` is the unit at the lane count it was first planned at:
+four lanes and twelve memories, so that the lanes together take the node
+response port's one node a cycle. Its ports, budgets, clocks, modes, test
+scheme and limits other than size are those of ``rtu``, which stays released.
+Both build from the same RTL and scripts. The top module is ``rtu`` in both,
+with ``LANES`` taken from the define ``RTU_LANES`` (3 where it is not
+defined), and a chip carries one of the two.
+
+=========================  ==============================  ==============================
+Item                       ``rtu``                         ``rtu4``
+=========================  ==============================  ==============================
+``LANES``, memories        3, nine                         4, twelve
+Design file                ``design.json``                 ``designs/rtu4.json``
+                                                           (``RTU_LANES=4``)
+Sign-off configuration     ``signoff/rtu.toml``            ``signoff/rtu4.toml``
+Build folder               ``build/rtu``                   ``build/rtu4``
+Make targets               ``make TARGET``                 ``make LEVEL=rtu4 TARGET``
+Response pool ``P``        8 entries                       10 entries
+BIST fail bits             9 (0 to 8)                      12 (0 to 11)
+=========================  ==============================  ==============================
+
+Response pool at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every lane frees its pool entry in the same cycle of the frame and the credits
+leave one a cycle, so the loop averages about eight cycles and eight entries
+carry exactly one node a cycle. A lane that receives two responses in one
+frame holds an entry four cycles longer. On the workload at four lanes the L1
+held at least two of ten credits after every response, so the loop used at
+most eight entries, and with eight entries it ran down to none (record
+"Four-lane derivative, first pass"). The pool therefore has ten entries at
+four lanes and eight at three, where ``rtu`` is unchanged, and the credits
+sent after reset follow it.
+
+Size
+~~~~
+
+Synthesis of ``rtu4`` at the slow corner gives 113,364 cells, 26,822 registers
+and 16,414 um2 of standard cells, against 84,755 cells, 21,397 registers and
+12,584 um2 for ``rtu`` from the same RTL. A lane adds about 28,600 cells,
+5,400 registers and 3,800 um2, and the two further pool entries about 1,000
+registers. The planned size of ``rtu4`` is the measured one, about 113,000
+cells, under the sign-off ceiling of 144,000. By unit (each unit built apart,
+so the totals differ a little from the flat netlists):
+
+====================================  ===========  ===========  =========  =========
+Unit                                  Cells, 3     Cells, 4     Regs, 3    Regs, 4
+====================================  ===========  ===========  =========  =========
+Lane logic (x LANES)                  36,500       47,677       9,789      13,052
+Slab tester (x LANES)                 23,472       33,067       2,886      3,848
+Node fetch, response pool             10,891       15,283       4,818      5,873
+Memory wrappers (x 3 LANES)           6,398        8,526        180        240
+Leaf port                             5,383        5,774        2,877      2,917
+AHB, ray and result ports, BIST,      2,746        2,936        847        892
+TAP, scheduler, synchronizers
+====================================  ===========  ===========  =========  =========
+
+Outline of ``rtu4``
+~~~~~~~~~~~~~~~~~~~
+
+The first routed pass, on a die sized from the plan's estimate of 19,900 um2,
+held 20,660 um2 of standard cells (58.0%). The die is sized from that area at
+56% with the twelve memories' 18,673 um2: 260.820 by 217.350 um (56,689 um2),
+core 258.660 by 215.190 um. The routed block on it holds 20,547 um2, 55.5%.
+
+Floorplan of ``rtu4``
+~~~~~~~~~~~~~~~~~~~~~
+
+The columns stand as in the drawing above: lane 0 at the west edge, lanes 1 and
+2 back to back at the centre, lane 3 at the east edge, channel A between lanes
+0 and 1 and channel B between lanes 2 and 3. The die is wider than
+``rtu``'s by less than a fourth column, so beside stacked memories the
+channels would reach about 76% density. Each column's memories are spread
+instead over 176.4 um of the height (memories 64.8 um apart, a whole number of
+rows and M4 tracks), and the two gaps of 18 um in each column are open for
+cells and for east-west wires below M5. The channels are as wide as their
+share of the registers (56.9 and 68.1 um). The south strip takes 65% of the
+height that the columns leave, as in ``rtu``, which is 24.8 um, and the north
+strip 14.0 um. At placement the channels stood at 57.1% and 57.0%, the north
+strip at 58.6%, the south strip at 38.4% and the gaps at about 51%. A span of
+190 um, as first planned, left a south strip of 14 um, and the wires that
+cross the centre columns there to the leaf port and to the ray memories of
+lanes 2 and 3 overflowed global routing under lane 2's ray memory.

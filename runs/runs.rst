@@ -75,6 +75,18 @@ r28         d0b3202  3       GDS, sign-off,      +45.1 s   0 s         +1.4 s   
 r29         2258fdc  3       GDS, release        +45.1 s   0 s         +1.4 s     166       0      15,701            Release 1.1
             clean    \-      sign-off, own
                              checks, views
+synth-3c    81dd4e5  3       synthesis           -236 *                                            12,584            Four-lane derivative, first
+                                                                                                                     pass
+synth-4b    81dd4e5  4       synthesis           -144 *                                            16,414            Four-lane derivative, first
+                                                                                                                     pass
+place-4b    9769b8d  4       global placement    -214.1    -15,320     +8.0       \-        \-     18,845            Four-lane derivative, first
+            + local                                                                                                  pass
+r4-1        9769b8d  4       GDS                 +13.9 x   0 x         +2.3 x     395       0      20,660            Four-lane derivative, first
+            + local                                                                                                  pass
+r4-2        9769b8d  4       GDS, sign-off,      +20.8 s   0 s         +0.7 s     217       0      20,547            Four-lane derivative, first
+                             own checks                                                                              pass
+r30         9769b8d  3       GDS                 +38.6 x   0 x         +2.2 x     166       0      15,701            Four-lane derivative, first
+                                                                                                                     pass
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -87,4 +99,8 @@ stages of 7ea753a added by hand. Runs r17 to r26 were made from commit f396eb4 w
 in the record "Release 1.1" and those above it (``+ local``). Run r27 was made
 the same way, and a run of commit d0b3202 gave its DEF byte for byte. The row ``cts-1c`` gives the slow corner's setup after global
 routing, the worse hold of the two corners, and the tracks over capacity; its
-run had no repair after routing.
+run had no repair after routing. Runs ``place-4b`` and r4-1 were made from the
+files of commit 9769b8d with the memory columns spread over 190 um, one
+pin-edge halo for each column and the die sized for 19,900 um2 of cells
+(``+ local``); r30 rebuilt ``rtu`` and gave
+release 1.1's final netlist, SPEF, LEF and slow Liberty byte for byte.

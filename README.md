@@ -6,7 +6,8 @@ compressed four-wide BVH fetched from the cluster's L1, hands leaf-bound rays
 to the triangle unit and returns each ray's nearest hit. It has three SIMT
 lanes of 64 rays, nine 64 x 256 memories, a reduced-precision slab tester per
 lane, AHB-Lite configuration, scan, and memory BIST behind an IEEE 1149.1 TAP.
-It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C).
+It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C). A derivative,
+`rtu4`, builds the same RTL with four lanes and twelve memories (below).
 
 ![Routed block: placement density, the nine memories and the pins on their sides](doc/layout.png)
 
@@ -44,7 +45,49 @@ rests 347 of 66,998 compare points on random cycles; DRC runs on a fifth of the
 die's windows in a run; the memories' timing, power and drop rest on a
 typical-only model.
 
-## Targets and measured results
+## Four-lane derivative `rtu4`
+
+`rtu4` is the unit at four lanes and twelve memories, so that the lanes
+together take the node response port's one node a cycle. It has the same top
+module, ports and targets, its own design file (`designs/rtu4.json`, which sets
+`RTU_LANES=4`) and sign-off configuration (`signoff/rtu4.toml`), and builds
+from the same scripts with `make LEVEL=rtu4 TARGET` in `build/rtu4`. Its RTL
+is frozen at commit 81dd4e5. `rtu` stays as released: its netlist and routed
+layout at this commit equal release 1.1's (record "Four-lane derivative, first
+pass").
+
+![Routed rtu4: placement density, the twelve memories in spread columns](doc/layout-rtu4.png)
+
+**`rtu4` is not signed off.** Its first full pass (run r4-2, commit 9769b8d)
+ran from synthesis to the routed GDS on a die sized for 56%, and its whole
+sign-off ran every check in every mode and corner: SIGNOFF FAIL with 27 checks
+passed and two listed in `signoff/pending`, the clock pin slew at the typical
+corner (71.1 ps against 60 on 43 response register pins behind one leaf buffer
+that the port-register sizing made small) and the record of its figures in
+`runs/signoff.csv`, which the run that closes it writes. Every own check
+passed: targets, scan chains, the scan shift through all 24 chains, the
+four-state check, and BIST through the TAP on the final netlist with every
+memory good and each of the twelve faulty alone. Record "Four-lane
+derivative, first pass"; open beside the two failures: global routing
+overflows by 217 tracks under lane 2's ray memory (detailed routing is clean),
+hold slack is +0.7 ps, the utilization of 55.5% sits at the low edge of the
+target's rounding, the outline is not yet in the limits, and mutant 102 (a
+slab tester bit at a negative near-plane entry) survives at four lanes.
+
+| Target | Specification | `rtu4`, run r4-2 (commit 9769b8d) |
+| --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +20.8 ps (slow) |
+| Hold | 8 ps uncertainty | met; worst +0.7 ps (fast) |
+| Size | at most 144,000 cells at this level | 113,352 cells after synthesis, 26,822 registers |
+| Outline | width 1.2 times height, 56% | 260.820 x 217.350 um (56,689 um2); 55.5% routed (20,547 um2 of cells) |
+| Threshold voltages | SLVT at most 25% | 10.3% |
+| Static IR drop | 2.4% at the workload's power | VDD 12.2 mV (1.74%), VSS 8.9 mV (1.27%) at 110.4 mW (estimate) |
+| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.91% |
+| BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 32.2 ps; slew 71.1 ps on 43 of 26,824 pins (fails) |
+
+## Targets and measured results of `rtu`
 
 Figures come from run r28 (commit d0b3202, `make signoff` and then the whole
 sign-off with `--record` from a clean checkout), whose layout the release run
@@ -109,11 +152,16 @@ The test command, which CI runs on every landing:
 
     make test
 
-It runs the reference model's cases, the unit tests, the testbench with
-coverage and mutants (`signoff run signoff/rtu.toml --only
-lock,design,bench,coverage,mutants`), synthesis, floorplan and global
+It runs the two levels side by side, each with a log in `build/`. Each level
+gets the testbench with coverage and mutants (`signoff run signoff/LEVEL.toml
+--only lock,design,bench,coverage,mutants`), synthesis, floorplan and global
 placement with the floorplan and scan checks, equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed design.
+netlist with the RTL, and the early sign-off run on the placed design; `rtu`
+also gets the reference model's cases and the unit tests. A clean clone took
+23 minutes.
+
+Every target takes the level: `make TARGET` builds `rtu` in `build/rtu`, and
+`make LEVEL=rtu4 TARGET` builds `rtu4` in `build/rtu4`.
 
 `make signoff` builds the routed block (`make final`: clock tree, global and
 detailed routing with timing repair on extracted parasitics, filler cells,
@@ -125,11 +173,11 @@ through every chain at 100 MHz, a four-state simulation in which no control
 output is unknown after reset, and BIST through the TAP on the final netlist,
 once with every memory good and once with each memory faulty alone.
 
-`make views` writes the hand-off views into `build/views/` and reads each back:
+`make views` writes the hand-off views into `build/rtu/views/` and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
 M9 straps, Liberty for the slow, typical and fast corners, the SPEF, the
 constraints of each mode written whole from the routed database, and the scan
-chains with their test protocol in STIL; `build/views/manifest.rst` lists their
+chains with their test protocol in STIL; `build/rtu/views/manifest.rst` lists their
 sizes and checksums. `make views-figures` reads the timing models' figures for
 the integration notes, and `make views-check` compares the slow model with flat
 timing at two ports. `make port-clocks` measures the clock arrival at the port
@@ -137,4 +185,6 @@ registers, `make hold-buffers` breaks the hold buffers down by endpoint, and
 `make congestion` groups the global route's overflow into hotspots with the
 nets and units that cross them, and draws a map.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make picture`, `make cases`, `make bench`. Build products go to `build/`.
+`make picture`, `make density`, `make cases`, `make bench`. Build products go to
+`build/LEVEL/`. The views are named `rtu` at both levels for now; views named
+`rtu4` come with its release.
