@@ -12,6 +12,8 @@ LANES := 3
 CELL_AREA_ESTIMATE ?= 15640
 else ifeq ($(LEVEL),rtu4)
 LANES := 4
+# the whole sign-off of the larger block runs on four cores, as in run r4-2, to stay within memory
+SIGNOFF_JOBS := -j 4
 # standard-cell area that sizes the die at 56%: the routed cell area of the first four-lane pass (20,660 um2
 # in run r4-1, on a die sized from the plan's 19,900)
 CELL_AREA_ESTIMATE ?= 20660
@@ -283,7 +285,7 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory bumps || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \

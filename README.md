@@ -171,7 +171,8 @@ checks of what sign-off does not measure: the targets above, the scan chains
 against their description, a scan shift simulation of the final netlist
 through every chain at 100 MHz, a four-state simulation in which no control
 output is unknown after reset, and BIST through the TAP on the final netlist,
-once with every memory good and once with each memory faulty alone.
+once with every memory good and once with each memory faulty alone. For
+`rtu4` the sign-off runs on four cores (`-j 4`) to stay within memory.
 
 `make views` writes the hand-off views into `build/rtu/views/` and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
