@@ -169,3 +169,10 @@ min = 237.5
 [[goal]]
 figure = "bench_bist_cycles"
 max = 19999
+
+# outline at 56% utilization, width 1.2 times height: 260.820 x 217.350 um, sized from the
+# four-lane block's routed cell area and its twelve memories at the first full pass
+
+[[goal]]
+figure = "die_area_um2"
+max = 56689
