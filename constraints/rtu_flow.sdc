@@ -19,3 +19,9 @@ set_input_delay -clock core_clk -min 0 [get_ports test_mode]
 # capture), so no mode has a hold check from it. Timed for hold here it took 108 hold buffers on the reset
 # bypass (record of the hold buffers).
 set_false_path -hold -from [get_ports test_mode]
+
+# scan_en is held by case analysis in every sign-off mode (0 in func, capture and bist, 1 in shift), so no mode
+# times a path from it. Timed here against the core period it was the flow's worst path (-44.6 ps at placement
+# of run r4-2) and drew repair onto its tree. It stays an input without case analysis, so the scan paths
+# through the flops' scan inputs are still timed and repaired for hold.
+set_false_path -from [get_ports scan_en]

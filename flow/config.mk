@@ -40,9 +40,11 @@ export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # Four lanes spread each memory column; over 190 um the south strip was 14 um tall, and the wires that cross
 # the centre columns there to the leaf port and the ray banks of lanes 2 and 3 overflowed global routing
-# under lane 2's ray memory (congestion map of run r4-1)
+# under lane 2's ray memory (congestion map of run r4-1). A span of 174 um sets the memory rows 62.64 um apart,
+# which leaves gaps of 15.84 um, still tall enough for rows with taps, and gives the south strip 27 um; global
+# routing then overflowed by 123 tracks, against 197 at 176.4 um (trials of the closure record).
 ifeq ($(RTU_LANES),4)
-export MEMORY_COLUMN_SPAN = 180
+export MEMORY_COLUMN_SPAN = 174
 endif
 export MACRO_ROWS_HALO_X = 3.0
 export MACRO_ROWS_HALO_Y = 1.44

@@ -208,31 +208,111 @@ dict for {leaf_name registers} $port_leaves {
 }
 estimate_parasitics -placement
 
-# each moved buffer sized for its registers' arrival, or put back
-set mean_slow [mean_clock_arrival core_clk slow]
-set target [expr {$mean_slow - 15.0}]
-set earliest [expr {$mean_slow - 22.0}]
-set sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
-set kept 0
-foreach entry $moved {
-  lassign $entry buffer old_net master registers
-  set sample [[lindex [lmap iterm [[[$buffer getFirstOutput] getNet] getITerms] \
-    {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+# Each moved buffer is sized for its registers' arrival, within a clock slew of 70 ps at their pins at the
+# slow corner. Sized by arrival alone, one leaf of 43 response registers became a BUFx3 whose slew at the
+# typical corner, where sign-off's limit of 60 ps binds, was 71.1 ps (run r4-2); on the port leaves the
+# typical slew was 0.69 to 0.71 times the slow one, so 70 ps leaves about 10 ps to that limit. A leaf that
+# no size brings inside is split in two by position and each half sized again; one that still misses goes back.
+proc leaf_slew {buffer} {
+  set worst 0.0
+  foreach iterm [[[$buffer getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]] slew_max]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+
+proc loads_of {buffer} {
+  lmap iterm [[[$buffer getFirstOutput] getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+}
+
+proc place_at_loads {buffer} {
+  set x_sum 0
+  set y_sum 0
+  set loads [loads_of $buffer]
+  foreach inst $loads {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $buffer setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+}
+
+# the size whose arrival lies nearest the target, not before the earliest and within the slew bound
+proc size_for_arrival {buffer sizes target earliest slew_bound} {
+  set sample [lindex [loads_of $buffer] 0]
   set best {}
   set best_gap inf
   foreach size $sizes {
     $buffer swapMaster $size
     set arrival [clock_arrival_at "[$sample getName]/CLK" slow]
-    if {$arrival >= $earliest && abs($arrival - $target) < $best_gap} {
+    set slew [leaf_slew $buffer]
+    if {$arrival >= $earliest && $slew <= $slew_bound && abs($arrival - $target) < $best_gap} {
       set best_gap [expr {abs($arrival - $target)}]
-      set best [list $size $arrival]
+      set best [list $size $arrival $slew]
     }
   }
   if {[llength $best] > 0} {
     $buffer swapMaster [lindex $best 0]
-    puts [format "port registers: %s as %s, %.1f ps from the mean at the slow corner" [$buffer getName] \
-      [[lindex $best 0] getName] [expr {[lindex $best 1] - $mean_slow}]]
+  }
+  return $best
+}
+
+set mean_slow [mean_clock_arrival core_clk slow]
+set target [expr {$mean_slow - 15.0}]
+set earliest [expr {$mean_slow - 22.0}]
+set slew_bound 70.0
+set sizes [lmap name {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L} {[ord::get_db] findMaster $name}]
+set kept 0
+set split_index 0
+foreach entry $moved {
+  lassign $entry buffer old_net master registers
+  set chosen [list $buffer [size_for_arrival $buffer $sizes $target $earliest $slew_bound]]
+
+  # split by position along the wider spread of the loads, the second half on a copy with the same feed
+  if {[llength [lindex $chosen 1]] == 0 && [llength [loads_of $buffer]] >= 2} {
+    set loads [loads_of $buffer]
+    set xs [lmap inst $loads {lindex [[$inst findITerm CLK] getAvgXY] 1}]
+    set ys [lmap inst $loads {lindex [[$inst findITerm CLK] getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lmap pair [lsort -integer -index 1 [lmap inst $loads {
+      list $inst [lindex [[$inst findITerm CLK] getAvgXY] $axis]}]] {lindex $pair 0}]
+    set half [expr {[llength $ordered] / 2}]
+    set feed [[$buffer findITerm A] getNet]
+    set copy [clock_buffer [ord::get_db_block] $master port_split_$split_index 0 0 $feed]
+    incr split_index
+    foreach inst [lrange $ordered $half end] {
+      [$inst findITerm CLK] connect [[$copy getFirstOutput] getNet]
+    }
+    place_at_loads $buffer
+    place_at_loads $copy
+    estimate_parasitics -placement
+    set chosen [list $buffer [size_for_arrival $buffer $sizes $target $earliest $slew_bound] \
+      $copy [size_for_arrival $copy $sizes $target $earliest $slew_bound]]
+    puts "port registers: [$buffer getName] split, [llength [loads_of $copy]] of [llength $ordered] loads on [$copy getName]"
+    if {[llength [lindex $chosen 1]] == 0 || [llength [lindex $chosen 3]] == 0} {
+      set leaf_net [[$buffer getFirstOutput] getNet]
+      foreach inst [loads_of $copy] {
+        [$inst findITerm CLK] connect $leaf_net
+      }
+      set copy_net [[$copy getFirstOutput] getNet]
+      odb::dbInst_destroy $copy
+      odb::dbNet_destroy $copy_net
+      set chosen [list $buffer {}]
+    }
+  }
+
+  if {[llength [lindex $chosen 1]] > 0} {
+    foreach {sized best} $chosen {
+      puts [format "port registers: %s as %s, %.1f ps from the mean at the slow corner, slew %.1f ps" \
+        [$sized getName] [[lindex $best 0] getName] [expr {[lindex $best 1] - $mean_slow}] [lindex $best 2]]
+    }
     incr kept
     continue
   }
