@@ -78,7 +78,7 @@ origin fields of ``leaf_req_ray``.
 Test scenes
 -----------
 
-``model/gen_cases.py`` builds four compressed four-wide BVHs and their rays,
+``model/gen_cases.py`` builds five compressed four-wide BVHs and their rays,
 traces every ray with the model and writes the files below to ``tests/cases/``.
 Node bases are the exact lower corners of the node boxes, scales are the
 smallest powers of two that cover them, and child bounds are quantized outward.
@@ -101,6 +101,8 @@ starve     45     19      192   22.3, 0.0        1     123       box-only rays, 
                                                                  leaf under a node that no other ray visits
 overflow   75     213     272   15.3, 17.6       142   114       overlapping subtrees; the first ray is the case
                                                                  below, the last 80 the near-key rays
+behind     17     52      96    3.7, 0.6         0     0         BVH over 60 random boxes, and only grazing pairs
+                                                                 whose entry is a negative ``t_near``
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
 
 The last 400 rays of the general scene are 200 grazing pairs. In each, the
@@ -110,6 +112,19 @@ interval of a random ray ends exactly on the ``t_entry`` (as ``t_max``) or the
 ``t_max`` one step below ``t_min``). Only pairs whose two results differ are
 kept, so a slab tester one RP step off in either direction at that child
 changes a result.
+
+The behind scene holds 48 grazing pairs whose entry lies behind the origin,
+eight for the near plane of each axis with a positive inverse and eight with a
+negative one. The line of each ray meets that plane inside the near face of a
+child, so the plane's negative ``t_near`` is the child's entry, above the other
+two ``t_near`` and above ``t_min``. The exact distance to the plane, before it
+is rounded to ``d_near``, has 5 to 8 significant bits in one pair and 9 to 12
+in the next, so whether RP rounding moves it turns on its lowest bits. The
+first ray's ``t_max`` is the entry and its partner's lies one FP32 step below
+it. A pair is kept only where the first ray alone hits the child and the two
+make different numbers of leaf requests. Both intervals are negative, so no
+triangle reports a hit, and a near distance rounded one step off in either
+direction changes the leaf requests of one ray of the pair.
 
 The last 80 rays of the overflow scene are near-key rays. Their ``t_min`` lies
 one to three FP32 steps below the RP key of one hit child, while another hit
@@ -208,7 +223,9 @@ The scoreboard follows every ray id. In every run it checks:
   global limit of 200 us, either of which fails the run.
 
 The workload and random runs also print the rays finished in each lane, and
-fail when a lane has finished none, so neither can pass with a lane unused.
+fail when a lane has finished none, so neither can pass with a lane unused. The
+starve run fails when a lane does not finish every ray of the behind scene
+that was held to it.
 
 A run ends with ``BENCH PASS``, or with ``BENCH FAIL`` followed by one
 ``$error`` that counts the failed checks. Each failed check is printed on its
@@ -226,19 +243,21 @@ sign-off bench check of each level.
 =========================================================================  ====================================================================  ================  ========  ========
 Run                                                                        Drives and checks                                                     Rules             ``rtu``   ``rtu4``
 =========================================================================  ====================================================================  ================  ========  ========
-``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.5 s     2.6 s
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.4 s     2.5 s
                                                                            the unit takes them on the lowest free row; counts node responses     bank slots;
                                                                            by tag lane in the 1,000 cycles after 2,000 of warm-up, and the       lists
                                                                            cycles in them with a response due but no credit
-``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    4.5 s,    4.6 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             7.7 s     10.8 s
+``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    4.3 s,    4.4 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             6.5 s     10.0 s
                                                                            puts node and leaf addresses across 2^32, runs the overflow scene
                                                                            first, takes the lowest free row and reuses ids back to back
-``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.3 s     0.4 s
-                                                                           within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler
-                                                                           flight, and its leaf request must come at least 64 frames after
-                                                                           the fill of its last node
-``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.1 s     1.5 s
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.5 s     1.0 s
+                                                                           within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler; slab
+                                                                           flight, and its leaf request must come at least 64 frames after       test
+                                                                           the fill of its last node; then the behind scene once in each lane,
+                                                                           with the ray port's ids held to that lane, which must finish all of
+                                                                           its rays
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.1 s     1.4 s
                                                                            after each; a register write during the reload; one while the core    domain, credits,
                                                                            is held in reset, with no wait state and ``STATUS`` 0 before and      configuration
                                                                            after it, then ``STATUS`` read back to back from the release, 1 from  after a core
@@ -246,7 +265,7 @@ Run                                                                        Drive
                                                                            after it, and rays on the written value; a core reset during a
                                                                            March, after which ``done`` is clear and no run starts until the
                                                                            start bit falls and rises again
-``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.4 s     2.1 s
+``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.5 s     2.1 s
                                                                            while a second write waits, which must not be applied; then a
                                                                            reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
@@ -255,7 +274,7 @@ Run                                                                        Drive
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
-``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.0 s     1.5 s
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.1 s     1.3 s
                                                                            and unaligned addresses and read-only writes; IDLE, BUSY and          registers; ray
                                                                            unselected transfers; PENDING and wait states of back-to-back         port; lists
                                                                            writes; the written values used by rays; eight rounds, a cycle
@@ -267,27 +286,27 @@ Run                                                                        Drive
                                                                            with row 47 the last result of each lane, rows 48 to 63 and then
                                                                            row 45 finish with the port closed, and every row given after row
                                                                            45 must be lower than the row given before it
-``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.2 s     1.3 s
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.0 s     1.3 s
                                                                            an unused code and an IR update with no shift; scans through the      port, Memory
                                                                            pause states; a run stopped by clearing the start bit; a full run     BIST
                                                                            with every fail bit clear; rays before and after
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.8 s     1.0 s
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.7 s     1.0 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes
-``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set. ``rtu`` names    Memory BIST       0.6 s     0.9 s
+``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set. ``rtu`` names    Memory BIST       0.7 s     0.9 s
                                                                            lane 1's stack memory (``g_lane[1].u_lane.u_stack_bank.u_ram``,
                                                                            bit 4), ``rtu4`` lane 3's ray memory
                                                                            (``g_lane[3].u_lane.u_ray_bank.u_ram``, bit 11)
-``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, mask    Memory BIST       0.7 s     0.9 s
+``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, mask    Memory BIST       0.6 s     0.9 s
                                                                            ``1ff`` in ``rtu`` and ``fff`` in ``rtu4`` (``+fail_all`` takes the
                                                                            mask from ``LANES``)
 =========================================================================  ====================================================================  ================  ========  ========
 
-The twelve runs took 22.6 s together at three lanes and 28.7 s at four. The
+The twelve runs took 21.2 s together at three lanes and 27.7 s at four. The
 longest, ``+test=random +seed=2``, ends at 168 us of simulated time at four
 lanes, within the global limit of 200 us. ``+cases=DIR`` reads the scenes from
 another folder. With the sign-off coverage check, the runs reached 99.14% of the
-RTL's lines and 98.39% of its branches, with the same misses at both levels. The
+RTL's lines and 98.52% of its branches, with the same misses at both levels. The
 misses are the box starvation rule below, the scheduler's fifth rule (which the
 third always takes first), the reset synchronizers in test mode, the BIST
 engine's default state and a few rounding corners.
@@ -303,8 +322,10 @@ memory and with ``+fail_mask=1ff``, and at three lanes with ``+fail_mask=fff``.
 With the bound of the PENDING rise cut to 2 ns in a copy of the testbench,
 ``+test=core_reset`` reports PENDING low 2.7 ns after the release. A copy of
 the testbench that sends no ray to lane 3 fails at four lanes with "no ray
-finished in lane 3". Single edits of a copy of the RTL were caught as follows,
-at three lanes unless the edit says otherwise.
+finished in lane 3", and one that lets the rays of the behind scene take any
+lane fails at four lanes with "lane 0 finished 24 of the 96 rays of the behind
+scene". Single edits of a copy of the RTL were caught as follows, at three
+lanes unless the edit says otherwise.
 
 ===========================================================  =========================  ==========================================
 Edit                                                         Run                        Failure
@@ -337,6 +358,8 @@ reset                                                                           
 a pool of eight entries at four lanes                        ``+test=workload``,        credit burst broken after 8 credits; 8
                                                              ``+test=core_reset``       credits before the first response, not 10;
                                                                                         an idle L1 holds 8, expected 10
+bit 2 of the trailing-zero count of lane 3's near z plane    ``+test=starve``           seven rays of the behind scene in lane 3
+inverted, at four lanes                                                                 make one leaf request too few or too many
 ===========================================================  =========================  ==========================================
 
 The sign-off mutant check of commit 936f98f (run mutants-1), at three lanes,
@@ -399,17 +422,23 @@ over all modules and 70% of the draw in control logic.
 Level      Configuration          All modules  Control logic  Survivors
 =========  =====================  ===========  =============  =============
 ``rtu``    ``signoff/rtu.toml``   29 of 30     19 of 20       20, 107
-``rtu4``   ``signoff/rtu4.toml``  29 of 30     18 of 20       21, 108, 102
+``rtu4``   ``signoff/rtu4.toml``  29 of 30     19 of 20       21, 108
 =========  =====================  ===========  =============  =============
 
 Survivors 20 and 107 are the reset of lane 2's ``box_found`` and the
 trailing-zero count of lane 1's far z plane, described above. The draw at four
-lanes numbers the same two edits 21 and 108. Survivor 102 is new at four lanes
-and is a weakness of the test scenes. It inverts bit 2 of the registered
-trailing-zero count of lane 3's near z plane, which changes a result only
-where a negative ``t_near`` sets the entry distance. No scene has a grazing
-pair whose entry lies on a negative near plane, so no run sees the edit. Such
-pairs have not been added yet, and the survivor stays listed until they are.
+lanes numbers the same two edits 21 and 108.
+
+Mutant 102 of the four-lane draw inverts bit 2 of the registered trailing-zero
+count of lane 3's near z plane. The product stage reads the count only to
+decide whether the near distance lost bits, and rounds a near distance away
+from zero only where its ``t_near`` is negative. The edit therefore changes a
+result only where a negative ``t_near`` sets the entry and a count four higher
+or lower moves that decision. No scene had a grazing pair whose entry lies on a
+negative near plane, so the mutant survived until the behind scene was added
+and ``+test=starve`` sent its rays through every lane. With the edit made in a
+copy of the RTL, seven of the 16 pairs of the z plane failed in lane 3, and
+the mutant check now catches the mutant with the same run.
 
 Figures
 -------
@@ -573,6 +602,9 @@ Not covered
 * In the RTL testbench, a fault in one memory alone other than lane 1's stack
   memory in ``rtu`` and lane 3's ray memory in ``rtu4``. The netlist BIST run
   covers every memory. In both, faults other than a stuck-at-1 bit.
-* A grazing pair whose entry distance is set by a negative ``t_near``, which
-  survivor 102 of the four-lane mutant check needs.
+* Which bits of a plane sum's trailing-zero count the behind scene reaches.
+  Its pairs are chosen by the width of the exact distance, which the
+  reference model gives, and not by the counts the slab tester forms, so an
+  edit of another bit of the count is caught only where a pair happens to
+  show it.
 * For ``rtu4``, every run on its routed netlist, which does not exist yet.

@@ -333,6 +333,86 @@ def graze_pairs(scene, world, rng, pairs):
     return rays
 
 
+def child_box(node, child):
+    """The decoded box of a child, exact."""
+    low, high = model.child_bounds(node, child)
+    box_low, box_high = [], []
+    for axis in range(3):
+        base = model.fp32_value(model.field(node, 32 * axis, 32))
+        scale = Fraction(2) ** (model.field(node, 96 + 8 * axis, 8) - 127)
+        box_low.append(base + low[axis] * scale)
+        box_high.append(base + high[axis] * scale)
+    return box_low, box_high
+
+
+def near_distance_width(node, ray, child, axis):
+    """Significant bits of the exact distance to a child's near plane of one
+    axis, before it is rounded to d_near."""
+    low, high = model.child_bounds(node, child)
+    base = model.fp32_value(model.field(node, 32 * axis, 32))
+    origin = model.fp32_value(model.field(ray, 32 * axis, 32))
+    scale = Fraction(2) ** (model.field(node, 96 + 8 * axis, 8) - 127)
+    if model.field(ray, 96 + 32 * axis + 31, 1) == 0:
+        distance = model.rp_value(model.rd(base - origin)) + low[axis] * scale
+    else:
+        distance = model.rp_value(model.ru(base - origin)) + high[axis] * scale
+    numerator = abs(distance.numerator)
+    if numerator == 0:
+        return 0
+    return (numerator // (numerator & -numerator)).bit_length()
+
+
+def behind_pairs(scene, rng, axis, sign, pairs):
+    """Grazing pairs whose entry lies behind the origin, on the near plane of
+    one axis: the low plane for sign 1 and the high one for sign -1. The line
+    meets that plane inside a child's face, so the plane's negative t_near is
+    the child's entry. The pairs alternate between an exact distance to the
+    plane of 5 to 8 significant bits and one of 9 to 12 bits, which RP rounds,
+    so whether the distance loses bits turns on its lowest bits. The first
+    ray's interval ends on the entry (as t_max) and its partner's one FP32
+    step below it. A pair is kept where only the first hits the child and the
+    two make different leaf requests, so a near distance rounded one step off
+    changes a result."""
+    rays = []
+    indexes = sorted(scene.nodes)
+    while len(rays) < 2 * pairs:
+        node = scene.nodes[rng.choice(indexes)]
+        child = rng.randrange(4)
+        if not model.pointer_valid(model.child_pointer(node, child)):
+            continue
+
+        # a line through the near face, the origin 1/16 to 16 child sizes past it
+        low, high = child_box(node, child)
+        point = [float(lo + (hi - lo) * Fraction(rng.uniform(0.1, 0.9))) for lo, hi in zip(low, high)]
+        point[axis] = float(low[axis] if sign > 0 else high[axis])
+        direction = [rng.uniform(-1.0, 1.0) for _ in range(3)]
+        direction[axis] = sign * rng.uniform(0.2, 1.0)
+        reach = 2.0 ** rng.uniform(-4.0, 4.0) * float(max(hi - lo for lo, hi in zip(low, high)) or 1)
+        origin = [p + reach * d for p, d in zip(point, direction)]
+        ray = make_ray(origin, [o + d for o, d in zip(origin, direction)], rng)
+
+        # the plane's t_near must be the entry, negative and alone
+        bounds = model.child_bounds(node, child)
+        near = [model.slab_axis(node, ray, other, bounds[0][other], bounds[1][other])[0] for other in range(3)]
+        entry = near[axis]
+        if not (entry >> 31 and usable_distance(entry ^ 1 << 31)):
+            continue
+        value = model.fp32_value(entry)
+        if any(model.fp32_value(near[other]) >= value for other in range(3) if other != axis):
+            continue
+        width = near_distance_width(node, ray, child, axis)
+        if not (5 <= width <= 8 if len(rays) % 4 == 0 else 9 <= width <= 12):
+            continue
+
+        ray = with_interval(ray, t_min_bits=model.fp32_from_float(float(value) * rng.uniform(1.5, 4.0)))
+        pair = [with_interval(ray, t_max_bits=entry), with_interval(ray, t_max_bits=entry + 1)]
+        if not model.slab_detail(node, pair[0], child)[0] or model.slab_detail(node, pair[1], child)[0]:
+            continue
+        if scene.trace(pair[0]).leaf_visits != scene.trace(pair[1]).leaf_visits:
+            rays += pair
+    return rays
+
+
 def order_rays(scene, world, rng, count):
     """Rays where t_min lies a few FP32 steps below the RP key of one hit child
     while another hit child takes t_min as its key, kept where swapping the two
@@ -509,6 +589,21 @@ def overflow_scene(rng, rays):
     return scene
 
 
+def behind_scene(rng, pairs):
+    primitives = []
+    for _ in range(60):
+        center = [rng.uniform(-30, 30) for _ in range(3)]
+        size = [rng.uniform(0.3, 6.0) for _ in range(3)]
+        primitives.append(Box.around(center, size))
+    root = build_bvh(primitives, rng)
+    scene = Scene("behind", root, rng, first_index=0x300)
+    for axis in range(3):
+        for sign in (1, -1):
+            for ray in behind_pairs(scene, rng, axis, sign, pairs):
+                scene.add(ray)
+    return scene
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
@@ -521,6 +616,7 @@ def main():
         deep_scene(random.Random(args.seed + 1), 1000),
         starve_scene(random.Random(args.seed + 2), 192),
         overflow_scene(random.Random(args.seed + 3), 192),
+        behind_scene(random.Random(args.seed + 4), 8),
     ]
     for scene in scenes:
         scene.write(args.out)

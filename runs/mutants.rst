@@ -86,3 +86,64 @@ lane 1's slab tester (survivor 107). Both are argued in the chapter
 "Verification" to change no output under any input, and stay listed as
 weaknesses, not as passes. The second run's two slab survivors belonged to the
 withdrawn slab tester.
+
+Fourth run
+----------
+
+Run ``mutants-4``: ``make mutants`` and ``make LEVEL=rtu4 mutants`` side by
+side, each in a build folder of its own, on commit 8efd8e9 with the behind
+scene added. The four-lane check before it had left mutant 102 as a survivor,
+bit 2 of the registered trailing-zero count of lane 3's near z plane inverted,
+because no scene had a grazing pair whose entry lies on a negative near plane.
+
+The generator now writes a fifth scene, ``behind``, of 48 such pairs, eight for
+each axis and sign of the inverse, and ``+test=starve`` sends its 96 rays
+through each lane in turn after its own checks. The bench keeps its twelve
+runs, because a thirteenth failed the sign-off design check ("13 runs (at most
+12)"). ``+test=starve`` now takes 0.5 s at three lanes and 1.0 s at four.
+
+The edit was made in a copy of the project, where a parameter passed through
+``lane`` and ``slab_test`` inverts bit 2 of ``trailing`` in lane 3's near z
+plane alone, and the copy's bench was run with ``signoff run
+signoff/rtu4.toml --only design,bench``. Every run passed except
+``+test=starve``, which failed on seven rays of the behind scene, all in lane 3
+(ids ``c0`` to ``ff``):
+
+::
+
+   13203.5 ns ERROR ray 66 (id f5): 0 leaf requests, expected 1
+   13790.6 ns ERROR ray 85 (id d3): 1 leaf requests, expected 0
+   14013.0 ns ERROR ray 90 (id eb): 1 leaf requests, expected 2
+
+Without the edit, ``make bench`` passed all twelve runs at both levels. The
+same edit was also moved to the near plane of x and of y, in copies of the
+slab tester run in its own testbench only, where 8 and 7 of the 16 pairs of
+that axis changed a hit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before: all, control
+     - Before: survivors
+     - ``mutants-4``: all, control
+     - ``mutants-4``: survivors
+   * - ``rtu``
+     - 29 of 30, 19 of 20
+     - 20, 107
+     - 29 of 30, 19 of 20
+     - 20, 107
+   * - ``rtu4``
+     - 29 of 30, 18 of 20
+     - 21, 108, 102
+     - 29 of 30, 19 of 20
+     - 21, 108
+
+Mutant 102 is now caught by ``+test=starve``. The four remaining survivors are
+the two edits argued in the chapter "Verification" to change no output, the
+reset of lane 2's ``box_found`` and bit 2 of the trailing-zero count of lane 1's
+far z plane, numbered 20 and 107 at three lanes and 21 and 108 at four. The
+coverage check reached 99.14% of lines and 98.52% of branches at both levels,
+one branch more than before, where the interval order compares a negative
+``t_min`` with a negative ``t_max``. The checks took 9 min 44 s at three lanes
+and 11 min 3 s at four.

@@ -1057,6 +1057,27 @@ module rtu_tb;
       fail($sformatf("leaf request %0d cycles after the last node's fill, before the leaf type could starve",
                      watched_leaf_wait));
     end
+
+    behind_in_each_lane();
+  endtask
+
+  // the rays of the behind scene in each lane in turn, so that every lane's slab tester meets them all
+  task automatic behind_in_each_lane();
+    int finished;
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_scene("behind");
+      configure(32'h0A00_0000, 32'h0B00_0000, root_index);
+      finished = lane_results[lane];
+      u_rays.lane_mask = 1 << lane;
+      send_rays(0, ray_total);
+      drain(50000);
+      check_all_done(0, ray_total);
+      if (lane_results[lane] - finished != ray_total) begin
+        fail($sformatf("lane %0d finished %0d of the %0d rays of the behind scene", lane,
+                       lane_results[lane] - finished, ray_total));
+      end
+    end
+    u_rays.lane_mask = 15;
   endtask
 
   // STATUS read back to back from a core reset release. Each read counts at the
