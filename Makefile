@@ -21,6 +21,8 @@ else
 $(error LEVEL is rtu or rtu4, not $(LEVEL))
 endif
 BUILD := build/$(LEVEL)
+# hand-off views are named by the level; both hold the top cell rtu
+VIEW_NAME := $(LEVEL)
 PICTURE := doc/$(if $(filter rtu,$(LEVEL)),layout,layout-$(LEVEL)).png
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 BUMPS := signoff/$(LEVEL).bumps.toml
@@ -107,8 +109,8 @@ $(LAYOUT)/%_density.txt: $(LAYOUT)/%.def scripts/region_density.tcl
 
 views-figures: $(VIEWS)/figures.rst
 
-$(VIEWS)/figures.rst: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib scripts/views_figures.py
-	python3 scripts/views_figures.py $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib > $@.new
+$(VIEWS)/figures.rst: $(foreach corner,slow typical fast,$(VIEWS)/$(VIEW_NAME)_$(corner).lib) scripts/views_figures.py
+	python3 scripts/views_figures.py $(foreach corner,slow typical fast,$(VIEWS)/$(VIEW_NAME)_$(corner).lib) > $@.new
 	mv $@.new $@
 	cat $@
 
@@ -117,9 +119,9 @@ $(VIEWS)/figures.rst: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rt
 
 views-check: $(VIEWS)/model_check/model_table.txt
 
-$(VIEWS)/model_check/model_table.txt: $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.v $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef \
+$(VIEWS)/model_check/model_table.txt: $(foreach view,_slow.lib .v .spef .lef,$(VIEWS)/$(VIEW_NAME)$(view)) \
 		scripts/model_check.sh scripts/model_check.tcl scripts/model_top.v $(SDC_FILES)
-	PLATFORM_DIR=$(PLATFORM_DIR) sh scripts/model_check.sh $(VIEWS) . $(VIEWS)/model_check
+	PLATFORM_DIR=$(PLATFORM_DIR) VIEWS_NAME=$(VIEW_NAME) sh scripts/model_check.sh $(VIEWS) . $(VIEWS)/model_check
 
 # clock arrival at the port registers of the routed block, one session for each corner
 NLDM := $(PLATFORM_DIR)/lib/NLDM
@@ -132,8 +134,8 @@ CORNER_LIBS = $(foreach vt,L R SL,$(addprefix $(NLDM)/asap7sc7p5t_,AO_$(vt)VT_$(
 port-clocks: $(LAYOUT)/port_clocks.txt
 
 $(LAYOUT)/port_clocks_slow.txt $(LAYOUT)/port_clocks_fast.txt: $(LAYOUT)/port_clocks_%.txt: $(LAYOUT)/6_final.def \
-		$(VIEWS)/rtu.spef scripts/port_clocks.tcl constraints/rtu_func.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc
-	DEF=$< SPEF=$(VIEWS)/rtu.spef SDC=constraints/rtu_func.sdc REPORT=$@.new \
+		$(VIEWS)/$(VIEW_NAME).spef scripts/port_clocks.tcl constraints/rtu_func.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc
+	DEF=$< SPEF=$(VIEWS)/$(VIEW_NAME).spef SDC=constraints/rtu_func.sdc REPORT=$@.new \
 	  LIBERTY="$(call CORNER_LIBS,$(if $(filter slow,$*),SS,FF))" \
 	  openroad -no_init -exit scripts/port_clocks.tcl > $(LAYOUT)/port_clocks_$*.log 2>&1 || \
 	  { cat $@.new; tail -1 $(LAYOUT)/port_clocks_$*.log; exit 1; }

@@ -1,5 +1,6 @@
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS)
+set view_name $::env(VIEWS_NAME)
 set_thread_count 4
 
 proc text_of {path} {
@@ -15,9 +16,9 @@ read_db $::env(ODB)
 # the kit has one RC set, so the slow session extracts and every session times with that SPEF
 if {$corner eq "slow"} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views/rtu.spef
+  write_spef $views/$view_name.spef
 }
-read_spef $views/rtu.spef
+read_spef $views/$view_name.spef
 
 # functional constraints, with the port budgets at the built tree's mean arrival and without the
 # port drivers, because the model would count the clock port's driver into every arc
@@ -27,31 +28,31 @@ read_sdc constraints/rtu_func.sdc
 set_propagated_clock [all_clocks]
 
 # timing model and abstract
-write_timing_model -library_name rtu_$corner -cell_name rtu $views/rtu_$corner.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name rtu $views/${view_name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/rtu.lef
+  write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
 }
 
 # parasitics: a driver may lack them only where its net has no load
 report_parasitic_annotation -report_unannotated > $views/logs/annotation_$corner.txt
 foreach line [split [text_of $views/logs/annotation_$corner.txt] \n] {
   if {[regexp {^Found (\d+) partially unannotated} $line -> count] && $count > 0} {
-    error "$count drivers are partly annotated by rtu.spef"
+    error "$count drivers are partly annotated by $view_name.spef"
   }
   if {![regexp {^ (\S+)$} $line -> name]} continue
   set net [get_nets -of_objects [get_pins $name]]
   if {$net eq "NULL"} continue
   if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    error "rtu.spef has no parasitics for [get_full_name $net], which $name drives"
+    error "$view_name.spef has no parasitics for [get_full_name $net], which $name drives"
   }
 }
 
 # abstract: every pin of the block, on the block's layers, and M1 to M7 blocked
-read_lef $views/rtu.lef
+read_lef $views/$view_name.lef
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster rtu]
 if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
-  error "rtu.lef has [llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports"
+  error "$view_name.lef has [llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports"
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -59,24 +60,24 @@ foreach bterm [$block getBTerms] {
   set placed [lsort -unique [lmap bpin [$bterm getBPins] { [[lindex [$bpin getBoxes] 0] getTechLayer] getName }]]
   set written [lsort -unique [lmap mpin [$mterm getMPins] { [[lindex [$mpin getGeometry] 0] getTechLayer] getName }]]
   if {$placed ne $written} {
-    error "rtu.lef puts [$bterm getName] on $written, the layout on $placed"
+    error "$view_name.lef puts [$bterm getName] on $written, the layout on $placed"
   }
 }
 set blocked [lmap box [$master getObstructions] { [$box getTechLayer] getName }]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  if {$layer ni $blocked} { error "rtu.lef leaves $layer open" }
+  if {$layer ni $blocked} { error "$view_name.lef leaves $layer open" }
 }
 
 # supply pins: M9 straps only, with every feed point of the bump plan on a strap of its own net
 set bumps [text_of $::env(BUMPS)]
 foreach net {VDD VSS} {
   set mterm [$master findMTerm $net]
-  if {$mterm eq "NULL"} { error "rtu.lef has no $net pin" }
+  if {$mterm eq "NULL"} { error "$view_name.lef has no $net pin" }
   set straps {}
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [[$box getTechLayer] getName]
-      if {$layer ne "M9"} { error "rtu.lef has a $net shape on $layer" }
+      if {$layer ne "M9"} { error "$view_name.lef has a $net shape on $layer" }
       lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
@@ -93,17 +94,17 @@ foreach net {VDD VSS} {
       lassign $strap x0 y0 x1 y1
       if {$layer eq "M9" && $x0 <= $px && $px <= $x1 && $y0 <= $py && $py <= $y1} { set found 1 }
     }
-    if {!$found} { error "the $net feed point $entry of $::env(BUMPS) lies on no M9 shape of the $net pin in rtu.lef" }
+    if {!$found} { error "the $net feed point $entry of $::env(BUMPS) lies on no M9 shape of the $net pin in $view_name.lef" }
   }
-  puts "rtu.lef: [expr {[llength $points] / 4}] feed points of $net, each on one of its [llength $straps] M9 shapes"
+  puts "$view_name.lef: [expr {[llength $points] / 4}] feed points of $net, each on one of its [llength $straps] M9 shapes"
 }
 
 # timing model: every port, a clock arc to every output, and a check at every input the mode times
-read_liberty $views/rtu_$corner.lib
-set model rtu_$corner/rtu
+read_liberty $views/${view_name}_$corner.lib
+set model ${view_name}_$corner/rtu
 set ports [get_ports * -filter "direction == input || direction == output"]
 if {[llength [get_lib_pins $model/*]] != [llength $ports]} {
-  error "rtu_$corner.lib has [llength [get_lib_pins $model/*]] pins for [llength $ports] ports"
+  error "${view_name}_$corner.lib has [llength [get_lib_pins $model/*]] pins for [llength $ports] ports"
 }
 report_lib_cell $model > $views/logs/model_$corner.txt
 set arcs [text_of $views/logs/model_$corner.txt]
@@ -115,12 +116,12 @@ foreach port $ports {
   set name [get_full_name $port]
   set pattern [string map {[ \\[ ] \\]} $name]
   if {[get_property $port direction] eq "output"} {
-    if {![regexp -line "^ \\S+ -> $pattern\\n  Reg Clk to Q" $arcs]} { error "rtu_$corner.lib has no clock arc to $name" }
+    if {![regexp -line "^ \\S+ -> $pattern\\n  Reg Clk to Q" $arcs]} { error "${view_name}_$corner.lib has no clock arc to $name" }
   } elseif {![regexp -line "^ \\S+ -> $pattern\\n  setup" $arcs]} {
     # clocks, the test pins that the mode holds and unread inputs have no check
     set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
     if {$name ni [concat $clock_ports {scan_en test_mode}] && [llength $loads] > 0} {
-      error "rtu_$corner.lib has no setup check at $name"
+      error "${view_name}_$corner.lib has no setup check at $name"
     }
   }
 }
@@ -131,7 +132,7 @@ report_dcalc -from view_check/core_clk -to view_check/result_valid -digits 1 > $
 report_dcalc -from view_check/core_clk -to view_check/ray_valid -digits 1 >> $views/logs/figures_$corner.txt
 report_dcalc -from view_check/core_clk -to view_check/ray_valid -min -digits 1 >> $views/logs/figures_$corner.txt
 set delays [regexp -all -inline {Delay = (-?[0-9.]+)} [text_of $views/logs/figures_$corner.txt]]
-if {![llength $delays]} { error "rtu_$corner.lib gives no delay from core_clk to result_valid" }
+if {![llength $delays]} { error "${view_name}_$corner.lib gives no delay from core_clk to result_valid" }
 foreach {text delay} $delays {
-  if {$delay <= 0} { error "rtu_$corner.lib gives a clock-to-output delay of $delay to result_valid" }
+  if {$delay <= 0} { error "${view_name}_$corner.lib gives a clock-to-output delay of $delay to result_valid" }
 }

@@ -14,6 +14,7 @@ output=$(cd "$output" && pwd)
 rm -f "$output"/flat* "$output"/model*
 
 export VIEWS="$views"
+export VIEWS_NAME="${VIEWS_NAME:-rtu}"
 export PLATFORM_DIR="${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}"
 export THREADS="${THREADS:-2}"
 
@@ -38,4 +39,4 @@ fi
 cat "$output/model_table.txt"
 echo
 echo "Views in $views:"
-(cd "$views" && sha256sum rtu.v rtu.spef rtu.lef rtu_slow.lib)
+(cd "$views" && sha256sum "$VIEWS_NAME.v" "$VIEWS_NAME.spef" "$VIEWS_NAME.lef" "${VIEWS_NAME}_slow.lib")

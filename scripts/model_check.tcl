@@ -1,5 +1,6 @@
 set stage $::env(CHECK_STAGE)
 set views [file normalize $::env(VIEWS)]
+set view_name $::env(VIEWS_NAME)
 set figures $::env(FIGURES)
 set platform $::env(PLATFORM_DIR)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
@@ -120,17 +121,17 @@ proc port_load {port} {
 
 if {$stage eq "flat"} {
   set corner slow
-  require_file $views/rtu.v
-  require_file $views/rtu.spef
+  require_file $views/$view_name.v
+  require_file $views/$view_name.spef
   source flow/views_libraries.tcl
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $platform/lef/fakeram7_64x256.lef
-  read_verilog $views/rtu.v
+  read_verilog $views/$view_name.v
   link_design rtu
-  read_spef $views/rtu.spef
+  read_spef $views/$view_name.spef
 
   # the port budgets stay at the ideal edge because no figure here counts from them, and measuring
   # the tree for them would take two minutes
@@ -148,7 +149,7 @@ if {$stage eq "flat"} {
     error "no parasitic annotation summary"
   }
   if {[regexp {Found (\d+) partially unannotated} $text -> partial] && $partial > 0} {
-    error "$partial drivers are partly annotated by rtu.spef"
+    error "$partial drivers are partly annotated by $view_name.spef"
   }
   foreach line [split $text \n] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
@@ -159,7 +160,7 @@ if {$stage eq "flat"} {
     }
     if {![llength $net] || $net eq "NULL"} continue
     if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-      error "rtu.spef has no parasitics for [get_full_name $net], which $name drives"
+      error "$view_name.spef has no parasitics for [get_full_name $net], which $name drives"
     }
   }
   puts "parasitics: $count unannotated drivers, none with a load"
@@ -194,9 +195,9 @@ if {$stage eq "flat"} {
   write_figures $figures $result
 
 } elseif {$stage eq "model"} {
-  set model $views/rtu_slow.lib
+  set model $views/${view_name}_slow.lib
   require_file $model
-  require_file $views/rtu.lef
+  require_file $views/$view_name.lef
   set flat [read_figures $::env(FLAT_FIGURES)]
   # the tables hold 0.01 ps steps, and on release 1.0 the model and this flat session differed by up to 0.2 ps
   set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 0.5}]
@@ -204,7 +205,7 @@ if {$stage eq "flat"} {
   # one instance of the model, its clock created on a top port that drives its clock pin; the clock is
   # propagated so that the clock-to-output arcs are read whole and not less the model's insertion delay
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  read_lef $views/rtu.lef
+  read_lef $views/$view_name.lef
   read_liberty $model
   read_verilog [file join [file dirname [info script]] model_top.v]
   link_design model_top
