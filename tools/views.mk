@@ -3,9 +3,10 @@
 
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift capture bist
-VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS)/rtu_$(mode).sdc)
-VIEW_FILES := $(VIEWS)/rtu.gds $(VIEWS)/rtu.lef $(VIEWS)/rtu_slow.lib $(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib \
-	$(VIEWS)/rtu.spef $(VIEWS)/rtu.v $(VIEW_SDC_FILES) $(VIEWS)/rtu.stil
+VIEW_SDC_FILES := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
+VIEW_FILES := $(VIEWS)/$(VIEW_NAME).gds $(VIEWS)/$(VIEW_NAME).lef $(VIEWS)/$(VIEW_NAME)_slow.lib \
+	$(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).v \
+	$(VIEW_SDC_FILES) $(VIEWS)/$(VIEW_NAME).stil
 PYTHON_EXE ?= python3
 
 .PHONY: views views-manifest
@@ -20,8 +21,8 @@ $(VIEWS)/manifest.rst: $(VIEW_FILES) scripts/views_manifest.py
 	python3 scripts/views_manifest.py --folder $(VIEWS) $(notdir $(VIEW_FILES)) > $@.new
 	mv $@.new $@
 
-# layout: one top cell, rtu, on exactly the DEF's die, with shapes on M9, whose GDS layer the kit's map gives
-$(VIEWS)/rtu.gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.py
+# layout: one top cell, rtu, at both levels, on exactly the DEF's die, with shapes on M9, whose GDS layer the kit's map gives
+$(VIEWS)/$(VIEW_NAME).gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.py
 	mkdir -p $(VIEWS)/logs
 	cp $< $@.new
 	$(PYTHON_EXE) scripts/check_gds.py $@.new $(LAYOUT)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -31,22 +32,23 @@ $(VIEWS)/rtu.gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.
 
 # timing models, abstract and parasitics, run from the repository's root so that the committed
 # constraints find the files that they source
-VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	BUMPS=$(BUMPS) $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
 VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) $(BUMPS)
 
 # the slow session also extracts the parasitics and writes the abstract
-$(VIEWS)/rtu_slow.lib $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS)
+$(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS)
 	mkdir -p $(VIEWS)/logs
 	$(call VIEW_SESSION,slow)
 
-$(VIEWS)/rtu_typical.lib $(VIEWS)/rtu_fast.lib: $(VIEWS)/rtu_%.lib: $(VIEWS)/rtu.spef $(VIEWS)/rtu.lef $(VIEW_SESSION_INPUTS)
+$(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib: $(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEWS)/$(VIEW_NAME).spef \
+		$(VIEWS)/$(VIEW_NAME).lef $(VIEW_SESSION_INPUTS)
 	$(call VIEW_SESSION,$*)
 
 # final netlist with scan and BIST; the flow leaves out taps, fillers and decaps, and every
 # remaining cell must link to the slow Liberty
-$(VIEWS)/rtu.v: $(RESULTS)/6_final.odb
+$(VIEWS)/$(VIEW_NAME).v: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)/logs
 	cp $(RESULTS)/6_final.v $@.new
 	if grep -qE '^\s*(TAPCELL|FILLER|DECAP)' $@.new; then echo "$@: physical-only cells in the netlist"; exit 1; fi
@@ -59,26 +61,26 @@ $(VIEWS)/rtu.v: $(RESULTS)/6_final.odb
 # constraints of each mode, written whole from the routed database with the port budgets on the built
 # tree, then timed from the netlist and the parasitics in a fresh session at the slow corner, where
 # they must give the committed file's worst slacks and constrained endpoints
-TIMING_SESSION = VIEWS_CORNER=slow NETLIST=$(VIEWS)/rtu.v SPEF=$(VIEWS)/rtu.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+TIMING_SESSION = VIEWS_CORNER=slow NETLIST=$(VIEWS)/$(VIEW_NAME).v SPEF=$(VIEWS)/$(VIEW_NAME).spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	SDC=$(1) FIGURES=$(2) $(3) $(LAYPNR) -exit flow/views_timing.tcl > $(2:.txt=.log) 2>&1 \
 	|| { tail -5 $(2:.txt=.log); exit 1; }
 
-$(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/rtu.v $(VIEWS)/rtu.spef flow/views_timing.tcl flow/views_libraries.tcl \
+$(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME).spef flow/views_timing.tcl flow/views_libraries.tcl \
 		$(SDC_FILES)
 	$(call TIMING_SESSION,constraints/rtu_$*.sdc,$@)
 
-$(VIEW_SDC_FILES): $(VIEWS)/rtu_%.sdc: $(VIEWS)/logs/sdc_%_committed.txt $(RESULTS)/6_final.odb flow/views_sdc.tcl
-	VIEWS_MODE=$* ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/rtu.spef PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$@.new \
+$(VIEW_SDC_FILES): $(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEWS)/logs/sdc_%_committed.txt $(RESULTS)/6_final.odb flow/views_sdc.tcl
+	VIEWS_MODE=$* ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$@.new \
 	  $(LAYPNR) -exit flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/logs/sdc_$*.log; exit 1; }
 	$(call TIMING_SESSION,$@.new,$(VIEWS)/logs/sdc_$*_written.txt,REFERENCE=$<)
 	tail -1 $(VIEWS)/logs/sdc_$*_written.log
 	mv $@.new $@
 
 # scan chains and test protocol in STIL, read back against the chain description and the netlist
-STIL_INPUTS = --chains $(RESULTS)/scan_chains_cts.txt --netlist $(VIEWS)/rtu.v \
+STIL_INPUTS = --chains $(RESULTS)/scan_chains_cts.txt --netlist $(VIEWS)/$(VIEW_NAME).v \
 	--shift-sdc constraints/rtu_shift.sdc --capture-sdc constraints/rtu_capture.sdc
 
-$(VIEWS)/rtu.stil: $(RESULTS)/scan_chains_cts.txt $(VIEWS)/rtu.v constraints/rtu_shift.sdc constraints/rtu_capture.sdc \
+$(VIEWS)/$(VIEW_NAME).stil: $(RESULTS)/scan_chains_cts.txt $(VIEWS)/$(VIEW_NAME).v constraints/rtu_shift.sdc constraints/rtu_capture.sdc \
 		scripts/write_stil.py scripts/check_stil.py scripts/check_scan.py
 	python3 scripts/write_stil.py $(STIL_INPUTS) --output $@.new
 	python3 scripts/check_stil.py --stil $@.new $(STIL_INPUTS) $(foreach lef,$(LEF_FILES),--lef $(lef)) \
