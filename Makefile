@@ -7,16 +7,18 @@ MAKEFLAGS += --no-builtin-rules
 LEVEL ?= rtu
 ifeq ($(LEVEL),rtu)
 LANES := 3
-# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block once hold repair
-# works at its causes (15,640 um2 in run r24); it moved between 15,583 and 15,877 um2 over runs r18 to r27
-CELL_AREA_ESTIMATE ?= 15640
+# standard-cell area that sizes the die at 56%: the routed cell area of the three-lane block once the flow's
+# constraints left scan_en to the sign-off modes (15,491 um2 in run r31, where runs r18 to r27 had 15,583 to
+# 15,877 um2 and the die sized for 15,640 um2 left 55.4%)
+CELL_AREA_ESTIMATE ?= 15491
 else ifeq ($(LEVEL),rtu4)
 LANES := 4
 # the whole sign-off of the larger block runs on four cores, as in run r4-2, to stay within memory
 SIGNOFF_JOBS := -j 4
-# standard-cell area that sizes the die at 56%: the routed cell area of the first four-lane pass (20,660 um2
-# in run r4-1, on a die sized from the plan's 19,900)
-CELL_AREA_ESTIMATE ?= 20660
+# standard-cell area that sizes the die at 56%: the routed cell area of the four-lane block once the flow's
+# constraints left scan_en to the sign-off modes (20,195 um2 in run r4-3, on the die sized for run r4-1's
+# 20,660 um2, which it filled to 54.6%)
+CELL_AREA_ESTIMATE ?= 20195
 else
 $(error LEVEL is rtu or rtu4, not $(LEVEL))
 endif

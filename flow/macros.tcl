@@ -78,7 +78,11 @@ set stack_height [expr {2 * $row_pitch + $memory_height}]
 # leaf port crosses under the centre memories, and global routing overflowed there and nowhere in the north
 # strip (congestion map of the 1.1 trials). The south strip takes 65% of the height that the memories leave.
 set south_share 0.65
-set stack_y0 [expr {floor(($core_y0 + ($core_y1 - $core_y0 - $stack_height) * $south_share) / $track_step) * $track_step}]
+set stack_y0 [expr {($core_y0 + ($core_y1 - $core_y0 - $stack_height) * $south_share) / $track_step}]
+# Spread columns leave all the east-west traffic below the centre columns to the south strip, so they start at
+# the nearest whole step, not the one below: on the four-lane die sized for run r4-3's cells the step below
+# left a strip of 24.8 um where 65% is 27.0 um, and global routing overflowed by 232 tracks, against 165.
+set stack_y0 [expr {($spread ? round($stack_y0) : floor($stack_y0)) * $track_step}]
 set pin_halo $::env(MACRO_ROWS_HALO_X)
 
 foreach lane [lsort -integer [dict keys $columns]] {
