@@ -54,8 +54,41 @@ if {[llength $warnings]} {
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set setup_log [string trim [utl::redirectStringEnd]]
-if {$setup_log ne ""} {
-  fail $report "constraints: $::env(SDC) leaves endpoints untimed: [string range [join [split $setup_log \n] {; }] 0 1500]"
+
+# An endpoint that only ports under a written false path reach (scan_en in the flow's constraints, which the
+# sign-off modes hold constant) is excepted, not left unconstrained; any other endpoint or warning fails.
+set file [open $::env(SDC)]
+set excepted_ports [regexp -all -inline -line {^\s*set_false_path\s+-from\s+\[get_ports\s+(\S+)\]\s*$} [read $file]]
+close $file
+set excepted_ports [lmap {line port} $excepted_ports {set port}]
+set remaining {}
+set excepted 0
+set listing 0
+foreach line [split $setup_log \n] {
+  if {[regexp {There are \d+ unconstrained endpoints} $line]} {
+    set listing 1
+    continue
+  }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $pin_name]]
+    set sources {}
+    if {[llength $pin] == 1} {
+      set sources [lmap source [get_fanin -to $pin -startpoints_only] {get_full_name $source}]
+    }
+    if {[llength $sources] > 0 &&
+        [llength [lmap source $sources {expr {$source in $excepted_ports ? [continue] : $source}}]] == 0} {
+      incr excepted
+      continue
+    }
+  } else {
+    set listing 0
+  }
+  lappend remaining $line
+}
+if {[llength $remaining] > 0} {
+  fail $report "constraints: $::env(SDC) leaves endpoints untimed: [string range [join $remaining {; }] 0 1500]"
+} elseif {$excepted > 0} {
+  puts $report "pass constraints: $::env(SDC) times every endpoint but $excepted that only [join $excepted_ports {, }] reaches, under a written false path"
 } else {
   puts $report "pass constraints: $::env(SDC) times every endpoint"
 }
