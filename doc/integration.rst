@@ -201,7 +201,7 @@ straps of each net lie under every bump pad. M7 straps on a 12.5 um pitch carry
 only the via stacks down to the M6 and M5 stripes and the M1 and M2 rails. The
 memories' M4 supply pins meet the M5 stripes above them.
 
-The bump plan of the drop check (``signoff/bumps.toml``) feeds each bump at
+The bump plan of the drop check (``signoff/rtu.bumps.toml``) feeds each bump at
 five points on each of the two M9 straps of its net under the pad, at most
 6 um from the bump's centre, which assumes a pad of about 16 um. Its 90 VDD
 and 100 VSS points are generated from the final DEF's straps by
@@ -264,7 +264,7 @@ for the run record (``build/rtu/views/manifest.rst``).
      - OpenROAD's ``write_abstract_lef -bloat_occupied_layers``
      - one pin for every port, each signal pin on the layer of its pin in the
        layout, M1 to M7 blocked, VDD and VSS on M9 only, and every feed point
-       of the bump plan (``signoff/bumps.toml``) on an M9 shape of its own
+       of the bump plan (``signoff/rtu.bumps.toml``) on an M9 shape of its own
        net's pin
    * - Timing models
      - ``rtu_slow.lib``, ``rtu_typical.lib``, ``rtu_fast.lib``
@@ -447,6 +447,102 @@ Inputs change at the start of each cycle and outputs are strobed at a fifth
 of it. A pulsed clock is high from a quarter to three quarters of the cycle,
 with the duty cycle of the mode files' clocks. Capture pulses one clock at its
 functional period, because the two domains are asynchronous outside shift.
+
+Four-lane variant ``rtu4``
+--------------------------
+
+``rtu4`` has the ports, port sides, budgets, clocks, modes and test scheme of
+``rtu``, and everything above holds for it except what this section gives. Its
+views are named ``rtu4`` (``rtu4.gds``, ``rtu4.lef``, ``rtu4_slow.lib`` and so
+on, written into ``build/rtu4/views/`` by ``make LEVEL=rtu4 views``), and their
+top cell and Liberty cell are ``rtu``, as in ``rtu``'s views. A chip therefore
+carries one variant or the other, never both under one name. The figures of
+this section come from the routed layout of run r4-5 (record "Four-lane
+derivative, closure").
+
+Node response credits
+~~~~~~~~~~~~~~~~~~~~~
+
+The node response pool has ten entries, so after a core reset
+``node_rsp_credit`` is high for ten consecutive cycles, where ``rtu`` grants
+eight (chapter "Interface and behaviour", node response port). The L1 must
+count up to ten credits. The four-state check of r4-5's final netlist saw
+``node_rsp_credit`` high for ten cycles after reset.
+
+BIST fail bits
+~~~~~~~~~~~~~~
+
+BIST_STATUS has the same 29 bits. All twelve fail bits name a memory: bits 10,
+11 and 12 of BIST_STATUS (fail bits 9, 10 and 11) are lane 3's node, stack and
+ray memories, which read 0 in ``rtu``. Every bit was shown on the final netlist
+of r4-5 (``make LEVEL=rtu4 bist-macros``): with every memory good the run
+reported no fail bit, and with each memory faulty alone exactly its own bit
+(fail mask 001 to 800), after 1,283 cycles in each run.
+
+Pins
+~~~~
+
+The die is 258.876 by 215.730 um. The pins stand on the same sides and layers
+as ``rtu``'s, with the same counts:
+
+=====  =====  =====  ==============================================================
+Side   Layer  Pins   Ports
+=====  =====  =====  ==============================================================
+west   M6     310    ``ray_*`` (266) and ``result_*`` (44), in the lower half
+north  M5     562    ``node_req_*`` (41) and ``node_rsp_*`` (521)
+east   M6     345    ``leaf_req_*`` (302) and ``leaf_rsp_*`` (43), in the lower half
+south  M5     152    AHB-Lite, TAP, scan, ``scan_en``, ``test_mode``, clocks and
+                     resets, as in ``rtu``
+=====  =====  =====  ==============================================================
+
+Clock arrival at the port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=rtu4 port-clocks`` on the routed layout of r4-5 gave these late
+arrivals (ps, with the constraints' 5% derate, as for ``rtu`` above):
+
+==============  ================  =========  =========================  =========================
+Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
+                                             (skew)                     (skew)
+==============  ================  =========  =========================  =========================
+``core_clk``    west (ray,        321        317.7 / 324.6 / 348.4      183.3 / 188.6 / 200.4
+                completion)                  (30.7)                     (17.2)
+``core_clk``    north (node)      594        324.7 / 346.0 / 393.6      189.3 / 205.9 / 238.7
+                                             (68.9)                     (49.4)
+``core_clk``    east (leaf)       403        329.3 / 333.2 / 350.5      184.5 / 189.7 / 200.0
+                                             (21.2)                     (15.5)
+``core_clk``    ``core_rst_n``    2          335.0 / 335.2 / 335.3      191.2 / 191.3 / 191.5
+                                             (0.3)                      (0.3)
+``core_clk``    all functional    1,320      317.7 / 336.9 / 393.6      183.3 / 196.7 / 238.7
+                                             (75.9)                     (55.4)
+``fabric_clk``  AHB-Lite,         116        78.6 / 79.4 / 80.2         44.7 / 45.7 / 46.4
+                ``fabric_rst_n``             (1.5)                      (1.7)
+``tck``         TAP               46         121.3 / 122.2 / 125.2      69.9 / 70.6 / 72.2
+                                             (4.0)                      (2.2)
+==============  ================  =========  =========================  =========================
+
+The scan and test inputs reach their 45 registers at 319.6 to 366.5 ps (slow)
+and 185.4 to 213.4 ps (fast) of ``core_clk``. The node response registers in
+the north strip are the latest, since they stand farthest from the clock pin
+at the middle of the south edge.
+
+Timing models
+~~~~~~~~~~~~~
+
+``make LEVEL=rtu4 views-figures`` reads these figures from the three models
+(the insertion delay is that of ``core_clk`` over all its arcs, at zero input
+slew; clock to output at ``result_valid`` with the least load; setup and hold
+at ``ray_valid``; the minimum period is an estimate, because it may rest on
+memory paths):
+
+=============  ==============  ===============  ===============  =====  =====  ===========
+Model          Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
+                               early (ps)       late (ps)        (ps)   (ps)   period (ps)
+=============  ==============  ===============  ===============  =====  =====  ===========
+rtu4_slow      237.5 to 375.9  640.8            674.7            13.6   205.2  1,071.5
+rtu4_typical   174.9 to 287.7  464.0            485.3            3.3    150.7  767.9
+rtu4_fast      139.3 to 237.5  360.7            379.9            -1.3   120.5  628.1
+=============  ==============  ===============  ===============  =====  =====  ===========
 
 Known deviations and estimates
 ------------------------------

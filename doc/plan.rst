@@ -132,7 +132,10 @@ Release 1.1 takes most of the hold buffers out at their causes (record
 15,640 um2 of cells, the routed area of run r24, which gives 226.800 by
 189.000 um (42,865 um2). The routed cell area of that flow moved between
 15,583 and 15,877 um2 over runs r18 to r27, so the die is sized again from the
-latest area whenever the utilization leaves 55.5% to 56.5%.
+latest area whenever the utilization leaves 55.5% to 56.5%. Once the flow's
+constraints stopped timing ``scan_en``, which no sign-off mode times, the
+routed area fell to 15,491 um2 (run r31, 55.4%), and the die is sized for it:
+226.152 by 188.460 um (42,620 um2), on which run r32 measures 56.0%.
 
 Cell count
 ~~~~~~~~~~
@@ -390,9 +393,14 @@ Outline of ``rtu4``
 ~~~~~~~~~~~~~~~~~~~
 
 The first routed pass, on a die sized from the plan's estimate of 19,900 um2,
-held 20,660 um2 of standard cells (58.0%). The die is sized from that area at
+held 20,660 um2 of standard cells (58.0%). The die was sized from that area at
 56% with the twelve memories' 18,673 um2: 260.820 by 217.350 um (56,689 um2),
-core 258.660 by 215.190 um. The routed block on it holds 20,547 um2, 55.5%.
+which the specification's limits now hold as the largest die of ``rtu4``. The
+routed block of the first full pass held 20,547 um2 on it, 55.5%. Once the
+flow stopped timing ``scan_en``, the routed area fell to 20,195 um2 (run r4-3,
+54.6%), and the die is sized for it: 258.876 by 215.730 um (55,847 um2), core
+256.716 by 213.570 um, on which the closed layout (run r4-5) holds 20,093 um2,
+55.6%.
 
 Floorplan of ``rtu4``
 ~~~~~~~~~~~~~~~~~~~~~
@@ -402,13 +410,21 @@ The columns stand as in the drawing above: lane 0 at the west edge, lanes 1 and
 0 and 1 and channel B between lanes 2 and 3. The die is wider than
 ``rtu``'s by less than a fourth column, so beside stacked memories the
 channels would reach about 76% density. Each column's memories are spread
-instead over 176.4 um of the height (memories 64.8 um apart, a whole number of
-rows and M4 tracks), and the two gaps of 18 um in each column are open for
-cells and for east-west wires below M5. The channels are as wide as their
-share of the registers (56.9 and 68.1 um). The south strip takes 65% of the
-height that the columns leave, as in ``rtu``, which is 24.8 um, and the north
-strip 14.0 um. At placement the channels stood at 57.1% and 57.0%, the north
-strip at 58.6%, the south strip at 38.4% and the gaps at about 51%. A span of
+instead over 172.08 um of the height (memories 62.64 um apart, a whole number
+of rows and M4 tracks), and the two gaps of 15.84 um in each column are open
+for cells and for east-west wires below M5. The first full pass spread them
+over 176.4 um with gaps of 18 um; the closer rows give the strips 4.3 um more
+height, and 62.64 um is the closest pitch that keeps each gap at least 14 um
+tall, as rows with tap cells need. The channels are as wide as their
+share of the registers (56.9 and 68.1 um at the first full pass, 56.1 and 67.0
+um on the closed die). The south strip takes 65% of the height that the
+columns leave, as in ``rtu``, rounded to the nearest row step of 2.16 um,
+which on the closed die is 27.0 um, and the north strip 14.5 um. At the first
+full pass the south strip was 24.8 um and the north strip 14.0 um. At the
+global placement of the closed layout (run r4-5, ``make density``) the
+channels stood at 58.4% and 59.5%, the north strip at 61.1%, the south strip
+at 39.8% and the gaps at 51.4% to 52.1%; at the first full pass they were
+57.1% and 57.0%, 58.6%, 38.4% and about 51%. A span of
 190 um, as first planned, left a south strip of 14 um, and the wires that
 cross the centre columns there to the leaf port and to the ray memories of
 lanes 2 and 3 overflowed global routing under lane 2's ray memory.
