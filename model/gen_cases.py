@@ -464,14 +464,18 @@ def order_candidate(scene, ray, index, rng):
 
 # scenes
 
-def general_scene(rng):
-    world = Box([-32.0] * 3, [32.0] * 3)
+def scattered_boxes(rng, count):
     primitives = []
-    for _ in range(240):
+    for _ in range(count):
         center = [rng.uniform(-30, 30) for _ in range(3)]
         size = [rng.uniform(0.3, 6.0) for _ in range(3)]
         primitives.append(Box.around(center, size))
-    root = build_bvh(primitives, rng)
+    return primitives
+
+
+def general_scene(rng):
+    world = Box([-32.0] * 3, [32.0] * 3)
+    root = build_bvh(scattered_boxes(rng, 240), rng)
     scene = Scene("general", root, rng, first_index=0x20)
     for _ in range(320):
         scene.add(random_ray(world, rng))
@@ -590,12 +594,7 @@ def overflow_scene(rng, rays):
 
 
 def behind_scene(rng, pairs):
-    primitives = []
-    for _ in range(60):
-        center = [rng.uniform(-30, 30) for _ in range(3)]
-        size = [rng.uniform(0.3, 6.0) for _ in range(3)]
-        primitives.append(Box.around(center, size))
-    root = build_bvh(primitives, rng)
+    root = build_bvh(scattered_boxes(rng, 60), rng)
     scene = Scene("behind", root, rng, first_index=0x300)
     for axis in range(3):
         for sign in (1, -1):
