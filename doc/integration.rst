@@ -526,6 +526,29 @@ and 185.4 to 213.4 ps (fast) of ``core_clk``. The node response registers in
 the north strip are the latest, since they stand farthest from the clock pin
 at the middle of the south edge.
 
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The grid and the bump scheme are ``rtu``'s. The bump plan of ``rtu4``
+(``signoff/rtu4.bumps.toml``, generated from the final DEF by ``make LEVEL=rtu4
+bumps``) feeds 100 VDD and 100 VSS points, five on each of the two M9 straps
+of its net under each bump. On the layout of r4-5 sign-off computes 110.3 mW
+for the peak workload at the typical corner (0.7 V), so each rail carries
+about 158 mA; at 1.25 times that power, 137.9 mW, about 197 mA.
+
+==========================  ==========  ==========  ==========  ==========
+Rail                        Drop at     Share of    Drop at     Share of
+                            workload    0.7 V       1.25 times  0.7 V
+==========================  ==========  ==========  ==========  ==========
+VDD                         12.1 mV     1.73%       15.1 mV     2.16%
+VSS                         8.8 mV      1.25%       11.0 mV     1.57%
+==========================  ==========  ==========  ==========  ==========
+
+The figures at 1.25 times are the workload's scaled with the current (run r4-5,
+estimates). The largest drops lie over lane 3's node memory (VDD) and stack
+memory (VSS), near the east edge. The four lanes draw 1.32 times the power of
+``rtu``'s release 1.1 on 1.30 times its die area.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -543,6 +566,20 @@ rtu4_slow      237.5 to 375.9  640.8            674.7            13.6   205.2  1
 rtu4_typical   174.9 to 287.7  464.0            485.3            3.3    150.7  767.9
 rtu4_fast      139.3 to 237.5  360.7            379.9            -1.3   120.5  628.1
 =============  ==============  ===============  ===============  =====  =====  ===========
+
+``make LEVEL=rtu4 views-check`` compares the slow model with flat timing of the
+routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On r4-5 the
+model gives the late clock-to-output at ``result_valid`` 1.52 ps (rise) and
+0.97 ps (fall) later than flat timing, where the check allows 0.5 ps, and the
+check fails; the early arcs lie within 0.24 ps and the setup and hold checks
+at ``ray_valid`` within 0.18 ps. A flat session in the layout tool itself gave
+the rise arc 0.26 ps above the first flat session, so the model writer adds
+about 1.3 ps of its own. In flat timing ``result_valid`` gains 11.7 ps for
+1.68 fF of outside load, so about 0.2 fF more net capacitance in the model
+writer than in flat timing would explain the difference; that is not
+confirmed. The late arcs err on the safe side for setup at the parent. The
+miss stands in ``signoff/pending``, and ``rtu`` on the same flow (run r31)
+gave +0.73 ps at the same arc.
 
 Known deviations and estimates
 ------------------------------

@@ -87,6 +87,23 @@ r4-2        9769b8d  4       GDS, sign-off,      +20.8 s   0 s         +0.7 s   
                              own checks                                                                              pass
 r30         9769b8d  3       GDS                 +38.6 x   0 x         +2.2 x     166       0      15,701            Four-lane derivative, first
                                                                                                                      pass
+mutants-4   36e16ba  3, 4    testbench, mutants                                                                      Mutant runs
+c1          93ad801  4       GDS                 +43.5 x   0 x         +2.2 x     197       0      20,149            Four-lane derivative, closure
+            + local
+c2          93ad801  4       global route        \-        \-          \-         123       \-     \-                Four-lane derivative, closure
+            + local
+c3          93ad801  4       global route        \-        \-          \-         295       \-     \-                Four-lane derivative, closure
+            + local
+r4-3        f8d92d4  4       GDS, own targets    +42.0 x   0 x         +2.0 x     165       0      20,195            Four-lane derivative, closure
+r31         f8d92d4  3       GDS                 +38.6 x   0 x         +2.1 x     144       0      15,491            Four-lane derivative, closure
+r4-4        f8d92d4  4       global route        \-        \-          \-         232       \-     \-                Four-lane derivative, closure
+            + local
+r32         c1b6b1c  3       GDS, own targets    +48.2 x   0 x         +2.1 x     144       0      15,512            Four-lane derivative, closure
+r4-5        c1b6b1c  4       GDS, sign-off,      +50.2 s   0 s         +0.3 s     126       0      20,093            Four-lane derivative, closure
+                             own checks, views
+r4-6        b4cccde  4       GDS, timing         +50.2 s   0 s         +1.7 s     126       0      20,095            Four-lane derivative, closure
+c4          c1b6b1c  4       clock tree          \-        \-          \-         \-        \-     \-                Four-lane derivative, closure
+            + local
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -103,4 +120,10 @@ run had no repair after routing. Runs ``place-4b`` and r4-1 were made from the
 files of commit 9769b8d with the memory columns spread over 190 um, one
 pin-edge halo for each column and the die sized for 19,900 um2 of cells
 (``+ local``); r30 rebuilt ``rtu`` and gave
-release 1.1's final netlist, SPEF, LEF and slow Liberty byte for byte.
+release 1.1's final netlist, SPEF, LEF and slow Liberty byte for byte. Runs c1 to c3 were made from the
+files of commit 93ad801 with the flow changes of commit f8d92d4 but the columns
+over 176.4 um, and c2 and c3 with the changes of their rows in the record
+"Four-lane derivative, closure"; r4-4 was r4-3's flow on the die of commit
+c1b6b1c with the columns started at the row step below, and c4 was r4-5 with
+the leaf raises of that record. Run r4-6 was r4-5 rerun from synthesis with the route finish of
+commit b4cccde, and its timing comes from sign-off's slack check alone (``--only slack``).

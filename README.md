@@ -17,75 +17,91 @@ memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
 back, the wider channel A between lanes 0 and 1, the strips below and above
 the columns, and the pins on the west, north, east and south edges.
 
-The block is **signed off**. `make signoff` builds it from synthesis to the
-routed GDS, runs the whole sign-off and then the project's own checks.
+**Release 1.1 is the released `rtu`** (commit 2258fdc, run r29, record
+"Release 1.1"). It takes release 1.0's hold buffers out at their causes, from
+10,147 to 1,946, and sizes the die for the smaller cell area, 226.800 x
+189.000 um. In a clean checkout of the release commit with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layout of run r28
+byte for byte and gave SIGNOFF PASS with the release bars, 29 checks passed
+with the lock and the record among them, and every own check passed; `make
+views` wrote and read back every hand-off view. **Release 1.0 is commit
+5094a2e** (run r16, record "Release 1.0"); `git checkout 5094a2e`, then `make
+signoff` with an empty build folder, rebuilds its layout.
 
-**Release 1.1 is commit 2258fdc** (run r29, record "Release 1.1"). It takes
-release 1.0's hold buffers out at their causes, from 10,147 to 1,946, and sizes
-the die for the smaller cell area, 226.800 x 189.000 um where release 1.0 had
-230.688 x 192.240 um. The RTL and the testbench are release 1.0's. In a clean
-checkout of the release commit with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt the layout of run r28 byte for byte and gave
-SIGNOFF PASS with the release bars, 29 checks passed with the lock and the
-record among them, and every own check passed; `make views` wrote and read
-back every hand-off view. Run r28, a clean checkout of commit d0b3202 (the
-release's flow), recorded the figures in `runs/signoff.csv` with `--record`.
+**Release 2.0, both levels, is in progress and not made yet.** The closure of
+`rtu4` (record "Four-lane derivative, closure") changed the shared flow: the
+port-register leaf sizing of the clock tree step now bounds the clock slew, the
+flow's constraints no longer time `scan_en`, which no sign-off mode times, the
+four-lane columns stand closer so that the south strip is taller, and both dies
+are sized again for the smaller routed cell area that followed. `rtu`'s layout
+moved with it (run r32, commit c1b6b1c: 226.152 x 188.460 um, 56.0%, setup
++48.2 ps and hold +2.1 ps by the router's extraction, 144 tracks over capacity
+at global route), and its netlist, SPEF, LEF and Liberty differ from release
+1.1's; the route finish's larger hold margin (commit b4cccde) moves it again.
+It is not signed off on this flow yet: release 2.0 runs its whole
+sign-off with `--release` from a clean checkout, and until then release 1.1
+stands for `rtu`.
 
-**Release 1.0 is commit 5094a2e** (run r16, record "Release 1.0"). It stays
-buildable: `git checkout 5094a2e`, then `make signoff` in that checkout with an
-empty build folder rebuilds its layout (run r16 equals run r14 byte for byte).
-
-Open items, none of which fails a check: the worst hold slack is +1.4 ps, on a
-scan hop between the registers behind a lane's two clock gates; the registers
-behind `node_rsp_data` and `ray_data` still take 1,288 hold buffers; global
-routing overflows by 166 tracks at the ray banks' pin edges, which detailed
-routing resolves; the routed cell area moves by up to 1.9% with small changes,
-against the ±0.9% that the utilization target allows; the sign-off's RTL check
-rests 347 of 66,998 compare points on random cycles; DRC runs on a fifth of the
-die's windows in a run; the memories' timing, power and drop rest on a
-typical-only model.
+Open items of `rtu`'s release 1.1, none of which fails a check: the worst hold
+slack is +1.4 ps, on a scan hop between the registers behind a lane's two clock
+gates; global routing overflows by 166 tracks at the ray banks' pin edges,
+which detailed routing resolves; the sign-off's RTL check rests 347 of 66,998
+compare points on random cycles; DRC runs on a fifth of the die's windows in a
+run; the memories' timing, power and drop rest on a typical-only model.
 
 ## Four-lane derivative `rtu4`
 
 `rtu4` is the unit at four lanes and twelve memories, so that the lanes
 together take the node response port's one node a cycle. It has the same top
 module, ports and targets, its own design file (`designs/rtu4.json`, which sets
-`RTU_LANES=4`) and sign-off configuration (`signoff/rtu4.toml`), and builds
-from the same scripts with `make LEVEL=rtu4 TARGET` in `build/rtu4`. Its RTL
-is frozen at commit 81dd4e5. `rtu` stays as released: its netlist and routed
-layout at this commit equal release 1.1's (record "Four-lane derivative, first
-pass").
+`RTU_LANES=4`) and sign-off configuration (`signoff/rtu4.toml`, with the
+locked limits that now hold its outline), and builds from the same scripts
+with `make LEVEL=rtu4 TARGET` in `build/rtu4`. Its RTL is frozen at commit
+81dd4e5. Its hand-off views are named `rtu4` and hold the top cell `rtu`, so a
+chip carries one of the two variants (chapter "Integration notes").
 
 ![Routed rtu4: placement density, the twelve memories in spread columns](doc/layout-rtu4.png)
 
-**`rtu4` is not signed off.** Its first full pass (run r4-2, commit 9769b8d)
-ran from synthesis to the routed GDS on a die sized for 56%, and its whole
-sign-off ran every check in every mode and corner: SIGNOFF FAIL with 27 checks
-passed and two listed in `signoff/pending`, the clock pin slew at the typical
-corner (71.1 ps against 60 on 43 response register pins behind one leaf buffer
-that the port-register sizing made small) and the record of its figures in
-`runs/signoff.csv`, which the run that closes it writes. Every own check
-passed: targets, scan chains, the scan shift through all 24 chains, the
-four-state check, and BIST through the TAP on the final netlist with every
-memory good and each of the twelve faulty alone. Record "Four-lane
-derivative, first pass"; open beside the two failures: global routing
-overflows by 217 tracks under lane 2's ray memory (detailed routing is clean),
-hold slack is +0.7 ps, the utilization of 55.5% sits at the low edge of the
-target's rounding, the outline is not yet in the limits, and mutant 102 (a
-slab tester bit at a negative near-plane entry) survives at four lanes.
+The picture shows the closed layout of `rtu4` (run r4-5) as cell density:
+lane 0's column at the west edge, lanes 1 and 2 back to back, lane 3 at the
+east edge, each column's memories spread with open gaps, the two channels, and
+the soft blockages at the channel mouths in the south strip.
 
-| Target | Specification | `rtu4`, run r4-2 (commit 9769b8d) |
-| --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +20.8 ps (slow) |
-| Hold | 8 ps uncertainty | met; worst +0.7 ps (fast) |
-| Size | at most 144,000 cells at this level | 113,352 cells after synthesis, 26,822 registers |
-| Outline | width 1.2 times height, 56% | 260.820 x 217.350 um (56,689 um2); 55.5% routed (20,547 um2 of cells) |
-| Threshold voltages | SLVT at most 25% | 10.3% |
-| Static IR drop | 2.4% at the workload's power | VDD 12.2 mV (1.74%), VSS 8.9 mV (1.27%) at 110.4 mW (estimate) |
-| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.91% |
-| BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane |
-| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 32.2 ps; slew 71.1 ps on 43 of 26,824 pins (fails) |
+**`rtu4` is not signed off or released yet: run r4-5 passed every sign-off
+check but the two pending rows that it cleared, and one margin and one own
+check stay open.** Run r4-5 (commit c1b6b1c, record "Four-lane derivative, closure") ran
+from synthesis to the routed GDS and through the whole sign-off with
+`--record`: every check passed, the clock pin slew (36.3 ps) among them, and
+the only two failures were the rows of `signoff/pending` that the run cleared,
+which are now removed; its figures stand in `runs/signoff.csv`. Every own
+check passed: targets, scan chains, the scan shift through all 24 chains, the
+four-state check, and BIST through the TAP on the final netlist with every
+memory good and each of the twelve faulty alone. Its views were written under
+the name `rtu4` and read back. DRC ran on five draws of windows, about 312 of
+the die's 572, with no marker in a judged rule. Open: the port registers lie
+within 52.0 ps of the mean clock arrival (limit 55.6, 32.2 at the first pass),
+at the register behind `node_rsp_valid`, which the clock tree step does not
+treat; the slow timing model's clock-to-output at `result_valid` lies 1.5 ps
+after flat timing, against the own check's 0.5 ps (`signoff/pending`); the
+worst hold of r4-5 is +0.3 ps, which the route finish's larger margin raises
+to +1.7 ps (run r4-6, commit b4cccde); and the release run from a clean
+checkout. Global routing overflows by 126 tracks, against 217 at the first
+pass and 166 in `rtu`'s release 1.1.
+
+| Target | Specification | `rtu4`, run r4-5 (commit c1b6b1c) | First pass, run r4-2 (commit 9769b8d) |
+| --- | --- | --- | --- |
+| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +50.2 ps (slow) | +20.8 ps |
+| Hold | 8 ps uncertainty | met; worst +0.3 ps (fast); +1.7 ps in run r4-6 (b4cccde) | +0.7 ps |
+| Size | at most 144,000 cells at this level | 113,352 cells after synthesis, 26,822 registers | the same |
+| Outline | width 1.2 times height, 56%; die at most 56,689 um2 | 258.876 x 215.730 um (55,847 um2); 55.6% routed (20,093 um2 of cells) | 260.820 x 217.350 um; 55.5% |
+| Threshold voltages | SLVT at most 25% | 4.2% | 10.3% |
+| Static IR drop | 2.4% at the workload's power | VDD 12.1 mV (1.73%), VSS 8.8 mV (1.25%) at 110.3 mW (estimate) | 1.74%, 1.27% at 110.4 mW |
+| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.82% | 2.91% |
+| BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | the same |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | the same |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 52.0 ps; slew 36.3 ps | 32.2 ps; 71.1 ps (failed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run, about 312 over five draws; LVS passed (traced) | 119 of 594 |
+| Global route | (no target) | 126 tracks over capacity, detailed routing clean | 217 |
 
 ## Targets and measured results of `rtu`
 
@@ -174,11 +190,11 @@ output is unknown after reset, and BIST through the TAP on the final netlist,
 once with every memory good and once with each memory faulty alone. For
 `rtu4` the sign-off runs on four cores (`-j 4`) to stay within memory.
 
-`make views` writes the hand-off views into `build/rtu/views/` and reads each back:
+`make views` writes the hand-off views into `build/LEVEL/views/`, named by the level, and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
 M9 straps, Liberty for the slow, typical and fast corners, the SPEF, the
 constraints of each mode written whole from the routed database, and the scan
-chains with their test protocol in STIL; `build/rtu/views/manifest.rst` lists their
+chains with their test protocol in STIL; `build/LEVEL/views/manifest.rst` lists their
 sizes and checksums. `make views-figures` reads the timing models' figures for
 the integration notes, and `make views-check` compares the slow model with flat
 timing at two ports. `make port-clocks` measures the clock arrival at the port
@@ -187,5 +203,5 @@ registers, `make hold-buffers` breaks the hold buffers down by endpoint, and
 nets and units that cross them, and draws a map.
 Other targets: `make synth`, `make place`, `make cts`, `make route`,
 `make picture`, `make density`, `make cases`, `make bench`. Build products go to
-`build/LEVEL/`. The views are named `rtu` at both levels for now; views named
-`rtu4` come with its release.
+`build/LEVEL/`. The views of `rtu4` are `rtu4.gds`, `rtu4.lef`, `rtu4_slow.lib`
+and so on, each with the top cell `rtu`.
