@@ -173,8 +173,8 @@ gets the testbench with coverage and mutants (`signoff run signoff/LEVEL.toml
 --only lock,design,bench,coverage,mutants`), synthesis, floorplan and global
 placement with the floorplan and scan checks, equivalence of the placed
 netlist with the RTL, and the early sign-off run on the placed design; `rtu`
-also gets the reference model's cases and the unit tests. A clean clone took
-23 minutes.
+also gets the reference model's cases and the unit tests. A clean clone of
+commit 194f544 took 21 minutes, beside other jobs.
 
 Every target takes the level: `make TARGET` builds `rtu` in `build/rtu`, and
 `make LEVEL=rtu4 TARGET` builds `rtu4` in `build/rtu4`.
