@@ -42,7 +42,8 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # the centre columns there to the leaf port and the ray banks of lanes 2 and 3 overflowed global routing
 # under lane 2's ray memory (congestion map of run r4-1). A span of 174 um sets the memory rows 62.64 um apart,
 # which leaves gaps of 15.84 um, still tall enough for rows with taps, and gives the south strip 27 um; global
-# routing then overflowed by 123 tracks, against 197 at 176.4 um (trials of the closure record).
+# routing then overflowed by 165 tracks (run r4-3), against 197 at 176.4 um (trial c1), and by 126 on the die
+# sized for the closure (run r4-5).
 ifeq ($(RTU_LANES),4)
 export MEMORY_COLUMN_SPAN = 174
 endif
