@@ -116,7 +116,8 @@ estimate_parasitics -placement
 
 # The registers behind node_rsp_data, node_rsp_tag and ray_data capture against inputs that count from the
 # mean clock arrival with a minimum delay of 0, so on a late leaf they missed hold by 9 to 19 ps and took over
-# 1,400 hold buffers (record of the hold buffers). Their leaves are fed one level higher, the leaf buffer
+# 1,400 hold buffers (record of the hold buffers). The response valid register joins them, because left on its
+# own leaf it sat 52.0 ps after the mean at four lanes, near sign-off's port window of 55.6 ps (run r4-5). Their leaves are fed one level higher, the leaf buffer
 # itself where a leaf holds port registers alone and a copy of it for them otherwise. A whole level is 32 to
 # 45 ps at the slow corner, and sign-off holds registers on port paths within 30 ps of the mean arrival at
 # every corner, so each moved leaf buffer is then sized to bring its registers nearest to 15 ps before the
@@ -137,7 +138,7 @@ set port_registers {}
 set pending {}
 foreach bterm [$block getBTerms] {
   if {[string match {node_rsp_data*} [$bterm getName]] || [string match {node_rsp_tag*} [$bterm getName]] ||
-      [string match {ray_data*} [$bterm getName]]} {
+      [$bterm getName] eq "node_rsp_valid" || [string match {ray_data*} [$bterm getName]]} {
     lappend pending [list [$bterm getNet] 0]
   }
 }
