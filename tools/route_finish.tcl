@@ -7,11 +7,12 @@ set markers [finish_route]
 puts "route finish: $markers markers left after mending"
 
 # The router's extracted hold came within 0.5 ps of sign-off's at three lanes (+9.64 against +9.29 ps, +7.4
-# against +6.9 ps), but at four lanes it read +2.18 ps where sign-off found +0.3 ps on a ray_data input, whose
-# hold counts from the mean clock arrival that each extraction places a little differently (run r4-5). With 4 ps
-# the router read +4.09 ps and sign-off +1.7 ps (run r4-6); setup keeps the flow's margin.
+# against +6.9 ps), but at four lanes the port inputs into the response and ray registers read 2 to 4 ps
+# better here than at sign-off: +2.18 against +0.3 ps with a margin of 2 ps (run r4-5), +4.09 against +1.7 ps
+# with 4 ps (run r4-6), and +4.06 against -0.17 ps at node_rsp_data[259] (run r4-7), where the final layout
+# extracted by the router read +1.13 ps. A margin of 8 ps covers that; setup keeps the flow's margin.
 define_process_corner -ext_model_index 0 X
-repair_routed_timing -rounds 3 -setup_margin 30 -hold_margin 4 -hold_args -hold_missed_only -extract_args [list -ext_model_file $::env(RCX_RULES)]
+repair_routed_timing -rounds 3 -setup_margin 30 -hold_margin 8 -hold_args -hold_missed_only -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 set markers [finish_route]
 puts "route finish: $markers markers left after timing repair"
