@@ -6,12 +6,26 @@ orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
 set markers [finish_route]
 puts "route finish: $markers markers left after mending"
 
-# The router's extracted hold came within 0.5 ps of sign-off's at three lanes (+9.64 against +9.29 ps, +7.4
-# against +6.9 ps), but at four lanes the port inputs into the response and ray registers read 2 to 4 ps
-# better here than at sign-off: +2.18 against +0.3 ps with a margin of 2 ps (run r4-5), +4.09 against +1.7 ps
-# with 4 ps (run r4-6), and +4.06 against -0.17 ps at node_rsp_data[259] (run r4-7), where the final layout
-# extracted by the router read +1.13 ps. A margin of 8 ps covers that; setup keeps the flow's margin.
+# The port budgets count from the register clock pin nearest the mean clock arrival, which the constraints
+# choose when they are read. The stage reads them as the clock tree step wrote them, with the pin chosen on
+# that step's estimate, u_leaf_port.g_entry[6].addr[13] at four lanes; on the routed layout at the fast corner
+# it is clocked 8.5 ps after the pin that sign-off chooses there (run r4-8). The repair thus read every port
+# input's hold 8.5 ps better than sign-off: with a margin of 8 ps it read +8.0 ps and sign-off -0.15 ps at
+# node_rsp_data[259] (run r4-8), as with margins of 2 and 4 ps (runs r4-5 to r4-7). The constraints are read
+# again here on the routed layout's extraction, so that the pin is chosen as sign-off chooses it.
 define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set ::clock_tree_built 1
+source $::env(RTU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set reference [at_mean_arrival core_clk]
+if { [lsearch -exact $reference -reference_pin] < 0 } {
+  utl::error FLW 9043 "route finish: the constraints chose no reference pin for the port budgets"
+}
+puts "route finish: core_clk port budgets count from [get_full_name [lindex $reference end]]"
+# The margin of 8 ps covers the repair's working extraction against the final one (up to 3 ps in run r4-7)
+# and the router's extraction against sign-off's (1.1 ps at node_rsp_data[259] in run r4-8); setup keeps the
+# flow's margin.
 repair_routed_timing -rounds 3 -setup_margin 30 -hold_margin 8 -hold_args -hold_missed_only -extract_args [list -ext_model_file $::env(RCX_RULES)]
 
 set markers [finish_route]
