@@ -457,8 +457,9 @@ views are named ``rtu4`` (``rtu4.gds``, ``rtu4.lef``, ``rtu4_slow.lib`` and so
 on, written into ``build/rtu4/views/`` by ``make LEVEL=rtu4 views``), and their
 top cell and Liberty cell are ``rtu``, as in ``rtu``'s views. A chip therefore
 carries one variant or the other, never both under one name. The figures of
-this section come from the routed layout of run r4-5 (record "Four-lane
-derivative, closure").
+this section come from the routed layout of run r4-9, whose DEF the release
+run r4-10 rebuilt byte for byte (record "Release 2.0"), unless they name
+another run.
 
 Node response credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -498,31 +499,31 @@ south  M5     152    AHB-Lite, TAP, scan, ``scan_en``, ``test_mode``, clocks and
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make LEVEL=rtu4 port-clocks`` on the routed layout of r4-5 gave these late
+``make LEVEL=rtu4 port-clocks`` on the routed layout of r4-9 gave these late
 arrivals (ps, with the constraints' 5% derate, as for ``rtu`` above):
 
 ==============  ================  =========  =========================  =========================
 Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
                                              (skew)                     (skew)
 ==============  ================  =========  =========================  =========================
-``core_clk``    west (ray,        321        317.7 / 324.6 / 348.4      183.3 / 188.6 / 200.4
-                completion)                  (30.7)                     (17.2)
-``core_clk``    north (node)      594        324.7 / 346.0 / 393.6      189.3 / 205.9 / 238.7
-                                             (68.9)                     (49.4)
-``core_clk``    east (leaf)       403        329.3 / 333.2 / 350.5      184.5 / 189.7 / 200.0
-                                             (21.2)                     (15.5)
-``core_clk``    ``core_rst_n``    2          335.0 / 335.2 / 335.3      191.2 / 191.3 / 191.5
+``core_clk``    west (ray,        321        318.7 / 325.6 / 350.7      183.3 / 188.7 / 199.8
+                completion)                  (31.9)                     (16.5)
+``core_clk``    north (node)      594        323.6 / 344.8 / 366.9      188.2 / 204.9 / 223.3
+                                             (43.3)                     (35.1)
+``core_clk``    east (leaf)       403        329.6 / 337.7 / 352.8      189.4 / 193.5 / 199.9
+                                             (23.3)                     (10.5)
+``core_clk``    ``core_rst_n``    2          334.9 / 335.0 / 335.1      191.1 / 191.2 / 191.4
                                              (0.3)                      (0.3)
-``core_clk``    all functional    1,320      317.7 / 336.9 / 393.6      183.3 / 196.7 / 238.7
-                                             (75.9)                     (55.4)
-``fabric_clk``  AHB-Lite,         116        78.6 / 79.4 / 80.2         44.7 / 45.7 / 46.4
+``core_clk``    all functional    1,320      318.7 / 338.0 / 366.9      183.3 / 197.4 / 223.3
+                                             (48.2)                     (40.0)
+``fabric_clk``  AHB-Lite,         116        78.6 / 79.5 / 80.1         44.7 / 45.7 / 46.4
                 ``fabric_rst_n``             (1.5)                      (1.7)
-``tck``         TAP               46         121.3 / 122.2 / 125.2      69.9 / 70.6 / 72.2
-                                             (4.0)                      (2.2)
+``tck``         TAP               46         121.4 / 122.4 / 125.4      70.0 / 70.7 / 72.2
+                                             (4.0)                      (2.3)
 ==============  ================  =========  =========================  =========================
 
-The scan and test inputs reach their 45 registers at 319.6 to 366.5 ps (slow)
-and 185.4 to 213.4 ps (fast) of ``core_clk``. The node response registers in
+The scan and test inputs reach their 45 registers at 320.5 to 369.3 ps (slow)
+and 187.2 to 214.2 ps (fast) of ``core_clk``. The node response registers in
 the north strip are the latest, since they stand farthest from the clock pin
 at the middle of the south edge.
 
@@ -562,24 +563,24 @@ memory paths):
 Model          Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
                                early (ps)       late (ps)        (ps)   (ps)   period (ps)
 =============  ==============  ===============  ===============  =====  =====  ===========
-rtu4_slow      237.5 to 375.9  640.8            674.7            13.6   205.2  1,071.5
-rtu4_typical   174.9 to 287.7  464.0            485.3            3.3    150.7  767.9
-rtu4_fast      139.3 to 237.5  360.7            379.9            -1.3   120.5  628.1
+rtu4_slow      237.2 to 373.8  633.7            669.4            25.0   192.1  1,064.3
+rtu4_typical   174.6 to 285.8  457.6            477.4            11.9   140.7  781.6
+rtu4_fast      139.0 to 235.8  353.2            371.4            5.1    112.4  648.6
 =============  ==============  ===============  ===============  =====  =====  ===========
 
 ``make LEVEL=rtu4 views-check`` compares the slow model with flat timing of the
-routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On r4-5 the
-model gives the late clock-to-output at ``result_valid`` 1.52 ps (rise) and
-0.97 ps (fall) later than flat timing, where the check allows 0.5 ps, and the
-check fails; the early arcs lie within 0.24 ps and the setup and hold checks
-at ``ray_valid`` within 0.18 ps. A flat session in the layout tool itself gave
-the rise arc 0.26 ps above the first flat session, so the model writer adds
-about 1.3 ps of its own. In flat timing ``result_valid`` gains 11.7 ps for
-1.68 fF of outside load, so about 0.2 fF more net capacitance in the model
-writer than in flat timing would explain the difference; that is not
-confirmed. The late arcs err on the safe side for setup at the parent. The
-miss stands in ``signoff/pending``, and ``rtu`` on the same flow (run r31)
-gave +0.73 ps at the same arc.
+routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On r4-9 the
+model gives the late clock-to-output at ``result_valid`` 0.93 ps later than
+flat timing at both edges (669.39 against 668.46 ps at the rise), where the
+check allows 0.5 ps, and the check fails; the early arcs lie within 0.13 ps
+and the setup and hold checks at ``ray_valid`` within 0.21 ps. The model
+writer keeps fewer table points than it computes and raises each late table
+by the largest shortfall of interpolation at the points that it leaves out
+(record "Release 2.0", section "Timing models against flat timing"), so a
+late arc of the model never reads short of the block's and may read up to
+about 1.3 ps long: on the safe side for setup at the parent. The miss stands
+in ``signoff/pending``; ``rtu`` on the same flow (run r35) gives +0.62 ps at
+the same arc.
 
 Known deviations and estimates
 ------------------------------

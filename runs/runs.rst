@@ -104,6 +104,15 @@ r4-5        c1b6b1c  4       GDS, sign-off,      +50.2 s   0 s         +0.3 s   
 r4-6        b4cccde  4       GDS, timing         +50.2 s   0 s         +1.7 s     126       0      20,095            Four-lane derivative, closure
 c4          c1b6b1c  4       clock tree          \-        \-          \-         \-        \-     \-                Four-lane derivative, closure
             + local
+r4-7        6b2ec96  4       GDS, sign-off       +46.8 x   0 x         -0.17 s    128       \-     \-                Release 2.0
+r33         6b2ec96  3       GDS, views          +45.0 x   0 x         +4.3 x     167       \-     \-                Release 2.0
+r4-8        370e1a5  4       GDS, sign-off       +46.8 x   0 x         -0.15 s    128       0      \-                Release 2.0
+                             (stopped), views
+r34         370e1a5  3       GDS, views          +45.0 x   0 x         +8.0 x     167       0      \-                Release 2.0
+r4-9        370e1a5  4       GDS, timing, views  +53.0 s   0 s         +6.7 s     128       0      \-                Release 2.0
+            + local
+r35         370e1a5  3       GDS, timing, views  +54.0 s   0 s         +4.8 s     167       0      \-                Release 2.0
+            + local
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -126,4 +135,8 @@ over 176.4 um, and c2 and c3 with the changes of their rows in the record
 "Four-lane derivative, closure"; r4-4 was r4-3's flow on the die of commit
 c1b6b1c with the columns started at the row step below, and c4 was r4-5 with
 the leaf raises of that record. Run r4-6 was r4-5 rerun from synthesis with the route finish of
-commit b4cccde, and its timing comes from sign-off's slack check alone (``--only slack``).
+commit b4cccde, and its timing comes from sign-off's slack check alone (``--only slack``). Runs r4-9 and r35 were made from commit
+370e1a5 with the route finish of commit 828ecfd, and their timing comes from
+sign-off's slack and electrical checks alone (``--only slack,electrical``);
+the release run r4-10 rebuilt r4-9's DEF byte for byte. The hold of runs r4-7
+and r4-8 is sign-off's, the setup the router's.
