@@ -28,19 +28,15 @@ views` wrote and read back every hand-off view. **Release 1.0 is commit
 5094a2e** (run r16, record "Release 1.0"); `git checkout 5094a2e`, then `make
 signoff` with an empty build folder, rebuilds its layout.
 
-**Release 2.0, both levels, is in progress and not made yet.** The closure of
-`rtu4` (record "Four-lane derivative, closure") changed the shared flow: the
-port-register leaf sizing of the clock tree step now bounds the clock slew, the
-flow's constraints no longer time `scan_en`, which no sign-off mode times, the
-four-lane columns stand closer so that the south strip is taller, and both dies
-are sized again for the smaller routed cell area that followed. `rtu`'s layout
-moved with it (run r32, commit c1b6b1c: 226.152 x 188.460 um, 56.0%, setup
-+48.2 ps and hold +2.1 ps by the router's extraction, 144 tracks over capacity
-at global route), and its netlist, SPEF, LEF and Liberty differ from release
-1.1's; the route finish's larger hold margin (commit b4cccde) moves it again.
-It is not signed off on this flow yet: release 2.0 runs its whole
-sign-off with `--release` from a clean checkout, and until then release 1.1
-stands for `rtu`.
+**Release 2.0 holds `rtu4`, released here, and leaves `rtu` at release 1.1
+for now** (record "Release 2.0"). The flow, RTL and testbench of release 2.0
+are those of commit 828ecfd. `rtu4`'s release run r4-10, `make LEVEL=rtu4 signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars (29 checks passed, the lock and the record among them), and every own check passed; `make LEVEL=rtu4 views` wrote and read back every view. The shared flow changed
+since release 1.1 (records "Four-lane derivative, closure" and "Release 2.0"),
+so `rtu`'s layout moved: on the flow of commit 828ecfd (run r35) it routes to setup +54.0
+ps and hold +4.8 ps by sign-off's slack check, with 167 tracks over capacity
+at global route, and its netlist, SPEF, LEF and Liberty differ from release
+1.1's. It has not had its whole sign-off with `--release` on this flow, so
+release 1.1 still stands for `rtu`, and its re-release is open.
 
 Open items of `rtu`'s release 1.1, none of which fails a check: the worst hold
 slack is +1.4 ps, on a scan hop between the registers behind a lane's two clock
@@ -62,46 +58,28 @@ chip carries one of the two variants (chapter "Integration notes").
 
 ![Routed rtu4: placement density, the twelve memories in spread columns](doc/layout-rtu4.png)
 
-The picture shows the closed layout of `rtu4` (run r4-5) as cell density:
-lane 0's column at the west edge, lanes 1 and 2 back to back, lane 3 at the
-east edge, each column's memories spread with open gaps, the two channels, and
-the soft blockages at the channel mouths in the south strip.
+The picture shows the released layout of `rtu4` (run r4-9, whose DEF the
+release run r4-10 rebuilt byte for byte) as cell density: lane 0's column at
+the west edge, lanes 1 and 2 back to back, lane 3 at the east edge, each
+column's memories spread with open gaps, the two channels, and the soft
+blockages at the channel mouths in the south strip.
 
-**`rtu4` is not signed off or released yet: run r4-5 passed every sign-off
-check but the two pending rows that it cleared, and one margin and one own
-check stay open.** Run r4-5 (commit c1b6b1c, record "Four-lane derivative, closure") ran
-from synthesis to the routed GDS and through the whole sign-off with
-`--record`: every check passed, the clock pin slew (36.3 ps) among them, and
-the only two failures were the rows of `signoff/pending` that the run cleared,
-which are now removed; its figures stand in `runs/signoff.csv`. Every own
-check passed: targets, scan chains, the scan shift through all 24 chains, the
-four-state check, and BIST through the TAP on the final netlist with every
-memory good and each of the twelve faulty alone. Its views were written under
-the name `rtu4` and read back. DRC ran on five draws of windows, about 312 of
-the die's 572, with no marker in a judged rule. Open: the port registers lie
-within 52.0 ps of the mean clock arrival (limit 55.6, 32.2 at the first pass),
-at the register behind `node_rsp_valid`, which the clock tree step does not
-treat; the slow timing model's clock-to-output at `result_valid` lies 1.5 ps
-after flat timing, against the own check's 0.5 ps (`signoff/pending`); the
-worst hold of r4-5 is +0.3 ps, which the route finish's larger margin raises
-to +1.7 ps (run r4-6, commit b4cccde); and the release run from a clean
-checkout. Global routing overflows by 126 tracks, against 217 at the first
-pass and 166 in `rtu`'s release 1.1.
+**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Open: the own timing model check fails at 0.93 ps against its 0.5 ps (`signoff/pending`; the model errs late only); DRC on further draws (one more draw of 115 windows passed); and `rtu`'s release run on this flow.
 
-| Target | Specification | `rtu4`, run r4-5 (commit c1b6b1c) | First pass, run r4-2 (commit 9769b8d) |
+| Target | Specification | `rtu4`, release run r4-10 (commit 828ecfd) | First pass, run r4-2 (commit 9769b8d) |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +50.2 ps (slow) | +20.8 ps |
-| Hold | 8 ps uncertainty | met; worst +0.3 ps (fast); +1.7 ps in run r4-6 (b4cccde) | +0.7 ps |
+| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +53.0 ps (slow) | +20.8 ps |
+| Hold | 8 ps uncertainty | met; worst +6.7 ps (fast) | +0.7 ps |
 | Size | at most 144,000 cells at this level | 113,352 cells after synthesis, 26,822 registers | the same |
-| Outline | width 1.2 times height, 56%; die at most 56,689 um2 | 258.876 x 215.730 um (55,847 um2); 55.6% routed (20,093 um2 of cells) | 260.820 x 217.350 um; 55.5% |
-| Threshold voltages | SLVT at most 25% | 4.2% | 10.3% |
-| Static IR drop | 2.4% at the workload's power | VDD 12.1 mV (1.73%), VSS 8.8 mV (1.25%) at 110.3 mW (estimate) | 1.74%, 1.27% at 110.4 mW |
-| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.82% | 2.91% |
-| BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | the same |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | the same |
-| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 52.0 ps; slew 36.3 ps | 32.2 ps; 71.1 ps (failed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run, about 312 over five draws; LVS passed (traced) | 119 of 594 |
-| Global route | (no target) | 126 tracks over capacity, detailed routing clean | 217 |
+| Outline | width 1.2 times height, 56%; die at most 56,689 um2 | 258.876 x 215.730 um (55,847 um2); 55.7% routed (20,149 um2 of cells) | 260.820 x 217.350 um; 55.5% |
+| Threshold voltages | SLVT at most 25% | 3.7% | 10.3% |
+| Static IR drop | 2.4% at the workload's power | VDD 12.1 mV (1.73%), VSS 8.8 mV (1.26%) at 110.3 mW (estimate) | 1.74%, 1.27% at 110.4 mW |
+| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.83% | 2.91% |
+| BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | 1,283 cycles |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | 250 |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.5 ps of the mean; slew 33.7 ps | 32.2 ps; 71.1 ps (failed) |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and 115 more in a second draw; LVS passed (traced) | 119 of 594 |
+| Global route | (no target) | 128 tracks over capacity, detailed routing clean | 217 |
 
 ## Targets and measured results of `rtu`
 
