@@ -467,7 +467,7 @@ Node response credits
 The node response pool has ten entries, so after a core reset
 ``node_rsp_credit`` is high for ten consecutive cycles, where ``rtu`` grants
 eight (chapter "Interface and behaviour", node response port). The L1 must
-count up to ten credits. The four-state check of r4-5's final netlist saw
+count up to ten credits. The four-state check of r4-10's final netlist saw
 ``node_rsp_credit`` high for ten cycles after reset.
 
 BIST fail bits
@@ -476,7 +476,7 @@ BIST fail bits
 BIST_STATUS has the same 29 bits. All twelve fail bits name a memory: bits 10,
 11 and 12 of BIST_STATUS (fail bits 9, 10 and 11) are lane 3's node, stack and
 ray memories, which read 0 in ``rtu``. Every bit was shown on the final netlist
-of r4-5 (``make LEVEL=rtu4 bist-macros``): with every memory good the run
+of r4-10 (``make LEVEL=rtu4 bist-macros``): with every memory good the run
 reported no fail bit, and with each memory faulty alone exactly its own bit
 (fail mask 001 to 800), after 1,283 cycles in each run.
 
@@ -533,7 +533,7 @@ Power and bumps
 The grid and the bump scheme are ``rtu``'s. The bump plan of ``rtu4``
 (``signoff/rtu4.bumps.toml``, generated from the final DEF by ``make LEVEL=rtu4
 bumps``) feeds 100 VDD and 100 VSS points, five on each of the two M9 straps
-of its net under each bump. On the layout of r4-5 sign-off computes 110.3 mW
+of its net under each bump. On the layout of r4-10 sign-off computes 110.3 mW
 for the peak workload at the typical corner (0.7 V), so each rail carries
 about 158 mA; at 1.25 times that power, 137.9 mW, about 197 mA.
 
@@ -542,10 +542,10 @@ Rail                        Drop at     Share of    Drop at     Share of
                             workload    0.7 V       1.25 times  0.7 V
 ==========================  ==========  ==========  ==========  ==========
 VDD                         12.1 mV     1.73%       15.1 mV     2.16%
-VSS                         8.8 mV      1.25%       11.0 mV     1.57%
+VSS                         8.8 mV      1.26%       11.0 mV     1.57%
 ==========================  ==========  ==========  ==========  ==========
 
-The figures at 1.25 times are the workload's scaled with the current (run r4-5,
+The figures at 1.25 times are the workload's scaled with the current (run r4-10,
 estimates). The largest drops lie over lane 3's node memory (VDD) and stack
 memory (VSS), near the east edge. The four lanes draw 1.32 times the power of
 ``rtu``'s release 1.1 on 1.30 times its die area.

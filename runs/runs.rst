@@ -113,6 +113,9 @@ r4-9        370e1a5  4       GDS, timing, views  +53.0 s   0 s         +6.7 s   
             + local
 r35         370e1a5  3       GDS, timing, views  +54.0 s   0 s         +4.8 s     167       0      \-                Release 2.0
             + local
+r4-10       828ecfd  4       GDS, sign-off       +53.0 s   0 s         +6.7 s     128       0      20,149            Release 2.0
+                             (release), own
+                             checks, views
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
