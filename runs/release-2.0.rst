@@ -236,12 +236,24 @@ DRC beyond one draw
 The release run's DRC check drew 115 of the die's 572 windows and found no
 marker in a judged rule (93,594 markers in 15 rules that stock blocks break
 too, not judged). On the same layout, ``signoff run signoff/rtu4.toml --only
-drc --seed 1`` with its own ``--out`` drew another 115 windows and passed, with
-no judged marker (96,440 markers in 16 unjudged rules). Seeds 2 and 3 were
-started after the release run and had not ended when this record was written,
-and seed 4 was not started; the windows that the draws cover together were not
-counted, because the script that placed each window by its clipped shapes (record
-"Four-lane derivative, closure") was not kept. These stay open.
+drc --seed N``, seeds 1 to 3, each with its own ``--out`` (seed 1 beside the
+sign-off, seeds 2 and 3 side by side after it), drew 115 windows each, and
+each passed with no marker in a judged rule:
+
+========  ==============  =================================
+Run       Windows drawn   Markers in rules that stock blocks
+                          break too, not judged
+========  ==============  =================================
+r4-10     115             93,594
+seed 1    115             96,440
+seed 2    115             98,614
+seed 3    115             96,165
+========  ==============  =================================
+
+Seed 4, which the release asks for, was not run in this session, and the
+windows that the draws cover together were not counted: sign-off names no
+window, and the script that placed each window by its clipped shapes (record
+"Four-lane derivative, closure") was not kept. Both stay open.
 
 Timing models against flat timing
 ---------------------------------
@@ -314,7 +326,7 @@ What stays open
   (``rtu4``) and 0.62 ps (``rtu``) after flat timing, against 0.5 ps. It stands
   in ``signoff/pending`` with its cause, the model writer's shift of its late
   tables (above); the models err late only.
-* DRC on further draws: seeds 2 to 4 and the count of windows covered.
+* DRC on further draws: seed 4 and the count of windows that the draws cover.
 * The clock tree and global route steps still time the ports from the clock
   tree step's choice of reference register (section "Release runs that
   failed"); the route finish repairs against sign-off's.

@@ -64,7 +64,7 @@ the west edge, lanes 1 and 2 back to back, lane 3 at the east edge, each
 column's memories spread with open gaps, the two channels, and the soft
 blockages at the channel mouths in the south strip.
 
-**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Open: the own timing model check fails at 0.93 ps against its 0.5 ps (`signoff/pending`; the model errs late only); DRC on further draws (one more draw of 115 windows passed); and `rtu`'s release run on this flow.
+**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Open: the own timing model check fails at 0.93 ps against its 0.5 ps (`signoff/pending`; the model errs late only); DRC on a fourth further draw and the count of windows covered (three more draws of 115 windows passed); and `rtu`'s release run on this flow.
 
 | Target | Specification | `rtu4`, release run r4-10 (commit 828ecfd) | First pass, run r4-2 (commit 9769b8d) |
 | --- | --- | --- | --- |
@@ -78,7 +78,7 @@ blockages at the channel mouths in the south strip.
 | BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | 1,283 cycles |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | 250 |
 | Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.5 ps of the mean; slew 33.7 ps | 32.2 ps; 71.1 ps (failed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and 115 more in a second draw; LVS passed (traced) | 119 of 594 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and in each of three further draws; LVS passed (traced) | 119 of 594 |
 | Global route | (no target) | 128 tracks over capacity, detailed routing clean | 217 |
 
 ## Targets and measured results of `rtu`
