@@ -28,7 +28,8 @@ read_sdc constraints/rtu_func.sdc
 set_propagated_clock [all_clocks]
 
 # timing model and abstract
-write_timing_model -library_name ${view_name}_$corner -cell_name rtu $views/${view_name}_$corner.lib
+set written $views/logs/${view_name}_${corner}_writer.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name rtu $written
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
 }
@@ -99,40 +100,6 @@ foreach net {VDD VSS} {
   puts "$view_name.lef: [expr {[llength $points] / 4}] feed points of $net, each on one of its [llength $straps] M9 shapes"
 }
 
-# timing model: every port, a clock arc to every output, and a check at every input the mode times
-read_liberty $views/${view_name}_$corner.lib
-set model ${view_name}_$corner/rtu
-set ports [get_ports * -filter "direction == input || direction == output"]
-if {[llength [get_lib_pins $model/*]] != [llength $ports]} {
-  error "${view_name}_$corner.lib has [llength [get_lib_pins $model/*]] pins for [llength $ports] ports"
-}
-report_lib_cell $model > $views/logs/model_$corner.txt
-set arcs [text_of $views/logs/model_$corner.txt]
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[lmap source [get_property $clock sources] { get_full_name $source }]
-}
-foreach port $ports {
-  set name [get_full_name $port]
-  set pattern [string map {[ \\[ ] \\]} $name]
-  if {[get_property $port direction] eq "output"} {
-    if {![regexp -line "^ \\S+ -> $pattern\\n  Reg Clk to Q" $arcs]} { error "${view_name}_$corner.lib has no clock arc to $name" }
-  } elseif {![regexp -line "^ \\S+ -> $pattern\\n  setup" $arcs]} {
-    # clocks, the test pins that the mode holds and unread inputs have no check
-    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]
-    if {$name ni [concat $clock_ports {scan_en test_mode}] && [llength $loads] > 0} {
-      error "${view_name}_$corner.lib has no setup check at $name"
-    }
-  }
-}
-
-# figures of one west output and one west input, at zero input slew and the least load
-make_instance view_check $model
-report_dcalc -from view_check/core_clk -to view_check/result_valid -digits 1 > $views/logs/figures_$corner.txt
-report_dcalc -from view_check/core_clk -to view_check/ray_valid -digits 1 >> $views/logs/figures_$corner.txt
-report_dcalc -from view_check/core_clk -to view_check/ray_valid -min -digits 1 >> $views/logs/figures_$corner.txt
-set delays [regexp -all -inline {Delay = (-?[0-9.]+)} [text_of $views/logs/figures_$corner.txt]]
-if {![llength $delays]} { error "${view_name}_$corner.lib gives no delay from core_clk to result_valid" }
-foreach {text delay} $delays {
-  if {$delay <= 0} { error "${view_name}_$corner.lib gives a clock-to-output delay of $delay to result_valid" }
-}
+# the writer's model, which flow/views_late.tcl and scripts/model_late_tables.py give late tables on a finer grid
+source [file join [file dirname [info script]] views_model.tcl]
+check_model $written $view_name $corner $views/logs ${corner}_writer

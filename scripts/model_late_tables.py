@@ -1,0 +1,333 @@
+#!/usr/bin/env python3
+"""Late clock-to-output tables of a block's timing model, on a grid fine enough to need no large shift.
+
+The model writer keeps fewer points in a late table than it computes and raises the whole table by
+the largest amount by which interpolation between the kept points reads short at the points left
+out (up to 1.18 ps over flat timing at its own points on run r36's layout of rtu). Kept at every
+point that the writer computes, a late table would still read up to 0.83 ps short between them there.
+So 'points' lists, for each output's late clock arc, a denser grid: the clock slews of SLEWS and the
+table's own largest slew, and the net's own load and each point of LOADS above it, up to the table's
+own largest load; the kit's load points are there with their geometric means, and the slews add the
+middles above 10 ps. It also lists the middle of every cell of that grid. Flat timing of the routed
+block measures the late delays at both (flow/views_late.tcl). 'rewrite' puts the grid's delays into
+the late cell_rise and cell_fall tables in place of the writer's, on templates of its own, reads each
+table between its points at the middles as a timing tool reads it, and raises that table by the
+largest amount by which it reads short there, so that, as with the writer, no late delay reads short
+at a point measured. Early arcs, transitions, checks and clock tree arcs stay as written.
+
+usage: model_late_tables.py points MODEL.lib GRID MIDDLES
+       model_late_tables.py rewrite MODEL.lib GRID_DELAYS MIDDLE_DELAYS OUTPUT.lib REPORT
+"""
+
+import re
+import sys
+
+SLEWS = [0.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0, 60.0, 80.0, 120.0, 160.0, 240.0]
+# the kit's output load points in fF, 0.36 to 92.16, and the geometric mean of each pair
+KIT_LOADS = [0.36 * 2 ** step for step in range(9)]
+LOADS = sorted(KIT_LOADS + [round((low * high) ** 0.5, 4) for low, high in zip(KIT_LOADS, KIT_LOADS[1:])])
+# a point this close above the net's own load, or the table's own largest slew, adds nothing
+GAP = 1.05
+EDGES = {"rising_edge": "rise", "falling_edge": "fall"}
+
+
+def fail(message):
+    sys.stderr.write(f"model_late_tables: {message}\n")
+    sys.exit(1)
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").replace(" ", "").split(",") if value]
+
+
+def read_templates(lines):
+    templates = {}
+    name = None
+    for line in lines:
+        match = re.match(r"\s*lu_table_template\((\w+)\)\s*\{", line)
+        if match:
+            name = match.group(1)
+            templates[name] = {}
+            continue
+        if name is None:
+            continue
+        match = re.match(r"\s*(variable_\d|index_\d)\s*(?::\s*(\w+)\s*;|\((.*)\);)", line)
+        if match:
+            key = match.group(1)
+            templates[name][key] = match.group(2) if key.startswith("variable") else numbers(match.group(3))
+        elif re.match(r"\s*\}", line):
+            name = None
+    return templates
+
+
+def late_groups(lines):
+    """Each output pin's late clock arc: (pin, related pin, edge, first line, last line)."""
+    groups = []
+    pin = None
+    direction = None
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        match = re.match(r"    pin\(\"(.+)\"\)\s*\{", line)
+        if match:
+            pin = match.group(1)
+            direction = None
+        match = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
+        if match:
+            direction = match.group(1)
+        if re.match(r"      timing\(\)\s*\{", line):
+            end = index + 1
+            while not re.match(r"      \}", lines[end]):
+                end += 1
+            body = "\n".join(lines[index:end + 1])
+            kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", body)
+            related = re.search(r"related_pin\s*:\s*\"(.+)\"\s*;", body)
+            if direction == "output" and kind and kind.group(1) in EDGES and "sdf_cond" not in body:
+                if not related:
+                    fail(f"the late arc of {pin} names no related pin")
+                groups.append((pin, related.group(1), EDGES[kind.group(1)], index, end))
+            index = end
+        index += 1
+    return groups
+
+
+def table_template(lines, first, last, table):
+    for line in lines[first:last + 1]:
+        match = re.match(r"\s*" + table + r"\((\w+)\)\s*\{", line)
+        if match:
+            return match.group(1)
+    return None
+
+
+def grid(templates, template, pin):
+    entry = templates.get(template)
+    if not entry or entry.get("variable_1") != "input_net_transition" \
+            or entry.get("variable_2") != "total_output_net_capacitance":
+        fail(f"the late table of {pin} is not indexed by clock slew and output load ({template})")
+    slews, loads = entry["index_1"], entry["index_2"]
+    if slews[0] != 0.0 or slews[-1] <= SLEWS[-1] * GAP:
+        fail(f"the late table of {pin} spans clock slews {slews[0]} to {slews[-1]} ps")
+    own = loads[0]
+    full_loads = [own] + [load for load in LOADS if load > own * GAP and load <= loads[-1]]
+    if full_loads[-1] != loads[-1]:
+        full_loads.append(loads[-1])
+    return SLEWS + [slews[-1]], full_loads
+
+
+def middles(values):
+    return [(low + high) / 2 for low, high in zip(values, values[1:])]
+
+
+def write_points(path, clocks, rows):
+    with open(path, "w") as file:
+        for clock, slews in sorted(clocks.items()):
+            file.write(f"clock {clock} " + " ".join(f"{slew:g}" for slew in slews) + "\n")
+        file.write("\n".join(rows) + "\n")
+
+
+def points(model, grid_path, middles_path):
+    lines = open(model).read().split("\n")
+    templates = read_templates(lines)
+    clocks = {}
+    rows = []
+    middle_rows = []
+    for pin, related, edge, first, last in late_groups(lines):
+        grids = set()
+        for table in ("cell_rise", "cell_fall"):
+            template = table_template(lines, first, last, table)
+            if template is None:
+                fail(f"the late arc of {pin} has no {table} table")
+            slews, loads = grid(templates, template, pin)
+            grids.add((tuple(slews), tuple(loads)))
+        if len(grids) != 1:
+            fail(f"the late rise and fall tables of {pin} span different slews or loads")
+        slews, loads = grids.pop()
+        if clocks.setdefault(related, slews) != slews:
+            fail(f"the late tables from {related} span different clock slews")
+        rows.append(f"output {pin} {related} {edge} " + " ".join(f"{load:g}" for load in loads))
+        # the net's own load comes first, as the measurement sets each load above it
+        middle_rows.append(f"output {pin} {related} {edge} {loads[0]:g} "
+                           + " ".join(f"{load:g}" for load in middles(loads)))
+    if not rows:
+        fail(f"{model} has no late clock arc at an output")
+    write_points(grid_path, clocks, rows)
+    write_points(middles_path, {clock: middles(slews) for clock, slews in clocks.items()}, middle_rows)
+    print(f"{grid_path}, {middles_path}: {len(rows)} late arcs from {len(clocks)} clocks")
+
+
+def read_measured(path):
+    measured = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"{path}: cannot read the line '{line.strip()}'")
+        try:
+            pin, slew, load, rise, fall = fields[0], float(fields[1]), float(fields[2]), float(fields[3]), float(fields[4])
+        except ValueError:
+            fail(f"{path}: cannot read the line '{line.strip()}'")
+        measured.setdefault(pin, {})[(slew, load)] = (rise, fall)
+    if not measured:
+        fail(f"{path} holds no delay")
+    return measured
+
+
+def key(value):
+    """A point as the points files write it."""
+    return float(f"{value:g}")
+
+
+def interpolate(slews, loads, rows, slew, load):
+    def bracket(index, value):
+        for position in range(len(index) - 1):
+            if index[position] <= value <= index[position + 1]:
+                return position
+        fail(f"{value} lies outside {index[0]} to {index[-1]}")
+    i, j = bracket(slews, slew), bracket(loads, load)
+    x = (slew - slews[i]) / (slews[i + 1] - slews[i])
+    y = (load - loads[j]) / (loads[j + 1] - loads[j])
+    return ((1 - x) * (1 - y) * rows[i][j] + x * (1 - y) * rows[i + 1][j]
+            + (1 - x) * y * rows[i][j + 1] + x * y * rows[i + 1][j + 1])
+
+
+def old_table(lines, first, last, table, templates):
+    """The writer's table as a map from (slew, load) to delay."""
+    for index in range(first, last + 1):
+        match = re.match(r"\s*" + table + r"\((\w+)\)\s*\{", lines[index])
+        if not match:
+            continue
+        entry = templates[match.group(1)]
+        end = index + 1
+        while not re.match(r"\s*\}", lines[end]):
+            end += 1
+        values = re.sub(r"\s|\\", "", "".join(lines[index + 1:end]))
+        values = re.match(r"values\((.*)\);", values)
+        if not values:
+            fail(f"cannot read the {table} table at line {index + 1}")
+        rows = [numbers(row) for row in re.findall(r'"([^"]*)"', values.group(1))]
+        slews, loads = entry["index_1"], entry["index_2"]
+        if len(rows) != len(slews) or any(len(row) != len(loads) for row in rows):
+            fail(f"the {table} table at line {index + 1} does not fill its template")
+        return {(key(slew), key(load)): rows[i][j] for i, slew in enumerate(slews) for j, load in enumerate(loads)}
+    fail(f"no {table} table between lines {first + 1} and {last + 1}")
+
+
+def rewrite(model, grid_path, middles_path, output, report):
+    lines = open(model).read().split("\n")
+    templates = read_templates(lines)
+    measured = read_measured(grid_path)
+    measured_middles = read_measured(middles_path)
+    new_templates = {}
+    edits = []
+    rows_of_report = []
+    writer_over = []
+    for pin, related, edge, first, last in late_groups(lines):
+        template = table_template(lines, first, last, "cell_rise")
+        slews, loads = grid(templates, template, pin)
+        name = new_templates.setdefault((tuple(slews), tuple(loads)), f"late_clock_output_{len(new_templates) + 1}")
+        if pin not in measured or pin not in measured_middles:
+            fail(f"{grid_path} or {middles_path} has no delay of {pin}")
+        tables = {}
+        for position, table in enumerate(("cell_rise", "cell_fall")):
+            rows = []
+            for slew in slews:
+                row = []
+                for load in loads:
+                    found = measured[pin].get((key(slew), key(load)))
+                    if found is None:
+                        fail(f"{grid_path} has no delay of {pin} at {slew:g} ps and {load:g} fF")
+                    row.append(found[position])
+                rows.append(row)
+            # read between the points at each middle; the table rises by the largest shortfall
+            short = 0.0
+            worst = None
+            count = 0
+            for (slew, load), figures in measured_middles[pin].items():
+                if load < loads[0] or slew > slews[-1] or load > loads[-1]:
+                    continue
+                count += 1
+                difference = interpolate(slews, loads, rows, slew, load) - figures[position]
+                if worst is None or difference < worst[0]:
+                    worst = (difference, slew, load)
+                short = max(short, -difference)
+            if count < (len(slews) - 1) * (len(loads) - 1):
+                fail(f"{middles_path} has {count} middles of {pin}'s {table} table, which has "
+                     f"{(len(slews) - 1) * (len(loads) - 1)}")
+            guard = round(short + 0.005, 2) if short > 0 else 0.0
+            tables[table] = [[value + guard for value in row] for row in rows]
+            writer = old_table(lines, first, last, table, templates)
+            over = [writer[point] - value for point, value in
+                    (((key(slew), key(load)), rows[i][j]) for i, slew in enumerate(slews) for j, load in enumerate(loads))
+                    if point in writer]
+            writer_over += over
+            rows_of_report.append((pin, table, guard, worst[0], worst[1], worst[2], max(over) if over else None))
+        rebuilt = []
+        skip = False
+        for line in lines[first:last + 1]:
+            match = re.match(r"(\s*)(cell_rise|cell_fall)\((\w+)\)\s*\{", line)
+            if match:
+                indent, table = match.group(1), match.group(2)
+                rebuilt.append(f"{indent}{table}({name}) {{")
+                values = [",".join(f"{value:.2f}" for value in row) for row in tables[table]]
+                rebuilt.append(" values(" + ",\\\n ".join(f'"{row}"' for row in values) + ");")
+                rebuilt.append(f"{indent}}}")
+                skip = True
+                continue
+            if skip:
+                if re.match(r"\s*\}", line):
+                    skip = False
+                continue
+            rebuilt.append(line)
+        edits.append((first, last, rebuilt))
+    if not edits:
+        fail(f"{model} has no late clock arc at an output")
+    if not writer_over:
+        fail("no point of the writer's late tables lies on the new grid")
+    for first, last, rebuilt in sorted(edits, reverse=True):
+        lines[first:last + 1] = rebuilt
+    # the new templates go after the last one that the writer defined
+    last_template = max(index for index, line in enumerate(lines) if re.match(r"\s*lu_table_template\(", line))
+    while not re.match(r"  \}", lines[last_template]):
+        last_template += 1
+    added = []
+    for (slews, loads), name in new_templates.items():
+        added += [f"  lu_table_template({name}) {{",
+                  "    variable_1 : input_net_transition;",
+                  "    variable_2 : total_output_net_capacitance;",
+                  '    index_1("' + ",".join(f"{slew:g}" for slew in slews) + '");',
+                  '    index_2("' + ",".join(f"{load:g}" for load in loads) + '");',
+                  "  }"]
+    lines[last_template + 1:last_template + 1] = added
+    header = next(index for index, line in enumerate(lines) if re.match(r"library\s*\(", line))
+    lines.insert(header + 1, "  /* The late clock-to-output tables (cell_rise and cell_fall in the timing groups without "
+                 "sdf_cond) hold flat timing of the routed block on a finer grid, each raised by its largest "
+                 "shortfall between points; written by scripts/model_late_tables.py. */")
+    with open(output, "w") as file:
+        file.write("\n".join(lines))
+    guards = [row[2] for row in rows_of_report]
+    with open(report, "w") as file:
+        file.write(f"# late clock-to-output tables of {output.split('/')[-1]}: the shift of each table (its largest "
+                   f"shortfall at the middles of its cells), the worst middle before the shift, and how far the "
+                   f"writer's table stood above flat timing at its own points; ps, fF\n")
+        file.write("# port table shift worst_middle at_slew at_load writer_over_flat\n")
+        for pin, table, guard, difference, slew, load, over in sorted(rows_of_report, key=lambda row: -row[2]):
+            file.write(f"{pin} {table} {guard:.2f} {difference:+.3f} {slew:g} {load:g} "
+                       + (f"{over:+.3f}" if over is not None else "-") + "\n")
+    print(f"{output}: {len(edits)} late arcs on {len(new_templates)} templates; shifts 0 to {max(guards):.2f} ps "
+          f"(mean {sum(guards) / len(guards):.3f}); the writer's late tables stood {min(writer_over):+.2f} to "
+          f"{max(writer_over):+.2f} ps from flat timing at their own points")
+
+
+def main(argv):
+    if len(argv) == 4 and argv[0] == "points":
+        points(argv[1], argv[2], argv[3])
+    elif len(argv) == 6 and argv[0] == "rewrite":
+        rewrite(*argv[1:])
+    else:
+        sys.stderr.write(__doc__)
+        sys.exit(2)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
