@@ -1,5 +1,5 @@
 # hand-off views of the routed block, each read back as soon as it is written; laypnr writes the
-# timing models, one session for each corner
+# timing models, one session for each corner, and times the block flat for their late tables
 
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift capture bist
@@ -37,14 +37,38 @@ VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) VIEWS_NAME=$(VIEW_NAME) ODB=$(RE
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
 VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) $(BUMPS)
 
-# the slow session also extracts the parasitics and writes the abstract
-$(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS)
+# the slow session also extracts the parasitics and writes the abstract; each session writes the
+# writer's model into logs/
+WRITTEN_MODEL = $(VIEWS)/logs/$(VIEW_NAME)_$(1)_writer.lib
+
+$(call WRITTEN_MODEL,slow) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS) \
+		flow/views_model.tcl
 	mkdir -p $(VIEWS)/logs
 	$(call VIEW_SESSION,slow)
 
-$(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib: $(VIEWS)/$(VIEW_NAME)_%.lib: $(VIEWS)/$(VIEW_NAME).spef \
-		$(VIEWS)/$(VIEW_NAME).lef $(VIEW_SESSION_INPUTS)
+$(call WRITTEN_MODEL,typical) $(call WRITTEN_MODEL,fast): $(call WRITTEN_MODEL,%): $(VIEWS)/$(VIEW_NAME).spef \
+		$(VIEWS)/$(VIEW_NAME).lef $(VIEW_SESSION_INPUTS) flow/views_model.tcl
 	$(call VIEW_SESSION,$*)
+
+# each corner's model with its late clock-to-output tables on a finer grid: flat timing of the routed
+# block measures them and the middles of their cells, the tables take the grid's delays, each raised by
+# its largest shortfall at the middles, and the model is read back
+LATE_SESSION = VIEWS_CORNER=$(1) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef \
+	LEF=$(VIEWS)/$(VIEW_NAME).lef LOGS=$(VIEWS)/logs PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 $(2) \
+	$(LAYPNR) -exit flow/views_late.tcl > $(VIEWS)/logs/late_$(1)_$(3).log 2>&1 \
+	|| { tail -5 $(VIEWS)/logs/late_$(1)_$(3).log; exit 1; }
+LATE = $(VIEWS)/logs/late_$(1)
+
+$(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib: $(VIEWS)/$(VIEW_NAME)_%.lib: \
+		$(call WRITTEN_MODEL,%) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef flow/views_late.tcl \
+		flow/views_model.tcl flow/views_libraries.tcl scripts/model_late_tables.py $(SDC_FILES)
+	python3 scripts/model_late_tables.py points $< $(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt
+	$(call LATE_SESSION,$*,STAGE=measure POINTS="$(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt" \
+	  OUTPUT="$(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt",measure)
+	python3 scripts/model_late_tables.py rewrite $< $(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt \
+	  $@.new $(call LATE,$*)_shifts.txt
+	$(call LATE_SESSION,$*,STAGE=check MODEL=$@.new,check)
+	mv $@.new $@
 
 # final netlist with scan and BIST; the flow leaves out taps, fillers and decaps, and every
 # remaining cell must link to the slow Liberty
