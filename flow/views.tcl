@@ -28,8 +28,8 @@ read_sdc constraints/rtu_func.sdc
 set_propagated_clock [all_clocks]
 
 # timing model and abstract
-set written $views/logs/${view_name}_${corner}_writer.lib
-write_timing_model -library_name ${view_name}_$corner -cell_name rtu $written
+set writer_model $views/logs/${view_name}_${corner}_writer.lib
+write_timing_model -library_name ${view_name}_$corner -cell_name rtu $writer_model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$view_name.lef
 }
@@ -102,4 +102,4 @@ foreach net {VDD VSS} {
 
 # the writer's model, which flow/views_late.tcl and scripts/model_late_tables.py give late tables on a finer grid
 source [file join [file dirname [info script]] views_model.tcl]
-check_model $written $view_name $corner $views/logs ${corner}_writer
+check_model $writer_model $view_name $corner $views/logs ${corner}_writer
