@@ -8,7 +8,8 @@ point that the writer computes, a late table would still read up to 0.83 ps shor
 So 'points' lists, for each output's late clock arc, a denser grid: the clock slews of SLEWS and the
 table's own largest slew, and the net's own load and each point of LOADS above it, up to the table's
 own largest load; the kit's load points are there with their geometric means, and the slews add the
-middles above 10 ps. It also lists the middle of every cell of that grid. Flat timing of the routed
+middles above 10 ps and steps of 40 ps above 160 ps, where the slow tables of rtu4 read 0.95 ps short
+at 200 ps with steps of 80 (views of run r4-10's layout). It also lists the middle of every cell of that grid. Flat timing of the routed
 block measures the late delays at both (flow/views_late.tcl). 'rewrite' puts the grid's delays into
 the late cell_rise and cell_fall tables in place of the writer's, on templates of its own, reads each
 table between its points at the middles as a timing tool reads it, and raises that table by the
@@ -22,7 +23,7 @@ usage: model_late_tables.py points MODEL.lib GRID MIDDLES
 import re
 import sys
 
-SLEWS = [0.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0, 60.0, 80.0, 120.0, 160.0, 240.0]
+SLEWS = [0.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0, 60.0, 80.0, 120.0, 160.0, 200.0, 240.0, 280.0]
 # the kit's output load points in fF, 0.36 to 92.16, and the geometric mean of each pair
 KIT_LOADS = [0.36 * 2 ** step for step in range(9)]
 LOADS = sorted(KIT_LOADS + [round((low * high) ** 0.5, 4) for low, high in zip(KIT_LOADS, KIT_LOADS[1:])])
