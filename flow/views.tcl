@@ -3,13 +3,7 @@ set views $::env(VIEWS)
 set view_name $::env(VIEWS_NAME)
 set_thread_count 4
 
-proc text_of {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
+source [file join [file dirname [info script]] views_common.tcl]
 source [file join [file dirname [info script]] views_libraries.tcl]
 read_db $::env(ODB)
 

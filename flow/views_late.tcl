@@ -5,13 +5,7 @@
 set corner $::env(VIEWS_CORNER)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
-proc text_of {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
+source [file join [file dirname [info script]] views_common.tcl]
 source [file join [file dirname [info script]] views_libraries.tcl]
 read_db $::env(ODB)
 read_spef $::env(SPEF)

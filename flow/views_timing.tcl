@@ -2,13 +2,7 @@ set corner $::env(VIEWS_CORNER)
 set sdc $::env(SDC)
 set_thread_count 4
 
-proc text_of {path} {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  return $text
-}
-
+source [file join [file dirname [info script]] views_common.tcl]
 source [file join [file dirname [info script]] views_libraries.tcl]
 read_verilog $::env(NETLIST)
 link_design rtu

@@ -1,0 +1,8 @@
+# helpers of the view sessions
+
+proc text_of {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
