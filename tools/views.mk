@@ -35,7 +35,7 @@ $(VIEWS)/$(VIEW_NAME).gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/c
 VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	BUMPS=$(BUMPS) $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
-VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl $(SDC_FILES) $(BUMPS)
+VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl flow/views_common.tcl $(SDC_FILES) $(BUMPS)
 
 # the slow session also extracts the parasitics and writes the abstract; each session writes the
 # writer's model into logs/
@@ -61,7 +61,7 @@ LATE = $(VIEWS)/logs/late_$(1)
 
 $(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib: $(VIEWS)/$(VIEW_NAME)_%.lib: \
 		$(call WRITTEN_MODEL,%) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef flow/views_late.tcl \
-		flow/views_model.tcl flow/views_libraries.tcl scripts/model_late_tables.py $(SDC_FILES)
+		flow/views_model.tcl flow/views_libraries.tcl flow/views_common.tcl scripts/model_late_tables.py $(SDC_FILES)
 	python3 scripts/model_late_tables.py points $< $(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt
 	$(call LATE_SESSION,$*,STAGE=measure POINTS="$(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt" \
 	  OUTPUT="$(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt",measure)
@@ -89,7 +89,7 @@ TIMING_SESSION = VIEWS_CORNER=slow NETLIST=$(VIEWS)/$(VIEW_NAME).v SPEF=$(VIEWS)
 	SDC=$(1) FIGURES=$(2) $(3) $(LAYPNR) -exit flow/views_timing.tcl > $(2:.txt=.log) 2>&1 \
 	|| { tail -5 $(2:.txt=.log); exit 1; }
 
-$(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME).spef flow/views_timing.tcl flow/views_libraries.tcl \
+$(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME).spef flow/views_timing.tcl flow/views_libraries.tcl flow/views_common.tcl \
 		$(SDC_FILES)
 	$(call TIMING_SESSION,constraints/rtu_$*.sdc,$@)
 
