@@ -7,9 +7,10 @@ specified in the chapter "Interface and behaviour", and the timing targets in
 the chapter "Implementation plan".
 
 The block comes in two variants with the same ports, port sides, budgets and
-top module ``rtu``: ``rtu`` with three lanes, which is released, and ``rtu4``
-with four lanes, whose first full pass is recorded but which is not signed off.
-A chip carries one of the two. The figures of this chapter are ``rtu``'s. The
+top module ``rtu``: ``rtu`` with three lanes and ``rtu4`` with four, both
+released in release 2.0 (record "Release 2.0"). A chip carries one of the two.
+The figures of this chapter are ``rtu``'s, from its release run r36 and the
+views written from it, unless a section names another run. The
 variants differ at the ports only in the node response pool, which the L1 must
 count: ``rtu`` grants 8 credits after reset and ``rtu4`` grants 10, and the
 BIST status of ``rtu4`` has twelve fail bits where ``rtu``'s has nine.
@@ -131,7 +132,7 @@ clocks and resets          south
 =========================  ======  ================================================
 
 The delays count from the mean clock arrival at the block's registers. The
-pins of the routed block (run r28) stand as follows.
+pins of the routed block (run r36) stand as follows.
 
 =====  =====  =====  ==============================================================
 Side   Layer  Pins   Ports
@@ -150,7 +151,7 @@ three exceptions that fan out further: the ready inputs ``leaf_req_ready``, ``no
 ``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
 queues, and ``hrdata`` comes from the AHB registers through the read
 multiplexer (up to 11 registers a bit). Their budgets were met at sign-off all
-the same (figures from the routed layout of run r28, ``make port-clocks``).
+the same (figures from the routed layout of run r36, ``make port-clocks``).
 
 Clock arrival at the port registers
 -----------------------------------
@@ -162,30 +163,30 @@ the SPEF of the views and the functional constraints, one corner a session
 (``scripts/port_clocks.tcl``). The figures are late arrivals of the active edge
 at the register clock pins, from the clock port, with the constraints' 5%
 derate, so the underated insertion is about 5% lower. The layout of release
-1.1 (run r28) gave the following (ps).
+2.0 (run r36) gave the following (ps).
 
 ==============  ================  =========  =========================  =========================
 Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
                                              (skew)                     (skew)
 ==============  ================  =========  =========================  =========================
-``core_clk``    west (ray,        321        330.5 / 343.4 / 366.2      187.0 / 198.8 / 209.5
-                completion)                  (35.7)                     (22.5)
-``core_clk``    north (node)      594        343.2 / 372.0 / 386.6      195.1 / 215.3 / 228.7
-                                             (43.4)                     (33.7)
-``core_clk``    east (leaf)       403        338.4 / 352.5 / 409.0      196.7 / 204.7 / 230.9
-                                             (70.6)                     (34.2)
-``core_clk``    ``core_rst_n``    2          351.1 / 351.3 / 351.5      200.5 / 200.7 / 200.8
-                                             (0.4)                      (0.2)
-``core_clk``    all functional    1,320      330.5 / 359.1 / 409.0      187.0 / 208.0 / 230.9
-                                             (78.5)                     (43.9)
-``fabric_clk``  AHB-Lite,         116        69.5 / 70.2 / 71.0         39.7 / 40.1 / 40.6
-                ``fabric_rst_n``             (1.5)                      (1.0)
-``tck``         TAP               46         104.1 / 104.7 / 105.9      56.8 / 57.5 / 59.3
-                                             (1.8)                      (2.5)
+``core_clk``    west (ray,        321        316.4 / 321.1 / 338.6      174.9 / 183.5 / 189.7
+                completion)                  (22.2)                     (14.8)
+``core_clk``    north (node)      594        309.0 / 342.4 / 360.9      177.9 / 196.0 / 206.6
+                                             (51.9)                     (28.7)
+``core_clk``    east (leaf)       403        320.2 / 332.0 / 359.4      184.4 / 189.7 / 204.4
+                                             (39.1)                     (20.0)
+``core_clk``    ``core_rst_n``    2          331.2 / 331.2 / 331.2      189.1 / 189.1 / 189.1
+                                             (0.0)                      (0.0)
+``core_clk``    all functional    1,320      309.0 / 334.0 / 360.9      174.9 / 191.0 / 206.6
+                                             (51.9)                     (31.7)
+``fabric_clk``  AHB-Lite,         116        69.3 / 70.2 / 70.8         39.4 / 40.2 / 41.0
+                ``fabric_rst_n``             (1.5)                      (1.6)
+``tck``         TAP               46         109.9 / 110.5 / 111.0      59.7 / 60.4 / 61.2
+                                             (1.1)                      (1.5)
 ==============  ================  =========  =========================  =========================
 
-The scan and test inputs reach their 44 registers at 338.7 to 374.1 ps (slow)
-and 189.0 to 218.4 ps (fast) of ``core_clk``. The constraints hand the parent the same
+The scan and test inputs reach their 44 registers at 320.9 to 351.6 ps (slow)
+and 182.8 to 205.0 ps (fast) of ``core_clk``. The constraints hand the parent the same
 reference as ``-reference_pin`` on a register near the mean, and the timing
 models carry the insertion delay in their clock-to-output arcs.
 
@@ -204,26 +205,27 @@ memories' M4 supply pins meet the M5 stripes above them.
 The bump plan of the drop check (``signoff/rtu.bumps.toml``) feeds each bump at
 five points on each of the two M9 straps of its net under the pad, at most
 6 um from the bump's centre, which assumes a pad of about 16 um. Its 90 VDD
-and 100 VSS points are generated from the final DEF's straps by
+and 90 VSS points are generated from the final DEF's straps by
 ``scripts/bump_sources.py``, and ``make bumps`` checks the committed copy
 against the die.
 
 The workload run of the testbench is the peak workload (dense box warps,
 every bank busy in each of its slots, node fills at full rate). On the layout
-of release 1.1 (run r28) sign-off computes 83.7 mW for it at the typical
-corner (0.7 V), so each rail carries about 120 mA, VDD in and VSS out. At 1.25
-times that power, 104.6 mW, each rail carries about 150 mA.
+of release 2.0 (run r36) sign-off computes 83.1 mW for it at the typical
+corner (0.7 V), so each rail carries about 119 mA, VDD in and VSS out. At 1.25
+times that power, 103.9 mW, each rail carries about 148 mA.
 
 ==========================  ==========  ==========  ==========  ==========
 Rail                        Drop at     Share of    Drop at     Share of
                             workload    0.7 V       1.25 times  0.7 V
 ==========================  ==========  ==========  ==========  ==========
-VDD                         7.12 mV     1.02%       8.9 mV      1.27%
-VSS                         7.65 mV     1.09%       9.6 mV      1.37%
+VDD                         8.40 mV     1.20%       10.5 mV     1.50%
+VSS                         7.49 mV     1.07%       9.4 mV      1.34%
 ==========================  ==========  ==========  ==========  ==========
 
 The figures at 1.25 times are the workload's scaled with the current, since a
-static drop is linear in it (run r28, estimates).
+static drop is linear in it (run r36, estimates). Release 1.1's layout (run
+r28) gave 1.02% and 1.09% at the workload.
 
 The drop limit of 3% at 1.25 times the peak workload's power is the whole
 supply path's. The block takes 2.4% of it at the workload's own power, which
@@ -241,7 +243,9 @@ description that the clock tree step leaves beside it. Each view is read back
 as soon as it is written, and a view whose read-back fails is removed, so the
 target stops at the first view that fails. The target is incremental, and a
 view is written again only when one of its inputs has changed. A whole run on
-the database of run r28 took three and a half minutes.
+the database of run r28 took three and a half minutes; since the timing
+models' late tables are measured by flat timing (below), a run takes about a
+quarter of an hour at either level.
 ``make views-manifest`` prints the size and SHA-256 of every view as a table
 for the run record (``build/rtu/views/manifest.rst``).
 
@@ -268,11 +272,14 @@ for the run record (``build/rtu/views/manifest.rst``).
        net's pin
    * - Timing models
      - ``rtu_slow.lib``, ``rtu_typical.lib``, ``rtu_fast.lib``
-     - OpenROAD's ``write_timing_model``, one session for each corner (SS,
-       TT and FF cell libraries)
+     - the router's ``write_timing_model``, one session for each corner (SS,
+       TT and FF cell libraries); then the late clock-to-output tables are
+       measured by flat timing of the routed block, one session a corner
+       (``flow/views_late.tcl``, ``scripts/model_late_tables.py``)
      - one pin for every port, a clock-to-output arc at every output, a setup
        check at every input that the functional mode times, and a
-       clock-to-output delay above zero at ``result_valid``
+       clock-to-output delay above zero at ``result_valid``, on the writer's
+       model and again on the final one
    * - Parasitics
      - ``rtu.spef``
      - extraction of the routed wires with the platform's rules
@@ -336,26 +343,48 @@ clock tree's insertion delay, which the clock-tree-path arcs of each clock
 state as well. A parent timed with ideal clocks subtracts it, as OpenSTA does.
 The delays carry no derate, while the setup and hold checks carry the block's
 own 5% derates. The parent therefore applies its derates to the delays and its
-own clock uncertainty to the checks. ``make views-check`` compares the slow
-model with flat timing of the netlist and the SPEF at two ports, in OpenROAD
-with the functional constraints (``scripts/model_check.sh``). On the release
-views of run r28 the clock-to-output at ``result_valid`` with no external
-load equals the flat arrival without the derate, and the setup and hold checks
-of ``ray_valid`` equal the flat ones with the derates:
+own clock uncertainty to the checks.
+
+The writer keeps fewer points in a late table than it computes and raises
+each late table as a whole by the largest shortfall of interpolation at the
+points that it leaves out, up to 1.18 ps above flat timing at its own points
+on the layout of run r36, while reading short by more than its shift in the
+middle of some cells (record "Release 2.0", section "Timing models against
+flat timing"). The views therefore replace the late clock-to-output tables of
+every output: flat timing of the routed block, one corner a session and
+without derates, measures them at 14 clock slews from 0 to the table's
+largest and at loads from the net's own to the table's largest, through the
+kit's load points and their geometric means, and at the middle of every cell
+of that grid. Each table takes the grid's delays and is raised by its own
+largest shortfall at the middles, so that no late delay reads short of flat
+timing at a point measured. On run r36 the shifts are 0 to 0.44 ps at the
+slow corner (mean 0.03 ps), 0.28 ps at the typical and 0.25 ps at the fast;
+each model's log ``late_CORNER_shifts.txt`` lists them. Early arcs, checks,
+transitions and clock tree arcs are the writer's.
+
+``make views-check`` compares the slow model with flat timing of the netlist
+and the SPEF at two ports, in OpenROAD with the functional constraints
+(``scripts/model_check.sh``), and allows 0.5 ps. On the views of run r36 the
+clock-to-output at ``result_valid`` with no external load lies within 0.13 ps
+of the flat arrival without the derate, and the setup and hold checks of
+``ray_valid`` within 0.09 ps of the flat ones with the derates:
 
 ==================================  ============  ============  ========  ==========
 Figure (slow, ps)                   Flat,         Flat,         Model     Model
-                                    derated       underated               equals
+                                    derated       underated               against
 ==================================  ============  ============  ========  ==========
-``result_valid`` rise late          658.10        626.77        626.92    underated
-``result_valid`` fall late          655.28        624.08        624.23    underated
-``result_valid`` rise early         566.10        595.89        595.89    underated
-``result_valid`` fall early         562.84        592.47        592.47    underated
-``ray_valid`` rise setup            -49.67        -76.16        -49.66    derated
-``ray_valid`` fall setup            -32.49        -58.97        -32.54    derated
-``ray_valid`` rise hold             199.49        176.99        199.45    derated
-``ray_valid`` fall hold             224.55        202.22        224.54    derated
+``result_valid`` rise late          558.54        531.94        532.05    underated
+``result_valid`` fall late          549.55        523.38        523.51    underated
+``result_valid`` rise early         478.90        504.10        504.07    underated
+``result_valid`` fall early         469.95        494.69        494.65    underated
+``ray_valid`` rise setup            -63.25        -87.30        -63.19    derated
+``ray_valid`` fall setup            -42.01        -66.39        -41.95    derated
+``ray_valid`` rise hold             198.42        176.35        198.33    derated
+``ray_valid`` fall hold             184.29        162.15        184.28    derated
 ==================================  ============  ============  ========  ==========
+
+The late arcs stand 0.11 and 0.13 ps after flat timing, their tables' shifts.
+With the writer's own tables, the same layout gave +0.62 ps at the rise.
 
 The models cover the functional mode only. Scan shift, capture and BIST are
 timed flat at the parent, from the netlist, the SPEF and the mode's
@@ -366,8 +395,8 @@ typical view only and are read at every corner, so the figures of paths
 through them, among them the minimum period, are estimates.
 
 ``make views-figures`` reads the figures below from the three models
-(``scripts/views_figures.py``), here from the views of run r29. They are at
-zero input slew and the least load of the tables (4.51 fF at
+(``scripts/views_figures.py``), here from the views of run r36. They are at
+zero input slew and the least load of the tables (9.15 fF at
 ``result_valid``, its own pin and wire). The clock-to-output is that of
 ``result_valid``, and the setup and hold checks are those of ``ray_valid``,
 each the worse of rise and fall. The insertion delay is that of ``core_clk``,
@@ -379,9 +408,9 @@ on the ``core_clk`` pin, an estimate because it may rest on memory paths.
 Corner   Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
                          early (ps)       late (ps)        (ps)   (ps)   period (ps)
 =======  ==============  ===============  ===============  =====  =====  ===========
-slow     257.8 to 389.9  592.5            626.9            -32.5  224.5  1,072.5
-typical  187.5 to 284.0  415.7            437.4            -39.2  168.0  776.7
-fast     145.9 to 225.0  313.3            329.6            -42.2  137.7  623.7
+slow     225.4 to 362.4  494.7            532.1            -42.0  198.3  1,066.1
+typical  164.6 to 268.6  348.7            371.1            -46.7  151.2  765.4
+fast     130.1 to 215.6  265.9            280.4            -46.9  124.5  641.9
 =======  ==============  ===============  ===============  =====  =====  ===========
 
 Constraints
@@ -563,24 +592,25 @@ memory paths):
 Model          Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
                                early (ps)       late (ps)        (ps)   (ps)   period (ps)
 =============  ==============  ===============  ===============  =====  =====  ===========
-rtu4_slow      237.2 to 373.8  633.7            669.4            25.0   192.1  1,064.3
-rtu4_typical   174.6 to 285.8  457.6            477.4            11.9   140.7  781.6
-rtu4_fast      139.0 to 235.8  353.2            371.4            5.1    112.4  648.6
+rtu4_slow      237.2 to 373.8  633.7            668.7            25.0   192.1  1,064.3
+rtu4_typical   174.6 to 285.8  457.6            476.9            11.9   140.7  781.6
+rtu4_fast      139.0 to 235.8  353.2            370.9            5.1    112.4  648.6
 =============  ==============  ===============  ===============  =====  =====  ===========
 
+The figures are those of the views of run r4-11, written with the late tables
+above from r4-10's layout; the writer's tables gave the late clock-to-output
+0.5 to 0.7 ps longer.
+
 ``make LEVEL=rtu4 views-check`` compares the slow model with flat timing of the
-routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On r4-9 the
-model gives the late clock-to-output at ``result_valid`` 0.93 ps later than
-flat timing at both edges (669.39 against 668.46 ps at the rise), where the
-check allows 0.5 ps, and the check fails; the early arcs lie within 0.13 ps
-and the setup and hold checks at ``ray_valid`` within 0.21 ps. The model
-writer keeps fewer table points than it computes and raises each late table
-by the largest shortfall of interpolation at the points that it leaves out
-(record "Release 2.0", section "Timing models against flat timing"), so a
-late arc of the model never reads short of the block's and may read up to
-about 1.3 ps long: on the safe side for setup at the parent. The miss stands
-in ``signoff/pending``; ``rtu`` on the same flow (run r35) gives +0.62 ps at
-the same arc.
+routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On the views
+of r4-11 every figure lies within 0.21 ps: the late clock-to-output at
+``result_valid`` 0.20 ps (rise, 668.66 against 668.46 ps) and 0.21 ps (fall)
+after flat timing, the early arcs within 0.13 ps and the checks at
+``ray_valid`` within 0.21 ps. The late tables' shifts are 0 to 0.93 ps at the
+slow corner (mean 0.05 ps; the largest on ``node_req_addr`` outputs, whose
+delay bends between 30 and 40 ps of clock slew), 0.60 ps at the typical and
+0.35 ps at the fast. With the writer's tables the check had failed at +0.93 ps
+(record "Release 2.0").
 
 Known deviations and estimates
 ------------------------------
@@ -601,6 +631,12 @@ Known deviations and estimates
   the bump's centre.
 * The timing models cover the functional mode only.
 * The STIL file holds the chains and the protocol, without patterns.
-* The routed block holds 1,946 hold buffers, against 10,147 in release 1.0.
-  Their causes and the fixes are in the run records "Hold buffers" and
-  "Release 1.1".
+* The routed block holds 1,759 hold buffers (run r36), against 1,946 in
+  release 1.1 and 10,147 in release 1.0. Their causes and the fixes are in the
+  run records "Hold buffers", "Release 1.1" and "Release 2.0".
+* The timing models' late clock-to-output tables are measured at their points
+  and at the middles of their cells, and each is raised by its largest
+  shortfall there; a late arc may read short of the block between those
+  points, which was not measured.
+* Sign-off's DRC covered 328 of ``rtu4``'s 572 windows over five draws, and
+  88 of ``rtu``'s 437 in its release run.

@@ -116,6 +116,11 @@ r35         370e1a5  3       GDS, timing, views  +54.0 s   0 s         +4.8 s   
 r4-10       828ecfd  4       GDS, sign-off       +53.0 s   0 s         +6.7 s     128       0      20,149            Release 2.0
                              (release), own
                              checks, views
+r36         3212364  3       GDS, sign-off       +54.0 s   0 s         +4.8 s     167       0      15,523            Release 2.0
+                             (release), own
+                             checks, views
+r4-11       5c7133a  4       views of r4-10's    +53.0 s   0 s         +6.7 s     128       0      20,149            Release 2.0
+                             layout
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -141,5 +146,8 @@ the leaf raises of that record. Run r4-6 was r4-5 rerun from synthesis with the 
 commit b4cccde, and its timing comes from sign-off's slack check alone (``--only slack``). Runs r4-9 and r35 were made from commit
 370e1a5 with the route finish of commit 828ecfd, and their timing comes from
 sign-off's slack and electrical checks alone (``--only slack,electrical``);
-the release run r4-10 rebuilt r4-9's DEF byte for byte. The hold of runs r4-7
+the release run r4-10 rebuilt r4-9's DEF byte for byte. Run r36's flow is that
+of commit 828ecfd, and its views were written at commit 5c7133a in the same
+checkout. Run r4-11 rebuilt r4-10's DEF byte for byte at commit 3212364 and
+wrote its views at 5c7133a; its timing figures are r4-10's. The hold of runs r4-7
 and r4-8 is sign-off's, the setup the router's.

@@ -11,39 +11,39 @@ It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C). A derivative,
 
 ![Routed block: placement density, the nine memories and the pins on their sides](doc/layout.png)
 
-The picture shows the routed block of release 1.1 as cell density, drawn from
-the DEF of run r28 with signal wiring and supplies left out: the nine
+The picture shows the routed block of release 2.0 as cell density, drawn from
+the DEF of run r36 with signal wiring and supplies left out: the nine
 memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
 back, the wider channel A between lanes 0 and 1, the strips below and above
 the columns, and the pins on the west, north, east and south edges.
 
-**Release 1.1 is the released `rtu`** (commit 2258fdc, run r29, record
-"Release 1.1"). It takes release 1.0's hold buffers out at their causes, from
-10,147 to 1,946, and sizes the die for the smaller cell area, 226.800 x
-189.000 um. In a clean checkout of the release commit with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layout of run r28
-byte for byte and gave SIGNOFF PASS with the release bars, 29 checks passed
-with the lock and the record among them, and every own check passed; `make
-views` wrote and read back every hand-off view. **Release 1.0 is commit
-5094a2e** (run r16, record "Release 1.0"); `git checkout 5094a2e`, then `make
-signoff` with an empty build folder, rebuilds its layout.
+**Release 2.0 is the released state of both levels** (record "Release 2.0").
+Their layouts come from the flow of commit 828ecfd, their views from commit
+5c7133a, which rewrites the timing models' late tables and changes no layout.
+`rtu`'s release run r36, `make LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a
+clean checkout of commit 3212364 (that flow) with an empty build folder, gave
+SIGNOFF PASS with the release bars, 29 checks passed with the lock and the
+record among them, and every own check passed; `make views` in the same
+checkout, at commit 5c7133a, wrote and read back every hand-off view, and the
+timing model check passed. `rtu4`'s release run is r4-10 (below).
+`signoff/pending` is empty. Both release runs ran while it still held the
+project's own timing model check, a row that sign-off does not judge; the row
+went once the views of commit 5c7133a passed that check at both levels.
 
-**Release 2.0 holds `rtu4`, released here, and leaves `rtu` at release 1.1
-for now** (record "Release 2.0"). The flow, RTL and testbench of release 2.0
-are those of commit 828ecfd. `rtu4`'s release run r4-10, `make LEVEL=rtu4 signoff SIGNOFF_FLAGS=--release` in a clean checkout of that commit with an empty build folder, gave SIGNOFF PASS with the release bars (29 checks passed, the lock and the record among them), and every own check passed; `make LEVEL=rtu4 views` wrote and read back every view. The shared flow changed
-since release 1.1 (records "Four-lane derivative, closure" and "Release 2.0"),
-so `rtu`'s layout moved: on the flow of commit 828ecfd (run r35) it routes to setup +54.0
-ps and hold +4.8 ps by sign-off's slack check, with 167 tracks over capacity
-at global route, and its netlist, SPEF, LEF and Liberty differ from release
-1.1's. It has not had its whole sign-off with `--release` on this flow, so
-release 1.1 still stands for `rtu`, and its re-release is open.
+Earlier releases of `rtu`: **release 1.1** is commit 2258fdc (run r29, record
+"Release 1.1"), which took release 1.0's hold buffers out at their causes;
+**release 1.0** is commit 5094a2e (run r16, record "Release 1.0"). `git
+checkout` of either commit, then `make signoff` with an empty build folder,
+rebuilds its layout.
 
-Open items of `rtu`'s release 1.1, none of which fails a check: the worst hold
-slack is +1.4 ps, on a scan hop between the registers behind a lane's two clock
-gates; global routing overflows by 166 tracks at the ray banks' pin edges,
-which detailed routing resolves; the sign-off's RTL check rests 347 of 66,998
-compare points on random cycles; DRC runs on a fifth of the die's windows in a
-run; the memories' timing, power and drop rest on a typical-only model.
+Open items of `rtu`'s release 2.0, none of which fails a check: the worst hold
+slack is +4.8 ps, at the port input `node_rsp_data[108]`; global routing
+overflows by 167 tracks, 165 of them horizontal, which detailed routing
+resolves; the sign-off's RTL check rests 350 of 66,998 compare points on
+random cycles; DRC runs on a fifth of the die's windows in a run; the clock
+tree and global route steps time the ports from the clock tree step's
+reference register, and only the route finish from sign-off's; the memories'
+timing, power and drop rest on a typical-only model.
 
 ## Four-lane derivative `rtu4`
 
@@ -64,7 +64,7 @@ the west edge, lanes 1 and 2 back to back, lane 3 at the east edge, each
 column's memories spread with open gaps, the two channels, and the soft
 blockages at the channel mouths in the south strip.
 
-**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Open: the own timing model check fails at 0.93 ps against its 0.5 ps (`signoff/pending`; the model errs late only); DRC on a fourth further draw and the count of windows covered (three more draws of 115 windows passed); and `rtu`'s release run on this flow.
+**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Its views were written again at commit 5c7133a from the same layout (run r4-11), with the timing models' late tables measured on a finer grid; the timing model check then passed. DRC passed on four further draws of 115 windows, which with the release draw cover 328 of the die's 572 windows.
 
 | Target | Specification | `rtu4`, release run r4-10 (commit 828ecfd) | First pass, run r4-2 (commit 9769b8d) |
 | --- | --- | --- | --- |
@@ -78,32 +78,36 @@ blockages at the channel mouths in the south strip.
 | BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | 1,283 cycles |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | 250 |
 | Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.5 ps of the mean; slew 33.7 ps | 32.2 ps; 71.1 ps (failed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and in each of three further draws; LVS passed (traced) | 119 of 594 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and in each of four further draws, 328 of 572 covered together; LVS passed (traced) | 119 of 594 |
 | Global route | (no target) | 128 tracks over capacity, detailed routing clean | 217 |
+| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.21 ps; late arcs +0.20 and +0.21 ps (views of run r4-11, commit 5c7133a) | no views |
 
 ## Targets and measured results of `rtu`
 
-Figures come from run r28 (commit d0b3202, `make signoff` and then the whole
-sign-off with `--record` from a clean checkout), whose layout the release run
-r29 rebuilt byte for byte and signed off with the same figures, unless the row
-names another run; records are in `runs/`. Memory paths, the memories' power and the drop rest on their
-typical-only model and are estimates.
+Figures come from run r36, `rtu`'s release run of release 2.0 (commit
+3212364, `make LEVEL=rtu signoff SIGNOFF_FLAGS=--release` from a clean
+checkout), and its own checks; records are in `runs/`. Memory paths, the
+memories' power and the drop rest on their typical-only model and are
+estimates. Release 1.1's figures (run r28) stand beside them in the record
+"Release 2.0", section "Before and after".
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +45.1 ps (slow) | r28, d0b3202 |
-| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r28, d0b3202 |
-| Hold | 8 ps uncertainty, every mode and corner | met; worst +1.4 ps (fast) | r28, d0b3202 |
-| Size | about 48,000 cells (a first estimate, made before the RTL) | 84,755 cells after synthesis; the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r28, d0b3202 |
-| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 226.800 x 189.000 um (42,865 um2); 56.1% routed (15,701 um2 of cells) | r28, d0b3202 |
-| Threshold voltages | SLVT at most 25% of cells | 9.2% | r28, d0b3202 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r28, d0b3202 |
-| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.1 mV (1.02%), VSS 7.7 mV (1.09%) at the workload's 83.7 mW (estimate) | r28, d0b3202 |
-| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r28, d0b3202 |
-| Scan wiring | under 4% of routed wirelength | 3.14% (2.98% to 3.16% over runs r23 to r28) | r28, d0b3202 |
-| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r28, d0b3202 |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r28, d0b3202 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r28, d0b3202 |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +54.0 ps (slow) | r36, 3212364 |
+| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r36, 3212364 |
+| Hold | 8 ps uncertainty, every mode and corner | met; worst +4.8 ps (fast) | r36, 3212364 |
+| Size | about 48,000 cells (a first estimate, made before the RTL) | 84,746 cells after synthesis (sign-off's count), 21,397 registers; the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r36, 3212364 |
+| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 226.152 x 188.460 um (42,621 um2); 56.0% routed (15,523 um2 of cells) | r36, 3212364 |
+| Threshold voltages | SLVT at most 25% of cells | 3.9% | r36, 3212364 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r36, 3212364 |
+| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 8.4 mV (1.20%), VSS 7.5 mV (1.07%) at the workload's 83.1 mW (estimate) | r36, 3212364 |
+| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r36, 3212364 |
+| Scan wiring | under 4% of routed wirelength | 3.26% | r36, 3212364 |
+| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r36, 3212364 |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r36, 3212364 |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 26.5 ps of the mean; slew 34.3 ps | r36, 3212364 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r36, 3212364 |
+| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.13 ps; late arcs +0.11 and +0.13 ps | r36 views, 5c7133a |
 
 Release 1.1 also had targets of its own against release 1.0 (record
 "Release 1.1"):
@@ -127,7 +131,7 @@ Release 1.1 also had targets of its own against release 1.0 (record
 | `tests/` | generated scenes (`cases/`), unit tests, the X check and the BIST run of the final netlist |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, power grid, placement, scan, clock tree and view scripts for the layout flow |
-| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing model check, port clocks, hold buffers, congestion map |
+| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing models' late tables and their check, port clocks, hold buffers, congestion map, DRC windows covered |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the open items |
 | `doc/` | plan, interface, integration, verification, design review |
@@ -170,7 +174,9 @@ once with every memory good and once with each memory faulty alone. For
 
 `make views` writes the hand-off views into `build/LEVEL/views/`, named by the level, and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
-M9 straps, Liberty for the slow, typical and fast corners, the SPEF, the
+M9 straps, Liberty for the slow, typical and fast corners (whose late
+clock-to-output tables flat timing of the routed block measures on a finer
+grid than the model writer keeps), the SPEF, the
 constraints of each mode written whole from the routed database, and the scan
 chains with their test protocol in STIL; `build/LEVEL/views/manifest.rst` lists their
 sizes and checksums. `make views-figures` reads the timing models' figures for
