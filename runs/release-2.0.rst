@@ -520,3 +520,11 @@ that check at both levels. Weaknesses that fail no check:
   ``rtu``'s 437 in its release run; the rest of each die was not checked.
 * The models' late tables are measured at their points and at the middles of
   their cells only, and their shifts cover the shortfall found there.
+* One run of ``.ci/run`` in a clean clone, with the view scripts of commit
+  ee8e170 and ``rtu`` and ``rtu4`` side by side as ``make test`` runs them,
+  failed at ``rtu``'s mutant check: its run with no mutant switched on failed
+  every bench test (``workload``: results without their hit and leaf requests
+  missing), while ``rtu4``'s passed. ``make LEVEL=rtu mutants`` in the same
+  clone and a second whole run of ``.ci/run`` in another clone passed. The
+  first run's files were overwritten by the rerun before they were read, and
+  the cause is not known.

@@ -156,7 +156,10 @@ gets the testbench with coverage and mutants (`signoff run signoff/LEVEL.toml
 placement with the floorplan and scan checks, equivalence of the placed
 netlist with the RTL, and the early sign-off run on the placed design; `rtu`
 also gets the reference model's cases and the unit tests. A clean clone of
-commit 194f544 took 21 minutes, beside other jobs.
+commit 194f544 took 21 minutes, beside other jobs. One run of `.ci/run` for
+release 2.0 failed once at `rtu`'s mutant check, whose run with no mutant
+failed every bench test, and passed on the rerun; the cause is not known
+(record "Release 2.0", section "What stays open").
 
 Every target takes the level: `make TARGET` builds `rtu` in `build/rtu`, and
 `make LEVEL=rtu4 TARGET` builds `rtu4` in `build/rtu4`.
