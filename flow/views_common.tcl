@@ -1,4 +1,4 @@
-# helpers of the view sessions
+# procedures that the view sessions share
 
 proc text_of {path} {
   set file [open $path]

@@ -268,8 +268,8 @@ BIST through the TAP                   10 of 10 runs: every memory good, then ea
 congestion picture`` then ran in the same checkout, brought to commit 5c7133a,
 whose changes reach only the views: each view was written under the name
 ``rtu`` and read back (``doc/layout.png``, ``runs/congestion-r36.png``). With
-the view scripts of commit ee8e170, where the view sessions share one helper
-script, ``make views views-check views-figures`` in the same checkout wrote
+the view scripts of commit ee8e170, where the view sessions share one script of
+procedures, ``make views views-check views-figures`` in the same checkout wrote
 the models, constraints and figures again with the same checksums and passed
 the check again.
 
