@@ -32,6 +32,41 @@ gui::show {
     gui::highlight_inst [$inst getName] 0
   }
 
+  # cells that an ECO added, marked and named by a label beside each group of them
+  if {[info exists ::env(MARK)]} {
+    set marked {}
+    foreach inst [$block getInsts] {
+      if {[string match $::env(MARK) [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 1
+        set box [$inst getBBox]
+        lappend marked [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+      }
+    }
+    if {[llength $marked] == 0} {
+      error "no cell matches $::env(MARK)"
+    }
+    set groups {}
+    foreach point $marked {
+      lassign $point x y
+      set found 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy count
+        if {abs($gx - $x) < 20 && abs($gy - $y) < 20} {
+          lset groups $index [list $gx $gy [expr {$count + 1}]]
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        lappend groups [list $x $y 1]
+      }
+    }
+    foreach group $groups {
+      lassign $group x y count
+      add_label -position [list [expr {$x + 12}] [expr {$y + 8}]] -anchor center -color yellow -size 12 "ECO ($count)"
+    }
+  }
+
   # legend title
   set x [expr {[ord::dbu_to_microns [$die xMax]] + 25}]
   set y [expr {[ord::dbu_to_microns [$die yMax]] - 72}]
