@@ -137,3 +137,41 @@ are named by their testbench arguments, as in the chapter "Verification".
      - low
      - The bump plan is generated for the die, and the drop is expected at 1.5 to 1.8% per rail at the workload, against 2.4%.
      - Sign-off's drop check on ``rtu4`` (run r4-2: VDD 1.74%, VSS 1.27%)
+
+Release 2.1, in which each variant identifies itself through an ECO on its
+released layout (chapter "Implementation plan", section "Release 2.1: variant
+identification"), was read against the requirements, the plan and the released
+RTL by one independent reading. It worked the change through ordinary
+operation, resets, test modes and the ECO's sign-off. Each finding below held
+for the change as first planned, and its fix is part of the plan. The runs
+that cover them are named by what they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new cells need sites that filler cells hold, and the refill and the timing repair add cells. With only the replaced logic cells excepted, the ``[frozen]`` placement item fails on every removed filler, and the predicted cell counts fail on every repair buffer and new filler.
+     - high
+     - The ECO script writes every cell that it removes, logic and filler, and the configuration excepts exactly those, with the reason. The prediction counts logic cells only. Repair buffers and filler cells are counted apart, each with its own bound.
+     - The ECO sign-off's frozen check with placement kept, and its goals on the counts, at each level
+   * - E2
+     - Comparing the patched copy's synthesis, which has no scan, with the routed netlist marks every ``scan_out`` cone, scan connection and lockup latch as changed, and a script that follows it cuts the chains.
+     - high
+     - The released RTL's synthesis is compared with the patched copy's, both from the same script before scan insertion. The changed cones are mapped onto the routed netlist by the registers and ports that bound them.
+     - The written prediction against the cells that the ECO added and removed. The scan check, the scan shift through all 24 chains and equivalence on the ECO netlist
+   * - E3
+     - With only ``rtu4``'s part number changed, a release 2.1 ``rtu`` reads the same IDCODE and ID as a release 2.0 ``rtu``, although its register map differs.
+     - high
+     - Version 2 in the IDCODE at both levels (0x20A75001 and 0x20A76001) and the new ID 0x52545502, so a driver reads CONFIG only where the ID says it exists.
+     - Testbench reads of IDCODE and ID at both levels, on the RTL and on the ECO netlist
+   * - E4
+     - The plan said that every functional port is registered, but ``hrdata`` is driven through the read multiplexer from the registered address phase, so the new decode lies on an output path. If ``hrdata`` were registered, a CONFIG bit on an ``hrdata`` bit that no register drove would need a new flip-flop.
+     - low
+     - The plan names ``hrdata`` as driven through the read multiplexer. The new decode stands under the south output budget, and CONFIG's fields fall on bits that the read multiplexer already drives.
+     - Sign-off timing of ``hrdata`` in every mode and corner after the ECO, at each level

@@ -9,11 +9,17 @@ the chapter "Implementation plan".
 The block comes in two variants with the same ports, port sides, budgets and
 top module ``rtu``: ``rtu`` with three lanes and ``rtu4`` with four, both
 released in release 2.0 (record "Release 2.0"). A chip carries one of the two.
-The figures of this chapter are ``rtu``'s, from its release run r36 and the
-views written from it, unless a section names another run. The
-variants differ at the ports only in the node response pool, which the L1 must
-count: ``rtu`` grants 8 credits after reset and ``rtu4`` grants 10, and the
-BIST status of ``rtu4`` has twelve fail bits where ``rtu``'s has nine.
+Release 2.1 changes both layouts by an ECO so that each variant identifies
+itself. The ECO keeps the ports, pins, outline and clock tree, and every cell
+that it does not remove keeps its place. The figures of this chapter are
+``rtu``'s, from the layout of release 2.0 (release run r36) and the views
+written from it, unless a section names another run. The figures of release
+2.1 follow in its own record.
+
+The variants differ at the ports only in their identification (section
+"Identification"), in the node response pool, which the L1 must count, and in
+the BIST status. ``rtu`` grants 8 credits after reset and ``rtu4`` grants 10,
+and the BIST status of ``rtu4`` has twelve fail bits where ``rtu``'s has nine.
 
 Clocks
 ------
@@ -47,6 +53,29 @@ Resets
   unit under the same reset.
 * ``trst_n`` is held low in functional use. It resets the TAP asynchronously,
   also with ``tck`` stopped.
+
+Identification
+--------------
+
+Each variant of release 2.1 reads its own IDCODE through the TAP and its own
+CONFIG over AHB-Lite. Parts of release 2.0 read the same IDCODE and ID in both
+variants and end a transfer to 0x014 with the ERROR response, because CONFIG
+lies outside their map. A release 2.0 ``rtu4`` therefore cannot be told from
+``rtu`` by its IDCODE.
+
+===================  ==============  ==============  ============================
+Value                ``rtu`` 2.1     ``rtu4`` 2.1    Release 2.0, both variants
+===================  ==============  ==============  ============================
+TAP IDCODE           0x20A75001      0x20A76001      0x10A75001
+ID at 0x000          0x52545502      0x52545502      0x52545501
+CONFIG at 0x014      0x00090803      0x000C0A04      ERROR response
+===================  ==============  ==============  ============================
+
+CONFIG gives the lane count in bits 7:0, the credits sent after reset in bits
+15:8 and the memory count in bits 23:16 (chapter "Interface and behaviour",
+section "Identification"). A tester picks the scan patterns and BIST
+expectations of a part by its IDCODE. A driver reads CONFIG for the lane count
+only where ID reads 0x52545502.
 
 Programming sequence
 --------------------
@@ -151,7 +180,10 @@ three exceptions that fan out further: the ready inputs ``leaf_req_ready``, ``no
 ``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
 queues, and ``hrdata`` comes from the AHB registers through the read
 multiplexer (up to 11 registers a bit). Their budgets were met at sign-off all
-the same (figures from the routed layout of run r36, ``make port-clocks``).
+the same (figures from the routed layout of run r36, ``make port-clocks``). In
+release 2.1 the read multiplexer also decodes CONFIG, whose bits are constants
+on ``hrdata`` bits that it already drove, so no register is added to these
+paths.
 
 Clock arrival at the port registers
 -----------------------------------
@@ -486,9 +518,9 @@ views are named ``rtu4`` (``rtu4.gds``, ``rtu4.lef``, ``rtu4_slow.lib`` and so
 on, written into ``build/rtu4/views/`` by ``make LEVEL=rtu4 views``), and their
 top cell and Liberty cell are ``rtu``, as in ``rtu``'s views. A chip therefore
 carries one variant or the other, never both under one name. The figures of
-this section come from the routed layout of run r4-9, whose DEF the release
-run r4-10 rebuilt byte for byte (record "Release 2.0"), unless they name
-another run.
+this section are those of release 2.0, from the routed layout of run r4-9,
+whose DEF the release run r4-10 rebuilt byte for byte (record "Release 2.0"),
+unless they name another run.
 
 Node response credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -631,9 +663,9 @@ Known deviations and estimates
   the bump's centre.
 * The timing models cover the functional mode only.
 * The STIL file holds the chains and the protocol, without patterns.
-* The routed block holds 1,759 hold buffers (run r36), against 1,946 in
-  release 1.1 and 10,147 in release 1.0. Their causes and the fixes are in the
-  run records "Hold buffers", "Release 1.1" and "Release 2.0".
+* The routed block of release 2.0 holds 1,759 hold buffers (run r36), against
+  1,946 in release 1.1 and 10,147 in release 1.0. Their causes and the fixes
+  are in the run records "Hold buffers", "Release 1.1" and "Release 2.0".
 * The timing models' late clock-to-output tables are measured at their points
   and at the middles of their cells, and each is raised by its largest
   shortfall there; a late arc may read short of the block between those

@@ -10,8 +10,10 @@ in enough detail to build a checking testbench and a reference model from it.
 
 ``LANES`` is the number of SIMT lanes, 3 in ``rtu`` and 4 in the derivative
 ``rtu4``. It is taken from the define ``RTU_LANES``, and is 3 where that is not
-defined. Each lane owns 64 rays, so the unit holds ``64 * LANES`` rays. All multi-bit fields are little-endian: bit 0 is
-the least significant bit and the first field of a table starts at bit 0.
+defined. Software reads it from CONFIG (see `Identification`_). Each lane owns
+64 rays, so the unit holds ``64 * LANES`` rays. All multi-bit fields are
+little-endian: bit 0 is the least significant bit and the first field of a
+table starts at bit 0.
 
 Clocks and resets
 -----------------
@@ -424,17 +426,19 @@ Port                        Dir    Description
 
 A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high at a
 rising edge of ``fabric_clk``. Only 32-bit transfers (``hsize = 2``) to the
-addresses below are legal. Every other transfer, and a write to a read-only
-register, ends with the two-cycle ERROR response and changes nothing.
+addresses below, 0x000 to 0x014, are legal. Every other transfer, and a write
+to a read-only register, ends with the two-cycle ERROR response and changes
+nothing.
 
 =======  ============  ======  ============  ===============================================
 Offset   Register      Access  Reset         Description
 =======  ============  ======  ============  ===============================================
-0x000    ID            RO      0x52545501    Block identifier
+0x000    ID            RO      0x52545502    Block identifier
 0x004    NODE_BASE     RW      0x00000000    Bits 31:6 node base address, bits 5:0 read 0
 0x008    LEAF_BASE     RW      0x00000000    Bits 31:6 leaf base address, bits 5:0 read 0
 0x00C    ROOT_INDEX    RW      0x00000000    Bits 23:0 root node index, bits 31:24 read 0
 0x010    STATUS        RO      0x00000000    Bit 0 PENDING: a value is on its way to the core
+0x014    CONFIG        RO      constant      Lane, credit and memory counts of the variant
 =======  ============  ======  ============  ===============================================
 
 Reads complete with no wait state. Each write to NODE_BASE, LEAF_BASE or
@@ -446,6 +450,29 @@ value as a whole, in the order written. The lanes read the applied copy through
 a register one cycle old when they fetch a root node or form an address, so a value applied while rays are in flight
 affects their later requests. Software changes the configuration only while the
 unit is idle.
+
+Identification
+~~~~~~~~~~~~~~
+
+ID and CONFIG hold constants. CONFIG gives the sizes of the variant:
+
+=======  ==========  ========  =========  ===================================================
+Bits     Field       ``rtu``   ``rtu4``   Description
+=======  ==========  ========  =========  ===================================================
+7:0      LANES       3         4          Number of lanes
+15:8     CREDITS     8         10         Node response credits sent after a core reset,
+                                          equal to the response pool entries ``P``
+23:16    MEMORIES    9         12         Number of memories, three a lane
+31:24    (zero)      0         0
+=======  ==========  ========  =========  ===================================================
+
+``rtu`` therefore reads 0x00090803 and ``rtu4`` reads 0x000C0A04. Both variants
+read ID 0x52545502, and the TAP's IDCODE tells them apart (see `Test access
+port`_).
+
+Parts of release 2.0 read ID 0x52545501 in both variants and end every transfer
+to 0x014 with the ERROR response, because CONFIG lies outside their map. A
+driver reads CONFIG only where ID reads 0x52545502.
 
 Configuration after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,7 +566,7 @@ Instruction   Code      Data register
 ============  ========  ==========================================================
 EXTEST        0000      Bypass
 SAMPLE        0001      Bypass
-IDCODE        0010      32-bit identifier 0x10A75001, selected after reset
+IDCODE        0010      32-bit identifier (below), selected after reset
 BIST_CTRL     1000      1 bit: the BIST start bit, captured and updated
 BIST_STATUS   1001      29 bits, read only (below)
 BYPASS        1111      Bypass; so is every other code
@@ -556,6 +583,18 @@ Bits     Field       Description
 Memory ``m`` of lane ``n`` has fail bit ``3n + m``, with m = 0 for the node
 memory, 1 for the stack memory and 2 for the ray memory. The fail bits of
 absent lanes read 0. ``fail`` and ``cycles`` are valid while ``done`` is high.
+
+The IDCODE register captures a value that names the variant and its version:
+
+==========  ============  ========  ============
+Variant     IDCODE        Version   Part number
+==========  ============  ========  ============
+``rtu``     0x20A75001    2         0x0A75
+``rtu4``    0x20A76001    2         0x0A76
+==========  ============  ========  ============
+
+Parts of release 2.0 capture 0x10A75001 in both variants, so a release 2.0
+``rtu4`` cannot be told from ``rtu`` by its IDCODE.
 
 Memory BIST
 -----------

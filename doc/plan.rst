@@ -327,6 +327,8 @@ East ports                         611 ps inside
 Memory input hold                  50 ps at every corner, met by clocking the memories two tree
                                    levels ahead of the registers around them, with about one hold
                                    buffer per memory input budgeted
+Address phase to ``hrdata``        2,000 - 1,000 - 60 ps = 940 ps for the address phase registers,
+                                   the address decode and the read multiplexer
 =================================  ==============================================================
 
 Four-lane derivative
@@ -428,3 +430,110 @@ at 39.8% and the gaps at 51.4% to 52.1%; at the first full pass they were
 190 um, as first planned, left a south strip of 14 um, and the wires that
 cross the centre columns there to the leaf port and to the ray memories of
 lanes 2 and 3 overflowed global routing under lane 2's ray memory.
+
+Release 2.1: variant identification
+-----------------------------------
+
+The two variants of release 2.0 share their top cell, their ID (0x52545501)
+and their IDCODE (0x10A75001), while their scan chains, memories, credits
+after reset and lane count differ. A tester chooses the scan patterns and BIST
+expectations of a part by its IDCODE, and a driver of release 2.0 has no
+register that gives the lane count. In release 2.1 each variant identifies itself. The change is
+made as a functional ECO on both released layouts.
+
+=========================  ==============================  ==============================
+Item                       ``rtu``                         ``rtu4``
+=========================  ==============================  ==============================
+TAP IDCODE                 0x20A75001, the released part   0x20A76001, the next part
+                           number with version 2           number with version 2
+ID at 0x000                0x52545502                      0x52545502
+CONFIG at 0x014            0x00090803 (3 lanes, 8          0x000C0A04 (4 lanes, 10
+                           credits, 9 memories)            credits, 12 memories)
+=========================  ==============================  ==============================
+
+CONFIG is a new read-only register whose fields are constants of the
+configuration: ``LANES``, the credits sent after reset, which equal the
+response pool entries, and the memory count. Its bits are given in the chapter
+"Interface and behaviour", section "Identification". A read completes with no
+wait state, and a write ends with the two-cycle ERROR response and changes
+nothing, as for ID. Parts of release 2.0 end every transfer to 0x014 with
+ERROR, because it lay outside their map. The map now ends at 0x014, and 0x018
+and above stay illegal. A driver reads CONFIG only where ID reads 0x52545502.
+
+The AHB-Lite slave registers the address phase and drives ``hrdata`` through
+its read multiplexer from those registers, so that a read needs no wait state.
+``hrdata`` is therefore the one functional output that does not come from a
+register, and the new decode lies on its path, under the south budget of half
+the fabric period (section "Budgets at the slow corner"). Every CONFIG bit
+falls on an ``hrdata`` bit that the released read multiplexer already drives,
+so no flip-flop is added. No register, memory, port, clock, scan cell or power
+connection is added or removed. The change reaches only the read multiplexer
+and address decode of the AHB-Lite slave, in the fabric domain and the south
+strip, and the value that the TAP's IDCODE register captures, in the ``tck``
+domain.
+
+ECO stage
+~~~~~~~~~
+
+The released RTL, testbench, constraints and flow scripts stay as released, so
+``make`` still rebuilds the layouts of release 2.0 byte for byte. The change is
+the patch ``eco/variant-id.patch``, which ``make`` applies to a copy of the
+RTL, the testbench, the unit tests and the reference model in
+``build/LEVEL/eco/src``.
+
+The changed logic is found before any layout run. The released RTL and the
+patched copy are synthesized by the same script, both before scan insertion,
+and the two netlists are compared. Every register input, memory input and
+output port is an endpoint, and an endpoint whose function differs is changed.
+The patched netlist's cone of each changed endpoint is copied. Each net of the
+cone that the released synthesis builds the same way, and that the routed
+netlist still has, is taken from the routed netlist. Registers and ports keep
+their names through the flow, so each cone is mapped onto the routed netlist by
+the registers and ports that bound it. Routed cells left without a load are
+removed. Scan ports, scan connections and lockup latches never enter the
+comparison, because neither synthesis has scan and ``scan_en`` is held low.
+
+The comparison is repeated until the equivalence checker proves the released
+synthesis with the changes applied equal to the patched synthesis, so the list
+of changed endpoints is complete. Its result is the prediction: the logic
+cells removed and added, the nets changed, and their places.
+
+The ECO script then works on the released routed database. It removes the
+routed cells of the changed cones and adds the new ones. Each new cell takes
+the filler-covered sites nearest the centre of its pins, and only the filler
+cells on those sites are taken out, so no other cell moves. The changed nets
+are routed incrementally, first by global and then by detailed routing. Timing
+is checked on the changed paths, and only those paths are repaired where they
+need it. The rows are then filled again and the GDS is streamed. The script writes the name
+of every cell that it removed, logic and filler.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each level's ECO has its own sign-off configuration, ``signoff/rtu_eco.toml``
+and ``signoff/rtu4_eco.toml``, and its own output folder. The configuration
+carries the level's own name, so the locked limits apply. Its ``[frozen]``
+table starts from the released routed layout and keeps the ports, pins, pin
+order, outline, clock tree and placement, except exactly the logic and filler
+cells that the ECO removed, with the reason. That list of exceptions is
+generated from the ECO's list of removed cells and compared with it before
+sign-off. Sign-off's equivalence check compares the ECO netlist with the
+patched synthesis, its RTL check reads the patched RTL, and its bench and
+netlist simulations run the patched testbench.
+
+The ECO has targets of its own:
+
+===================================  ====================================================
+Item                                 Target
+===================================  ====================================================
+Cells of the released layout         none moved
+Logic cells added and removed        as predicted
+Repair buffers                       counted apart, within a bound stated before the run
+Filler cells added and removed       counted apart, within a bound stated before the run
+Nets rerouted                        listed and counted
+===================================  ====================================================
+
+``make signoff`` (``make LEVEL=rtu4 signoff`` for ``rtu4``) builds the
+released layout, applies the ECO and signs off release 2.1. With
+``RELEASE=2.0`` it signs off the layout as released. The prediction and the
+figures of each level's ECO are kept in the run records.
