@@ -311,13 +311,28 @@ slab-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
+# the same on the patched copy of release 2.1, with the model's and units' own tests
+.PHONY: eco-bench eco-mutants eco-unit-test eco-model-test
+
+eco-bench: $(ECO_SRC)/applied
+	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco-bench
+
+eco-mutants: $(ECO_SRC)/applied
+	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-mutants
+
+eco-unit-test: $(ECO_SRC)/applied
+	for unit in ahb_regs tap bist; do $(ECO_SRC)/tests/unit/run.sh $$unit; done
+
+eco-model-test: $(ECO_SRC)/applied
+	cd $(ECO_SRC)/model && python3 -m unittest
+
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # what CI runs on every landing: the steps of each level, the two levels side by side with a log each;
 # every step runs, and the last lines count them
-TEST_STEPS_rtu := model-test unit-test slab-test mutants place equiv early
-TEST_STEPS_rtu4 := mutants place equiv early
+TEST_STEPS_rtu := model-test unit-test eco-model-test eco-unit-test slab-test bench eco-mutants place equiv early
+TEST_STEPS_rtu4 := bench eco-mutants place equiv early
 .PHONY: test-steps
 
 test-steps:

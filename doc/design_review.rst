@@ -158,8 +158,8 @@ that cover them are named by what they check.
    * - E1
      - The new cells need sites that filler cells hold, and the refill and the timing repair add cells. With only the replaced logic cells excepted, the ``[frozen]`` placement item fails on every removed filler, and the predicted cell counts fail on every repair buffer and new filler.
      - high
-     - The ECO script writes every cell that it removes, logic and filler, and the configuration excepts exactly those, with the reason. The prediction counts logic cells only. Repair buffers and filler cells are counted apart, each with its own bound.
-     - The ECO sign-off's frozen check with placement kept, and its goals on the counts, at each level
+     - The ECO script writes every cell that it removes, logic and filler. The prediction counts logic cells only, and repair and filler cells are counted apart, each with its own bound. Sign-off's frozen comparison turned out to leave filler cells out and to fail on an excepted name that matches no change, so the configuration excepts exactly the removed logic cells, with the reason, and the project's own comparison of the two layouts checks the removed and added fillers.
+     - The ECO sign-off's frozen check with placement kept and its goals on the counts, and ``make eco-check``, at each level
    * - E2
      - Comparing the patched copy's synthesis, which has no scan, with the routed netlist marks every ``scan_out`` cone, scan connection and lockup latch as changed, and a script that follows it cuts the chains.
      - high

@@ -514,10 +514,15 @@ Each level's ECO has its own sign-off configuration, ``signoff/rtu_eco.toml``
 and ``signoff/rtu4_eco.toml``, and its own output folder. The configuration
 carries the level's own name, so the locked limits apply. Its ``[frozen]``
 table starts from the released routed layout and keeps the ports, pins, pin
-order, outline, clock tree and placement, except exactly the logic and filler
-cells that the ECO removed, with the reason. That list of exceptions is
-generated from the ECO's list of removed cells and compared with it before
-sign-off. Sign-off's equivalence check compares the ECO netlist with the
+order, outline, clock tree and placement, except exactly the logic cells that
+the ECO removed, with the reason. Sign-off's comparison leaves filler cells out,
+and it fails on an excepted name that matches no change, so the filler cells
+that the ECO removed stay off the list. They are checked by the project's own
+comparison of the two layouts (``make eco-check``), which requires every
+removed filler to have stood under an added cell and every new filler to stand
+where removed cells stood. The list of exceptions and the count goals are
+generated from the prediction and the ECO's list of removed cells, and compared
+with them before sign-off (``make eco-frozen``). Sign-off's equivalence check compares the ECO netlist with the
 patched synthesis, its RTL check reads the patched RTL, and its bench and
 netlist simulations run the patched testbench.
 
@@ -528,10 +533,16 @@ Item                                 Target
 ===================================  ====================================================
 Cells of the released layout         none moved
 Logic cells added and removed        as predicted
-Repair buffers                       counted apart, within a bound stated before the run
-Filler cells added and removed       counted apart, within a bound stated before the run
+Repair cells added or resized        at most 10
+Filler cells added and removed       each at most 300
 Nets rerouted                        listed and counted
 ===================================  ====================================================
+
+An added cell is five to eight sites wide and the narrowest filler one site, so
+each added cell takes at most four fillers and the refill gives back no more;
+300 covers the 74 cells of the larger change. Sign-off's goals hold the logic
+cells removed at the prediction, the cells added between the prediction and
+the prediction plus the repair bound, and no start cell moved.
 
 ``make signoff`` (``make LEVEL=rtu4 signoff`` for ``rtu4``) builds the
 released layout, applies the ECO and signs off release 2.1. With

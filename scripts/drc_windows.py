@@ -9,7 +9,7 @@ counts the windows that each run drew, those that it adds to the runs before it,
 grid must hold as many windows as the sign-off report gives (--windows), and no run may place two of
 its windows on one grid window; either failing stops the count.
 
-usage: drc_windows.py --windows N LABEL=FOLDER...   (run with a Python that has the klayout module)
+usage: drc_windows.py --windows N [--list FILE] LABEL=FOLDER...   (run with a Python that has the klayout module)
 """
 
 import argparse
@@ -64,6 +64,7 @@ def place(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("--windows", type=int, required=True, help="the die's windows as the sign-off report gives them")
+    parser.add_argument("--list", help="file that gets each drawn window as LABEL COLUMN ROW, a line each")
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER, the folder given to the run as --out")
     arguments = parser.parse_args()
     union = set()
@@ -96,6 +97,9 @@ def main():
         added = drawn - union
         union |= drawn
         rows.append((label, len(paths), len(added), len(union)))
+        if arguments.list:
+            with open(arguments.list, "a") as handle:
+                handle.write("".join(f"{label} {column} {row}\n" for column, row in sorted(drawn)))
     print(f"{'Run':<12} {'Drawn':>6} {'New':>6} {'Covered':>8}  of {arguments.windows} windows "
           f"({grid[4]} by {grid[5]}, each {(grid[2] - grid[0]) / grid[4]:.3f} by {(grid[3] - grid[1]) / grid[5]:.3f} um)")
     for label, drawn, added, covered in rows:
