@@ -49,6 +49,26 @@ ECO_LAYOUT := $(ECO)/layout
 ECO_PATCH := eco/variant-id.patch
 ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tests/unit/* model/*.py))
 
+# the release that sign-off and the hand-off views take: 2.1 is release 2.0's layout with the ECO
+RELEASE ?= 2.1
+ifeq ($(RELEASE),2.1)
+RELEASE_CONFIG := signoff/$(LEVEL)_eco.toml
+RELEASE_LAYOUT := $(ECO_LAYOUT)
+RELEASE_RESULTS := $(ECO_RESULTS)
+RELEASE_CHECKS := bumps eco-frozen
+RELEASE_OWN_CHECKS := eco-check
+RELEASE_OUT := $(BUILD)/signoff/eco
+else ifeq ($(RELEASE),2.0)
+RELEASE_CONFIG := $(SIGNOFF_CONFIG)
+RELEASE_LAYOUT := $(LAYOUT)
+RELEASE_RESULTS := $(RESULTS)
+RELEASE_CHECKS := bumps
+RELEASE_OWN_CHECKS :=
+RELEASE_OUT := build/signoff/$(LEVEL)
+else
+$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
+endif
+
 MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints/rtu_capture.sdc constraints/rtu_bist.sdc
 SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
@@ -381,22 +401,6 @@ bumps: $(LAYOUT)/bumps.toml
 OWN_CHECKS := targets scan-check scan-shift x-check bist-macros
 # --record renews runs/signoff.csv from a run that is to be recorded
 SIGNOFF_FLAGS ?=
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.1)
-RELEASE_CONFIG := signoff/$(LEVEL)_eco.toml
-RELEASE_LAYOUT := $(ECO_LAYOUT)
-RELEASE_CHECKS := bumps eco-frozen
-RELEASE_OWN_CHECKS := eco-check
-RELEASE_OUT := $(BUILD)/signoff/eco
-else ifeq ($(RELEASE),2.0)
-RELEASE_CONFIG := $(SIGNOFF_CONFIG)
-RELEASE_LAYOUT := $(LAYOUT)
-RELEASE_CHECKS := bumps
-RELEASE_OWN_CHECKS :=
-RELEASE_OUT := build/signoff/$(LEVEL)
-else
-$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
-endif
 
 signoff: $(RELEASE_LAYOUT)/6_final.def $(RELEASE_LAYOUT)/6_final.gds
 	@status=0; \
