@@ -557,6 +557,147 @@ lane 3 ray              11           \-              800
 
 The last two columns give the fail bits read, in hexadecimal.
 
+Release 2.1: variant identification
+-----------------------------------
+
+Release 2.1 gives each variant its own IDCODE, raises ID to 0x52545502 and adds
+the read-only register CONFIG at 0x014 (chapter "Interface and behaviour",
+section "Identification"). The checks of these values stand in the patch
+``eco/variant-id.patch`` beside the RTL change, and ``make`` applies them to
+the copy in ``build/LEVEL/eco/src``. The released testbench and unit tests stay
+as released, so they still run on the released RTL. ``make eco-bench``,
+``make eco-unit-test``, ``make eco-model-test`` and ``make eco-mutants`` run
+the testbench, the unit tests, the model's tests and the mutant check on the
+patched copy.
+
+The patched testbench keeps the twelve runs and their plusargs, because the
+sign-off design check allows no more than twelve runs. It takes the expected
+values from ``LANES``. IDCODE must read 0x20A75001 at three lanes and
+0x20A76001 at four, and ID 0x52545502 at both. CONFIG must hold ``LANES``,
+``P`` and ``3 * LANES`` in its three low bytes and 0 in bits 31:24. ``P`` is
+the credit count that the scoreboard checks after every core reset, so the
+credit field is tied to the credits seen at the port. Each field is compared
+on its own, and a failure prints all four.
+
+==================================  ==========================================================================
+Run                                 Identification checks
+==================================  ==========================================================================
+``+test=ahb``                       ID and CONFIG after reset. Writes of all ones and all zeros to CONFIG end
+                                    with the two-cycle ERROR response, and so do byte and halfword reads of
+                                    CONFIG, an unaligned read at 0x016, a read of the alias at 0x034 and reads
+                                    and writes at 0x018 and 0x01C. CONFIG, ID, STATUS and NODE_BASE then read
+                                    their earlier values. A CONFIG read issued right behind a write to CONFIG
+                                    gets OKAY with no wait state and the unchanged value.
+``+test=core_reset``                ID and CONFIG are read while the core is held in reset, beside the reads
+                                    of STATUS and NODE_BASE made there before.
+``+test=fabric_reset``              With rays in flight, three more fabric resets, with a CONFIG read, an ID
+                                    read and a write to CONFIG in the first cycle after each release. The
+                                    write must end with ERROR, and CONFIG is read again after it. Every ray
+                                    must then finish with the model's result.
+``+test=tap_reset``                 IDCODE after ``trst_n`` with no IR scan, again after BYPASS is loaded and
+                                    five clocks with TMS high return the TAP to Test-Logic-Reset, and after
+                                    ``trst_n`` pulsed with ``tck`` stopped.
+``+test=bist`` and both             IDCODE by an IR scan of 0010, with and without a pause in Pause-DR.
+``+test=bist_fault`` runs
+==================================  ==========================================================================
+
+The released testbench expects ERROR for a read and a write at 0x014, where
+CONFIG now lies. The patched ``+test=ahb`` makes those checks at 0x018 and
+0x01C, which stay illegal. The new checks lengthen ``+test=fabric_reset`` from
+31 us to 33 us at three lanes and to 34 us at four, and ``+test=tap_reset`` from
+15 us to 16 us.
+
+The unit tests of the register slave (``tests/unit/ahb_regs_tb.sv``) and of
+the TAP (``tests/unit/tap_tb.sv``) take a parameter ``LANES``.
+``tests/unit/run.sh`` builds and runs each of them at three and at four lanes,
+in ``build/unit/NAME/lanes3`` and ``build/unit/NAME/lanes4``. ``ahb_regs_tb``
+gives the slave 8 or 10 credits and expects CONFIG as a literal of the level
+(0x00090803 or 0x000C0A04), not as a value formed from the parameters. It reads
+CONFIG after reset, while the core is held in reset and in the first cycle
+after a fabric reset. It writes CONFIG, checks the two-cycle ERROR and reads
+the value back, both as separate transfers and with the read issued right
+behind the write. A byte read of CONFIG, reads at 0x018 and 0x01C, a write at
+0x018 and a read of the alias at 0x034 must end with ERROR. The read past the
+map, made at 0x014 in the released test, is now made at 0x018 and 0x01C.
+``tap_tb`` reads IDCODE after ``trst_n`` with no IR scan, after
+Test-Logic-Reset by TMS from BYPASS, by IR scan, through Pause-DR and after
+``trst_n`` in the middle of a shift. The BIST unit test is unchanged.
+
+The reference model is unchanged. It models NODE_BASE, LEAF_BASE, ROOT_INDEX
+and STATUS and never reads ID, CONFIG or IDCODE. Its 24 unit tests pass on the
+patched copy.
+
+Results of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench results below come from the sign-off check of each level's own
+configuration, run with its lock, design and bench items in clones of commit
+107f752. For the first two rows, the clone's ``rtl/``, ``tb/``, ``tests/unit/``
+and ``model/`` were replaced by the patched copy, and for the second its
+``rtl/`` was then restored to the released files. The third row used an
+unchanged clone. Lock and design passed in every case.
+
+=============  =============  ==================================  ==================================
+Testbench      RTL            ``rtu``                             ``rtu4``
+=============  =============  ==================================  ==================================
+release 2.1    release 2.1    pass, 17 of 17 bench items          pass, 17 of 17 bench items
+release 2.1    release 2.0    fail, 10 of 17, seven runs fail     fail, 10 of 17, seven runs fail
+release 2.0    release 2.0    pass, 17 of 17 bench items          pass, 17 of 17 bench items
+=============  =============  ==================================  ==================================
+
+Where the bench passed, its figures are those of the section "Figures". On the
+released RTL the patched testbench fails in the seven runs below, at both
+levels, and every failure is on ID, CONFIG or IDCODE. The released RTL returns
+the release 2.0 values and ends every transfer to 0x014 with ERROR, because
+CONFIG lies outside its map. The table gives the failures at three lanes. At
+four lanes the expected values are IDCODE 0x20A76001 and the CONFIG fields 4,
+10 and 12, and the failures are otherwise the same.
+
+==================================  ==========================================================================
+Run                                 Failures on the released RTL
+==================================  ==========================================================================
+``+test=ahb``                       ID reads 0x52545501. Every CONFIG read ends with ERROR, the read right
+                                    behind a write to CONFIG included, and its data reads 0.
+``+test=core_reset``                ID reads 0x52545501, and the CONFIG read while the core is held in reset
+                                    ends with ERROR.
+``+test=fabric_reset``              ID reads 0x52545501, also when read in the first cycle after a fabric
+                                    reset. The CONFIG reads end with ERROR, the one in the first cycle after
+                                    a fabric reset included.
+``+test=tap_reset``                 IDCODE reads 0x10A75001 after ``trst_n``, after Test-Logic-Reset by TMS
+                                    and after ``trst_n`` with ``tck`` stopped.
+``+test=bist`` and both             IDCODE reads 0x10A75001, in the scan through Pause-DR too.
+``+test=bist_fault`` runs
+==================================  ==========================================================================
+
+The workload, both random, the starve and the bist_busy runs pass on the
+released RTL, because they read no identification. The transfers at 0x018 and
+0x01C end with ERROR there too.
+
+The unit tests, run with ``tests/unit/run.sh`` in the same clones, gave these
+counts of checks:
+
+===============================================  ==========================  ==========================
+Tests and RTL                                    ``ahb_regs``                ``tap``
+===============================================  ==========================  ==========================
+release 2.0 tests, release 2.0 RTL               177 passed                  51 passed
+release 2.1 tests, release 2.1 RTL, 3 lanes      189 passed                  52 passed
+release 2.1 tests, release 2.1 RTL, 4 lanes      189 passed                  52 passed
+release 2.1 tests, release 2.0 RTL               no build                    no build
+release 2.1 tests without the parameter          183 passed, 6 failed        45 passed, 7 failed
+override, release 2.0 RTL, 3 lanes
+===============================================  ==========================  ==========================
+
+The release 2.1 tests do not build against the released RTL, because its
+slave has no parameter ``LANES`` or ``CREDITS`` and its TAP no ``LANES``. A copy
+of each test with only the parameter override taken out fails on every check
+of a new value. In ``ahb_regs`` these are the ID read and the five CONFIG
+reads, and in ``tap`` all seven IDCODE checks. The BIST unit test passed its
+46 checks on the released and on the patched copy.
+
+The sign-off mutant check on the release 2.1 RTL, and 17 edits of the new logic
+made by hand, are recorded in the record "Mutant runs", section "Release 2.1".
+No run of the patched testbench on a netlist has been made yet.
+
 Readings of the specification
 -----------------------------
 
@@ -608,3 +749,5 @@ Not covered
   edit of another bit of the count is caught only where a pair happens to
   show it.
 * For ``rtu4``, every run on its routed netlist, which does not exist yet.
+* For release 2.1, every run of the patched testbench on a netlist. The
+  sign-off of each level's ECO runs it on the ECO netlist.

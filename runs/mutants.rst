@@ -147,3 +147,84 @@ coverage check reached 99.14% of lines and 98.52% of branches at both levels,
 one branch more than before, where the interval order compares a negative
 ``t_min`` with a negative ``t_max``. The checks took 9 min 44 s at three lanes
 and 11 min 3 s at four.
+
+Release 2.1
+-----------
+
+Runs ``mutants-2.1`` (``rtu``) and ``mutants-2.1-4`` (``rtu4``): ``signoff run
+signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4``, one level
+at a time, in a clone of commit 107f752 whose ``rtl/``, ``tb/``, ``tests/unit/``
+and ``model/`` were replaced by the patched copy that ``eco/variant-id.patch``
+gives. The RTL is thus that of release 2.1, with CONFIG and the new ID and
+IDCODE, and the testbench is the one that checks them (chapter
+"Verification", section "Release 2.1: variant identification"). Lock, design,
+bench, coverage and mutants passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - All, control
+     - Survivors
+     - Time
+   * - ``rtu``
+     - ``mutants-2.1``
+     - 29 of 30, 19 of 20
+     - 20, 107
+     - 11 min 0 s
+   * - ``rtu4``
+     - ``mutants-2.1-4``
+     - 29 of 30, 19 of 20
+     - 21, 108
+     - 12 min 17 s
+
+The counts and survivors are those of ``mutants-4``, and the counts include
+the mutants that hung the bench, 105 at three lanes and 10, 18 and 22 at four.
+The survivors are the same two edits, the reset of lane 2's ``box_found`` and
+bit 2 of the trailing-zero count of lane 1's far z plane, which the chapter
+"Verification" argues change no output. Coverage reached 99.14% of lines (1,498
+of 1,511) and 98.52% of branches (733 of 744) at both levels, as in
+``mutants-4``. The new CONFIG item of the read multiplexer is covered, and the
+misses are the released ones.
+
+Neither draw put a mutant in the new logic. Six mutants at each level fell in
+the register slave, the TAP and the slave's synchronizers, all in released
+logic. At three lanes 8, 14, 18, 90 and 97 were caught and 105 hung, and at
+four lanes 7, 14, 90, 100 and 105 were caught and 18 hung.
+
+The new logic was therefore also mutated by hand. Each of 17 edits of
+``rtl/ahb_regs.sv`` or ``rtl/tap.sv`` was made in its own copy of the same
+clone and run through the sign-off bench check, ``signoff run
+signoff/LEVEL.toml --only design,bench -j 2``, at both levels. All 34 runs
+failed the bench, so every edit was caught at both levels. These hand mutants
+are not part of the sign-off mutant check, which draws its own mutants and
+did not see them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Runs that fail, at both levels
+   * - ID bit 0 or bit 1 inverted
+     - ``ahb``, ``core_reset``, ``fabric_reset``
+   * - CONFIG bit 0 (lanes), 11 (credits), 16 (memories) or 31 (zero)
+       inverted
+     - ``ahb``, ``core_reset``, ``fabric_reset``
+   * - upper bound of the map (``select <= SEL_CONFIG``) at 7 instead of 5
+     - ``ahb``, where 0x018 and 0x01C read OKAY
+   * - upper bound of the map at 4
+     - ``ahb``, ``core_reset``, ``fabric_reset``
+   * - upper bound of the map at 1
+     - all twelve, because writes to LEAF_BASE and ROOT_INDEX end with ERROR
+   * - bound comparison of the map stuck at 1
+     - ``ahb``, where 0x018 and 0x01C read OKAY
+   * - CONFIG's item of the read multiplexer at select 7, 4 or 1
+     - ``ahb``, ``core_reset``, ``fabric_reset``
+   * - IDCODE bit 0, 12 (part number) or 28 (version) inverted
+     - ``tap_reset``, ``bist``, both ``bist_fault`` runs
+   * - IDCODE's choice of the level inverted
+     - ``tap_reset``, ``bist``, both ``bist_fault`` runs
+
+Bits that were not edited by hand are checked in the same way, because ID and
+IDCODE are compared as whole words and each CONFIG field as a whole byte.
