@@ -63,7 +63,7 @@ gui::show {
     }
     foreach group $groups {
       lassign $group x y count
-      add_label -position [list [expr {$x + 12}] [expr {$y + 8}]] -anchor center -color yellow -size 12 "ECO ($count)"
+      add_label -position [list [expr {$x + 22}] [expr {$y + 8}]] -anchor center -color white -size 14 "ECO, $count cells"
     }
   }
 
