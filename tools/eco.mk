@@ -14,7 +14,7 @@ $(ECO_SYNTH): $(STAMPS)/eco-synth
 # the proof passes.
 ECO_PROOF = $(realpath $(ECO))/proof
 
-$(ECO_COMPARE)/prediction.txt: $(ECO_SYNTH) $(SYNTH_NETLIST) $(LAYOUT)/6_final.v $(LAYOUT)/6_final.def scripts/eco_compare.py
+$(ECO_COMPARE)/prediction.txt: $(ECO_SYNTH) $(SYNTH_NETLIST) $(BUILD)/layout/6_final.v $(BUILD)/layout/6_final.def scripts/eco_compare.py
 	rm -rf $(ECO_COMPARE) $(ECO)/proof
 	mkdir -p $(ECO_COMPARE) $(ECO)/proof/in
 	: > $(ECO_COMPARE)/points.txt
@@ -31,8 +31,8 @@ $(ECO_COMPARE)/prediction.txt: $(ECO_SYNTH) $(SYNTH_NETLIST) $(LAYOUT)/6_final.v
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'equiv.log'"; } > $(ECO)/proof/job.yaml
 	for round in 1 2 3 4 5 6; do \
-	  python3 scripts/eco_compare.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH) --routed $(LAYOUT)/6_final.v \
-	    --def $(LAYOUT)/6_final.def $(foreach lib,$(SS_LIBS),--liberty $(lib)) --points $(ECO_COMPARE)/points.txt \
+	  python3 scripts/eco_compare.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH) --routed $(BUILD)/layout/6_final.v \
+	    --def $(BUILD)/layout/6_final.def $(foreach lib,$(SS_LIBS),--liberty $(lib)) --points $(ECO_COMPARE)/points.txt \
 	    --out $(ECO_COMPARE) | tee $(ECO_COMPARE)/round-$$round.txt; \
 	  cp $(ECO_COMPARE)/released_patched.v $(ECO)/proof/in/released_patched.v; \
 	  status=0; (cd $(ECO_PROOF) && $(EQCHECK) --config job.yaml > run-$$round.log 2>&1) || status=$$?; \
