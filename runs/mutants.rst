@@ -151,7 +151,7 @@ and 11 min 3 s at four.
 Release 2.1
 -----------
 
-Runs ``mutants-2.1`` (``rtu``) and ``mutants-2.1-4`` (``rtu4``): ``signoff run
+Runs ``mut-2.1`` (``rtu``) and ``mut-2.1-4`` (``rtu4``): ``signoff run
 signoff/LEVEL.toml --only lock,design,bench,coverage,mutants -j 4``, one level
 at a time, in a clone of commit 107f752 whose ``rtl/``, ``tb/``, ``tests/unit/``
 and ``model/`` were replaced by the patched copy that ``eco/variant-id.patch``
@@ -169,12 +169,12 @@ bench, coverage and mutants passed at both levels.
      - Survivors
      - Time
    * - ``rtu``
-     - ``mutants-2.1``
+     - ``mut-2.1``
      - 29 of 30, 19 of 20
      - 20, 107
      - 11 min 0 s
    * - ``rtu4``
-     - ``mutants-2.1-4``
+     - ``mut-2.1-4``
      - 29 of 30, 19 of 20
      - 21, 108
      - 12 min 17 s

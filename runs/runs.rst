@@ -121,6 +121,19 @@ r36         3212364  3       GDS, sign-off       +54.0 s   0 s         +4.8 s   
                              checks, views
 r4-11       5c7133a  4       views of r4-10's    +53.0 s   0 s         +6.7 s     128       0      20,149            Release 2.0
                              layout
+mut-2.1     107f752  3       testbench, mutants                                                                      Mutant runs
+            + patch
+mut-2.1-4   107f752  4       testbench, mutants                                                                      Mutant runs
+            + patch
+r37         6b1f0ce  3       ECO GDS, sign-off   \-        \-          \-         \-        0      \-                Release 2.1
+                             refused
+r38         ae04f44  3       ECO GDS, sign-off   +54.0 s   0 s         +4.7 s     \-        0      15,526            Release 2.1
+                             (release, record
+                             failed), own
+                             checks
+r4-12       e67d58d  4       ECO GDS, frozen,    \-        \-          \-         \-        0      \-                Release 2.1
+                             equivalence
+ci-2.1-1    4f14b34  3, 4    CI                                                                                      Release 2.1
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -150,4 +163,10 @@ the release run r4-10 rebuilt r4-9's DEF byte for byte. Run r36's flow is that
 of commit 828ecfd, and its views were written at commit 5c7133a in the same
 checkout. Run r4-11 rebuilt r4-10's DEF byte for byte at commit 3212364 and
 wrote its views at 5c7133a; its timing figures are r4-10's. The hold of runs r4-7
-and r4-8 is sign-off's, the setup the router's.
+and r4-8 is sign-off's, the setup the router's. Runs mut-2.1 and mut-2.1-4 ran in a clone of commit 107f752 with
+the patched RTL, testbench and unit tests in place of the released ones (``+
+patch``), the same files as ``eco/variant-id.patch`` of commit 62f4adf gives.
+The ECO runs' overflow is not given: their global route was incremental, and
+left no congestion marker near the changed cells (record "Release 2.1"); the
+DRC column counts the router's markers after the ECO's detailed route. Run
+r4-12's ECO was made in the working folder on the files of commit e67d58d.

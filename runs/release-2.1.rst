@@ -1,0 +1,306 @@
+Release 2.1
+===========
+
+Release 2.1 makes the two variants tell themselves apart. Release 2.0's parts
+of ``rtu`` and ``rtu4`` both read the TAP IDCODE 0x10A75001 and the AHB-Lite
+ID 0x52545501, while their scan chains, memories, credits after reset and lane
+count differ. In release 2.1 ``rtu`` reads IDCODE 0x20A75001 and ``rtu4``
+0x20A76001, both read ID 0x52545502, and a new read-only register CONFIG at
+0x014 gives the lane count, the credits after reset and the memory count
+(chapter "Interface and behaviour", section "Identification"). The change is
+made as an ECO on each level's released routed database (chapter "Plan",
+section "Release 2.1: variant identification"). The released RTL, testbench,
+constraints and flow scripts stay as they were, and the patch
+``eco/variant-id.patch`` is applied to a copy of the RTL, testbench and unit
+tests.
+
+The testbench side, its runs on the patched and the released RTL and the mutant
+runs are in the chapter "Verification" and the record "Mutant runs" (runs
+``mut-2.1`` and ``mut-2.1-4``).
+
+Prediction
+----------
+
+``make eco-compare`` synthesized the patched copy with the released synthesis
+script, compared it with the released synthesis endpoint by endpoint, and
+proved the released synthesis with the changes applied equal to the patched
+one. At both levels the first round found the changed endpoints that random
+states reach (the IDCODE bits and the ``hrdata`` bits), and the proof then
+named the three registers of the slave's data phase, whose next state differs
+only for a 32-bit transfer to 0x014 with the other address bits zero; the
+second round's list was proved complete. The prediction was written before any
+layout run of the ECO (``build/LEVEL/eco/compare/prediction.txt``).
+
+===============================  =====================  =====================
+Figure                           ``rtu``                ``rtu4``
+===============================  =====================  =====================
+Changed endpoints                10                     14
+IDCODE bits (``dr_shift``)       28, 29                 12, 13, 28, 29
+``hrdata`` bits                  0, 1, 11, 16, 19       0, 1, 2, 9, 11, 18, 19
+Data phase registers             3                      3
+Logic cells removed              25                     32
+Logic cells added                59                     74
+Nets changed                     174 (59 new, 25        208 (74 new, 32
+                                 removed)               removed)
+Place of the removed cells       x 66 to 78 um,         x 111 to 195 um,
+                                 y 1 to 64 um           y 1 to 80 um
+===============================  =====================  =====================
+
+The three data phase registers are ``u_ahb_regs.phase_error``, ``ready_q``
+and ``error_q``, whose next state is the only one the widened address map
+changes. No register, memory, port, clock cell, scan connection, lockup latch
+or supply connection is in either prediction. The ``hrdata`` cones end at the released
+output buffers of the port, which keep their places and cells and only take a
+new net at their inputs. The cells stand in the south strip beside the AHB-Lite
+pins and, for the IDCODE bits, beside the TAP's shift register (at ``rtu``
+near (70, 61) um).
+
+The ECO on the released layouts
+-------------------------------
+
+``make eco`` read each level's released ``6_final.odb``, removed the predicted
+cells, added the new ones on the filler sites nearest the centre of their pins,
+routed the touched nets incrementally and filled the rows again. It was judged
+at global route first (``ECO_STOP=global_route``): the incremental route stored
+no congestion marker, and none of the released route's markers (143 at
+``rtu``, 119 at ``rtu4``) lies within 10 um of a new cell. The router added no
+track.
+
+=====================================  ================  ================
+Figure                                 ``rtu``           ``rtu4``
+=====================================  ================  ================
+Logic cells removed, as predicted      25                32
+Logic cells added, as predicted        59                74
+New cell from the centre of its pins   0.70 um median,   0.56 um median,
+                                       2.44 um most      2.64 um most
+Filler cells removed (bound 300)       86                105
+Filler cells added by the refill       139               161
+(bound 300)
+Repair cells added or resized          0                 0
+(bound 10)
+Start cells moved                      0                 0
+Nets routed again                      149               176
+Router markers, by iteration           12, 1, 0          30, 1, 1, 0
+Markers left                           0                 0
+=====================================  ================  ================
+
+The changed paths met timing on the router's extraction, so no repair ran.
+The ECO is repeatable: ``rtu4``'s was run twice, and the two DEFs are the same
+byte for byte.
+
+Sign-off of the ECO
+-------------------
+
+Sign-off's frozen check compares logic cells only: it passed with the
+removed logic cells excepted, and it failed when the removed filler cells were
+excepted too, naming each of them as matching no change. So the configuration
+excepts exactly the removed logic cells, and ``make eco-check`` compares the
+two layouts with the fillers included (chapter "Plan", section "Sign-off of
+the ECO"). ``eco-check`` was seen to fail once, in a first version that
+allowed new fillers only where removed fillers had stood, on the 39 new
+fillers that stood where removed logic cells had stood.
+
+Run r38 is ``rtu``'s release run of release 2.1, ``make LEVEL=rtu signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit ae04f44 with an empty
+build folder. The flow rebuilt release 2.0's DEF byte for byte (c5a18182...),
+and the ECO gave the layout predicted above. Sign-off passed 29 checks, with
+antenna, rebuilt, levels and faults not applicable, and failed the record
+check on one of its 19 figures: ``excepted_endpoints`` was 7,297 against
+release 2.0's 7,293 in ``runs/signoff.csv``. The four endpoints are the new
+cone's paths from ``test_mode``, which the constraints time by their
+exceptions as they did the released cone's. So r38 gave **SIGNOFF FAIL** on
+the record alone (excerpt ``runs/signoff-r38-release.txt``). Every own check
+passed after it. The figure is renewed by a run with ``--record`` of its own
+(below), and the release run is to be made again on that record.
+
+The first partial run on the working tree before commit e67d58d (frozen,
+equivalence, structure, size, placement, grid, macros, crossings, LVS, timing,
+power, drop, routing and RTL) had passed the same checks; it was stopped in
+its constraint audits once r38 had started.
+
+Timing in every mode and corner, release 2.0 (r36) against release 2.1 (r38),
+slack in ps:
+
+=========  ================  ================  ================  ==============  ==============  ==============
+Mode       Setup SS          Setup TT          Setup FF          Hold SS         Hold TT         Hold FF
+=========  ================  ================  ================  ==============  ==============  ==============
+func       +54.0 / +54.0     +193.3 / +192.9   +250.8 / +250.7   +8.3 / +8.0     +8.5 / +8.1     +4.8 / +4.7
+capture    +54.0 / +54.0     +193.3 / +192.9   +250.8 / +250.7   +8.3 / +8.0     +8.5 / +8.1     +4.8 / +4.7
+bist       +54.0 / +54.0     +193.3 / +192.9   +250.8 / +250.7   +8.3 / +8.0     +8.5 / +8.1     +4.8 / +4.7
+shift      +4,162.7 /        +4,342.5 /        +4,435.3 /        +8.3 / +8.0     +8.5 / +8.1     +4.8 / +4.7
+           +4,143.0          +4,331.2          +4,435.1
+=========  ================  ================  ================  ==============  ==============  ==============
+
+The worst setup path at the slow corner is release 2.0's, inside lane 1's slab
+tester, and the worst hold path is again the port input
+``node_rsp_data[108]`` into ``u_node_fetch.response_data[108]`` (+4.7 ps at
+the fast corner). The new decode lies on ``hrdata`` (finding E4): its worst
+output path, from ``u_ahb_regs.phase_write`` to ``hrdata[16]`` through the new
+cells, has +383.0 ps at the slow corner in the functional mode against +402.7
+ps in release 2.0. The hold figures moved by up to 0.4 ps with the new
+extraction around the change; no repair ran.
+
+==================================  ============  ============
+Figure                              r36 (2.0)     r38 (2.1)
+==================================  ============  ============
+Cells after synthesis               84,746        84,846
+Cell area, sign-off (um2)           15,402        15,405
+Cell area, targets check (um2)      15,523        15,526
+Power at the workload (mW)          83.1          83.1
+Drop on VDD                         1.20%         1.20%
+Excepted endpoints                  7,293         7,297
+DRC windows checked, judged         88, 0         88, 0
+markers
+Frozen: cells added, removed,       N/A           59, 25, 0,
+resized, moved, nets rerouted                     0, 183
+==================================  ============  ============
+
+Own checks after the sign-off:
+
+=====================================  ==========================================================
+Check                                  Result
+=====================================  ==========================================================
+Targets (``make targets``)             outline 1.2000; utilization 56.0% (15,526 um2 over
+                                       27,725); SLVT 3.9% of 95,754 cells; 24 chains of 889 to
+                                       890 flops; nine memories in R0 or MY; 1,369 pins on their
+                                       sides; signals on M2 to M7; scan wiring 3.25%
+Scan chains (``make scan-check``)      24 chains as described
+Scan shift (``make scan-shift``)       24 chains, 3,566 cycles of 10 ns, 85,584 checks, no error
+Four-state (``make x-check``)          no control output unknown after reset; ``node_rsp_credit``
+                                       high in 8 cycles
+BIST through the TAP                   10 of 10 runs: every memory good, then each of the nine
+(``make bist-macros``)                 faulty alone with exactly its fail bit, 1,283 cycles each
+ECO against its start                  25 logic cells removed and 59 added as predicted, 86 and
+(``make eco-check``)                   139 fillers, no repair, no start cell moved
+=====================================  ==========================================================
+
+Sign-off's bench and netlist simulation ran the patched testbench, so IDCODE,
+ID and CONFIG were read on the ECO netlist too (finding E3); its equivalence
+check proved the ECO netlist equal to the patched synthesis, and its RTL check
+compared it with the patched RTL. ``eco-check`` was seen to fail on a
+prediction with one added cell taken out, and ``scripts/eco_frozen.py`` on a
+list of removed cells with one logic cell taken out.
+
+``rtu4``'s ECO layout has so far had part of its sign-off, run r4-12
+(``signoff run signoff/rtu4_eco.toml --only frozen,equiv,structure,size``):
+frozen (cells added 74, removed 32, resized 0, moved 0), equivalence with the
+patched synthesis, structure and size passed. Its release run has not been made.
+
+DRC on every window
+-------------------
+
+Sign-off's DRC checks 36 windows or a fifth of a die's 10 um windows in a run,
+whichever is more, and ``--seed`` draws others. Run r38's draw covered 88 of
+``rtu``'s 437 windows on the ECO's layout with no marker in a judged rule
+(77,501 markers in 15 rules that stock blocks break too). The drawing of every
+window has not been reached, and is open.
+
+To choose the seeds, each draw was started on the level's ECO layout with
+``signoff run signoff/LEVEL_eco.toml --only drc --seed N -j 1`` and stopped
+once its windows were cut, and ``scripts/drc_windows.py --list`` placed the
+windows on the die's grid. The draw without a seed on ``rtu4``'s ECO layout
+cut the same 115 windows as the one on release 2.0's layout, so the draw
+follows the die and the seed, as the record "Release 2.0" found.
+
+=====  ===============  ===============  ==============================  ==================
+Level  Draws screened   Windows drawn    Never drawn                     Whole runs of DRC
+                        by any of them                                   that passed
+=====  ===============  ===============  ==============================  ==================
+rtu    SCREEN_RTU
+rtu4   32 (none, 1      469 of 572       103, 64 of them wholly inside   none yet on 2.1
+       to 31)                            a memory                        (release draw
+                                                                         pending)
+=====  ===============  ===============  ==============================  ==================
+
+The draws are not even over the die. On ``rtu4`` a window wholly inside one
+of the twelve memories, which the deck sees as a black box of LEF pins, was
+drawn 0.46 times in the 32 screened draws on average, and any other window 7.6
+times; 39 windows outside the memories were not drawn either. Covering every
+window therefore takes a few dozen whole runs at ``rtu4`` (29 of the screened
+draws would be needed for the 469 windows alone) and more screening for the
+rest, against 80 minutes for one whole draw at ``rtu4`` and 35 at ``rtu``.
+None of those runs has been made on release 2.1.
+
+The CI failure of release 2.0
+-----------------------------
+
+One run of ``.ci/run`` in release 2.0 failed at ``rtu``'s mutant check. Its
+log (read again) shows the bench and the coverage check passing, and the
+mutant check's run with no mutant switched on failing in ``+test=workload`` at
+491.1 ns: ray 0 (id 40) came back with t 0x49800000 and no hit, as expected,
+but without its overflow flag. The earlier description, in which every bench
+test failed with hits and leaf requests missing, was not what the log says.
+Sign-off reports the first failing run only.
+
+What the two levels of ``make test`` share while they run side by side was
+listed and tried:
+
+======================================  ===================================================
+Shared item                             Finding
+======================================  ===================================================
+Sources, cases, design files and        read only; no process wrote there in traced runs,
+configurations                          and the failed clone's sources match the commit
+``build/unit``, ``build/slab``,         written by ``rtu``'s steps only; the bench reads none
+``model/__pycache__``                   of them
+Each level's sign-off output folder     every bench build lies inside it and is emptied first;
+                                        a run started in a folder filled by the other level
+                                        emptied it, built for its own lanes and passed
+Simulator builds and caches             the compile has no object cache and none is installed;
+                                        the netlist read for ``rtu``'s mutant check and the
+                                        bench's generated C++ were the same in four runs, and
+                                        twelve runs of that bench gave the same output
+One home folder for both levels         only a command history of the synthesis reader, which
+                                        read the RTL to the same netlist with a clean and with
+                                        a 2 MB random history
+``TMPDIR=/tmp``                         only unique names were seen
+The bench's working folder              the clone's root; the benches only read the cases
+Same top and bench names                each build names its files; a bench built for three
+                                        lanes around four, or the reverse, fails every test at
+                                        26.3 ns on the credits after reset, not as the failed
+                                        run did
+======================================  ===================================================
+
+Both levels' benches started together in one clone with one home and one
+temporary folder passed, as did a traced whole run of ``.ci/run`` in a clean
+clone (28 minutes). Emptied or cut node files, other scenes, other clock
+periods, an empty memory model, each of 150 single mutants and start states of
+all ones or random failed at other times or not at all. No cause was found and
+nothing was changed; the failure stays listed. If it comes back, the output
+folder of ``rtu``'s mutant check must be kept before any rerun.
+
+Run ``ci-2.1-1``, ``.ci/run`` in a clean clone of commit 4f14b34, passed in
+31 minutes beside a sign-off, with the test steps of release 2.1 (release
+2.0's bench, release 2.1's mutants, unit tests and model test): ``rtu`` 10
+steps passed, ``rtu4`` 5. The three consecutive clean runs that the search for
+a cause called for have not all been made: this is the first.
+
+Runs that failed
+----------------
+
+=====  =======  =====  ===================================================================
+Run    Commit   LANES  Outcome
+=====  =======  =====  ===================================================================
+r37    6b1f0ce  3      release run; the released DEF rebuilt byte for byte and the ECO
+                       gave the predicted layout, but sign-off refused ``--release``
+                       with ``--record`` (a record is written in a run of its own), and
+                       the own checks, given the ECO's layout folder, took it for the
+                       released one and redid the comparison; fixed in ae04f44
+=====  =======  =====  ===================================================================
+
+What stays open
+---------------
+
+* ``rtu``'s release run r38 failed the record check on ``excepted_endpoints``
+  (7,297 against 7,293); every other check and own check passed. The record
+  is renewed by its own run, and the release run is still to be made again.
+* ``rtu4``'s ECO has had frozen, equivalence, structure and size (run r4-12)
+  but no whole sign-off; its release run is still to be made.
+* DRC has not been run on every window of either die (section "DRC on every
+  window"); the draws favour windows with more to check, and those inside the
+  memories come up rarely.
+* The cause of release 2.0's CI failure was not found; one clean CI run of
+  release 2.1 has been made, not three.
+* The views of release 2.1 have not been written; ``make views`` takes the
+  ECO's layout.
+* The clock tree and global route steps still time the ports from the clock
+  tree step's reference register, as in release 2.0.

@@ -17,18 +17,41 @@ memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
 back, the wider channel A between lanes 0 and 1, the strips below and above
 the columns, and the pins on the west, north, east and south edges.
 
-**Release 2.0 is the released state of both levels** (record "Release 2.0").
-Their layouts come from the flow of commit 828ecfd, their views from commit
-5c7133a, which rewrites the timing models' late tables and changes no layout.
-`rtu`'s release run r36, `make LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a
-clean checkout of commit 3212364 (that flow) with an empty build folder, gave
-SIGNOFF PASS with the release bars, 29 checks passed with the lock and the
-record among them, and every own check passed; `make views` in the same
-checkout, at commit 5c7133a, wrote and read back every hand-off view, and the
-timing model check passed. `rtu4`'s release run is r4-10 (below).
-`signoff/pending` is empty. Both release runs ran while it still held the
-project's own timing model check, a row that sign-off does not judge; the row
-went once the views of commit 5c7133a passed that check at both levels.
+**Release 2.1 makes the two variants tell themselves apart** (record "Release
+2.1"). Release 2.0's `rtu` and `rtu4` read the same TAP IDCODE (0x10A75001) and
+AHB-Lite ID (0x52545501), so a tester could not pick a part's scan patterns and
+BIST expectations by its IDCODE, nor a driver read its lane count. In release
+2.1 `rtu` reads IDCODE 0x20A75001 and `rtu4` 0x20A76001, both read ID
+0x52545502, and the new read-only register CONFIG at 0x014 reads 0x00090803 at
+`rtu` and 0x000C0A04 at `rtu4` (lanes, credits after reset, memories, a byte
+each; chapter "Interface and behaviour"). The change is an ECO on each level's
+released routed layout: the patch `eco/variant-id.patch` is applied to a copy
+of the RTL and testbench, and `make` rebuilds release 2.0's layout, predicts
+the changed cells by comparing the two syntheses, and edits the layout on
+filler sites with no other cell moved.
+
+**Release 2.1 is not signed off yet.** `rtu`'s release run r38 (`make
+LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
+ae04f44) rebuilt release 2.0's DEF byte for byte, applied the ECO as predicted
+(25 logic cells removed, 59 added, no start cell moved, 86 filler cells taken
+out and 139 put back, 183 nets rerouted, no marker), and passed 29 sign-off
+checks with the frozen table and the ECO's goals among them, and every own
+check; it failed the record check on one figure, 7,297 excepted endpoints
+against release 2.0's 7,293, which the new cone's paths from `test_mode` add.
+That figure is renewed by a run of its own (record "Release 2.1"), and the
+release run is to be made again. `rtu4`'s ECO (32 cells removed, 74 added)
+passed frozen, equivalence, structure and size; its whole sign-off has not run.
+DRC has not yet covered every window of either die, and one clean CI run of
+release 2.1 has been made. Until then release 2.0 stays the signed-off state
+of both levels, and release 2.0's `rtu4` cannot be told from `rtu` by its
+IDCODE.
+
+**Release 2.0** holds both levels as released before the ECO (record "Release
+2.0"). Its layouts come from the flow of commit 828ecfd, which the ECO leaves
+as it was: `make LEVEL=X final` still rebuilds them byte for byte (`rtu`'s DEF
+c5a18182... again in run r38), and `make RELEASE=2.0 signoff` signs off that
+layout with the released configuration. `rtu`'s release run of release 2.0 is
+r36, `rtu4`'s r4-10 (below).
 
 Earlier releases of `rtu`: **release 1.1** is commit 2258fdc (run r29, record
 "Release 1.1"), which took release 1.0's hold buffers out at their causes;
@@ -109,6 +132,13 @@ estimates. Release 1.1's figures (run r28) stand beside them in the record
 | DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r36, 3212364 |
 | Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.13 ps; late arcs +0.11 and +0.13 ps | r36 views, 5c7133a |
 
+Release 2.1's ECO layout of `rtu` (run r38, commit ae04f44, not signed off
+because of the record figure above) met the same targets: setup +54.0 ps and
+hold +4.7 ps, `hrdata`'s worst output path +383.0 ps at the slow corner
+(+402.7 ps in release 2.0), 56.0% utilization, SLVT 3.9%, drop 1.20% (estimate),
+83.1 mW (estimate), scan wiring 3.25%, DRC on 88 of 437 windows, and every own
+check (record "Release 2.1").
+
 Release 1.1 also had targets of its own against release 1.0 (record
 "Release 1.1"):
 
@@ -127,13 +157,15 @@ Release 1.1 also had targets of its own against release 1.0 (record
 | --- | --- |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and the memory's simulation model |
+| `eco/` | the patch of release 2.1, applied by `make` to a copy of the RTL, testbench and unit tests |
+| `designs/` | design files of `rtu4` and of release 2.1's patched copies |
 | `model/` | reference model and the generator of the test scenes |
 | `tests/` | generated scenes (`cases/`), unit tests, the X check and the BIST run of the final netlist |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, power grid, placement, scan, clock tree and view scripts for the layout flow |
 | `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing models' late tables and their check, port clocks, hold buffers, congestion map, DRC windows covered |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configuration, the specification's limits, the bump feed points and the open items |
+| `signoff/` | sign-off configurations of both releases and levels, the specification's limits, the bump feed points, the ECOs' frozen tables and the open items |
 | `doc/` | plan, interface, integration, verification, design review |
 | `runs/` | run table, run records and the sign-off figures |
 
@@ -151,29 +183,40 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the two levels side by side, each with a log in `build/`. Each level
-gets the testbench with coverage and mutants (`signoff run signoff/LEVEL.toml
---only lock,design,bench,coverage,mutants`), synthesis, floorplan and global
-placement with the floorplan and scan checks, equivalence of the placed
-netlist with the RTL, and the early sign-off run on the placed design; `rtu`
-also gets the reference model's cases and the unit tests. A clean clone of
-commit 194f544 took 21 minutes, beside other jobs. One run of `.ci/run` for
-release 2.0 failed once at `rtu`'s mutant check, whose run with no mutant
-failed every bench test, and passed on the rerun; the cause is not known
-(record "Release 2.0", section "What stays open").
+gets release 2.0's testbench on the released RTL (`make bench`), release 2.1's
+testbench with coverage and mutants on the patched copy (`make eco-mutants`,
+`signoff run signoff/LEVEL_eco.toml --only lock,design,bench,coverage,mutants`),
+synthesis, floorplan and global placement with the floorplan and scan checks,
+equivalence of the placed netlist with the RTL, and the early sign-off run on
+the placed design; `rtu` also gets the reference model's cases and the unit
+tests, released and patched. A clean clone of commit 4f14b34 took 31 minutes,
+beside a sign-off and other jobs. One run of `.ci/run` for release 2.0 failed
+once at `rtu`'s mutant check and passed on the rerun; its cause was looked for
+and not found (record "Release 2.1", section "The CI failure of release 2.0").
 
 Every target takes the level: `make TARGET` builds `rtu` in `build/rtu`, and
 `make LEVEL=rtu4 TARGET` builds `rtu4` in `build/rtu4`.
 
-`make signoff` builds the routed block (`make final`: clock tree, global and
-detailed routing with timing repair on extracted parasitics, filler cells,
-GDS), compares the bump feed points with the die, runs the whole sign-off
-(`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) and then the project's own
-checks of what sign-off does not measure: the targets above, the scan chains
+`make signoff` builds release 2.1 of the level: the released routed block
+(`make final`: clock tree, global and detailed routing with timing repair on
+extracted parasitics, filler cells, GDS), then the ECO (`make eco`: the patched
+copy and its synthesis, the comparison with its proof, the edit of the routed
+layout, its final report and GDS in `build/LEVEL/eco/`). It compares the bump
+feed points with the die and the committed `[frozen]` table with the ECO's
+removed cells (`make eco-frozen`), runs the whole sign-off of
+`signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--release` for the release bars;
+`--record`, in a run of its own, renews `runs/signoff.csv`) and then the
+project's own checks of what sign-off does not measure: the ECO's layout
+against its start and prediction with the filler cells (`make eco-check`),
+the targets above, the scan chains
 against their description, a scan shift simulation of the final netlist
 through every chain at 100 MHz, a four-state simulation in which no control
 output is unknown after reset, and BIST through the TAP on the final netlist,
 once with every memory good and once with each memory faulty alone. For
 `rtu4` the sign-off runs on four cores (`-j 4`) to stay within memory.
+`make RELEASE=2.0 signoff` builds and signs off release 2.0's layout with the
+released configuration `signoff/LEVEL.toml`, as release 2.0's runs did; the
+views follow `RELEASE` too.
 
 `make views` writes the hand-off views into `build/LEVEL/views/`, named by the level, and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
