@@ -110,8 +110,13 @@ release 2.0's 7,293 in ``runs/signoff.csv``. The four endpoints are the new
 cone's paths from ``test_mode``, which the constraints time by their
 exceptions as they did the released cone's. So r38 gave **SIGNOFF FAIL** on
 the record alone (excerpt ``runs/signoff-r38-release.txt``). Every own check
-passed after it. The figure is renewed by a run with ``--record`` of its own
-(below), and the release run is to be made again on that record.
+passed after it. Run r39, ``signoff run signoff/rtu_eco.toml --record --only
+exceptions`` in r38's checkout, passed the exceptions check and wrote its three
+figures to ``runs/signoff.csv`` (``excepted_endpoints`` 7,297; the exceptions
+and maximum delays as before). The release run is to be made again on that
+record; ``rtu``'s other rows there are still those of run r28, which r38 found
+within their bounds. The same record run for ``rtu4`` was started on r4-13's
+layout and had not ended when this record was written.
 
 The first partial run on the working tree before commit e67d58d (frozen,
 equivalence, structure, size, placement, grid, macros, crossings, LVS, timing,
@@ -184,7 +189,12 @@ list of removed cells with one logic cell taken out.
 ``rtu4``'s ECO layout has so far had part of its sign-off, run r4-12
 (``signoff run signoff/rtu4_eco.toml --only frozen,equiv,structure,size``):
 frozen (cells added 74, removed 32, resized 0, moved 0), equivalence with the
-patched synthesis, structure and size passed. Its release run has not been made.
+patched synthesis, structure and size passed. Run r4-13, ``make LEVEL=rtu4
+eco`` in a clean checkout of commit c4a78b5 with an empty build folder, rebuilt
+r4-10's DEF byte for byte (679d7ea9...) and gave the same ECO layout as r4-12
+(DEF 55bd0ef9...); ``make eco-frozen`` and ``make eco-check`` passed on it.
+Run r38's ECO layout of ``rtu`` (DEF f82e4092...) was likewise the same as the
+working folder's. ``rtu4``'s release run has not been made.
 
 DRC on every window
 -------------------
@@ -206,7 +216,9 @@ follows the die and the seed, as the record "Release 2.0" found.
 Level  Draws screened   Windows drawn    Never drawn                     Whole runs of DRC
                         by any of them                                   that passed
 =====  ===============  ===============  ==============================  ==================
-rtu    SCREEN_RTU
+rtu    22 (none and     330 of 437       107                             r38's release draw,
+       21 seeds from                                                     88 windows
+       1 to 26)
 rtu4   32 (none, 1      469 of 572       103, 64 of them wholly inside   none yet on 2.1
        to 31)                            a memory                        (release draw
                                                                          pending)
@@ -291,8 +303,9 @@ What stays open
 ---------------
 
 * ``rtu``'s release run r38 failed the record check on ``excepted_endpoints``
-  (7,297 against 7,293); every other check and own check passed. The record
-  is renewed by its own run, and the release run is still to be made again.
+  (7,297 against 7,293); every other check and own check passed. Run r39
+  renewed that figure; the release run is still to be made again, and
+  ``rtu4``'s record run has not ended.
 * ``rtu4``'s ECO has had frozen, equivalence, structure and size (run r4-12)
   but no whole sign-off; its release run is still to be made.
 * DRC has not been run on every window of either die (section "DRC on every

@@ -131,8 +131,12 @@ r38         ae04f44  3       ECO GDS, sign-off   +54.0 s   0 s         +4.7 s   
                              (release, record
                              failed), own
                              checks
+r39         ae04f44  3       sign-off, record    \-        \-          \-         \-        \-     \-                Release 2.1
+                             of exceptions
 r4-12       e67d58d  4       ECO GDS, frozen,    \-        \-          \-         \-        0      \-                Release 2.1
                              equivalence
+r4-13       c4a78b5  4       ECO GDS, own        \-        \-          \-         \-        0      \-                Release 2.1
+                             ECO checks, record
 ci-2.1-1    4f14b34  3, 4    CI                                                                                      Release 2.1
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 

@@ -6,7 +6,7 @@ rtu,bench_workload_start_ns,2345.9
 rtu,cell_area_um2,15579.8
 rtu,core_area_um2,41971.7
 rtu,die_area_um2,42865.2
-rtu,excepted_endpoints,7293
+rtu,excepted_endpoints,7297
 rtu,exceptions,25
 rtu,hold_slack_ns,0.00135
 rtu,max_delays_ns,13.111

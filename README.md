@@ -38,8 +38,8 @@ out and 139 put back, 183 nets rerouted, no marker), and passed 29 sign-off
 checks with the frozen table and the ECO's goals among them, and every own
 check; it failed the record check on one figure, 7,297 excepted endpoints
 against release 2.0's 7,293, which the new cone's paths from `test_mode` add.
-That figure is renewed by a run of its own (record "Release 2.1"), and the
-release run is to be made again. `rtu4`'s ECO (32 cells removed, 74 added)
+Run r39 renewed that figure in `runs/signoff.csv` with `--record`, and the
+release run is to be made again on it. `rtu4`'s ECO (32 cells removed, 74 added)
 passed frozen, equivalence, structure and size; its whole sign-off has not run.
 DRC has not yet covered every window of either die, and one clean CI run of
 release 2.1 has been made. Until then release 2.0 stays the signed-off state
