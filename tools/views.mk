@@ -22,17 +22,17 @@ $(VIEWS)/manifest.rst: $(VIEW_FILES) scripts/views_manifest.py
 	mv $@.new $@
 
 # layout: one top cell, rtu, at both levels, on exactly the DEF's die, with shapes on M9, whose GDS layer the kit's map gives
-$(VIEWS)/$(VIEW_NAME).gds: $(RELEASE_LAYOUT)/6_final.gds $(RELEASE_LAYOUT)/6_final.def scripts/check_gds.py
+$(VIEWS)/$(VIEW_NAME).gds: $(LAYOUT)/6_final.gds $(LAYOUT)/6_final.def scripts/check_gds.py
 	mkdir -p $(VIEWS)/logs
 	cp $< $@.new
-	$(PYTHON_EXE) scripts/check_gds.py $@.new $(RELEASE_LAYOUT)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON_EXE) scripts/check_gds.py $@.new $(LAYOUT)/6_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  > $(VIEWS)/logs/gds.txt 2>&1 || { cat $(VIEWS)/logs/gds.txt; rm $@.new; exit 1; }
 	cat $(VIEWS)/logs/gds.txt
 	mv $@.new $@
 
 # timing models, abstract and parasitics, run from the repository's root so that the committed
 # constraints find the files that they source
-VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) VIEWS_NAME=$(VIEW_NAME) ODB=$(RELEASE_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+VIEW_SESSION = VIEWS_CORNER=$(1) VIEWS=$(VIEWS) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
 	BUMPS=$(BUMPS) $(LAYPNR) -exit flow/views.tcl > $(VIEWS)/logs/$(1).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/$(1).log; exit 1; }
 VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl flow/views_common.tcl $(SDC_FILES) $(BUMPS)
@@ -41,7 +41,7 @@ VIEW_SESSION_INPUTS := flow/views.tcl flow/views_libraries.tcl flow/views_common
 # writer's model into logs/
 WRITTEN_MODEL = $(VIEWS)/logs/$(VIEW_NAME)_$(1)_writer.lib
 
-$(call WRITTEN_MODEL,slow) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef &: $(RELEASE_RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS) \
+$(call WRITTEN_MODEL,slow) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef &: $(RESULTS)/6_final.odb $(VIEW_SESSION_INPUTS) \
 		flow/views_model.tcl
 	mkdir -p $(VIEWS)/logs
 	$(call VIEW_SESSION,slow)
@@ -53,7 +53,7 @@ $(call WRITTEN_MODEL,typical) $(call WRITTEN_MODEL,fast): $(call WRITTEN_MODEL,%
 # each corner's model with its late clock-to-output tables on a finer grid: flat timing of the routed
 # block measures them and the middles of their cells, the tables take the grid's delays, each raised by
 # its largest shortfall at the middles, and the model is read back
-LATE_SESSION = VIEWS_CORNER=$(1) VIEWS_NAME=$(VIEW_NAME) ODB=$(RELEASE_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef \
+LATE_SESSION = VIEWS_CORNER=$(1) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 	LEF=$(VIEWS)/$(VIEW_NAME).lef LOGS=$(VIEWS)/logs PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 $(2) \
 	$(LAYPNR) -exit flow/views_late.tcl > $(VIEWS)/logs/late_$(1)_$(3).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/late_$(1)_$(3).log; exit 1; }
@@ -72,9 +72,9 @@ $(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW
 
 # final netlist with scan and BIST; the flow leaves out taps, fillers and decaps, and every
 # remaining cell must link to the slow Liberty
-$(VIEWS)/$(VIEW_NAME).v: $(RELEASE_RESULTS)/6_final.odb
+$(VIEWS)/$(VIEW_NAME).v: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)/logs
-	cp $(RELEASE_RESULTS)/6_final.v $@.new
+	cp $(RESULTS)/6_final.v $@.new
 	if grep -qE '^\s*(TAPCELL|FILLER|DECAP)' $@.new; then echo "$@: physical-only cells in the netlist"; exit 1; fi
 	grep -q '^\s*SDFH' $@.new
 	grep -q 'u_bist' $@.new
@@ -93,8 +93,8 @@ $(VIEWS)/logs/sdc_%_committed.txt: $(VIEWS)/$(VIEW_NAME).v $(VIEWS)/$(VIEW_NAME)
 		$(SDC_FILES)
 	$(call TIMING_SESSION,constraints/rtu_$*.sdc,$@)
 
-$(VIEW_SDC_FILES): $(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEWS)/logs/sdc_%_committed.txt $(RELEASE_RESULTS)/6_final.odb flow/views_sdc.tcl
-	VIEWS_MODE=$* ODB=$(RELEASE_RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$@.new \
+$(VIEW_SDC_FILES): $(VIEWS)/$(VIEW_NAME)_%.sdc: $(VIEWS)/logs/sdc_%_committed.txt $(RESULTS)/6_final.odb flow/views_sdc.tcl
+	VIEWS_MODE=$* ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$@.new \
 	  $(LAYPNR) -exit flow/views_sdc.tcl > $(VIEWS)/logs/sdc_$*.log 2>&1 || { tail -5 $(VIEWS)/logs/sdc_$*.log; exit 1; }
 	$(call TIMING_SESSION,$@.new,$(VIEWS)/logs/sdc_$*_written.txt,REFERENCE=$<)
 	tail -1 $(VIEWS)/logs/sdc_$*_written.log
