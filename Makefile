@@ -38,37 +38,6 @@ RESULTS := $(FLOW_WORK)/results/asap7/rtu/base
 STAMPS := $(BUILD)/stamps
 LAYOUT := $(BUILD)/layout
 
-# release 2.1: the variant identification, an ECO on the released layout; the patch in eco/ is applied to a
-# copy of the RTL, testbench, unit tests and model, and the released sources stay as they are
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_SYNTH := $(ECO)/synth/rtu.v
-ECO_COMPARE := $(ECO)/compare
-ECO_RESULTS := $(FLOW_WORK)/results/asap7/rtu/eco
-ECO_LAYOUT := $(ECO)/layout
-ECO_PATCH := eco/variant-id.patch
-ECO_SOURCES := $(RTL_FILES) $(sort $(wildcard tb/*.sv tests/unit/* model/*.py))
-
-# the release that sign-off and the hand-off views take: 2.1 is release 2.0's layout with the ECO
-RELEASE ?= 2.1
-ifeq ($(RELEASE),2.1)
-RELEASE_CONFIG := signoff/$(LEVEL)_eco.toml
-RELEASE_LAYOUT := $(ECO_LAYOUT)
-RELEASE_RESULTS := $(ECO_RESULTS)
-RELEASE_CHECKS := bumps eco-frozen
-RELEASE_OWN_CHECKS := eco-check
-RELEASE_OUT := $(BUILD)/signoff/eco
-else ifeq ($(RELEASE),2.0)
-RELEASE_CONFIG := $(SIGNOFF_CONFIG)
-RELEASE_LAYOUT := $(LAYOUT)
-RELEASE_RESULTS := $(RESULTS)
-RELEASE_CHECKS := bumps
-RELEASE_OWN_CHECKS :=
-RELEASE_OUT := build/signoff/$(LEVEL)
-else
-$(error RELEASE is 2.0 or 2.1, not $(RELEASE))
-endif
-
 MODE_SDC_FILES := constraints/rtu_func.sdc constraints/rtu_shift.sdc constraints/rtu_capture.sdc constraints/rtu_bist.sdc
 SDC_FILES := constraints/rtu_flow.sdc constraints/rtu_clocks.sdc constraints/rtu_ports.sdc $(MODE_SDC_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
@@ -113,7 +82,6 @@ include tools/tools.mk
 include tools/sims.mk
 include scripts/targets.mk
 include tools/views.mk
-include tools/eco.mk
 
 # global route congestion of the routed block: overflow by layer and by place, its hotspots with the nets
 # and units that cross them, and a map
@@ -195,56 +163,6 @@ $(LAYOUT)/6_final_hold.txt: $(LAYOUT)/6_final.def $(RESULTS)/scan_chains_cts.txt
 	  openroad -no_init -threads 4 -exit scripts/hold_buffers.tcl > $(LAYOUT)/6_final_hold.log 2>&1
 	mv $@.new $@
 
-.PHONY: eco-src eco-synth eco-compare eco
-
-eco-src: $(ECO_SRC)/applied
-
-eco-synth: $(ECO_SYNTH)
-
-eco-compare: $(ECO_COMPARE)/prediction.txt
-
-eco: $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.gds
-
-# the [frozen] table of the ECO's sign-off lists exactly the cells that the ECO removed
-ECO_FROZEN := signoff/$(LEVEL)_eco_frozen.toml
-
-# bounds stated before the ECO runs: timing repair may add or resize ten cells; an added cell is five to
-# eight sites wide and the narrowest filler one site, so its site takes at most four fillers, and the refill
-# gives back no more, which is 300 for the 74 cells of the larger change
-ECO_REPAIR_BOUND := 10
-ECO_FILLER_BOUND := 300
-
-$(ECO)/frozen.toml: $(ECO_LAYOUT)/6_final.def scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py --level $(LEVEL) --prediction $(ECO_COMPARE)/prediction.txt \
-	  --removed $(ECO)/removed_cells.txt --repair-bound $(ECO_REPAIR_BOUND) --output $@
-
-# the ECO's layout against its start and the prediction, filler cells included
-.PHONY: eco-check
-
-eco-check: $(ECO)/eco_check.txt
-
-$(ECO)/eco_check.txt: $(ECO_LAYOUT)/6_final.def $(BUILD)/layout/6_final.def scripts/eco_check.py
-	python3 scripts/eco_check.py --start $(BUILD)/layout/6_final.def --final $(ECO_LAYOUT)/6_final.def \
-	  --prediction $(ECO_COMPARE)/prediction.txt --removed $(ECO)/removed_cells.txt \
-	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(LEF_FILES)),--lef $(lef)) \
-	  --repair-bound $(ECO_REPAIR_BOUND) --filler-bound $(ECO_FILLER_BOUND) > $@.new || { cat $@.new; rm $@.new; exit 1; }
-	mv $@.new $@
-	cat $@
-
-.PHONY: eco-frozen
-
-eco-frozen: $(ECO)/frozen.toml
-	cmp $< $(ECO_FROZEN) || { echo "$(ECO_FROZEN) lists other cells than the ECO removed: copy $< there"; exit 1; }
-
-$(ECO_SRC)/applied: $(STAMPS)/eco-src
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/unit $(ECO_SRC)/tests/
-	rm -rf $(ECO_SRC)/model/__pycache__
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
 # stage stamps hold a hash of what the stage reads and change only with it, so a stage reruns when
 # the content of its inputs changes and a later stage starts from the saved earlier one
 define write_stamp
@@ -255,12 +173,6 @@ endef
 
 $(STAMPS)/synth: FORCE
 	$(call write_stamp,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),LANES=$(LANES) $(TOOL_VERSIONS))
-
-$(STAMPS)/eco-src: FORCE
-	$(call write_stamp,$(ECO_PATCH) $(ECO_SOURCES),)
-
-$(STAMPS)/eco-synth: $(ECO_SRC)/applied FORCE
-	$(call write_stamp,$(ECO_SRC)/rtl/*.sv tools/synth.tcl $(SDC_FILES),LANES=$(LANES) $(TOOL_VERSIONS))
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call write_stamp,$(SYNTH_NETLIST) $(FLOORPLAN_INPUTS) $(SDC_FILES),CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE) $(FLOW_SETTINGS) $(TOOL_VERSIONS))
@@ -302,18 +214,6 @@ $(PICTURE): $(LAYOUT)/6_final.def flow/picture.tcl
 	  openroad -no_init -exit flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 	magick $(LAYOUT)/layout.png -colors 16 -strip PNG8:$@
 
-# picture of the ECO's layout with the cells that it added marked
-ECO_PICTURE := runs/layout-$(LEVEL)-2.1.png
-
-.PHONY: eco-picture
-
-eco-picture: $(ECO_PICTURE)
-
-$(ECO_PICTURE): $(ECO_LAYOUT)/6_final.def flow/picture.tcl
-	DEF=$< PNG=$(ECO_LAYOUT)/layout.png MARK='eco_*' QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture.log 2>&1
-	magick $(ECO_LAYOUT)/layout.png -colors 16 -strip PNG8:$@
-
 # reference model, generated scenes and the project's own tests
 cases:
 	python3 model/gen_cases.py
@@ -331,28 +231,13 @@ slab-test:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# the same on the patched copy of release 2.1, with the model's and units' own tests
-.PHONY: eco-bench eco-mutants eco-unit-test eco-model-test
-
-eco-bench: $(ECO_SRC)/applied
-	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench --out $(BUILD)/signoff/eco-bench
-
-eco-mutants: $(ECO_SRC)/applied
-	signoff run signoff/$(LEVEL)_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco-mutants
-
-eco-unit-test: $(ECO_SRC)/applied
-	for unit in ahb_regs tap bist; do $(ECO_SRC)/tests/unit/run.sh $$unit; done
-
-eco-model-test: $(ECO_SRC)/applied
-	cd $(ECO_SRC)/model && python3 -m unittest
-
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 # what CI runs on every landing: the steps of each level, the two levels side by side with a log each;
 # every step runs, and the last lines count them
-TEST_STEPS_rtu := model-test unit-test eco-model-test eco-unit-test slab-test bench eco-mutants place equiv early
-TEST_STEPS_rtu4 := bench eco-mutants place equiv early
+TEST_STEPS_rtu := model-test unit-test slab-test mutants place equiv early
+TEST_STEPS_rtu4 := mutants place equiv early
 .PHONY: test-steps
 
 test-steps:
@@ -395,22 +280,19 @@ $(LAYOUT)/bumps.toml: $(LAYOUT)/6_final.def scripts/bump_sources.py
 bumps: $(LAYOUT)/bumps.toml
 	cmp $< $(BUMPS) || { echo "$(BUMPS) was made for another die: copy $< there"; exit 1; }
 
-# the whole sign-off run on the final layout of a release, then the project's own checks of what it does not
-# cover; every step runs, and each own check that misses stands in signoff/pending under its key. Release 2.1
-# is release 2.0's layout with the ECO; RELEASE=2.0 signs off the layout as released before it.
+# the whole sign-off run on the final layout, then the project's own checks of what it does not
+# cover; every step runs, and each own check that misses stands in signoff/pending under its key
 OWN_CHECKS := targets scan-check scan-shift x-check bist-macros
 # --record renews runs/signoff.csv from a run that is to be recorded
 SIGNOFF_FLAGS ?=
 
-signoff: $(RELEASE_LAYOUT)/6_final.def $(RELEASE_LAYOUT)/6_final.gds
+signoff: final
 	@status=0; \
-	for check in $(RELEASE_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	signoff run $(RELEASE_CONFIG) -D build=$(BUILD) --out $(RELEASE_OUT) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS) $(RELEASE_OWN_CHECKS); do \
+	$(MAKE) --no-print-directory bumps || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory LAYOUT=$(RELEASE_LAYOUT) $$check; then echo "=== $$check passed"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "=== $$check passed"; \
 	  else echo "=== $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status

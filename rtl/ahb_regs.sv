@@ -1,4 +1,7 @@
-module ahb_regs (
+module ahb_regs #(
+  parameter int LANES = 3,
+  parameter int CREDITS = 8
+) (
   input  logic        fabric_clk,
   // the pin also resets the address phase registers synchronously
   /* verilator lint_off SYNCASYNCNET */
@@ -31,13 +34,17 @@ module ahb_regs (
   output logic        cfg_valid
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5254_5501;
+  localparam logic [31:0] BLOCK_ID = 32'h5254_5502;
+
+  // lane count, response credits after reset and memory count, a byte each
+  localparam logic [31:0] CONFIG = {8'd0, 8'(3 * LANES), 8'(CREDITS), 8'(LANES)};
 
   localparam logic [2:0] SEL_ID = 3'd0;
   localparam logic [2:0] SEL_NODE_BASE = 3'd1;
   localparam logic [2:0] SEL_LEAF_BASE = 3'd2;
   localparam logic [2:0] SEL_ROOT_INDEX = 3'd3;
   localparam logic [2:0] SEL_STATUS = 3'd4;
+  localparam logic [2:0] SEL_CONFIG = 3'd5;
 
   // fabric reset
   logic fabric_reset_n;
@@ -86,7 +93,7 @@ module ahb_regs (
 
   assign start = hsel & hready & htrans[1];
   assign select = haddr[4:2];
-  assign in_map = (haddr[11:5] == 7'd0) & (haddr[1:0] == 2'd0) & (select <= SEL_STATUS);
+  assign in_map = (haddr[11:5] == 7'd0) & (haddr[1:0] == 2'd0) & (select <= SEL_CONFIG);
   assign writable = (select == SEL_NODE_BASE) | (select == SEL_LEAF_BASE) | (select == SEL_ROOT_INDEX);
   assign legal = (hsize == 3'd2) & in_map & (~hwrite | writable);
 
@@ -206,6 +213,7 @@ module ahb_regs (
       SEL_LEAF_BASE:  read_word = {leaf_base, 6'd0};
       SEL_ROOT_INDEX: read_word = {8'd0, root_index};
       SEL_STATUS:     read_word = {31'd0, busy};
+      SEL_CONFIG:     read_word = CONFIG;
       default:        read_word = 32'd0;
     endcase
   end

@@ -82,7 +82,14 @@ module rtu #(
   logic [23:0] cfg_root_index;
   logic        cfg_valid;
 
-  ahb_regs u_ahb_regs (
+  // eight pool entries carry one response a cycle over the credit loop, and
+  // four lanes add two for a lane that receives two responses in one frame
+  localparam int POOL_ENTRIES = (LANES > 3) ? 10 : 8;
+
+  ahb_regs #(
+    .LANES   (LANES),
+    .CREDITS (POOL_ENTRIES)
+  ) u_ahb_regs (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
     .core_clk       (core_clk),
@@ -122,7 +129,9 @@ module rtu #(
   logic                 bist_clear;
   logic [3*LANES-1:0]   bank_fail;
 
-  tap u_tap (
+  tap #(
+    .LANES (LANES)
+  ) u_tap (
     .tck         (tck),
     .trst_n      (trst_n),
     .tms         (tms),
@@ -292,11 +301,7 @@ module rtu #(
     );
   end
 
-  // node requests and responses; eight pool entries carry one response a
-  // cycle over the credit loop, and four lanes add two for a lane that
-  // receives two responses in one frame
-  localparam int POOL_ENTRIES = (LANES > 3) ? 10 : 8;
-
+  // node requests and responses
   logic fetch_idle;
 
   node_fetch #(

@@ -1,4 +1,6 @@
-module tap (
+module tap #(
+  parameter int LANES = 3
+) (
   input  logic        tck,
   input  logic        trst_n,
   input  logic        tms,
@@ -33,7 +35,8 @@ module tap (
   localparam logic [3:0] IDCODE = 4'b0010;
   localparam logic [3:0] BIST_CTRL = 4'b1000;
   localparam logic [3:0] BIST_STATUS = 4'b1001;
-  localparam logic [31:0] ID_VALUE = 32'h10A7_5001;
+  // version 2; the four-lane variant takes the next part number
+  localparam logic [31:0] ID_VALUE = (LANES > 3) ? 32'h20A7_6001 : 32'h20A7_5001;
 
   // Every flip-flop here takes trst_n as an asynchronous reset, so the
   // controller can be reset with tck stopped. None of them is scanned.

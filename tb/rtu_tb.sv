@@ -14,14 +14,17 @@ module rtu_tb;
   localparam int LEAF_TABLE = 1024;
   localparam int IDS = 256;
   localparam int ERROR_LIMIT = 20;
-  localparam logic [31:0] IDCODE = 32'h10A7_5001;
-  localparam logic [31:0] BLOCK_ID = 32'h5254_5501;
+  localparam logic [31:0] BLOCK_ID = 32'h5254_5502;
+
+  // version 2 at both levels; the four-lane level has the next part number
+  localparam logic [31:0] IDCODE = (LANES > 3) ? 32'h20A7_6001 : 32'h20A7_5001;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_NODE_BASE = 12'h004;
   localparam logic [11:0] REG_LEAF_BASE = 12'h008;
   localparam logic [11:0] REG_ROOT_INDEX = 12'h00C;
   localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_CONFIG = 12'h014;
 
   localparam logic [3:0] IR_EXTEST = 4'b0000;
   localparam logic [3:0] IR_SAMPLE = 4'b0001;
@@ -756,6 +759,21 @@ module rtu_tb;
     fail("STATUS.PENDING stays high");
   endtask
 
+  // lane count, credits sent after a core reset and memory count, a byte each
+  task automatic check_config(input logic [31:0] data, input string when);
+    if (data[7:0] !== 8'(LANES) || data[15:8] !== 8'(POOL) || data[23:16] !== 8'(3 * LANES)
+        || data[31:24] !== 8'd0) begin
+      fail($sformatf("CONFIG %s reads %08h (lanes %0d, credits %0d, memories %0d, bits 31:24 %02h), expected %0d, %0d, %0d and 00",
+                     when, data, data[7:0], data[15:8], data[23:16], data[31:24], LANES, POOL, 3 * LANES));
+    end
+  endtask
+
+  task automatic read_config(input string when);
+    logic [31:0] data;
+    u_ahb.read(REG_CONFIG, data);
+    check_config(data, when);
+  endtask
+
   task automatic configure(input logic [31:0] node_value, input logic [31:0] leaf_value,
                            input logic [23:0] root_value);
     u_ahb.write(REG_NODE_BASE, node_value);
@@ -1199,6 +1217,8 @@ module rtu_tb;
         end
         u_ahb.expect_read(REG_STATUS, 32'h0);
         u_ahb.expect_read(REG_NODE_BASE, 32'h0234_8000);
+        u_ahb.expect_read(REG_ID, BLOCK_ID);
+        read_config("while the core is held in reset");
         if (core_rst_n !== 1'b0) begin
           fail("testbench: the core left reset before STATUS was read");
         end
@@ -1245,22 +1265,35 @@ module rtu_tb;
     fabric_rst_n = 1'b0;
   endtask
 
-  // a write in the first cycle after the release: its address phase is
+  // a transfer in the first cycle after the release: its address phase is
   // driven at the last edge in reset and sampled at the first edge after it
-  task automatic fabric_release_with_write(input logic [11:0] addr, input logic [31:0] value);
+  task automatic fabric_release_with(input logic write, input logic [11:0] addr, input logic [31:0] value,
+                                     output logic resp, output logic [31:0] rdata);
     int ticket;
-    logic resp;
-    logic [31:0] rdata;
     int waits;
     fabric_cycles(2);
     #0.1;
-    u_ahb.post(1'b1, 2'b10, 1'b1, addr, 3'd2, value, ticket);
+    u_ahb.post(1'b1, 2'b10, write, addr, 3'd2, value, ticket);
     @(posedge fabric_clk);
     #0.2;
     fabric_rst_n = 1'b1;
     u_ahb.collect(ticket, resp, rdata, waits);
+  endtask
+
+  task automatic fabric_release_with_write(input logic [11:0] addr, input logic [31:0] value);
+    logic resp;
+    logic [31:0] rdata;
+    fabric_release_with(1'b1, addr, value, resp, rdata);
     if (resp) begin
       fail($sformatf("write of %03h in the first cycle after the fabric reset gave ERROR", addr));
+    end
+  endtask
+
+  task automatic fabric_release_with_read(input logic [11:0] addr, output logic [31:0] rdata);
+    logic resp;
+    fabric_release_with(1'b0, addr, 32'h0, resp, rdata);
+    if (resp) begin
+      fail($sformatf("read of %03h in the first cycle after the fabric reset gave ERROR", addr));
     end
   endtask
 
@@ -1336,6 +1369,27 @@ module rtu_tb;
       next += 12;
     end
     check_all_done(0, next);
+
+    // ID and CONFIG in the first cycle after a release, with rays in flight, and
+    // a write to CONFIG there, which ends with ERROR
+    send_rays(next, 24);
+    core_cycles(200);
+    fabric_reset_after(2);
+    fabric_release_with_read(REG_CONFIG, rdata);
+    check_config(rdata, "in the first cycle after a fabric reset");
+    fabric_reset_after(1);
+    fabric_release_with_read(REG_ID, rdata);
+    if (rdata !== BLOCK_ID) begin
+      fail($sformatf("ID in the first cycle after a fabric reset reads %08h, expected %08h", rdata, BLOCK_ID));
+    end
+    fabric_reset_after(1);
+    fabric_release_with(1'b1, REG_CONFIG, 32'hFFFF_FFFF, resp, rdata);
+    if (!resp) begin
+      fail("write to CONFIG in the first cycle after a fabric reset gave OKAY");
+    end
+    read_config("after a write to it in the first cycle after a fabric reset");
+    drain(100000);
+    check_all_done(next, 24);
   endtask
 
   task automatic run_tap_reset();
@@ -1349,6 +1403,11 @@ module rtu_tb;
     set_traffic(1);
     u_rays.gap_percent = 0;
     release_test_reset();
+    tap_check_idcode();
+
+    // Test-Logic-Reset by TMS alone selects IDCODE again
+    u_tap.instruction(IR_BYPASS);
+    u_tap.go_idle();
     tap_check_idcode();
 
     send_rays(0, 200);
@@ -1403,6 +1462,7 @@ module rtu_tb;
 
     // reset values
     u_ahb.expect_read(REG_ID, BLOCK_ID);
+    read_config("after reset");
     u_ahb.expect_read(REG_NODE_BASE, 32'h0);
     u_ahb.expect_read(REG_LEAF_BASE, 32'h0);
     u_ahb.expect_read(REG_ROOT_INDEX, 32'h0);
@@ -1420,19 +1480,42 @@ module rtu_tb;
     // ERROR responses change nothing
     u_ahb.write(REG_ID, 32'h0, 1'b1);
     u_ahb.write(REG_STATUS, 32'h1, 1'b1);
-    u_ahb.write(12'h014, 32'h1, 1'b1);
+    u_ahb.write(REG_CONFIG, 32'hFFFF_FFFF, 1'b1);
+    u_ahb.write(REG_CONFIG, 32'h0, 1'b1);
+    u_ahb.write(12'h018, 32'h1, 1'b1);
+    u_ahb.write(12'h01C, 32'h1, 1'b1);
     u_ahb.write(12'h800, 32'h1, 1'b1);
     u_ahb.write(12'h006, 32'h1, 1'b1);
     u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd0);
     u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd1);
     u_ahb.write(REG_NODE_BASE, 32'h0000_0000, 1'b1, 3'd3);
-    u_ahb.read(12'h014, data, 1'b1);
+    u_ahb.read(12'h018, data, 1'b1);
+    u_ahb.read(12'h01C, data, 1'b1);
+    u_ahb.read(12'h034, data, 1'b1);
+    u_ahb.read(12'h016, data, 1'b1);
     u_ahb.read(12'hFFC, data, 1'b1);
     u_ahb.read(REG_ID, data, 1'b1, 3'd0);
     u_ahb.read(REG_ID, data, 1'b1, 3'd1);
+    u_ahb.read(REG_CONFIG, data, 1'b1, 3'd0);
+    u_ahb.read(REG_CONFIG, data, 1'b1, 3'd1);
     u_ahb.expect_read(REG_ID, BLOCK_ID);
     u_ahb.expect_read(REG_STATUS, 32'h0);
     u_ahb.expect_read(REG_NODE_BASE, 32'hFFFF_FFC0);
+    read_config("after the transfers that ended with ERROR");
+
+    // a CONFIG read right behind a write to CONFIG
+    u_ahb.post(1'b1, 2'b10, 1'b1, REG_CONFIG, 3'd2, 32'hFFFF_FFFF, tickets[0]);
+    u_ahb.post(1'b1, 2'b10, 1'b0, REG_CONFIG, 3'd2, 32'h0, tickets[1]);
+    u_ahb.collect(tickets[0], resp, data, waits);
+    if (!resp) begin
+      fail("write to CONFIG gave OKAY");
+    end
+    u_ahb.collect(tickets[1], resp, data, waits);
+    if (resp || waits != 0) begin
+      fail($sformatf("CONFIG read right after a write to it gave %0s with %0d wait states, expected OKAY and none",
+                     resp ? "ERROR" : "OKAY", waits));
+    end
+    check_config(data, "right after a write to it");
 
     // IDLE, BUSY and unselected transfers are not transfers
     u_ahb.post(1'b1, 2'b00, 1'b1, REG_NODE_BASE, 3'd2, 32'h0, tickets[0]);

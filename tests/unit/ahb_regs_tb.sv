@@ -1,6 +1,8 @@
 `timescale 1ns / 1ps
 
-module ahb_regs_tb;
+module ahb_regs_tb #(
+  parameter int LANES = 3
+);
 
   localparam real FABRIC_PERIOD = 2.0;
   localparam real DRIVE_DELAY = 0.2;
@@ -10,6 +12,12 @@ module ahb_regs_tb;
   localparam logic [11:0] ADDR_LEAF_BASE = 12'h008;
   localparam logic [11:0] ADDR_ROOT_INDEX = 12'h00C;
   localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_CONFIG = 12'h014;
+
+  // credits after reset as the top level sets them, and CONFIG with its lane,
+  // credit and memory counts
+  localparam int CREDITS = (LANES > 3) ? 10 : 8;
+  localparam logic [31:0] CONFIG_VALUE = (LANES > 3) ? 32'h000C_0A04 : 32'h0009_0803;
 
   logic        fabric_clk;
   logic        core_clk;
@@ -33,7 +41,10 @@ module ahb_regs_tb;
   int passed = 0;
   int failed = 0;
 
-  ahb_regs dut (
+  ahb_regs #(
+    .LANES   (LANES),
+    .CREDITS (CREDITS)
+  ) dut (
     .fabric_clk     (fabric_clk),
     .fabric_rst_n   (fabric_rst_n),
     .core_clk       (core_clk),
@@ -296,7 +307,8 @@ module ahb_regs_tb;
     wait_idle("power-up");
 
     // reset values
-    expect_read(ADDR_ID, 32'h5254_5501, "ID");
+    expect_read(ADDR_ID, 32'h5254_5502, "ID");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, "CONFIG");
     expect_read(ADDR_NODE_BASE, 32'h0, "NODE_BASE reset");
     expect_read(ADDR_LEAF_BASE, 32'h0, "LEAF_BASE reset");
     expect_read(ADDR_ROOT_INDEX, 32'h0, "ROOT_INDEX reset");
@@ -349,7 +361,13 @@ module ahb_regs_tb;
     expect_error(1'b1, ADDR_NODE_BASE, 3'd0, "byte write");
     expect_error(1'b1, ADDR_ID, 3'd2, "write to ID");
     expect_error(1'b1, ADDR_STATUS, 3'd2, "write to STATUS");
-    expect_error(1'b0, 12'h014, 3'd2, "read past the map");
+    expect_error(1'b1, ADDR_CONFIG, 3'd2, "write to CONFIG");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, "CONFIG after a write to it");
+    expect_error(1'b0, ADDR_CONFIG, 3'd0, "byte read of CONFIG");
+    expect_error(1'b0, 12'h018, 3'd2, "read past the map");
+    expect_error(1'b0, 12'h01C, 3'd2, "read at the last select past the map");
+    expect_error(1'b1, 12'h018, 3'd2, "write past the map");
+    expect_error(1'b0, 12'h034, 3'd2, "read of an alias of CONFIG");
     expect_error(1'b1, 12'h104, 3'd2, "write to an alias");
     expect_error(1'b0, 12'h006, 3'd2, "unaligned read");
     expect_read(ADDR_NODE_BASE, 32'h0000_2000, "failed writes change nothing");
@@ -358,6 +376,11 @@ module ahb_regs_tb;
     set_transfer(1, 1'b0, ADDR_LEAF_BASE, 32'h0);
     run_transfers();
     check(t_resp[0] && t_error_first[0] && !t_resp[1] && t_rdata[1] == 32'hFEDC_BA80, "read right after an ERROR is served");
+    count = 2;
+    set_transfer(0, 1'b1, ADDR_CONFIG, 32'hFFFF_FFFF);
+    set_transfer(1, 1'b0, ADDR_CONFIG, 32'h0);
+    run_transfers();
+    check(t_resp[0] && t_error_first[0] && !t_resp[1] && t_waits[1] == 0 && t_rdata[1] == CONFIG_VALUE, $sformatf("CONFIG read right after a write to it gives %08h", t_rdata[1]));
 
     // core reset alone keeps the registers and reloads them
     @(posedge core_clk);
@@ -373,6 +396,7 @@ module ahb_regs_tb;
     check(waits < 4 && resp == 1'b0, $sformatf("second write during core reset completes (%0d wait states)", waits));
     check(cfg_valid == 1'b0, "cfg_valid low while the core is in reset");
     expect_read(ADDR_NODE_BASE, 32'h0000_2000, "core reset leaves NODE_BASE");
+    expect_read(ADDR_CONFIG, CONFIG_VALUE, "CONFIG while the core is in reset");
     @(posedge core_clk);
     #0.1;
     core_rst_n = 1'b1;
@@ -418,7 +442,13 @@ module ahb_regs_tb;
     check(cfg_valid && {cfg_node_base, 6'd0} == 32'h0100_0140 && cfg_root_index == 24'h43, "fabric reset leaves the core copy");
 
     // hreadyout while the pin is low, and a transfer in the first cycle after release
-    for (int kind = 0; kind < 3; kind++) begin
+    for (int kind = 0; kind < 4; kind++) begin
+      logic [11:0] address;
+      case (kind)
+        2:       address = ADDR_ID;
+        3:       address = ADDR_CONFIG;
+        default: address = ADDR_LEAF_BASE;
+      endcase
       @(posedge fabric_clk);
       #(DRIVE_DELAY);
       fabric_rst_n = 1'b0;
@@ -429,7 +459,7 @@ module ahb_regs_tb;
       #(DRIVE_DELAY);
       fabric_rst_n = 1'b1;
       count = 1;
-      set_transfer(0, kind != 1, (kind == 2) ? ADDR_ID : ADDR_LEAF_BASE, 32'h00C0_FFC0);
+      set_transfer(0, kind == 0 || kind == 2, address, 32'h00C0_FFC0);
       run_transfers();
       if (kind == 0) begin
         check(t_resp[0] == 1'b0 && t_waits[0] >= 2, $sformatf("write in the first cycle after the release held (%0d wait states)", t_waits[0]));
@@ -437,8 +467,10 @@ module ahb_regs_tb;
         wait_core(32'h0100_0140, 32'h00C0_FFC0, 32'h0000_0043, "write after a fabric release reaches the core");
       end else if (kind == 1) begin
         check(t_resp[0] == 1'b0 && t_waits[0] >= 2 && t_rdata[0] == 32'h0, $sformatf("read in the first cycle after the release returns the reset value (%0d wait states)", t_waits[0]));
-      end else begin
+      end else if (kind == 2) begin
         check(t_resp[0] == 1'b1 && t_error_first[0], "illegal write in the first cycle after the release gets ERROR");
+      end else begin
+        check(t_resp[0] == 1'b0 && t_waits[0] >= 2 && t_rdata[0] == CONFIG_VALUE, $sformatf("CONFIG read in the first cycle after the release gives %08h (%0d wait states)", t_rdata[0], t_waits[0]));
       end
       wait_idle("after the first-cycle transfer");
     end

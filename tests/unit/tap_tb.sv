@@ -1,8 +1,13 @@
 `timescale 1ns / 1ps
 
-module tap_tb;
+module tap_tb #(
+  parameter int LANES = 3
+);
 
   localparam real HALF_PERIOD = 10.0;
+
+  // version 2; the four-lane variant has the next part number
+  localparam logic [31:0] ID_VALUE = (LANES > 3) ? 32'h20A7_6001 : 32'h20A7_5001;
 
   localparam logic [3:0] EXTEST = 4'b0000;
   localparam logic [3:0] SAMPLE = 4'b0001;
@@ -24,7 +29,9 @@ module tap_tb;
   int passed = 0;
   int failed = 0;
 
-  tap dut (
+  tap #(
+    .LANES (LANES)
+  ) dut (
     .tck         (tck),
     .trst_n      (trst_n),
     .tms         (tms),
@@ -210,12 +217,15 @@ module tap_tb;
     trst_n = 1'b1;
     #15;
     step(1'b0);
-    check_dr(IDCODE, 32, 32'h10A7_5001, "IDCODE after the first edge");
+    shift_dr(32, 64'd0, dr_captured);
+    check(dr_captured[31:0] == ID_VALUE, $sformatf("IDCODE selected by trst_n gives %h", dr_captured[31:0]));
+    check_dr(IDCODE, 32, ID_VALUE, "IDCODE after the first edge");
 
     // IDCODE is selected after reset without an IR scan
+    load_ir(BYPASS);
     reset_by_tms();
     shift_dr(32, 64'd0, dr_captured);
-    check(dr_captured[31:0] == 32'h10A7_5001, "IDCODE selected by Test-Logic-Reset");
+    check(dr_captured[31:0] == ID_VALUE, "IDCODE selected by Test-Logic-Reset");
 
     // instruction register captures 0101
     shift_ir(BYPASS, ir_captured);
@@ -230,7 +240,7 @@ module tap_tb;
     check_dr(4'b0011, 1, 32'd0, "code 0011 as bypass");
     check_dr(4'b0111, 1, 32'd0, "code 0111 as bypass");
     check_dr(4'b1010, 1, 32'd0, "code 1010 as bypass");
-    check_dr(IDCODE, 32, 32'h10A7_5001, "IDCODE by IR scan");
+    check_dr(IDCODE, 32, ID_VALUE, "IDCODE by IR scan");
 
     // start bit
     check_dr(BIST_CTRL, 1, 32'd0, "BIST_CTRL captures 0");
@@ -239,7 +249,7 @@ module tap_tb;
     check(bist_start == 1'b1, "BIST_CTRL update sets the start bit");
     shift_dr(1, 64'd1, dr_captured);
     check(dr_captured[0] == 1'b1, "BIST_CTRL captures the start bit");
-    check_dr(IDCODE, 32, 32'h10A7_5001, "IDCODE with the start bit set");
+    check_dr(IDCODE, 32, ID_VALUE, "IDCODE with the start bit set");
     check(bist_start == 1'b1, "start bit holds across other instructions");
 
     // status before done reads zero, whatever fail and cycles hold
@@ -283,7 +293,7 @@ module tap_tb;
     in_shift = 1'b0;
     step(1'b1);
     step(1'b0);
-    check(dr_captured[31:0] == 32'h10A7_5001, $sformatf("shift through Pause-DR gives %h", dr_captured[31:0]));
+    check(dr_captured[31:0] == ID_VALUE, $sformatf("shift through Pause-DR gives %h", dr_captured[31:0]));
 
     // tdo changes on the falling edge only
     load_ir(IDCODE);
@@ -344,7 +354,7 @@ module tap_tb;
     trst_n = 1'b1;
     #5;
     step(1'b0);
-    check_dr(IDCODE, 32, 32'h10A7_5001, "IDCODE after trst_n in the middle of a shift");
+    check_dr(IDCODE, 32, ID_VALUE, "IDCODE after trst_n in the middle of a shift");
 
     check(outside_shift_clean, "tdo low outside Shift-IR and Shift-DR");
 
