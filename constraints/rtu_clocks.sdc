@@ -42,7 +42,7 @@ if {!$core_fabric_synchronous} {
 set_max_delay -ignore_clock_latency [expr {min($core_period, $tck_period)}] -from [get_clocks tck] -to [get_clocks core_clk]
 # the clocks are unrelated, so no hold relation exists between them
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
-# done crosses through its synchronizer and the result bits it qualifies are held until the next run; the delay is kept within the faster clock's period
+# done crosses through its synchronizer, and the result bits it qualifies change only on the edge on which done rises; the delay is kept within the faster clock's period
 set_max_delay -ignore_clock_latency [expr {min($core_period, $tck_period)}] -from [get_clocks core_clk] -to [get_clocks tck]
 # the clocks are unrelated, so no hold relation exists between them
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]

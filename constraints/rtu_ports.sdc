@@ -65,7 +65,7 @@ set_input_delay {*}$tck_io 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports core_rst_n]
-# fabric_rst_n asserts asynchronously and is released through its synchronizer, or bypasses it in test mode; its delay into the fabric side is bounded by one period
+# fabric_rst_n asserts asynchronously and is released through its synchronizer, or bypasses it in test mode, and it resets the AHB data-phase registers directly; its delay into the fabric side is bounded by one period
 set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n]
 # an asynchronous input has no hold relation to any clock
 set_false_path -hold -from [get_ports fabric_rst_n]

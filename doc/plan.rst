@@ -239,9 +239,13 @@ so a chain that passes between them needs only its lockup latch. In BIST mode
 the engine owns the memories.
 
 The core and fabric resets are asserted asynchronously and released through
-``reset_sync`` in their own domain. All other core and fabric flip-flops reset
-synchronously, because the kit's scan flip-flops have no asynchronous reset.
-In ``test_mode`` each reset synchronizer is bypassed to its pin. The TAP is not
+``reset_sync`` in their own domain. The other core and fabric flip-flops
+reset synchronously, because the kit's scan flip-flops have no asynchronous
+reset. The exceptions are the three AHB data-phase registers (``phase_valid``,
+``ready_q`` and ``error_q``), which ``fabric_rst_n`` resets directly and
+asynchronously so that ``hreadyout`` is high while the pin is low. Like the
+reset synchronizers they are not scanned. In ``test_mode`` each reset
+synchronizer is bypassed to its pin. The TAP is not
 scanned, and its flip-flops take ``trst_n`` directly as an asynchronous reset.
 
 Crossings use ``sync_2ff`` only:
@@ -253,7 +257,8 @@ fabric to core, config      handshake       held in its own register, loaded whe
                                             request rises, never reset
 core to fabric, reload      synchronizer    a level, cleared when the reload has arrived
 tck to core, BIST start     synchronizer    a level
-core to tck, BIST done      synchronizer    fail bits and cycle count, qualified by done
+core to tck, BIST done      synchronizer    fail bits and cycle count, loaded on the edge
+                                            on which done rises, qualified by done
 ==========================  ==============  ===============================================
 
 Floorplan

@@ -3,10 +3,7 @@ module ahb_regs #(
   parameter int CREDITS = 8
 ) (
   input  logic        fabric_clk,
-  // the pin also resets the address phase registers synchronously
-  /* verilator lint_off SYNCASYNCNET */
   input  logic        fabric_rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
@@ -147,9 +144,11 @@ module ahb_regs #(
     end
   end
 
-  // These registers take the pin's reset, not the synchronized one, so that a
-  // transfer in the first cycles after the release is held and then served.
-  always_ff @(posedge fabric_clk) begin
+  // These registers take the pin's reset, not the synchronized one, asserted at
+  // once so that hreadyout is high while the pin is low, and released with the
+  // pin, so that a transfer in the first cycles after the release is held and
+  // then served.
+  always_ff @(posedge fabric_clk or negedge fabric_rst_n) begin
     if (!fabric_rst_n) begin
       phase_valid <= 1'b0;
       ready_q <= 1'b1;

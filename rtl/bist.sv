@@ -60,6 +60,9 @@ module bist #(
   assign last_op = background & (element == 3'd5) & element_end;
 
   // controller
+  // A ray can still be taken on the edge after drain rises, and the core's idle
+  // flag is two registers behind the input register, so the wait for idle starts
+  // three cycles after the request.
   bist_state_t state;
   bist_state_t state_next;
   logic [1:0]  tail;
@@ -71,7 +74,7 @@ module bist #(
     end else begin
       case (state)
         IDLE:      state_next = armed ? SETTLE : IDLE;
-        SETTLE:    state_next = WAIT_IDLE;
+        SETTLE:    state_next = (tail == 2'd2) ? WAIT_IDLE : SETTLE;
         WAIT_IDLE: state_next = core_idle ? MARCH : WAIT_IDLE;
         MARCH:     state_next = last_op ? FINISH : MARCH;
         FINISH:    state_next = (tail == 2'd3) ? HOLD : FINISH;
@@ -95,7 +98,7 @@ module bist #(
       drain <= state_next != IDLE;
       bist_active <= (state_next == MARCH) | (state_next == FINISH) | (state_next == HOLD);
       bist_clear <= (state == WAIT_IDLE) & (state_next == MARCH);
-      tail <= (state == FINISH) ? tail + 2'd1 : 2'd0;
+      tail <= ((state == SETTLE || state == FINISH) && state_next == state) ? tail + 2'd1 : 2'd0;
     end
   end
 
@@ -140,8 +143,12 @@ module bist #(
     end
   end
 
-  // results, kept until the next run or a core reset
+  // results
+  // The TAP reads fail and cycles behind a two-flop copy of done, so they change
+  // only on the edge on which done rises. A start request or a core reset clears
+  // done alone, and the run counts its cycles apart.
   logic [11:0] fail_next;
+  logic [15:0] run_cycles;
 
   always_comb begin
     fail_next = '0;
@@ -149,22 +156,27 @@ module bist #(
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || state == IDLE) begin
+      run_cycles <= '0;
+    end else if (bist_ce || state == FINISH) begin
+      run_cycles <= run_cycles + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
     end else if (state == IDLE && state_next == SETTLE) begin
       done <= 1'b0;
-      fail <= '0;
-      cycles <= '0;
-    end else begin
-      if (bist_ce || state == FINISH) begin
-        cycles <= cycles + 16'd1;
-      end
-      if (state == FINISH && state_next == HOLD) begin
-        done <= 1'b1;
-        fail <= fail_next;
-      end
+    end else if (state == FINISH && state_next == HOLD) begin
+      done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && state == FINISH && state_next == HOLD) begin
+      fail <= fail_next;
+      cycles <= run_cycles + 16'd1;
     end
   end
 

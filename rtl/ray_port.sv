@@ -68,11 +68,13 @@ module ray_port #(
 
   assign new_valid = full && held;
 
+  // Idle is registered from the register's present state, as the lanes' idle is
+  // from theirs, so a ray that moves into its lane is never missed by both.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b0;
     end else begin
-      idle <= !full_next;
+      idle <= !full;
     end
   end
 

@@ -62,14 +62,14 @@ reason = "the configuration word and its register select are held from the rise 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.cycles", "u_bist.fail"]
-reason = "the BIST results are held from done until the next start, and the TAP reads them only while the synchronized done is high"
+reason = "the BIST results change only on the edge on which done rises, after done has been low for a whole March, and are kept through a start request and a core reset, which clear done alone; the TAP reads them only while the synchronized done is high"
 
 [[crossing]]
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_ahb_regs.phase_valid", "u_ahb_regs.ready_q", "u_ahb_regs.error_q"]
 modes = ["func", "bist"]
-reason = "the AHB data-phase registers take the pin's reset so that a transfer in the first cycle after release is held and served; the bus releases its reset synchronously to fabric_clk, and the pin's path is bounded by one fabric period"
+reason = "the AHB data-phase registers take the pin's reset directly, asserted asynchronously so that hreadyout is high while the pin is low, and released with the pin so that a transfer in the first cycle after release is held and served; the bus releases its reset synchronously to fabric_clk, and the pin's path is bounded by one fabric period"
 
 [[crossing]]
 scheme = "reset"
