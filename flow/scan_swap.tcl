@@ -2,9 +2,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # exempt flops
-# The reset synchronizers and the TAP stay unscanned. Their flops are found by
-# the hierarchy that synthesis keeps in each flattened instance name.
-set exempt_patterns {u_tap[./]* u_core_reset[./]* *reset_sync[./]*}
+# The reset synchronizers, the TAP and the AHB data-phase registers, which take
+# their resets asynchronously, stay unscanned. Their flops are found by the
+# hierarchy that synthesis keeps in each flattened instance name.
+set exempt_patterns {u_tap[./]* u_core_reset[./]* *reset_sync[./]* u_ahb_regs[./]phase_valid* u_ahb_regs[./]ready_q* u_ahb_regs[./]error_q*}
 if { [info exists ::env(SCAN_EXEMPT_PATTERNS)] } {
   set exempt_patterns $::env(SCAN_EXEMPT_PATTERNS)
 }

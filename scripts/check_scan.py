@@ -463,13 +463,14 @@ def main():
     parser.add_argument("--chain-count", type=int, default=24)
     parser.add_argument("--max-spread", type=int, default=2, help="longest less shortest chain, in flops")
     parser.add_argument("--exempt", action="append", default=None,
-                        help="name pattern of unscanned flops (repeat); default: TAP and reset synchronizers")
+                        help="name pattern of unscanned flops (repeat); default: TAP, reset synchronizers and AHB data-phase registers")
     parser.add_argument("--scan-en-max-fanout", type=int, default=100,
                         help="most loads on one net of the scan_en tree; 0 leaves the tree unchecked")
     parser.add_argument("--max-wire-share", type=float, default=4.0,
                         help="scan connections, in percent of the routed wirelength")
     args = parser.parse_args()
-    exempt = args.exempt or ["u_tap[./]*", "u_core_reset[./]*", "*reset_sync[./]*"]
+    exempt = args.exempt or ["u_tap[./]*", "u_core_reset[./]*", "*reset_sync[./]*", "u_ahb_regs[./]phase_valid*",
+                             "u_ahb_regs[./]ready_q*", "u_ahb_regs[./]error_q*"]
 
     failures = []
 
