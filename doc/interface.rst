@@ -35,8 +35,10 @@ rising edges of their own clock after the pin rises. ``fabric_rst_n`` is
 released synchronously with ``fabric_clk``, as an AHB-Lite HRESETn is, because
 the slave also samples it directly (see `Fabric reset`_). At power-up both
 resets are held low for at least eight cycles of each clock with both clocks
-running. ``trst_n`` resets the
-test access port (TAP) directly, also while ``tck`` is stopped. In functional
+running. Each clock may run below its rated frequency, at any ratio to the
+others. A core or fabric reset is then held low for at least eight cycles of
+both ``core_clk`` and ``fabric_clk``. ``trst_n`` resets the test access port
+(TAP) directly, also while ``tck`` is stopped. In functional
 use the cluster holds ``trst_n`` low.
 
 Number formats
@@ -223,7 +225,8 @@ been taken, and ``ray_ready`` stays low meanwhile. An id whose lane field is
 
 ``ray_ready`` is low while the core is in reset, until the core holds the
 current configuration after a core reset (see `Configuration after a core
-reset`_), and from a BIST start request until the BIST start bit falls again.
+reset`_), and from a BIST start request until the BIST start bit falls again or
+a core reset ends the request.
 
 Completion port (west)
 ----------------------
@@ -373,8 +376,9 @@ The consequences for requests that meet on one resource are these.
 * A box visit reads its ray's stack word again in cycle 2 of the frame before
   its pushes. No other access to that word can come between, because the ray is
   in no list during its visit.
-* The unit has one ray input register, so it takes at most one new ray in every
-  eight cycles in all.
+* The unit has one ray input register, which passes its ray to the lane in
+  cycle 2 of an even frame, so it takes at most one new ray between two such
+  cycles; two accepts can be as few as three cycles apart.
 
 Lists and scheduler
 ~~~~~~~~~~~~~~~~~~~
@@ -428,7 +432,7 @@ A transfer starts when ``hsel``, ``hready`` and ``htrans[1]`` are high at a
 rising edge of ``fabric_clk``. Only 32-bit transfers (``hsize = 2``) to the
 addresses below, 0x000 to 0x014, are legal. Every other transfer, and a write
 to a read-only register, ends with the two-cycle ERROR response and changes
-nothing.
+nothing without waiting for PENDING.
 
 =======  ============  ======  ============  ===============================================
 Offset   Register      Access  Reset         Description
@@ -504,6 +508,10 @@ is still held in reset inside, is captured all the same. Its data phase then
 keeps ``hreadyout`` low until the slave is out of reset, and the transfer is
 carried out as usual.
 
+A fabric reset during the reload that follows a core reset leaves the core
+with old values, reset values or a mix of them. Software writes the three
+registers again before rays are sent.
+
 Resets of one domain
 --------------------
 
@@ -516,13 +524,17 @@ Core            Every lane is emptied and every ray in flight is dropped, with
                 the ``P`` credits are returned as above and the configuration is
                 reloaded. A BIST run is stopped, its results are cleared, and a
                 new run waits until the BIST start bit has fallen and risen
-                again. The L1 and the triangle unit discard what they hold for
-                the unit under the same cluster reset.
+                again. Meanwhile the lanes keep their memories and
+                ``ray_ready`` rises after the reload. The L1 and the triangle
+                unit discard what they hold for the unit under the same cluster
+                reset.
 Fabric          Registers return to their reset values. The core's copy and the
                 rays in flight are untouched.
-TAP             The TAP goes to Test-Logic-Reset with IDCODE selected, the BIST
+TAP             ``trst_n`` low, or five rising ``tck`` edges with ``tms`` high,
+                puts the TAP in Test-Logic-Reset with IDCODE selected. The BIST
                 start bit is cleared, a BIST run is stopped and the memories go
                 back to the lanes. The rays and the configuration are untouched.
+                The BIST results are kept.
 ==============  =================================================================
 
 A core or fabric reset is held low for at least eight cycles of its own clock,
@@ -575,7 +587,7 @@ BYPASS        1111      Bypass; so is every other code
 =======  ==========  ===============================================================
 Bits     Field       Description
 =======  ==========  ===============================================================
-0        done        The last run has ended
+0        done        The last run has finished its March
 12:1     fail        One bit a memory, set when a read differed from the expected word
 28:13    cycles      Core cycles from the first March operation to the end of the run
 =======  ==========  ===============================================================
@@ -614,8 +626,9 @@ is odd. The word 1 is the complement of the word 0. A run takes about 1,300
 cycles. It leaves every lane empty, and the memories' contents are not
 specified afterwards.
 
-``done``, ``fail`` and ``cycles`` hold until the next run starts or a reset
-clears them. While the start bit stays high the memories stay with the BIST
+A start request and a core reset clear ``done``, ``fail`` and ``cycles``, and
+a TAP reset keeps them. After a run stopped before its end, BIST_STATUS reads
+0. While the start bit stays high the memories stay with the BIST
 engine. When it falls, the lanes take them back and ``ray_ready`` rises again.
 Clearing the start bit during a run, or a TAP reset, stops the run.
 
