@@ -1,3 +1,6 @@
+# port buffers may be resized again from here on
+unset_dont_touch [get_cells [port_buffer_names]]
+
 # scan chains by placement, once the stitching script exists
 if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
