@@ -71,15 +71,22 @@ module ahb_master (
     $display("%t ERROR ahb: %s", $realtime, message);
   endtask
 
+  // hreadyout is high from the moment fabric_rst_n falls
+  always @(negedge rst_n) begin
+    #0.05;
+    if (!rst_n && hready !== 1'b1) begin
+      fail("hreadyout low just after fabric_rst_n fell");
+    end
+  end
+
   // address and data phases, pipelined
   always @(posedge clk) begin
-    // the outputs are registered, so they are judged from the second edge in reset; before the first
-    // reset has acted they hold whatever the registers powered up with
+    // hresp is judged once a reset has acted; before that it holds whatever its register powered up with
     if (rst_n || reset_edges > 0) begin
       reset_seen = 1'b1;
     end
-    if (!rst_n && reset_edges > 0 && hready !== 1'b1) begin
-      fail("hreadyout low while fabric_rst_n is low");
+    if (!rst_n && hready !== 1'b1) begin
+      fail($sformatf("hreadyout low at fabric_clk edge %0d of a fabric reset", reset_edges + 1));
     end
     reset_edges = rst_n ? 0 : reset_edges + 1;
     if (reset_seen && error_first && !(hready && hresp)) begin

@@ -1159,6 +1159,7 @@ module rtu_tb;
 
   task automatic run_core_reset();
     logic [28:0] status;
+    logic [28:0] finished;
     int          ticket;
     logic        resp;
     logic [31:0] data;
@@ -1256,7 +1257,71 @@ module rtu_tb;
     expect_drain_after_request();
     bist_wait(status);
     bist_check(status, 12'h0);
+
+    // BIST_STATUS captured at moments just after a core reset, each after a finished run
+    finished = status;
+    for (int moment = 0; moment < 5; moment++) begin
+      if (moment > 0) begin
+        bist_again(finished);
+      end
+      status_after_core_reset(finished, 3.0 + 9.0 * moment);
+    end
     bist_request(1'b0);
+  endtask
+
+  // a new run after the start bit falls and rises, with the same results
+  task automatic bist_again(input logic [28:0] finished);
+    logic [28:0] status;
+    bist_request(1'b0);
+    bist_request(1'b1);
+    expect_drain_after_request();
+    core_cycles(1300);
+    bist_wait(status);
+    if (status !== finished) begin
+      fail($sformatf("BIST_STATUS reads %08h after a repeated run, expected %08h", status, finished));
+    end
+  endtask
+
+  // A BIST_STATUS scan with core_rst_n asserted for twelve core cycles, lead ns
+  // before the rising tck edge that leaves Capture-DR. tck is stopped in
+  // Run-Test/Idle first, so that the scan starts on a known edge. The capture
+  // may read done 0, or done 1 with the finished run whole.
+  task automatic status_after_core_reset(input logic [28:0] finished, input realtime lead);
+    realtime     capture;
+    logic [63:0] captured;
+    @(negedge tck);
+    tck_run = 1'b0;
+    #195.0;
+    tck_run = 1'b1;
+    // tck rises 5 ns from now, the scan's first step is on the next falling
+    // edge, and Capture-DR is left on the third rising edge after that
+    capture = $realtime + 65.0;
+    fork
+      u_tap.shift_dr(64'h0, 29, captured);
+      begin
+        #(capture - lead - $realtime);
+        core_rst_n = 1'b0;
+        no_ray_expected = 1'b0;
+        #(12 * core_period);
+        core_rst_n = 1'b1;
+        core_released = $realtime;
+      end
+      begin
+        #(capture - 0.5 - $realtime);
+        if (u_tap.state.name() != "CAPTURE_DR") begin
+          fail($sformatf("testbench: the TAP is in %s, not Capture-DR, before the capture edge", u_tap.state.name()));
+        end
+      end
+    join
+    $display("%t BIST_STATUS captured %08h with core_rst_n asserted %0.1f ns before the capture edge", $realtime,
+             captured[28:0], lead);
+    if (captured[0] === 1'b1 && captured[28:0] !== finished) begin
+      fail($sformatf("BIST_STATUS captured %08h with core_rst_n asserted %0.1f ns before the capture edge: done 1, but the finished run read %08h (fail %03h, %0d cycles)",
+                     captured[28:0], lead, finished, finished[12:1], finished[28:13]));
+    end else if (captured[0] !== 1'b1 && captured[28:0] !== 29'd0) begin
+      fail($sformatf("BIST_STATUS captured %08h with core_rst_n asserted %0.1f ns before the capture edge: done 0 with other bits set",
+                     captured[28:0], lead));
+    end
   endtask
 
   task automatic fabric_reset_after(input int fabric_edges);
@@ -1347,6 +1412,28 @@ module rtu_tb;
     send_rays(64, 12);
     drain(100000);
     check_all_done(64, 12);
+
+    // a reset at moments across a fabric cycle while a write to LEAF_BASE waits
+    // behind one to NODE_BASE; the waiting write is never accepted
+    for (int moment = 0; moment < 4; moment++) begin
+      u_ahb.post(1'b1, 2'b10, 1'b1, REG_NODE_BASE, 3'd2, 32'h0570_0000, ticket);
+      u_ahb.post(1'b1, 2'b10, 1'b1, REG_LEAF_BASE, 3'd2, 32'h0580_0000, second);
+      u_ahb.collect(ticket, resp, rdata, waits);
+      fabric_cycles(1);
+      #(0.2 + 0.5 * moment);
+      if (hreadyout !== 1'b0) begin
+        fail("testbench: the write to LEAF_BASE did not wait");
+      end
+      fabric_rst_n = 1'b0;
+      fabric_cycles(2);
+      #0.2;
+      fabric_rst_n = 1'b1;
+      u_ahb.collect(second, resp, rdata, waits);
+      fabric_cycles(4);
+      wait_configured();
+      u_ahb.expect_read(REG_NODE_BASE, 32'h0);
+      u_ahb.expect_read(REG_LEAF_BASE, 32'h0);
+    end
 
     // a reset at each fabric cycle of a handshake; later rays show the applied values
     next = 76;
@@ -1807,6 +1894,11 @@ module rtu_tb;
     bist_status(status);
     bist_check(status, expected_fail);
 
+    // a failing memory's bits survive a core reset just before a capture
+    if (expected_fail != 0) begin
+      status_after_core_reset(status, 15.0);
+    end
+
     bist_request(1'b0);
 
     // a faulty memory would corrupt later rays
@@ -1843,6 +1935,111 @@ module rtu_tb;
     bist_request(1'b0);
     drain(200000);
     check_all_done(0, ray_total);
+
+    // rays taken around later start requests, on an otherwise idle unit
+    load_scene("general");
+    set_traffic(0);
+    held_through_request(next_hit(0));
+    request_sweep(next_hit(100));
+  endtask
+
+  function automatic int next_hit(input int from);
+    for (int index = from; index < ray_total; index++) begin
+      if (expected[index][32]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A ray on the id of a finished ray whose result the cluster holds back
+  // waits in the input register while the start bit is set. The result is
+  // taken once the controller waits for idle, and the waiting ray must finish
+  // with its own result before the March.
+  task automatic held_through_request(input int finished);
+    int          waiting;
+    int          id;
+    logic [28:0] status;
+    waiting = next_hit(finished + 1);
+    id = 2 * 64 + 11;
+    u_results.ready_percent = 0;
+    send_on(finished, id);
+    while (!(result_valid && result_id == 8'(id))) begin
+      @(posedge core_clk);
+    end
+    send_on(waiting, id);
+    core_cycles(90);
+    if (held_id != id) begin
+      fail("testbench: the second ray on the id did not wait");
+    end
+    bist_request(1'b1);
+    fork
+      expect_drain_after_request();
+    join_none
+    core_cycles(11);
+    u_results.ready_percent = 100;
+    bist_wait(status);
+    if (in_flight() > 0) begin
+      fail($sformatf("BIST done with %0d rays in flight, after a ray waited behind id %02h at the start request",
+                     in_flight(), id));
+    end
+    bist_check(status, 12'h0);
+    bist_request(1'b0);
+    drain(20000);
+    if (ray_state[finished] != RAY_DONE || ray_state[waiting] != RAY_DONE) begin
+      fail($sformatf("rays %0d and %0d on id %02h did not both finish", finished, waiting, id));
+    end
+  endtask
+
+  // One ray offered to an idle unit from each core cycle of a sweep around the
+  // falling tck edge that sets the start bit. A ray taken must finish with its
+  // own result, and a ray refused waits until the start bit is cleared.
+  task automatic request_sweep(input int first);
+    int          index;
+    int          first_taken;
+    int          last_taken;
+    realtime     update;
+    realtime     target;
+    logic [63:0] captured;
+    index = first;
+    first_taken = 99;
+    last_taken = -99;
+    u_tap.instruction(IR_BIST_CTRL);
+    for (int offset = -16; offset <= 7; offset++) begin
+      // the scan's first step is on the next falling edge, its update on the sixth
+      @(negedge tck);
+      #1.0;
+      update = $realtime + 119.0;
+      target = update + offset * core_period;
+      fork
+        u_tap.shift_dr(64'h1, 1, captured);
+        begin
+          @(posedge core_clk);
+          while ($realtime + core_period < target) begin
+            @(posedge core_clk);
+          end
+          #(core_period * 0.25);
+          send_rays(index, 1);
+        end
+      join
+      if (u_tap.update_time < update - 0.5 || u_tap.update_time > update + 0.5) begin
+        fail($sformatf("testbench: start bit updated at %0.1f ns, expected %0.1f ns", u_tap.update_time, update));
+      end
+      expect_drain_after_request();
+      core_cycles(200);
+      if (ray_state[index] != RAY_NEW) begin
+        first_taken = offset < first_taken ? offset : first_taken;
+        last_taken = offset;
+      end
+      bist_request(1'b0);
+      drain(20000);
+      if (ray_state[index] != RAY_DONE) begin
+        fail($sformatf("ray %0d offered %0d cycles from the start request did not finish", index, offset));
+      end
+      index = next_hit(index + 1);
+    end
+    $display("%t rays offered from core cycle %0d to %0d around the start request were taken before it was cleared",
+             $realtime, first_taken, last_taken);
   endtask
 
   // main
