@@ -94,6 +94,24 @@ module ahb_regs_tb #(
     end
   endtask
 
+  // hreadyout is high from the moment fabric_rst_n falls, so every edge in reset samples it high
+  int ready_low_in_reset = 0;
+
+  always @(negedge fabric_rst_n) begin
+    #0.05;
+    if (!fabric_rst_n && hreadyout !== 1'b1) begin
+      ready_low_in_reset++;
+      $display("%0t: hreadyout low just after fabric_rst_n fell", $time);
+    end
+  end
+
+  always @(posedge fabric_clk) begin
+    if (!fabric_rst_n && hreadyout !== 1'b1) begin
+      ready_low_in_reset++;
+      $display("%0t: hreadyout low at a fabric_clk edge with fabric_rst_n low", $time);
+    end
+  end
+
   // core-side log of applied values
   int          applied_count;
   logic [31:0] applied_node [$];
@@ -475,6 +493,35 @@ module ahb_regs_tb #(
       wait_idle("after the first-cycle transfer");
     end
 
+    // fabric reset at moments across a cycle while a LEAF_BASE write waits behind a NODE_BASE write;
+    // the NODE_BASE value is delivered and the waiting write is never accepted
+    for (int moment = 0; moment < 4; moment++) begin
+      logic [31:0] node_value;
+      node_value = 32'h0700_0000 + moment * 32'h40;
+      count = 2;
+      set_transfer(0, 1'b1, ADDR_NODE_BASE, node_value);
+      set_transfer(1, 1'b1, ADDR_LEAF_BASE, 32'h0800_0000);
+      fork
+        run_transfers();
+        begin
+          repeat (3) @(posedge fabric_clk);
+          #(0.2 + 0.5 * moment);
+          check(hreadyout == 1'b0, "LEAF_BASE write waits while PENDING is high");
+          fabric_rst_n = 1'b0;
+          #0.05;
+          check(hreadyout == 1'b1, $sformatf("hreadyout high just after fabric_rst_n fell %0.1f ns into a waiting data phase", 0.2 + 0.5 * moment));
+          repeat (2) @(posedge fabric_clk);
+          #(DRIVE_DELAY);
+          fabric_rst_n = 1'b1;
+        end
+      join
+      repeat (4) @(posedge fabric_clk);
+      #(DRIVE_DELAY);
+      wait_core(node_value, 32'h00C0_FFC0, 32'h0000_0043, "NODE_BASE write ahead of a fabric reset delivered");
+      wait_idle("after a fabric reset in a waiting data phase");
+      expect_read(ADDR_LEAF_BASE, 32'h0, "the waiting LEAF_BASE write is not applied");
+    end
+
     // fabric reset at every cycle of a handshake, then a write in the first cycle after it
     for (int offset = 0; offset < 14; offset++) begin
       logic [31:0] node_value;
@@ -535,6 +582,7 @@ module ahb_regs_tb #(
     core_rst_n = 1'b1;
     wait_core(32'h0, 32'h0, 32'h0, "reload after both resets");
     wait_idle("after both resets");
+    check(ready_low_in_reset == 0, $sformatf("hreadyout high from the fall of fabric_rst_n (low %0d times)", ready_low_in_reset));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -222,6 +222,22 @@ module bist_tb;
     active_previous = bist_active;
   end
 
+  // fail and cycles change only on the edge on which done rises, because the
+  // TAP qualifies them with a delayed copy of done
+  int          results_moved;
+  logic        done_previous;
+  logic [11:0] fail_previous;
+  logic [15:0] cycles_previous;
+
+  always @(negedge clk) begin
+    if ((fail != fail_previous || cycles != cycles_previous) && !(done && !done_previous)) begin
+      results_moved++;
+    end
+    done_previous = done;
+    fail_previous = fail;
+    cycles_previous = cycles;
+  end
+
   // Writes into the memory array of bank 3 before the last read of a run, so
   // that only the final read can see it. The next write to the word removes it.
   bit inject_late_fault;
@@ -280,6 +296,8 @@ module bist_tb;
   endtask
 
   logic [11:0] expected_fail;
+  logic [11:0] last_fail;
+  logic [15:0] last_cycles;
   bit          seen;
   int          drain_delay;
 
@@ -344,7 +362,7 @@ module bist_tb;
       @(posedge clk);
       waited++;
     end
-    check(!done, $sformatf("%s: results cleared when the run starts", what));
+    check(!done, $sformatf("%s: done cleared when the run starts", what));
     wait_done(4000, seen);
     check(seen, $sformatf("%s: done", what));
     @(negedge clk);
@@ -373,6 +391,7 @@ module bist_tb;
     now_cycle = 0;
     active_without_idle = 0;
     small_mismatch = 1'b0;
+    results_moved = 0;
     lane_ce = 1'b0;
     lane_we = 1'b0;
     lane_addr = '0;
@@ -452,14 +471,18 @@ module bist_tb;
     set_start(1'b0);
     repeat (6) @(posedge clk);
 
-    // core reset in the middle of a run
+    // core reset in the middle of a run: done stays low, and the last results stay
+    last_fail = fail;
+    last_cycles = cycles;
     set_start(1'b1);
     repeat (400) @(posedge clk);
+    check(fail == last_fail && cycles == last_cycles, "results of the last run kept while a run is under way");
     #0.1;
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
     #0.1;
-    check(!bist_active && !drain && !done && fail == '0 && cycles == '0, "core reset stops the run and clears the results");
+    check(!bist_active && !drain && !done, "core reset stops the run");
+    check(fail == last_fail && cycles == last_cycles, "core reset in a run keeps the last results");
     rst_n = 1'b1;
     repeat (40) @(posedge clk);
     check(!bist_active && !drain, "no new run after a core reset while the start bit stays high");
@@ -467,8 +490,24 @@ module bist_tb;
     repeat (6) @(posedge clk);
     full_run("run after a core reset", expected_fail);
 
+    // core reset after a finished run clears done alone
+    last_fail = fail;
+    last_cycles = cycles;
+    @(posedge clk);
+    #0.1;
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #0.1;
+    check(!done && fail == last_fail && cycles == last_cycles, $sformatf("core reset after a run clears done alone (done %b, fail %03h, %0d cycles)", done, fail, cycles));
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+    check(!done && fail == last_fail && cycles == last_cycles, "results kept after the core reset");
+    set_start(1'b0);
+    repeat (6) @(posedge clk);
+
     check(active_without_idle == 0, "bist_active rises only after an idle cycle with drain high");
     check(!small_mismatch, "three-lane engine runs the same sequence");
+    check(results_moved == 0, $sformatf("fail and cycles change only as done rises (%0d other changes)", results_moved));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

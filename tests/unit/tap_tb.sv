@@ -257,12 +257,37 @@ module tap_tb #(
     bist_done = 1'b1;
     repeat (3) step(1'b0);
     check_dr(BIST_STATUS, 29, {3'd0, 16'h0503, 12'hA5C, 1'b1}, "BIST_STATUS when done");
-    bist_cycles = 16'hFFFF;
-    bist_fail = 12'h001;
-    check_dr(BIST_STATUS, 29, {3'd0, 16'hFFFF, 12'h001, 1'b1}, "BIST_STATUS follows new results");
+
+    // done falls just before the capture edge, with the results kept as a core
+    // reset keeps them: the capture reads the run whole or 0
+    load_ir(BIST_STATUS);
+    step(1'b1);
+    step(1'b0);
     bist_done = 1'b0;
+    step(1'b0);
+    in_shift = 1'b1;
+    dr_captured = '0;
+    for (int i = 0; i < 29; i++) begin
+      clock(i == 28, 1'b0, bit_out);
+      dr_captured[i] = bit_out;
+    end
+    in_shift = 1'b0;
+    step(1'b1);
+    step(1'b0);
+    check(dr_captured[28:0] == {16'h0503, 12'hA5C, 1'b1} || dr_captured[28:0] == 29'd0,
+          $sformatf("BIST_STATUS captured as done falls reads %h", dr_captured[28:0]));
     repeat (3) step(1'b0);
     check_dr(BIST_STATUS, 29, 32'd0, "BIST_STATUS after done falls");
+
+    // the next run's results arrive with its done
+    bist_cycles = 16'hFFFF;
+    bist_fail = 12'h001;
+    bist_done = 1'b1;
+    repeat (3) step(1'b0);
+    check_dr(BIST_STATUS, 29, {3'd0, 16'hFFFF, 12'h001, 1'b1}, "BIST_STATUS gives the next run's results");
+    bist_done = 1'b0;
+    repeat (3) step(1'b0);
+    check_dr(BIST_STATUS, 29, 32'd0, "BIST_STATUS after the next run's done falls");
 
     // status is read only
     load_ir(BIST_STATUS);
