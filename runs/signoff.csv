@@ -15,7 +15,7 @@ rtu,power_mw,83.6557
 rtu,setup_slack_ns,0.045121
 rtu,synth_cells,84746
 rtu,timed_endpoints,182625
-rtu,wire_length_um,861866
+rtu,wire_length_um,879711
 rtu4,bench_bist_cycles,1283
 rtu4,bench_lane_visits_per_kcycle,250
 rtu4,bench_workload_end_ns,3457.9
