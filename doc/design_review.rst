@@ -138,13 +138,15 @@ are named by their testbench arguments, as in the chapter "Verification".
      - The bump plan is generated for the die, and the drop is expected at 1.5 to 1.8% per rail at the workload, against 2.4%.
      - Sign-off's drop check on ``rtu4`` (run r4-2: VDD 1.74%, VSS 1.27%)
 
-Release 2.1, in which each variant identifies itself through an ECO on its
-released layout (chapter "Implementation plan", section "Release 2.1: variant
-identification"), was read against the requirements, the plan and the released
-RTL by one independent reading. It worked the change through ordinary
-operation, resets, test modes and the ECO's sign-off. Each finding below held
-for the change as first planned, and its fix is part of the plan. The runs
-that cover them are named by what they check.
+Release 2.1's identification (chapter "Implementation plan", section "Release
+2.1: variant identification") was first planned as an ECO on each released
+layout, and in that form it was read against the requirements, the plan and
+the released RTL by one independent reading. It worked the change through
+ordinary operation, resets, test modes and the ECO's sign-off. Each finding
+below held for the change as first planned, and its fix is part of the plan.
+E1 and E2 concern the ECO, whose scripts and checks run at commit 27d3108
+(record "Release 2.1"). Release 2.1 is now laid out from its RTL, and E3 and
+E4 hold for it. The runs that cover them are named by what they check.
 
 .. list-table::
    :header-rows: 1
@@ -169,9 +171,41 @@ that cover them are named by what they check.
      - With only ``rtu4``'s part number changed, a release 2.1 ``rtu`` reads the same IDCODE and ID as a release 2.0 ``rtu``, although its register map differs.
      - high
      - Version 2 in the IDCODE at both levels (0x20A75001 and 0x20A76001) and the new ID 0x52545502, so a driver reads CONFIG only where the ID says it exists.
-     - Testbench reads of IDCODE and ID at both levels, on the RTL and on the ECO netlist
+     - Testbench reads of IDCODE and ID at both levels, on the RTL and on the final netlist
    * - E4
      - The plan said that every functional port is registered, but ``hrdata`` is driven through the read multiplexer from the registered address phase, so the new decode lies on an output path. If ``hrdata`` were registered, a CONFIG bit on an ``hrdata`` bit that no register drove would need a new flip-flop.
      - low
      - The plan names ``hrdata`` as driven through the read multiplexer. The new decode stands under the south output budget, and CONFIG's fields fall on bits that the read multiplexer already drives.
-     - Sign-off timing of ``hrdata`` in every mode and corner after the ECO, at each level
+     - Sign-off timing of ``hrdata`` in every mode and corner, at each level
+
+Three faults of the RTL, M1 to M3, were found in release 2.0's RTL, with the
+identification applied, by testbench runs that probe rules of the chapter
+"Interface and behaviour" at the edges of their windows. Each held at both
+levels, and each fix is in release 2.1 (chapter "Implementation plan",
+section "Mends"). Each is covered by a testbench check that failed on the RTL
+before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A ray taken from six cycles before to three cycles after a BIST start request, or held in the input register behind its own id, is overwritten by the March and returns 0xAAAAAAAA or 0x55555555 with no hit. The ray port's idle flag rose one edge before the lane's fell, and a ray could still be taken after the controller's settle cycle.
+     - high
+     - The ray port's idle flag is registered from the input register's present state, as the lanes' flags are from theirs, and the controller settles for three cycles before it waits for idle.
+     - ``test=bist_busy``, at both levels
+   * - M2
+     - ``hreadyout`` stays low from the fall of ``fabric_rst_n`` to the next edge of ``fabric_clk``, so that edge samples it low in a reset that starts during a waited data phase.
+     - medium
+     - The three data-phase registers take ``fabric_rst_n`` as an asynchronous reset and stay unscanned, and the release stays synchronous with the pin.
+     - ``test=fabric_reset``, and the power-up of every run, at both levels
+   * - M3
+     - A BIST_STATUS capture within two ``tck`` edges of a core reset reads ``done`` high with cleared ``cycles`` and ``fail``, so a failing memory reads as good.
+     - high
+     - ``fail`` and ``cycles`` change only on the edge on which ``done`` rises, and a start request or a core reset clears ``done`` alone.
+     - ``test=core_reset`` and both ``test=bist_fault`` runs, at both levels

@@ -9,9 +9,12 @@ the chapter "Implementation plan".
 The block comes in two variants with the same ports, port sides, budgets and
 top module ``rtu``: ``rtu`` with three lanes and ``rtu4`` with four, both
 released in release 2.0 (record "Release 2.0"). A chip carries one of the two.
-Release 2.1 changes both layouts by an ECO so that each variant identifies
-itself. The ECO keeps the ports, pins, outline and clock tree, and every cell
-that it does not remove keeps its place. The figures of this chapter are
+Release 2.1 gives each variant its own identification (section
+"Identification") and mends three faults of the RTL (chapter "Implementation
+plan", section "Mends"). Both variants are laid out again from synthesis with
+release 2.0's floorplan, so the ports, port sides, budgets and outlines are
+unchanged, while the pins move along their sides with the new placement and
+the top level takes release 2.1's LEF. The figures of this chapter are
 ``rtu``'s, from the layout of release 2.0 (release run r36) and the views
 written from it, unless a section names another run. The figures of release
 2.1 follow in its own record.
@@ -45,8 +48,10 @@ Resets
   handshake between the two domains is cleared only while the core reset is
   seen by the fabric side.
 * ``fabric_rst_n`` is asserted asynchronously and released synchronously with
-  ``fabric_clk``, as an AHB-Lite HRESETn is. The slave samples it directly to
-  hold a transfer that arrives in the first cycles after the release.
+  ``fabric_clk``, as an AHB-Lite HRESETn is. The slave takes it directly as
+  the asynchronous reset of its data-phase registers, so that ``hreadyout`` is
+  high while it is low and a transfer that arrives in the first cycles after
+  the release is held.
 * ``core_rst_n`` may be asserted and released at any time, and is held low
   for at least eight ``core_clk`` cycles also when it is asserted alone. The
   L1 and the triangle unit of the cluster must discard what they hold for the

@@ -443,8 +443,10 @@ The two variants of release 2.0 share their top cell, their ID (0x52545501)
 and their IDCODE (0x10A75001), while their scan chains, memories, credits
 after reset and lane count differ. A tester chooses the scan patterns and BIST
 expectations of a part by its IDCODE, and a driver of release 2.0 has no
-register that gives the lane count. In release 2.1 each variant identifies itself. The change is
-made as a functional ECO on both released layouts.
+register that gives the lane count. In release 2.1 each variant identifies
+itself, and three faults of the RTL are mended (below). Release 2.1 is laid
+out again from synthesis at both levels, with release 2.0's floorplan and
+flow.
 
 =========================  ==============================  ==============================
 Item                       ``rtu``                         ``rtu4``
@@ -477,79 +479,43 @@ and address decode of the AHB-Lite slave, in the fabric domain and the south
 strip, and the value that the TAP's IDCODE register captures, in the ``tck``
 domain.
 
-ECO stage
-~~~~~~~~~
+Mends
+~~~~~
 
-The released RTL, testbench, constraints and flow scripts stay as released, so
-``make`` still rebuilds the layouts of release 2.0 byte for byte. The change is
-the patch ``eco/variant-id.patch``, which ``make`` applies to a copy of the
-RTL, the testbench, the unit tests and the reference model in
-``build/LEVEL/eco/src``.
+Release 2.1 also mends three faults of release 2.0's RTL, M1 to M3 of the
+chapter "Design review", at both levels.
 
-The changed logic is found before any layout run. The released RTL and the
-patched copy are synthesized by the same script, both before scan insertion,
-and the two netlists are compared. Every register input, memory input and
-output port is an endpoint, and an endpoint whose function differs is changed.
-The patched netlist's cone of each changed endpoint is copied. Each net of the
-cone that the released synthesis builds the same way, and that the routed
-netlist still has, is taken from the routed netlist. Registers and ports keep
-their names through the flow, so each cone is mapped onto the routed netlist by
-the registers and ports that bound it. Routed cells left without a load are
-removed. Scan ports, scan connections and lockup latches never enter the
-comparison, because neither synthesis has scan and ``scan_en`` is held low.
+* The core is idle for BIST when no ray is in the input register, in a lane
+  or at a port. Each unit's idle flag is registered from its own present
+  state, the ray port's included, so the flags describe the same cycle and a
+  ray moving from one unit to the next is always seen. A ray can still be
+  taken on the edge after ``drain`` rises, and the flags reach the BIST
+  controller two registers after that accept, so the controller settles for
+  three cycles before it waits for idle.
+* The AHB-Lite data-phase registers (``phase_valid``, ``ready_q`` and
+  ``error_q``) take ``fabric_rst_n`` as an asynchronous reset, so
+  ``hreadyout`` is high from the fall of the pin. The pin is released
+  synchronously with ``fabric_clk`` and these registers leave reset with it.
+* The TAP reads ``fail`` and ``cycles`` behind its two-flop copy of ``done``,
+  so they change only on the edge on which ``done`` rises. The run counts its
+  cycles in a counter of its own, and a start request or a core reset clears
+  ``done`` alone. BIST_STATUS reads 0 while ``done`` is low.
 
-The comparison is repeated until the equivalence checker proves the released
-synthesis with the changes applied equal to the patched synthesis, so the list
-of changed endpoints is complete. Its result is the prediction: the logic
-cells removed and added, the nets changed, and their places.
+The mends add 16 flip-flops to each level, the run's cycle counter. The
+settle count uses the controller's existing two-bit counter.
 
-The ECO script then works on the released routed database. It removes the
-routed cells of the changed cones and adds the new ones. Each new cell takes
-the filler-covered sites nearest the centre of its pins, and only the filler
-cells on those sites are taken out, so no other cell moves. The changed nets
-are routed incrementally, first by global and then by detailed routing. Timing
-is checked on the changed paths, and only those paths are repaired where they
-need it. The rows are then filled again and the GDS is streamed. The script writes the name
-of every cell that it removed, logic and filler.
+Release 2.0 and the ECO scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-Each level's ECO has its own sign-off configuration, ``signoff/rtu_eco.toml``
-and ``signoff/rtu4_eco.toml``, and its own output folder. The configuration
-carries the level's own name, so the locked limits apply. Its ``[frozen]``
-table starts from the released routed layout and keeps the ports, pins, pin
-order, outline, clock tree and placement, except exactly the logic cells that
-the ECO removed, with the reason. Sign-off's comparison leaves filler cells out,
-and it fails on an excepted name that matches no change, so the filler cells
-that the ECO removed stay off the list. They are checked by the project's own
-comparison of the two layouts (``make eco-check``), which requires every
-removed filler to have stood under an added cell and every new filler to stand
-where removed cells stood. The list of exceptions and the count goals are
-generated from the prediction and the ECO's list of removed cells, and compared
-with them before sign-off (``make eco-frozen``). Sign-off's equivalence check compares the ECO netlist with the
-patched synthesis, its RTL check reads the patched RTL, and its bench and
-netlist simulations run the patched testbench.
-
-The ECO has targets of its own:
-
-===================================  ====================================================
-Item                                 Target
-===================================  ====================================================
-Cells of the released layout         none moved
-Logic cells added and removed        as predicted
-Repair cells added or resized        at most 10
-Filler cells added and removed       each at most 300
-Nets rerouted                        listed and counted
-===================================  ====================================================
-
-An added cell is five to eight sites wide and the narrowest filler one site, so
-each added cell takes at most four fillers and the refill gives back no more;
-300 covers the 74 cells of the larger change. Sign-off's goals hold the logic
-cells removed at the prediction, the cells added between the prediction and
-the prediction plus the repair bound, and no start cell moved.
-
-``make signoff`` (``make LEVEL=rtu4 signoff`` for ``rtu4``) builds the
-released layout, applies the ECO and signs off release 2.1. With
-``RELEASE=2.0`` it signs off the layout as released. The prediction and the
-figures of each level's ECO are kept in the run records.
+Release 2.0 is rebuilt at commit 27d3108 with ``make RELEASE=2.0 signoff``
+(``LEVEL=rtu4`` for ``rtu4``), which makes its layouts byte for byte from an
+empty build folder. At that commit the identification change alone was also
+made as a functional ECO on each level's release 2.0 layout: the patch
+``eco/variant-id.patch``, the comparison of the two syntheses
+(``scripts/eco_compare.py``), the edit of the routed database
+(``flow/eco.tcl``), the ECO's own checks (``scripts/eco_frozen.py`` and
+``scripts/eco_check.py``), and its sign-off configurations
+(``signoff/rtu_eco.toml``, ``signoff/rtu4_eco.toml`` and their frozen tables,
+with ``designs/rtu_eco.json`` and ``designs/rtu4_eco.json``) stay in the tree
+for that commit, outside the build and CI. The mends add registers, so they
+are not made by an ECO, and release 2.1 takes its layouts from the whole flow.
