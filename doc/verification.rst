@@ -193,7 +193,7 @@ Module                 Drives and checks
                        just after a request; returns out of order, held until taken; checks request stability,
                        lane and one request a ray
 ``ahb_master``         AHB-Lite: pipelined transfers; checks the two-cycle ERROR response and ``hreadyout`` high
-                       from the second edge of a fabric reset
+                       from the fall of ``fabric_rst_n`` and at every edge of a fabric reset
 ``tap_driver``         TAP: IR and DR scans, with or without a pause and with no shift at all; follows the
                        controller state and checks ``tdo`` low outside Shift-IR and Shift-DR
 ``rtu_tb``             clocks, resets, runs and the scoreboard below
@@ -264,12 +264,18 @@ Run                                                                        Drive
                                                                            three core and three fabric cycles on until the reload ends and 0     reset
                                                                            after it, and rays on the written value; a core reset during a
                                                                            March, after which ``done`` is clear and no run starts until the
-                                                                           start bit falls and rises again
+                                                                           start bit falls and rises again; after a finished run, with the
+                                                                           start bit high, BIST_STATUS selected and ``tck`` stopped, a scan
+                                                                           with a core reset of 12 cycles asserted 3, 12, 21, 30 and 39 ns
+                                                                           before the edge that leaves Capture-DR, which must capture 0 or
+                                                                           the finished run whole
 ``+test=fabric_reset``                                                     a fabric reset with rays in flight and a handshake under way; one     Fabric reset      1.5 s     2.1 s
                                                                            while a second write waits, which must not be applied; then a
                                                                            reset at each of 12 fabric cycles after a ``NODE_BASE`` write and
                                                                            a ``LEAF_BASE`` write in the first cycle after the release, each
-                                                                           value checked through the addresses of 12 later rays
+                                                                           value checked through the addresses of 12 later rays; then a reset
+                                                                           at four moments of a fabric cycle while a ``LEAF_BASE`` write waits
+                                                                           behind a ``NODE_BASE`` write, which must not be applied
 ``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.8 s     1.0 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
@@ -292,15 +298,27 @@ Run                                                                        Drive
                                                                            with every fail bit clear; rays before and after
 ``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.7 s     1.0 s
                                                                            period and 16 core cycles after the start bit's update until it
-                                                                           falls; the rays in flight finish and the run passes
-``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set. ``rtu`` names    Memory BIST       0.7 s     0.9 s
-                                                                           lane 1's stack memory (``g_lane[1].u_lane.u_stack_bank.u_ram``,
-                                                                           bit 4), ``rtu4`` lane 3's ray memory
-                                                                           (``g_lane[3].u_lane.u_ray_bank.u_ram``, bit 11)
-``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, mask    Memory BIST       0.6 s     0.9 s
+                                                                           falls; the rays in flight finish and the run passes; then a ray
+                                                                           held in the input register behind its own id, whose earlier ray's
+                                                                           result the cluster holds back, while the start bit is set, which
+                                                                           must finish with the model's result before ``done`` rises; then one
+                                                                           ray offered to an idle unit in each core cycle from 16 before to 7
+                                                                           after the falling ``tck`` edge that sets the start bit, each ray
+                                                                           taken checked against the model
+``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set, also in a        Memory BIST       0.7 s     0.9 s
+                                                                           capture with a core reset 15 ns before it, as in
+                                                                           ``+test=core_reset``. ``rtu`` names lane 1's stack memory
+                                                                           (``g_lane[1].u_lane.u_stack_bank.u_ram``, bit 4), ``rtu4`` lane 3's
+                                                                           ray memory (``g_lane[3].u_lane.u_ray_bank.u_ram``, bit 11)
+``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, also    Memory BIST       0.6 s     0.9 s
+                                                                           in a capture with a core reset 15 ns before it; mask
                                                                            ``1ff`` in ``rtu`` and ``fff`` in ``rtu4`` (``+fail_all`` takes the
                                                                            mask from ``LANES``)
 =========================================================================  ====================================================================  ================  ========  ========
+
+Every run also checks, through the AHB-Lite driver, that ``hreadyout`` is
+high 0.05 ns after ``fabric_rst_n`` falls and at every rising edge of
+``fabric_clk`` while it is low, the first edge included, at power-up too.
 
 The twelve runs took 21.2 s together at three lanes and 27.7 s at four. The
 longest, ``+test=random +seed=2``, ends at 168 us of simulated time at four
@@ -557,27 +575,17 @@ lane 3 ray              11           \-              800
 
 The last two columns give the fail bits read, in hexadecimal.
 
-Release 2.1: variant identification
------------------------------------
+Identification
+--------------
 
-Release 2.1 gives each variant its own IDCODE, raises ID to 0x52545502 and adds
-the read-only register CONFIG at 0x014 (chapter "Interface and behaviour",
-section "Identification"). The checks of these values stand in the patch
-``eco/variant-id.patch`` beside the RTL change, and ``make`` applies them to
-the copy in ``build/LEVEL/eco/src``. The released testbench and unit tests stay
-as released, so they still run on the released RTL. ``make eco-bench``,
-``make eco-unit-test``, ``make eco-model-test`` and ``make eco-mutants`` run
-the testbench, the unit tests, the model's tests and the mutant check on the
-patched copy.
-
-The patched testbench keeps the twelve runs and their plusargs, because the
-sign-off design check allows no more than twelve runs. It takes the expected
-values from ``LANES``. IDCODE must read 0x20A75001 at three lanes and
-0x20A76001 at four, and ID 0x52545502 at both. CONFIG must hold ``LANES``,
-``P`` and ``3 * LANES`` in its three low bytes and 0 in bits 31:24. ``P`` is
-the credit count that the scoreboard checks after every core reset, so the
-credit field is tied to the credits seen at the port. Each field is compared
-on its own, and a failure prints all four.
+Each variant reads its own IDCODE, both read ID 0x52545502, and CONFIG at
+0x014 gives the lane, credit and memory counts (chapter "Interface and
+behaviour", section "Identification"). The testbench takes the expected values
+from ``LANES``. IDCODE must read 0x20A75001 at three lanes and 0x20A76001 at
+four. CONFIG must hold ``LANES``, ``P`` and ``3 * LANES`` in its three low
+bytes and 0 in bits 31:24. ``P`` is the credit count that the scoreboard
+checks after every core reset, so the credit field is tied to the credits seen
+at the port. Each field is compared on its own, and a failure prints all four.
 
 ==================================  ==========================================================================
 Run                                 Identification checks
@@ -589,7 +597,7 @@ Run                                 Identification checks
                                     their earlier values. A CONFIG read issued right behind a write to CONFIG
                                     gets OKAY with no wait state and the unchanged value.
 ``+test=core_reset``                ID and CONFIG are read while the core is held in reset, beside the reads
-                                    of STATUS and NODE_BASE made there before.
+                                    of STATUS and NODE_BASE made there.
 ``+test=fabric_reset``              With rays in flight, three more fabric resets, with a CONFIG read, an ID
                                     read and a write to CONFIG in the first cycle after each release. The
                                     write must end with ERROR, and CONFIG is read again after it. Every ray
@@ -601,12 +609,6 @@ Run                                 Identification checks
 ``+test=bist_fault`` runs
 ==================================  ==========================================================================
 
-The released testbench expects ERROR for a read and a write at 0x014, where
-CONFIG now lies. The patched ``+test=ahb`` makes those checks at 0x018 and
-0x01C, which stay illegal. The new checks lengthen ``+test=fabric_reset`` from
-31 us to 33 us at three lanes and to 34 us at four, and ``+test=tap_reset`` from
-15 us to 16 us.
-
 The unit tests of the register slave (``tests/unit/ahb_regs_tb.sv``) and of
 the TAP (``tests/unit/tap_tb.sv``) take a parameter ``LANES``.
 ``tests/unit/run.sh`` builds and runs each of them at three and at four lanes,
@@ -617,86 +619,40 @@ CONFIG after reset, while the core is held in reset and in the first cycle
 after a fabric reset. It writes CONFIG, checks the two-cycle ERROR and reads
 the value back, both as separate transfers and with the read issued right
 behind the write. A byte read of CONFIG, reads at 0x018 and 0x01C, a write at
-0x018 and a read of the alias at 0x034 must end with ERROR. The read past the
-map, made at 0x014 in the released test, is now made at 0x018 and 0x01C.
-``tap_tb`` reads IDCODE after ``trst_n`` with no IR scan, after
-Test-Logic-Reset by TMS from BYPASS, by IR scan, through Pause-DR and after
-``trst_n`` in the middle of a shift. The BIST unit test is unchanged.
+0x018 and a read of the alias at 0x034 must end with ERROR. ``tap_tb`` reads
+IDCODE after ``trst_n`` with no IR scan, after Test-Logic-Reset by TMS from
+BYPASS, by IR scan, through Pause-DR and after ``trst_n`` in the middle of a
+shift. The reference model never reads ID, CONFIG or IDCODE.
 
-The reference model is unchanged. It models NODE_BASE, LEAF_BASE, ROOT_INDEX
-and STATUS and never reads ID, CONFIG or IDCODE. Its 24 unit tests pass on the
-patched copy.
+Mends of release 2.1
+--------------------
 
-Results of release 2.1
-~~~~~~~~~~~~~~~~~~~~~~
+Faults M1 to M3 of the chapter "Design review" each have a check that failed
+on the RTL before its fix, at both levels, and passes on release 2.1's RTL.
 
-The bench results below come from the sign-off check of each level's own
-configuration, run with its lock, design and bench items in clones of commit
-107f752. For the first two rows, the clone's ``rtl/``, ``tb/``, ``tests/unit/``
-and ``model/`` were replaced by the patched copy, and for the second its
-``rtl/`` was then restored to the released files. The third row used an
-unchanged clone. Lock and design passed in every case.
+====  ==========================  ============================================================================
+Id    Run                         Failure on the RTL before the fix
+====  ==========================  ============================================================================
+M1    ``+test=bist_busy``         The ray held behind its own id came back with ``result_t`` 0xAAAAAAAA, no
+                                  hit and no leaf request, after BIST had finished with it in flight. In the
+                                  sweep, rays taken from 6 cycles before to 3 cycles after the start request
+                                  came back wrong, 10 of them at three lanes and 9 at four.
+M2    every run,                  ``hreadyout`` read low just after ``fabric_rst_n`` fell and at the first
+      ``+test=fabric_reset``      edge in reset, at power-up in every run, and in the waiting-write resets.
+M3    ``+test=core_reset``, both  Every capture read 0x00000001 (``done`` 1, ``fail`` 0, ``cycles`` 0)
+      ``+test=bist_fault`` runs   where the finished run read 0x00A06001, and the failing memories' bits read
+                                  0.
+====  ==========================  ============================================================================
 
-=============  =============  ==================================  ==================================
-Testbench      RTL            ``rtu``                             ``rtu4``
-=============  =============  ==================================  ==================================
-release 2.1    release 2.1    pass, 17 of 17 bench items          pass, 17 of 17 bench items
-release 2.1    release 2.0    fail, 10 of 17, seven runs fail     fail, 10 of 17, seven runs fail
-release 2.0    release 2.0    pass, 17 of 17 bench items          pass, 17 of 17 bench items
-=============  =============  ==================================  ==================================
-
-Where the bench passed, its figures are those of the section "Figures". On the
-released RTL the patched testbench fails in the seven runs below, at both
-levels, and every failure is on ID, CONFIG or IDCODE. The released RTL returns
-the release 2.0 values and ends every transfer to 0x014 with ERROR, because
-CONFIG lies outside its map. The table gives the failures at three lanes. At
-four lanes the expected values are IDCODE 0x20A76001 and the CONFIG fields 4,
-10 and 12, and the failures are otherwise the same.
-
-==================================  ==========================================================================
-Run                                 Failures on the released RTL
-==================================  ==========================================================================
-``+test=ahb``                       ID reads 0x52545501. Every CONFIG read ends with ERROR, the read right
-                                    behind a write to CONFIG included, and its data reads 0.
-``+test=core_reset``                ID reads 0x52545501, and the CONFIG read while the core is held in reset
-                                    ends with ERROR.
-``+test=fabric_reset``              ID reads 0x52545501, also when read in the first cycle after a fabric
-                                    reset. The CONFIG reads end with ERROR, the one in the first cycle after
-                                    a fabric reset included.
-``+test=tap_reset``                 IDCODE reads 0x10A75001 after ``trst_n``, after Test-Logic-Reset by TMS
-                                    and after ``trst_n`` with ``tck`` stopped.
-``+test=bist`` and both             IDCODE reads 0x10A75001, in the scan through Pause-DR too.
-``+test=bist_fault`` runs
-==================================  ==========================================================================
-
-The workload, both random, the starve and the bist_busy runs pass on the
-released RTL, because they read no identification. The transfers at 0x018 and
-0x01C end with ERROR there too.
-
-The unit tests, run with ``tests/unit/run.sh`` in the same clones, gave these
-counts of checks:
-
-===============================================  ==========================  ==========================
-Tests and RTL                                    ``ahb_regs``                ``tap``
-===============================================  ==========================  ==========================
-release 2.0 tests, release 2.0 RTL               177 passed                  51 passed
-release 2.1 tests, release 2.1 RTL, 3 lanes      189 passed                  52 passed
-release 2.1 tests, release 2.1 RTL, 4 lanes      189 passed                  52 passed
-release 2.1 tests, release 2.0 RTL               no build                    no build
-release 2.1 tests without the parameter          183 passed, 6 failed        45 passed, 7 failed
-override, release 2.0 RTL, 3 lanes
-===============================================  ==========================  ==========================
-
-The release 2.1 tests do not build against the released RTL, because its
-slave has no parameter ``LANES`` or ``CREDITS`` and its TAP no ``LANES``. A copy
-of each test with only the parameter override taken out fails on every check
-of a new value. In ``ahb_regs`` these are the ID read and the five CONFIG
-reads, and in ``tap`` all seven IDCODE checks. The BIST unit test passed its
-46 checks on the released and on the patched copy.
-
-The sign-off mutant check on the release 2.1 RTL, and 17 edits of the new logic
-made by hand, are recorded in the record "Mutant runs", section "Release 2.1".
-No run of the patched testbench on a netlist has been made yet.
+The unit tests check the same rules at the module. On the RTL before the fix,
+``ahb_regs_tb`` failed 5 of its 210 checks on ``hreadyout`` during a fabric
+reset, and ``bist_tb`` 5 of its 51 on results that were cleared at a core
+reset or changed off the edge on which ``done`` rises. ``tap_tb`` reads
+BIST_STATUS across a core reset; its check, seen to fail on a driver that
+cleared the results together with ``done``, passes on the RTL before and
+after the fix, because the fault lay in the BIST engine. On release 2.1's RTL
+``ahb_regs_tb`` passes 210 checks and ``tap_tb`` 55, at three and four lanes,
+and ``bist_tb`` 51.
 
 Readings of the specification
 -----------------------------
@@ -704,18 +660,16 @@ Readings of the specification
 These points of the chapter "Interface and behaviour" leave room, and the
 testbench takes them as follows.
 
-* Registered outputs cannot change before the first clock edge in reset. The
-  rules "``ray_ready`` is low while the core is in reset", the same for
-  ``leaf_rsp_ready``, and ``hreadyout`` high during a fabric reset are checked
-  from the second edge of the reset. A transfer at the first edge is taken as
-  dropped with the reset.
+* Registered outputs of the core ports cannot change before the first clock
+  edge in reset. The rules "``ray_ready`` is low while the core is in reset"
+  and the same for ``leaf_rsp_ready`` are checked from the second edge of the
+  reset, and a transfer at the first edge is taken as dropped with the reset.
+  ``hreadyout`` high during a fabric reset is checked from the fall of the pin.
 * ``ray_ready`` must be low from one ``tck`` period and 16 core cycles after the
   update of the BIST start bit. The specification gives no bound.
 * After a core reset with the start bit still high, ``ray_ready`` is not
-  checked, because "ray_ready is low from a BIST start request" does not say
-  whether the old start bit is still a request.
-* A TAP reset stops a run; whether it clears ``done``, ``fail`` and ``cycles`` is
-  not stated, and it is not checked.
+  checked to rise after the reload.
+* That a TAP reset keeps ``done``, ``fail`` and ``cycles`` is not checked.
 * A ``STATUS`` read counts at the ``fabric_clk`` edge that samples its address
   phase. The release is the rise of the ``core_rst_n`` pin, so every read from
   three ``core_clk`` and three ``fabric_clk`` cycles (9.3 ns) after it must give
@@ -748,6 +702,6 @@ Not covered
   reference model gives, and not by the counts the slab tester forms, so an
   edit of another bit of the count is caught only where a pair happens to
   show it.
-* For ``rtu4``, every run on its routed netlist, which does not exist yet.
-* For release 2.1, every run of the patched testbench on a netlist. The
-  sign-off of each level's ECO runs it on the ECO netlist.
+* A BIST_STATUS capture torn at the start of a run. The start bit is set in
+  Update-DR and BIST_STATUS is captured only after an IR scan, so the capture
+  comes at least eleven ``tck`` edges after the start request.
