@@ -186,6 +186,13 @@ dict for {leaf_name registers} $port_leaves {
     puts "port registers: $leaf_name has no tree buffer two levels up"
     continue
   }
+
+  # Fed from a clock gate's own output, the ray port's input register leaves came 60 to 90 ps after the mean
+  # arrival (runs r40 and r4-14), so a leaf stays below the gate's first tree buffer.
+  if {![string match BUF* [[[[$feed getFirstOutput] getInst] getMaster] getName]]} {
+    puts "port registers: $leaf_name stays, the net above is a clock gate's output"
+    continue
+  }
   set sinks [llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   if {$sinks == [llength $registers]} {
     [$leaf_buffer findITerm A] connect $feed
