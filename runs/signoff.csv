@@ -6,13 +6,13 @@ rtu,bench_workload_start_ns,2345.9
 rtu,cell_area_um2,15579.8
 rtu,core_area_um2,41971.7
 rtu,die_area_um2,42865.2
-rtu,excepted_endpoints,7297
+rtu,excepted_endpoints,7353
 rtu,exceptions,25
-rtu,hold_slack_ns,0.00135
+rtu,hold_slack_ns,0.00499
 rtu,max_delays_ns,13.111
 rtu,period_ns,1.111
 rtu,power_mw,83.6557
-rtu,setup_slack_ns,0.045121
+rtu,setup_slack_ns,0.047634
 rtu,synth_cells,84746
 rtu,timed_endpoints,182625
 rtu,wire_length_um,879711
