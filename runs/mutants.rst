@@ -228,3 +228,34 @@ did not see them.
 
 Bits that were not edited by hand are checked in the same way, because ID and
 IDCODE are compared as whole words and each CONFIG field as a whole byte.
+
+Release 2.1 with the mends
+--------------------------
+
+Run ``ci-2.1-2`` (``.ci/run`` in a clean clone of commit a71381d) made the
+mutant check of both levels on release 2.1's RTL with the mends and the
+testbench that checks them (``make mutants``). Both passed with the same
+survivors as before, 20 and 107 at ``rtu`` and 21 and 108 at ``rtu4``, for
+which the written arguments above stand. Coverage reached 99.14% of the lines
+and 98.5% of the branches at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``rtu``
+     - 29 of 30
+     - 19 of 20
+     - 20, 107
+   * - ``rtu4``
+     - 29 of 30
+     - 19 of 20
+     - 21, 108
+
+The draw put no mutant in the lines that the mends changed. Each mend's check
+failed on the RTL before it at both levels (chapter "Verification", section
+"Mends of release 2.1"), which stands for an edit that undoes the mend. The
+BIST engine's default state is still not reached.

@@ -7,16 +7,24 @@ ID 0x52545501, while their scan chains, memories, credits after reset and lane
 count differ. In release 2.1 ``rtu`` reads IDCODE 0x20A75001 and ``rtu4``
 0x20A76001, both read ID 0x52545502, and a new read-only register CONFIG at
 0x014 gives the lane count, the credits after reset and the memory count
-(chapter "Interface and behaviour", section "Identification"). The change is
-made as an ECO on each level's released routed database (chapter "Plan",
-section "Release 2.1: variant identification"). The released RTL, testbench,
-constraints and flow scripts stay as they were, and the patch
-``eco/variant-id.patch`` is applied to a copy of the RTL, testbench and unit
-tests.
+(chapter "Interface and behaviour", section "Identification").
 
-The testbench side, its runs on the patched and the released RTL and the mutant
-runs are in the chapter "Verification" and the record "Mutant runs" (runs
-``mut-2.1`` and ``mut-2.1-4``).
+The change was first made as an ECO on each level's released routed database,
+with the released RTL, testbench, constraints and flow scripts kept as they
+were and the patch ``eco/variant-id.patch`` applied to a copy of the RTL,
+testbench and unit tests. The sections from "Prediction" to "Runs that failed"
+record that ECO, whose scripts run at commit 27d3108. It was not released:
+three faults of the RTL were then found at both levels (M1 to M3 of the chapter
+"Design review"), and their mends add registers, so release 2.1 takes the
+identification into its RTL, adds the mends and is laid out again from
+synthesis (section "Layout from the RTL").
+
+The testbench side of the ECO, its runs on the patched and the released RTL
+and the mutant runs are in the record "Mutant runs" (runs ``mut-2.1`` and
+``mut-2.1-4``). On the patched RTL of commit 107f752 the patched testbench
+passed 17 of 17 bench items at both levels. On the released RTL it failed 10
+of 17 at both levels, in the seven runs that read ID, CONFIG or IDCODE, while
+the released testbench passed there.
 
 Prediction
 ----------
@@ -292,6 +300,11 @@ Runs that failed
 =====  =======  =====  ===================================================================
 Run    Commit   LANES  Outcome
 =====  =======  =====  ===================================================================
+r40a   4af5096  3      sign-off's port buffer check failed at ``leaf_req_ready``, whose
+                       buffer the timing-driven placement removed; fixed in c8eae03
+r41    a71381d  3      release run; the first sign-off was killed for memory, the second
+                       failed clocks (port skew, 123 ps) and record (excepted
+                       endpoints); fixed in 4f7262b
 r37    6b1f0ce  3      release run; the released DEF rebuilt byte for byte and the ECO
                        gave the predicted layout, but sign-off refused ``--release``
                        with ``--record`` (a record is written in a run of its own), and
@@ -299,21 +312,138 @@ r37    6b1f0ce  3      release run; the released DEF rebuilt byte for byte and t
                        released one and redid the comparison; fixed in ae04f44
 =====  =======  =====  ===================================================================
 
+Layout from the RTL
+-------------------
+
+Three faults were found in release 2.0's RTL with the identification applied,
+by testbench runs that probe rules of the chapter "Interface and behaviour" at
+the edges of their windows: rays taken around a BIST start request were
+overwritten by the March (M1), ``hreadyout`` was low from the fall of
+``fabric_rst_n`` to the next edge of ``fabric_clk`` (M2), and a BIST_STATUS
+capture within two ``tck`` edges of a core reset read ``done`` high with
+cleared results (M3). The causes, the mends and the checks that failed before
+them are in the chapters "Design review", "Implementation plan" (section
+"Mends") and "Verification" (section "Mends of release 2.1"). The mends add a
+16-bit cycle counter to the BIST engine and change the reset of three
+registers to an asynchronous one, so they were not made by an ECO. Commit
+d0946c2 moved the identification from the patch into the RTL, testbench and
+unit tests, and commit 084c0e4 made the mends.
+
+Both levels were then laid out from synthesis with release 2.0's floorplan
+and flow. The three data-phase registers, which now take ``fabric_rst_n``
+asynchronously, map to a flip-flop with an asynchronous reset that has no
+scan twin in the kit, and the scan swap stopped on them ("3 flops without scan
+twin"). They joined the unscanned flops beside the reset synchronizers
+(commit 4af5096).
+
+Runs r40a and r4-14a (commit 4af5096) routed with no marker. Sign-off's slack
+check passed at both levels, but its electrical check failed at ``rtu``::
+
+    FAIL  electrical   24 of 25 items passed, 839 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: leaf_req_ready
+
+The port had its buffer after port buffering, and the repairs inside the
+timing-driven global placement removed it, leaving the port on a NOR2 gate.
+Release 2.0's placement had kept it by chance. The ports are now buffered by a
+hook ahead of the placement, and the buffers are set untouched until the
+placement ends, after which they may be resized as before (commit c8eae03,
+``flow/port_buffers.tcl``). Runs r40 and r4-14 then passed sign-off's slack,
+clocks and electrical checks. Every input port reaches its logic through a
+buffer, at ``leaf_req_ready`` through the placement's own buffer ahead of the
+port buffer.
+
+======================  ===================  ===================  ===================  ===================
+Figure                  ``rtu`` 2.0 (r36)    ``rtu`` 2.1 (r40)    ``rtu4`` 2.0         ``rtu4`` 2.1
+                                                                  (r4-10)              (r4-14)
+======================  ===================  ===================  ===================  ===================
+Setup SS, TT, FF (ps)   +54.0                +60.2, +204.1,       +53.0                +57.5, +184.1,
+                                             +254.5                                    +244.4
+Hold SS, TT, FF (ps)    +4.8 (FF)            +17.2, +9.2, +5.8    +6.7 (FF)            +17.1, +11.7, +5.5
+Shift setup SS (ps)     +4,162.7             +4,190.2             +4,197.6             +4,191.8
+``hrdata`` worst (ps)   +402.7               +430.2               \-                   +431.8
+Global route overflow   167                  149                  128                  248
+Router markers          0                    0                    0                    0
+Cell area (um2)         15,402               15,515               20,011               20,037
+Wire length (um)        \-                   879,711              \-                   1,128,200
+Power (mW, estimate)    83.1                 83.4                 110.3                110.0
+Cells after synthesis   84,746               85,413               113,352              113,940
+======================  ===================  ===================  ===================  ===================
+
+The slack figures are the worst of the four modes, which share the
+functional paths, and release 2.0's come from the record "Release 2.0". The
+cell area is sign-off's placement figure. At ``rtu`` the worst setup path runs from
+``g_lane[0].u_lane.u_slab_test.g_axis[1].g_side[1].u_plane.leading[4]`` to
+``u_product.product_exponent[2]`` of the same plane, and the worst hold path
+from ``g_lane[0].u_lane.work_far_bounds[85]`` to
+``g_lane[0].u_lane.u_slab_test.g_axis[1].queue[2][13]``. At ``rtu4`` they are
+lane 3's ``u_plane.leading[2]`` to ``u_product.product[2]`` and lane 2's
+``work_far_bounds[38]`` to ``u_slab_test.g_axis[1].queue[1][14]``. The die,
+the bump feed points and the pin sides are release 2.0's. The pin positions
+along each side follow the new placement, 1,061 of ``rtu``'s 1,371 pins
+moved, so release 2.1's LEF replaces release 2.0's at the top level.
+
+The sign-off record's figures of runs r40 and r4-14 lay within 2% of
+``runs/signoff.csv`` but ``rtu``'s wire length (879,711 um against 861,866,
+2.07% apart), which ``--record --only routing`` renewed (commit 3d00b6d).
+
+Run ``ci-2.1-2``, ``.ci/run`` in a clean clone of commit a71381d, passed in 20
+minutes: ``rtu`` 7 steps, ``rtu4`` 4. The mutant runs are in the record
+"Mutant runs", section "Release 2.1 with the mends".
+
+Release run r41 and the port skew
+---------------------------------
+
+Run r41 was ``rtu``'s release run, ``make LEVEL=rtu signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of commit a71381d. It rebuilt
+run r40's DEF byte for byte (fe91fc0e...). Its first sign-off was ended by the
+kernel's out-of-memory killer beside two partial sign-off runs and a CI run
+(the sign-off's own process held 12.5 GB); the own checks after it passed. The
+sign-off was run again in the same checkout, alone with CI's last steps. It
+passed 27 checks, among them bench, gatesim, mutants, equiv, rtl, crossings,
+drc (88 windows), lvs, slack, ir and power, and every own check passed, but it
+failed two::
+
+    FAIL  clocks       35 of 44 items passed, 2452 s
+            fail port_skew/func/SS/core_clk: 0.12341 ns (at most 0.05555), u_ray_port.new_id[7]$_DFF_P_/CLK at 0.4528, mean 0.3294; 259 of 1361 port registers over
+    FAIL  record       18 of 19 items passed, 0 s
+            fail excepted_endpoints: 7353, recorded as 7297 (within 0.02)
+
+The same port skew failure stood in the clock checks of runs r40a and r40,
+which had not been read before the release run. The registers over the
+limit are the ray port's input register, which its clock gate clocks. The
+clock tree step feeds each leaf of port registers from two levels higher to
+bring them near the mean arrival. In release 2.0 the gate's subtree had three
+levels, and two levels above a leaf was still a tree buffer. In release 2.1 the
+tree builder gave the gate only two levels, so its leaves were fed from the
+gate's own output, and the ICGx1 cell drove six to eight leaves at 54 to 56 ps
+of slew, 57 to 80 ps after the mean in the flow's own estimate. Before the
+move, the gate's 256 registers stood 1.6 ps before the mean at ``rtu`` and
+7.7 ps before it at ``rtu4``. The clock tree step now leaves a leaf in place
+where the net above it is a clock gate's output (commit 4f7262b). The flow's
+port registers then stood at -19.0 to -5.4 ps from the mean at ``rtu`` and
+-18.5 to +25.9 ps at ``rtu4``, against -16.7 to +21.0 ps in release 2.0.
+
+Two trials did not stay. Placing each clock gate at the centre of its
+registers left ``rtu``'s ray port gate within 1.1 um of where it stood, and
+its port registers then reached +79.8 ps; at ``rtu4`` the same trial gave
+-22.0 to +23.6 ps, but it left the cause in place at ``rtu``. Feeding the gate
+itself up to two levels higher chose the level it stood on at both levels,
+because its registers' mean was already near the block's before the leaf
+move.
+
+Runs r42 and r4-15 are both levels laid out at commit 4f7262b.
+
 What stays open
 ---------------
 
-* ``rtu``'s release run r38 failed the record check on ``excepted_endpoints``
-  (7,297 against 7,293); every other check and own check passed. Run r39
-  renewed that figure; the release run is still to be made again, and
-  ``rtu4``'s record run has not ended.
-* ``rtu4``'s ECO has had frozen, equivalence, structure and size (run r4-12)
-  but no whole sign-off; its release run is still to be made.
-* DRC has not been run on every window of either die (section "DRC on every
-  window"); the draws favour windows with more to check, and those inside the
-  memories come up rarely.
-* The cause of release 2.0's CI failure was not found; one clean CI run of
-  release 2.1 has been made, not three.
-* The views of release 2.1 have not been written; ``make views`` takes the
-  ECO's layout.
+* The release runs of both levels on the layouts of commit 4f7262b. Neither
+  level of release 2.1 is signed off; release 2.0 stays the signed-off state.
+* The views of release 2.1 have not been written.
+* DRC on every window of either die (section "DRC on every window"), which
+  the screening of the ECO's draws left at 330 of 437 windows (``rtu``) and
+  469 of 572 (``rtu4``); the new layouts need draws of their own.
+* The cause of release 2.0's CI failure was not found. Release 2.1 has had two
+  clean CI runs (``ci-2.1-1`` on the ECO's test steps, ``ci-2.1-2`` on the
+  sources).
 * The clock tree and global route steps still time the ports from the clock
   tree step's reference register, as in release 2.0.

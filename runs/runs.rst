@@ -138,6 +138,19 @@ r4-12       e67d58d  4       ECO GDS, frozen,    \-        \-          \-       
 r4-13       c4a78b5  4       ECO GDS, own        \-        \-          \-         \-        0      \-                Release 2.1
                              ECO checks, record
 ci-2.1-1    4f14b34  3, 4    CI                                                                                      Release 2.1
+r40a        4af5096  3       GDS, timing         +41.5 s   0 s         +5.9 s     175       0      \-                Release 2.1
+r4-14a      4af5096  4       GDS, timing         +49.9 s   0 s         +5.5 s     244       0      \-                Release 2.1
+r40         c8eae03  3       GDS, timing,        +60.2 s   0 s         +5.8 s     149       0      15,515            Release 2.1
+                             record of routing
+r4-14       c8eae03  4       GDS, timing         +57.5 s   0 s         +5.5 s     248       0      20,037            Release 2.1
+r41         a71381d  3       GDS, sign-off       +60.2 s   0 s         +5.8 s     149       0      15,515            Release 2.1
+                             (release, clocks
+                             and record
+                             failed), own
+                             checks
+r42         4f7262b  3       GDS, timing,        +47.6 s   0 s         +5.0 s     151       0      15,457            Release 2.1
+                             record of timing
+r4-15       4f7262b  4       GDS, timing         +67.7 s   0 s         +6.5 s     244       0      19,992            Release 2.1
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -170,6 +183,11 @@ wrote its views at 5c7133a; its timing figures are r4-10's. The hold of runs r4-
 and r4-8 is sign-off's, the setup the router's. Runs mut-2.1 and mut-2.1-4 ran in a clone of commit 107f752 with
 the patched RTL, testbench and unit tests in place of the released ones (``+
 patch``), the same files as ``eco/variant-id.patch`` of commit 62f4adf gives.
+Runs r40a, r4-14a, r40, r4-14, r42 and r4-15 are release 2.1 laid out from
+its RTL, and their timing comes from sign-off's slack, clocks and electrical
+checks alone (``--only slack,clocks,electrical``, with exceptions at r42 and
+r4-15); their cell area is sign-off's placement figure. Run r41 rebuilt r40's
+DEF byte for byte.
 The ECO runs' overflow is not given: their global route was incremental, and
 left no congestion marker near the changed cells (record "Release 2.1"); the
 DRC column counts the router's markers after the ECO's detailed route. Run
