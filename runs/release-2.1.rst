@@ -431,7 +431,34 @@ itself up to two levels higher chose the level it stood on at both levels,
 because its registers' mean was already near the block's before the leaf
 move.
 
-Runs r42 and r4-15 are both levels laid out at commit 4f7262b.
+Runs r42 and r4-15 are both levels laid out at commit 4f7262b, each with no
+router marker. Run r42's checks of clocks, exceptions, slack and electrical
+passed (``--record``, which renewed ``rtu``'s timing and exception figures in
+``runs/signoff.csv``)::
+
+    PASS  clocks       44 of 44 items passed, 3485 s
+    figures: period_ns=1.111 setup_slack_ns=0.047634 hold_slack_ns=0.00499 exceptions=25 excepted_endpoints=7353 max_delays_ns=13.111
+
+The port registers stood within 27.0 ps of the mean arrival at the slow
+corner (release 2.0: 26.5 ps), and the worst clock pin slew at the typical
+corner was 34.2 ps. Setup was +47.6 ps at the slow corner, from
+``g_lane[1].u_lane.u_slab_test.u_offset.near_significand[6]`` to
+``g_axis[0].g_side[0].u_plane.leading[1]`` of the same lane, and hold +5.0 ps
+at the fast corner, from the port input ``leaf_rsp_t[16]`` to
+``u_leaf_port.queue_t[1][16]``. ``hrdata``'s worst output path was +429.5 ps.
+Cell area 15,457 um2, wire length 878,520 um and 83.3 mW (estimate), all
+within 2% of the record. At ``rtu4`` (run r4-15) setup was +67.7 ps and hold
++6.5 ps, ``hrdata`` +430.8 ps, cell area 19,992 um2, wire length 1,127,400 um
+and 110.0 mW (estimate). Its clock check passed, with the port registers
+within 21.1 ps of the mean and a clock pin slew of 48.7 ps, and its record
+check failed on one figure::
+
+    FAIL  record       6 of 7 items passed, 0 s
+            fail excepted_endpoints: 8929, recorded as 8857 (within 0.02)
+
+The renewal of ``rtu4``'s figures with ``--record`` is still to be made
+before its release run. The count rose at both levels (7,297 to 7,353 at
+``rtu``); which endpoints were added has not been broken down.
 
 What stays open
 ---------------

@@ -11,47 +11,46 @@ It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C). A derivative,
 
 ![Routed block: placement density, the nine memories and the pins on their sides](doc/layout.png)
 
-The picture shows the routed block of release 2.0 as cell density, drawn from
-the DEF of run r36 with signal wiring and supplies left out: the nine
+The picture shows the routed block of release 2.1 as cell density, drawn from
+the DEF of run r42 with signal wiring and supplies left out: the nine
 memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
 back, the wider channel A between lanes 0 and 1, the strips below and above
 the columns, and the pins on the west, north, east and south edges.
 
-**Release 2.1 makes the two variants tell themselves apart** (record "Release
-2.1"). Release 2.0's `rtu` and `rtu4` read the same TAP IDCODE (0x10A75001) and
-AHB-Lite ID (0x52545501), so a tester could not pick a part's scan patterns and
-BIST expectations by its IDCODE, nor a driver read its lane count. In release
-2.1 `rtu` reads IDCODE 0x20A75001 and `rtu4` 0x20A76001, both read ID
-0x52545502, and the new read-only register CONFIG at 0x014 reads 0x00090803 at
-`rtu` and 0x000C0A04 at `rtu4` (lanes, credits after reset, memories, a byte
-each; chapter "Interface and behaviour"). The change is an ECO on each level's
-released routed layout: the patch `eco/variant-id.patch` is applied to a copy
-of the RTL and testbench, and `make` rebuilds release 2.0's layout, predicts
-the changed cells by comparing the two syntheses, and edits the layout on
-filler sites with no other cell moved.
+**Release 2.1** (record "Release 2.1") makes the two variants tell themselves
+apart and mends three faults of the RTL. Release 2.0's `rtu` and `rtu4` read
+the same TAP IDCODE (0x10A75001) and AHB-Lite ID (0x52545501). In release 2.1
+`rtu` reads IDCODE 0x20A75001 and `rtu4` 0x20A76001, both read ID 0x52545502,
+and the read-only register CONFIG at 0x014 reads 0x00090803 at `rtu` and
+0x000C0A04 at `rtu4` (lanes, credits after reset, memories, a byte each;
+chapter "Interface and behaviour"). The mends, M1 to M3 of the chapter "Design
+review", are at both levels: rays taken around a BIST start request are no
+longer overwritten by the March, `hreadyout` is high from the fall of
+`fabric_rst_n`, and BIST_STATUS can no longer read `done` with results that a
+core reset cleared. The testbench checks each of them, and each check failed
+on the RTL before its mend. The mends add registers, so both levels are laid
+out again from synthesis, with release 2.0's floorplan, die, pin sides and
+budgets; the pins move along their sides, so the top level takes release
+2.1's LEF.
 
-**Release 2.1 is not signed off yet.** `rtu`'s release run r38 (`make
+**Release 2.1 is not signed off yet.** `rtu`'s release run r41 (`make
 LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
-ae04f44) rebuilt release 2.0's DEF byte for byte, applied the ECO as predicted
-(25 logic cells removed, 59 added, no start cell moved, 86 filler cells taken
-out and 139 put back, 183 nets rerouted, no marker), and passed 29 sign-off
-checks with the frozen table and the ECO's goals among them, and every own
-check; it failed the record check on one figure, 7,297 excepted endpoints
-against release 2.0's 7,293, which the new cone's paths from `test_mode` add.
-Run r39 renewed that figure in `runs/signoff.csv` with `--record`, and the
-release run is to be made again on it. `rtu4`'s ECO (32 cells removed, 74 added)
-passed frozen, equivalence, structure and size; its whole sign-off has not run.
-DRC has not yet covered every window of either die, and one clean CI run of
-release 2.1 has been made. Until then release 2.0 stays the signed-off state
-of both levels, and release 2.0's `rtu4` cannot be told from `rtu` by its
-IDCODE.
+a71381d) passed 27 sign-off checks and every own check, and failed two. Its
+clock check found 259 port registers, the ray port's input register behind
+its clock gate, up to 123 ps after the mean clock arrival against the limit of
+55.6 ps, because the clock tree step had moved their leaves onto the gate's
+own output; commit 4f7262b keeps them below the gate's first tree buffer. Its
+record check found 7,353 excepted endpoints against the recorded 7,297. The
+layouts of both levels were then made again at commit 4f7262b (runs r42 and
+r4-15, below). Their clock, exception, slack and electrical checks passed,
+and `rtu`'s record was renewed from r42; `rtu4`'s count of excepted endpoints
+(8,929 against the recorded 8,857) is still to be renewed, and the release
+runs of both levels are still to be made on these layouts. Until then release
+2.0 stays the signed-off state of both levels.
 
-**Release 2.0** holds both levels as released before the ECO (record "Release
-2.0"). Its layouts come from the flow of commit 828ecfd, which the ECO leaves
-as it was: `make LEVEL=X final` still rebuilds them byte for byte (`rtu`'s DEF
-c5a18182... again in run r38), and `make RELEASE=2.0 signoff` signs off that
-layout with the released configuration. `rtu`'s release run of release 2.0 is
-r36, `rtu4`'s r4-10 (below).
+**Release 2.0** holds both levels as released (record "Release 2.0"), `rtu`
+in release run r36 and `rtu4` in r4-10. It is rebuilt at commit 27d3108 (see
+"Building and testing").
 
 Earlier releases of `rtu`: **release 1.1** is commit 2258fdc (run r29, record
 "Release 1.1"), which took release 1.0's hold buffers out at their causes;
@@ -75,14 +74,13 @@ together take the node response port's one node a cycle. It has the same top
 module, ports and targets, its own design file (`designs/rtu4.json`, which sets
 `RTU_LANES=4`) and sign-off configuration (`signoff/rtu4.toml`, with the
 locked limits that now hold its outline), and builds from the same scripts
-with `make LEVEL=rtu4 TARGET` in `build/rtu4`. Its RTL is frozen at commit
-81dd4e5. Its hand-off views are named `rtu4` and hold the top cell `rtu`, so a
+with `make LEVEL=rtu4 TARGET` in `build/rtu4`. Its RTL is `rtu`'s with four
+lanes. Its hand-off views are named `rtu4` and hold the top cell `rtu`, so a
 chip carries one of the two variants (chapter "Integration notes").
 
 ![Routed rtu4: placement density, the twelve memories in spread columns](doc/layout-rtu4.png)
 
-The picture shows the released layout of `rtu4` (run r4-9, whose DEF the
-release run r4-10 rebuilt byte for byte) as cell density: lane 0's column at
+The picture shows release 2.1's layout of `rtu4` (run r4-15) as cell density: lane 0's column at
 the west edge, lanes 1 and 2 back to back, lane 3 at the east edge, each
 column's memories spread with open gaps, the two channels, and the soft
 blockages at the channel mouths in the south strip.
@@ -132,12 +130,20 @@ estimates. Release 1.1's figures (run r28) stand beside them in the record
 | DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r36, 3212364 |
 | Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.13 ps; late arcs +0.11 and +0.13 ps | r36 views, 5c7133a |
 
-Release 2.1's ECO layout of `rtu` (run r38, commit ae04f44, not signed off
-because of the record figure above) met the same targets: setup +54.0 ps and
-hold +4.7 ps, `hrdata`'s worst output path +383.0 ps at the slow corner
-(+402.7 ps in release 2.0), 56.0% utilization, SLVT 3.9%, drop 1.20% (estimate),
-83.1 mW (estimate), scan wiring 3.25%, DRC on 88 of 437 windows, and every own
-check (record "Release 2.1").
+Release 2.1's layouts of commit 4f7262b, not signed off yet, measured as
+follows in sign-off's checks of their own (`--only` runs; the release runs are
+still to be made). Power rests on the memories' typical-only model and is an
+estimate.
+
+| Figure | Specification | `rtu`, run r42 | `rtu4`, run r4-15 |
+| --- | --- | --- | --- |
+| Setup, every mode, slow corner | met at 1.111 ns | +47.6 ps | +67.7 ps |
+| Hold, every mode, fast corner | met with 8 ps uncertainty | +5.0 ps | +6.5 ps |
+| Port registers' clock arrival | within 55.6 ps of the mean | within 27.0 ps; clock pin slew 34.2 ps (typical) | within 21.1 ps; slew 48.7 ps |
+| Cells after synthesis | at most 96,000 and 144,000 | 85,413 | 113,940 |
+| Cell area, sign-off | (sizes the die at 56%) | 15,457 um2 | 19,992 um2 |
+| Power at the workload | (estimate) | 83.3 mW | 110.0 mW |
+| Global route overflow, router markers | (no target) | 151 tracks, 0 | 244 tracks, 0 |
 
 Release 1.1 also had targets of its own against release 1.0 (record
 "Release 1.1"):
@@ -157,15 +163,15 @@ Release 1.1 also had targets of its own against release 1.0 (record
 | --- | --- |
 | `rtl/` | SystemVerilog of the block, one module per file |
 | `tb/` | self-checking testbench and the memory's simulation model |
-| `eco/` | the patch of release 2.1, applied by `make` to a copy of the RTL, testbench and unit tests |
-| `designs/` | design files of `rtu4` and of release 2.1's patched copies |
+| `eco/` | the patch of the identification ECO on release 2.0's layouts, which runs at commit 27d3108 |
+| `designs/` | design file of `rtu4`, and those of the ECO's patched copies for commit 27d3108 |
 | `model/` | reference model and the generator of the test scenes |
 | `tests/` | generated scenes (`cases/`), unit tests, the X check and the BIST run of the final netlist |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, power grid, placement, scan, clock tree and view scripts for the layout flow |
 | `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing models' late tables and their check, port clocks, hold buffers, congestion map, DRC windows covered |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | sign-off configurations of both releases and levels, the specification's limits, the bump feed points, the ECOs' frozen tables and the open items |
+| `signoff/` | sign-off configurations of both levels, the specification's limits, the bump feed points, the open items, and the ECO's configurations and frozen tables for commit 27d3108 |
 | `doc/` | plan, interface, integration, verification, design review |
 | `runs/` | run table, run records and the sign-off figures |
 
@@ -183,40 +189,39 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the two levels side by side, each with a log in `build/`. Each level
-gets release 2.0's testbench on the released RTL (`make bench`), release 2.1's
-testbench with coverage and mutants on the patched copy (`make eco-mutants`,
-`signoff run signoff/LEVEL_eco.toml --only lock,design,bench,coverage,mutants`),
-synthesis, floorplan and global placement with the floorplan and scan checks,
+gets the testbench with coverage and mutants (`make mutants`, `signoff run
+signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`), synthesis,
+floorplan and global placement with the floorplan and scan checks,
 equivalence of the placed netlist with the RTL, and the early sign-off run on
-the placed design; `rtu` also gets the reference model's cases and the unit
-tests, released and patched. A clean clone of commit 4f14b34 took 31 minutes,
-beside a sign-off and other jobs. One run of `.ci/run` for release 2.0 failed
-once at `rtu`'s mutant check and passed on the rerun; its cause was looked for
-and not found (record "Release 2.1", section "The CI failure of release 2.0").
+the placed design; `rtu` also gets the reference model's cases, the unit tests
+and the slab tester's tests. A clean clone of commit a71381d took 20 minutes
+(run ci-2.1-2). One run of `.ci/run` for release 2.0 failed once at `rtu`'s
+mutant check and passed on the rerun; its cause was looked for and not found
+(record "Release 2.1", section "The CI failure of release 2.0").
 
 Every target takes the level: `make TARGET` builds `rtu` in `build/rtu`, and
 `make LEVEL=rtu4 TARGET` builds `rtu4` in `build/rtu4`.
 
-`make signoff` builds release 2.1 of the level: the released routed block
-(`make final`: clock tree, global and detailed routing with timing repair on
-extracted parasitics, filler cells, GDS), then the ECO (`make eco`: the patched
-copy and its synthesis, the comparison with its proof, the edit of the routed
-layout, its final report and GDS in `build/LEVEL/eco/`). It compares the bump
-feed points with the die and the committed `[frozen]` table with the ECO's
-removed cells (`make eco-frozen`), runs the whole sign-off of
-`signoff/LEVEL_eco.toml` (`SIGNOFF_FLAGS=--release` for the release bars;
-`--record`, in a run of its own, renews `runs/signoff.csv`) and then the
-project's own checks of what sign-off does not measure: the ECO's layout
-against its start and prediction with the filler cells (`make eco-check`),
-the targets above, the scan chains
-against their description, a scan shift simulation of the final netlist
-through every chain at 100 MHz, a four-state simulation in which no control
-output is unknown after reset, and BIST through the TAP on the final netlist,
-once with every memory good and once with each memory faulty alone. For
-`rtu4` the sign-off runs on four cores (`-j 4`) to stay within memory.
-`make RELEASE=2.0 signoff` builds and signs off release 2.0's layout with the
-released configuration `signoff/LEVEL.toml`, as release 2.0's runs did; the
-views follow `RELEASE` too.
+`make signoff` builds the routed block (`make final`: synthesis, floorplan,
+placement with scan, clock tree, global and detailed routing with timing
+repair on extracted parasitics, filler cells, GDS), compares the bump feed
+points with the die, runs the whole sign-off of `signoff/LEVEL.toml`
+(`SIGNOFF_FLAGS=--release` for the release bars; `--record`, in a run of its
+own, renews `runs/signoff.csv`) and then the project's own checks of what
+sign-off does not measure: the targets above, the scan chains against their
+description, a scan shift simulation of the final netlist through every chain
+at 100 MHz, a four-state simulation in which no control output is unknown
+after reset, and BIST through the TAP on the final netlist, once with every
+memory good and once with each memory faulty alone. For `rtu4` the sign-off
+runs on four cores (`-j 4`) to stay within memory.
+
+Release 2.0 is rebuilt by `git checkout 27d3108` and `make RELEASE=2.0
+signoff` (with `LEVEL=rtu4` for `rtu4`) from an empty build folder. At that
+commit `make signoff` without `RELEASE` builds the ECO that added the
+identification alone to release 2.0's layouts; its patch, scripts and sign-off
+configurations (`eco/`, `scripts/eco_*.py`, `flow/eco.tcl`, `tools/eco.mk`,
+`signoff/*_eco*.toml`, `designs/*_eco.json`) stay in the tree for that commit
+and are not part of the build or CI.
 
 `make views` writes the hand-off views into `build/LEVEL/views/`, named by the level, and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
