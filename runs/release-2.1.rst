@@ -387,7 +387,8 @@ The sign-off record's figures of runs r40 and r4-14 lay within 2% of
 2.07% apart), which ``--record --only routing`` renewed (commit 3d00b6d).
 
 Run ``ci-2.1-2``, ``.ci/run`` in a clean clone of commit a71381d, passed in 20
-minutes: ``rtu`` 7 steps, ``rtu4`` 4. The mutant runs are in the record
+minutes: ``rtu`` 7 steps, ``rtu4`` 4. Run ``ci-2.1-3``, in a clean clone of
+commit 182d05b, passed the same steps in 11 minutes. The mutant runs are in the record
 "Mutant runs", section "Release 2.1 with the mends".
 
 Release run r41 and the port skew
@@ -469,8 +470,8 @@ What stays open
 * DRC on every window of either die (section "DRC on every window"), which
   the screening of the ECO's draws left at 330 of 437 windows (``rtu``) and
   469 of 572 (``rtu4``); the new layouts need draws of their own.
-* The cause of release 2.0's CI failure was not found. Release 2.1 has had two
-  clean CI runs (``ci-2.1-1`` on the ECO's test steps, ``ci-2.1-2`` on the
-  sources).
+* The cause of release 2.0's CI failure was not found. Release 2.1 has had three
+  clean CI runs, ``ci-2.1-1`` on the ECO's test steps and ``ci-2.1-2`` and
+  ``ci-2.1-3`` on the sources.
 * The clock tree and global route steps still time the ports from the clock
   tree step's reference register, as in release 2.0.

@@ -151,6 +151,8 @@ r41         a71381d  3       GDS, sign-off       +60.2 s   0 s         +5.8 s   
 r42         4f7262b  3       GDS, timing,        +47.6 s   0 s         +5.0 s     151       0      15,457            Release 2.1
                              record of timing
 r4-15       4f7262b  4       GDS, timing         +67.7 s   0 s         +6.5 s     244       0      19,992            Release 2.1
+ci-2.1-2    a71381d  3, 4    CI                                                                                      Release 2.1
+ci-2.1-3    182d05b  3, 4    CI                                                                                      Release 2.1
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
