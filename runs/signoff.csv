@@ -23,7 +23,7 @@ rtu4,bench_workload_start_ns,2345.9
 rtu4,cell_area_um2,19954.6
 rtu4,core_area_um2,54826.8
 rtu4,die_area_um2,55847.3
-rtu4,excepted_endpoints,8857
+rtu4,excepted_endpoints,8929
 rtu4,exceptions,25
 rtu4,hold_slack_ns,0.000337
 rtu4,max_delays_ns,13.111
