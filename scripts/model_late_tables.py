@@ -61,8 +61,8 @@ def read_templates(lines):
     return templates
 
 
-def late_groups(lines):
-    """Each output pin's late clock arc: (pin, related pin, edge, first line, last line)."""
+def timing_groups(lines):
+    """Every timing group of a pin: (pin, direction, related pin or None, timing type, body, first line, last line)."""
     groups = []
     pin = None
     direction = None
@@ -83,12 +83,21 @@ def late_groups(lines):
             body = "\n".join(lines[index:end + 1])
             kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", body)
             related = re.search(r"related_pin\s*:\s*\"(.+)\"\s*;", body)
-            if direction == "output" and kind and kind.group(1) in EDGES and "sdf_cond" not in body:
-                if not related:
-                    fail(f"the late arc of {pin} names no related pin")
-                groups.append((pin, related.group(1), EDGES[kind.group(1)], index, end))
+            groups.append((pin, direction, related.group(1) if related else None, kind.group(1) if kind else None,
+                           body, index, end))
             index = end
         index += 1
+    return groups
+
+
+def late_groups(lines):
+    """Each output pin's late clock arc: (pin, related pin, edge, first line, last line)."""
+    groups = []
+    for pin, direction, related, kind, body, first, last in timing_groups(lines):
+        if direction == "output" and kind in EDGES and "sdf_cond" not in body:
+            if not related:
+                fail(f"the late arc of {pin} names no related pin")
+            groups.append((pin, related, EDGES[kind], first, last))
     return groups
 
 
@@ -100,12 +109,15 @@ def table_template(lines, first, last, table):
     return None
 
 
-def grid(templates, template, pin):
+def table_axes(templates, template, variables, pin):
     entry = templates.get(template)
-    if not entry or entry.get("variable_1") != "input_net_transition" \
-            or entry.get("variable_2") != "total_output_net_capacitance":
-        fail(f"the late table of {pin} is not indexed by clock slew and output load ({template})")
-    slews, loads = entry["index_1"], entry["index_2"]
+    if not entry or (entry.get("variable_1"), entry.get("variable_2")) != variables:
+        fail(f"a table of {pin} is not indexed by {variables[0]} and {variables[1]} ({template})")
+    return entry["index_1"], entry["index_2"]
+
+
+def grid(templates, template, pin):
+    slews, loads = table_axes(templates, template, ("input_net_transition", "total_output_net_capacitance"), pin)
     if slews[0] != 0.0 or slews[-1] <= SLEWS[-1] * GAP:
         fail(f"the late table of {pin} spans clock slews {slews[0]} to {slews[-1]} ps")
     own = loads[0]
@@ -179,6 +191,20 @@ def key(value):
     return float(f"{value:g}")
 
 
+def table_rows(first_axis, second_axis, figures, missing):
+    """The rows of a table from the figures at its points; MISSING formats the error for a point without one."""
+    rows = []
+    for first in first_axis:
+        row = []
+        for second in second_axis:
+            found = figures.get((key(first), key(second)))
+            if found is None:
+                fail(missing.format(first, second))
+            row.append(found)
+        rows.append(row)
+    return rows
+
+
 def interpolate(slews, loads, rows, slew, load):
     def bracket(index, value):
         for position in range(len(index) - 1):
@@ -190,6 +216,25 @@ def interpolate(slews, loads, rows, slew, load):
     y = (load - loads[j]) / (loads[j + 1] - loads[j])
     return ((1 - x) * (1 - y) * rows[i][j] + x * (1 - y) * rows[i + 1][j]
             + (1 - x) * y * rows[i][j + 1] + x * y * rows[i + 1][j + 1])
+
+
+def shortfall(first_axis, second_axis, rows, figures, name):
+    """The shift that a table needs, its least reading against the middles, and where: (shift, difference, x, y)."""
+    short = 0.0
+    worst = None
+    count = 0
+    for (first, second), figure in figures.items():
+        if second < second_axis[0] or first > first_axis[-1] or second > second_axis[-1]:
+            continue
+        count += 1
+        difference = interpolate(first_axis, second_axis, rows, first, second) - figure
+        if worst is None or difference < worst[0]:
+            worst = (difference, first, second)
+        short = max(short, -difference)
+    cells = (len(first_axis) - 1) * (len(second_axis) - 1)
+    if count < cells:
+        fail(f"the middles file has {count} middles of {name}, which has {cells} cells")
+    return (round(short + 0.005, 2) if short > 0 else 0.0, *worst)
 
 
 def old_table(lines, first, last, table, templates):
@@ -214,6 +259,64 @@ def old_table(lines, first, last, table, templates):
     fail(f"no {table} table between lines {first + 1} and {last + 1}")
 
 
+def writer_over(lines, first, last, table, templates, first_axis, second_axis, rows):
+    """How far the writer's table stands above the new one's flat timing, at the points that both hold."""
+    writer = old_table(lines, first, last, table, templates)
+    return [writer[point] - value for point, value in
+            (((key(x), key(y)), rows[i][j]) for i, x in enumerate(first_axis) for j, y in enumerate(second_axis))
+            if point in writer]
+
+
+def rebuild_group(lines, first, last, names, name, tables):
+    """The lines of a timing group with the tables NAMES on template NAME, holding TABLES' values."""
+    rebuilt = []
+    skip = False
+    for line in lines[first:last + 1]:
+        match = re.match(r"(\s*)(" + "|".join(names) + r")\((\w+)\)\s*\{", line)
+        if match:
+            indent, table = match.group(1), match.group(2)
+            rebuilt.append(f"{indent}{table}({name}) {{")
+            values = [",".join(f"{value:.2f}" for value in row) for row in tables[table]]
+            rebuilt.append(" values(" + ",\\\n ".join(f'"{row}"' for row in values) + ");")
+            rebuilt.append(f"{indent}}}")
+            skip = True
+            continue
+        if skip:
+            if re.match(r"\s*\}", line):
+                skip = False
+            continue
+        rebuilt.append(line)
+    return rebuilt
+
+
+def finish(lines, edits, templates, variables, comment, output, report, report_lines):
+    """Puts the rebuilt groups and the new templates into the model and writes it, and the report."""
+    existing = read_templates(lines)
+    for first, last, rebuilt in sorted(edits, reverse=True):
+        lines[first:last + 1] = rebuilt
+    # the new templates go after the last one that the model defines
+    last_template = max(index for index, line in enumerate(lines) if re.match(r"\s*lu_table_template\(", line))
+    while not re.match(r"  \}", lines[last_template]):
+        last_template += 1
+    added = []
+    for (first_axis, second_axis), name in templates.items():
+        if name in existing:
+            fail(f"the model already defines the template {name}")
+        added += [f"  lu_table_template({name}) {{",
+                  f"    variable_1 : {variables[0]};",
+                  f"    variable_2 : {variables[1]};",
+                  '    index_1("' + ",".join(f"{value:g}" for value in first_axis) + '");',
+                  '    index_2("' + ",".join(f"{value:g}" for value in second_axis) + '");',
+                  "  }"]
+    lines[last_template + 1:last_template + 1] = added
+    header = next(index for index, line in enumerate(lines) if re.match(r"library\s*\(", line))
+    lines.insert(header + 1, comment)
+    with open(output, "w") as file:
+        file.write("\n".join(lines))
+    with open(report, "w") as file:
+        file.write("\n".join(report_lines) + "\n")
+
+
 def rewrite(model, grid_path, middles_path, output, report):
     lines = open(model).read().split("\n")
     templates = read_templates(lines)
@@ -222,7 +325,7 @@ def rewrite(model, grid_path, middles_path, output, report):
     new_templates = {}
     edits = []
     rows_of_report = []
-    writer_over = []
+    over_all = []
     for pin, related, edge, first, last in late_groups(lines):
         template = table_template(lines, first, last, "cell_rise")
         slews, loads = grid(templates, template, pin)
@@ -231,93 +334,35 @@ def rewrite(model, grid_path, middles_path, output, report):
             fail(f"{grid_path} or {middles_path} has no delay of {pin}")
         tables = {}
         for position, table in enumerate(("cell_rise", "cell_fall")):
-            rows = []
-            for slew in slews:
-                row = []
-                for load in loads:
-                    found = measured[pin].get((key(slew), key(load)))
-                    if found is None:
-                        fail(f"{grid_path} has no delay of {pin} at {slew:g} ps and {load:g} fF")
-                    row.append(found[position])
-                rows.append(row)
+            figures = {point: delays[position] for point, delays in measured[pin].items()}
+            rows = table_rows(slews, loads, figures, f"{grid_path} has no delay of {pin} at {{:g}} ps and {{:g}} fF")
             # read between the points at each middle; the table rises by the largest shortfall
-            short = 0.0
-            worst = None
-            count = 0
-            for (slew, load), figures in measured_middles[pin].items():
-                if load < loads[0] or slew > slews[-1] or load > loads[-1]:
-                    continue
-                count += 1
-                difference = interpolate(slews, loads, rows, slew, load) - figures[position]
-                if worst is None or difference < worst[0]:
-                    worst = (difference, slew, load)
-                short = max(short, -difference)
-            if count < (len(slews) - 1) * (len(loads) - 1):
-                fail(f"{middles_path} has {count} middles of {pin}'s {table} table, which has "
-                     f"{(len(slews) - 1) * (len(loads) - 1)}")
-            guard = round(short + 0.005, 2) if short > 0 else 0.0
+            middle_figures = {point: figures[position] for point, figures in measured_middles[pin].items()}
+            guard, difference, slew, load = shortfall(slews, loads, rows, middle_figures, f"{pin}'s {table} table")
             tables[table] = [[value + guard for value in row] for row in rows]
-            writer = old_table(lines, first, last, table, templates)
-            over = [writer[point] - value for point, value in
-                    (((key(slew), key(load)), rows[i][j]) for i, slew in enumerate(slews) for j, load in enumerate(loads))
-                    if point in writer]
-            writer_over += over
-            rows_of_report.append((pin, table, guard, worst[0], worst[1], worst[2], max(over) if over else None))
-        rebuilt = []
-        skip = False
-        for line in lines[first:last + 1]:
-            match = re.match(r"(\s*)(cell_rise|cell_fall)\((\w+)\)\s*\{", line)
-            if match:
-                indent, table = match.group(1), match.group(2)
-                rebuilt.append(f"{indent}{table}({name}) {{")
-                values = [",".join(f"{value:.2f}" for value in row) for row in tables[table]]
-                rebuilt.append(" values(" + ",\\\n ".join(f'"{row}"' for row in values) + ");")
-                rebuilt.append(f"{indent}}}")
-                skip = True
-                continue
-            if skip:
-                if re.match(r"\s*\}", line):
-                    skip = False
-                continue
-            rebuilt.append(line)
-        edits.append((first, last, rebuilt))
+            over = writer_over(lines, first, last, table, templates, slews, loads, rows)
+            over_all += over
+            rows_of_report.append((pin, table, guard, difference, slew, load, max(over) if over else None))
+        edits.append((first, last, rebuild_group(lines, first, last, ("cell_rise", "cell_fall"), name, tables)))
     if not edits:
         fail(f"{model} has no late clock arc at an output")
-    if not writer_over:
+    if not over_all:
         fail("no point of the writer's late tables lies on the new grid")
-    for first, last, rebuilt in sorted(edits, reverse=True):
-        lines[first:last + 1] = rebuilt
-    # the new templates go after the last one that the writer defined
-    last_template = max(index for index, line in enumerate(lines) if re.match(r"\s*lu_table_template\(", line))
-    while not re.match(r"  \}", lines[last_template]):
-        last_template += 1
-    added = []
-    for (slews, loads), name in new_templates.items():
-        added += [f"  lu_table_template({name}) {{",
-                  "    variable_1 : input_net_transition;",
-                  "    variable_2 : total_output_net_capacitance;",
-                  '    index_1("' + ",".join(f"{slew:g}" for slew in slews) + '");',
-                  '    index_2("' + ",".join(f"{load:g}" for load in loads) + '");',
-                  "  }"]
-    lines[last_template + 1:last_template + 1] = added
-    header = next(index for index, line in enumerate(lines) if re.match(r"library\s*\(", line))
-    lines.insert(header + 1, "  /* The late clock-to-output tables (cell_rise and cell_fall in the timing groups without "
-                 "sdf_cond) hold flat timing of the routed block on a finer grid, each raised by its largest "
-                 "shortfall between points; written by scripts/model_late_tables.py. */")
-    with open(output, "w") as file:
-        file.write("\n".join(lines))
+    report_lines = [f"# late clock-to-output tables of {output.split('/')[-1]}: the shift of each table (its largest "
+                    f"shortfall at the middles of its cells), the worst middle before the shift, and how far the "
+                    f"writer's table stood above flat timing at its own points; ps, fF",
+                    "# port table shift worst_middle at_slew at_load writer_over_flat"]
+    for pin, table, guard, difference, slew, load, over in sorted(rows_of_report, key=lambda row: -row[2]):
+        report_lines.append(f"{pin} {table} {guard:.2f} {difference:+.3f} {slew:g} {load:g} "
+                            + (f"{over:+.3f}" if over is not None else "-"))
+    finish(lines, edits, new_templates, ("input_net_transition", "total_output_net_capacitance"),
+           "  /* The late clock-to-output tables (cell_rise and cell_fall in the timing groups without "
+           "sdf_cond) hold flat timing of the routed block on a finer grid, each raised by its largest "
+           "shortfall between points; written by scripts/model_late_tables.py. */", output, report, report_lines)
     guards = [row[2] for row in rows_of_report]
-    with open(report, "w") as file:
-        file.write(f"# late clock-to-output tables of {output.split('/')[-1]}: the shift of each table (its largest "
-                   f"shortfall at the middles of its cells), the worst middle before the shift, and how far the "
-                   f"writer's table stood above flat timing at its own points; ps, fF\n")
-        file.write("# port table shift worst_middle at_slew at_load writer_over_flat\n")
-        for pin, table, guard, difference, slew, load, over in sorted(rows_of_report, key=lambda row: -row[2]):
-            file.write(f"{pin} {table} {guard:.2f} {difference:+.3f} {slew:g} {load:g} "
-                       + (f"{over:+.3f}" if over is not None else "-") + "\n")
     print(f"{output}: {len(edits)} late arcs on {len(new_templates)} templates; shifts 0 to {max(guards):.2f} ps "
-          f"(mean {sum(guards) / len(guards):.3f}); the writer's late tables stood {min(writer_over):+.2f} to "
-          f"{max(writer_over):+.2f} ps from flat timing at their own points")
+          f"(mean {sum(guards) / len(guards):.3f}); the writer's late tables stood {min(over_all):+.2f} to "
+          f"{max(over_all):+.2f} ps from flat timing at their own points")
 
 
 def main(argv):
