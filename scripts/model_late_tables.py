@@ -14,10 +14,37 @@ block measures the late delays at both (flow/views_late.tcl). 'rewrite' puts the
 the late cell_rise and cell_fall tables in place of the writer's, on templates of its own, reads each
 table between its points at the middles as a timing tool reads it, and raises that table by the
 largest amount by which it reads short there, so that, as with the writer, no late delay reads short
-at a point measured. Early arcs, transitions, checks and clock tree arcs stay as written.
+at a point measured. Early arcs, transitions and clock tree arcs stay as written.
+
+The setup and hold tables of the input ports are rebuilt the same way by 'constraint-points' and
+'constraint-rewrite', against the clock slew (related_pin_transition) and the data slew at the port
+(constrained_pin_transition). The writer's checks are the router's own timing of the block, which takes
+the inputs of a gate that share a net as switching together. On run r43's layout (release 2.1 of rtu,
+commit c0db608) that put the fall hold of ray_valid 1.04 ps above the model check's flat timing, through
+an AO32 cell with two inputs on one net, and hwdata's setup up to 11.3 ps above it. Flat timing therefore
+measures every table with such inputs taken one by one, as sign-off's timer takes them, and with the
+constraints' derates, since the parent derates no check. Each input starts at its model clock's edge
+with no delay, every input at the same slew, so one timing update serves all ports. A figure is taken
+as the model check takes it, worst over the endpoints of the port: data delay from the port, less
+(setup) or plus (hold) the capturing register's clock latency, plus the library check, with no port
+delay and no uncertainty. The resets reach their registers only under delay bounds, and their recovery
+checks are taken from those paths with the register's clock latency, as the writer takes them. Each
+table spans clock slews from 0 to the writer's largest and data slews from 0 to the port's own
+largest, and is raised by its own largest shortfall at the middles of its cells. A table that reads
+below flat timing is short, for setup and for hold alike.
+
+CLOCK_SLEWS and DATA_SLEWS come from flat timing of all 3,632 tables of run r43's layout at the slow
+corner on a grid of 5 ps steps to 40 ps and 10 ps steps above, on both axes. The tables are straight
+between the kit's slew points (5, 10, 20, 40, 80, 160 and 320 ps) of the first cell, and bend again
+where later stages cross theirs, near 70 and 150 ps of tck's slew and below 40 ps and near 70 and
+150 ps of data slew. Between the points below, interpolation read at most 0.15 ps short of that grid
+(21 tables over 0.1 ps, mean 0.01 ps), where the writer's eight points on each axis read up to 0.79 ps
+short (538 tables over 0.1 ps).
 
 usage: model_late_tables.py points MODEL.lib GRID MIDDLES
        model_late_tables.py rewrite MODEL.lib GRID_DELAYS MIDDLE_DELAYS OUTPUT.lib REPORT
+       model_late_tables.py constraint-points MODEL.lib GRID MIDDLES
+       model_late_tables.py constraint-rewrite MODEL.lib GRID_CHECKS MIDDLE_CHECKS OUTPUT.lib REPORT
 """
 
 import re
@@ -30,6 +57,16 @@ LOADS = sorted(KIT_LOADS + [round((low * high) ** 0.5, 4) for low, high in zip(K
 # a point this close above the net's own load, or the table's own largest slew, adds nothing
 GAP = 1.05
 EDGES = {"rising_edge": "rise", "falling_edge": "fall"}
+
+CLOCK_SLEWS = [0.0, 5.0, 10.0, 15.0, 20.0, 30.0, 40.0, 50.0, 60.0, 70.0, 80.0, 100.0, 120.0, 140.0, 150.0, 160.0,
+               200.0, 240.0, 280.0]
+DATA_SLEWS = [0.0, 5.0, 10.0, 15.0, 20.0, 25.0, 30.0, 35.0, 40.0, 50.0, 60.0, 70.0, 80.0, 100.0, 120.0, 140.0, 150.0,
+              160.0, 200.0, 240.0, 280.0]
+CHECKS = {"setup_rising": ("setup", "rising"), "setup_falling": ("setup", "falling"),
+          "hold_rising": ("hold", "rising"), "hold_falling": ("hold", "falling")}
+# timing groups of input pins that hold no setup or hold table
+OTHER_INPUT_GROUPS = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
+CONSTRAINTS = ("rise_constraint", "fall_constraint")
 
 
 def fail(message):
@@ -101,6 +138,20 @@ def late_groups(lines):
     return groups
 
 
+def constraint_groups(lines):
+    """Each input pin's setup or hold group: (pin, related pin, check, clock edge, first line, last line)."""
+    groups = []
+    for pin, direction, related, kind, body, first, last in timing_groups(lines):
+        if direction != "input" or kind in OTHER_INPUT_GROUPS:
+            continue
+        if kind not in CHECKS:
+            fail(f"the input {pin} has a timing group of type {kind}, which is not rebuilt")
+        if not related:
+            fail(f"the {kind} group of {pin} names no related pin")
+        groups.append((pin, related, *CHECKS[kind], first, last))
+    return groups
+
+
 def table_template(lines, first, last, table):
     for line in lines[first:last + 1]:
         match = re.match(r"\s*" + table + r"\((\w+)\)\s*\{", line)
@@ -125,6 +176,17 @@ def grid(templates, template, pin):
     if full_loads[-1] != loads[-1]:
         full_loads.append(loads[-1])
     return SLEWS + [slews[-1]], full_loads
+
+
+def constraint_grid(templates, template, pin):
+    """The clock slews and data slews of a constraint table on the finer grid."""
+    slews, data_slews = table_axes(templates, template, ("related_pin_transition", "constrained_pin_transition"), pin)
+    if slews[0] != 0.0 or slews[-1] <= CLOCK_SLEWS[-1] * GAP:
+        fail(f"the constraint table of {pin} spans clock slews {slews[0]} to {slews[-1]} ps")
+    if data_slews[0] != 0.0 or data_slews[-1] <= DATA_SLEWS[1] * GAP:
+        fail(f"the constraint table of {pin} spans data slews {data_slews[0]} to {data_slews[-1]} ps")
+    own = data_slews[-1]
+    return CLOCK_SLEWS + [slews[-1]], [slew for slew in DATA_SLEWS if slew * GAP < own] + [own]
 
 
 def middles(values):
@@ -168,6 +230,38 @@ def points(model, grid_path, middles_path):
     print(f"{grid_path}, {middles_path}: {len(rows)} late arcs from {len(clocks)} clocks")
 
 
+def constraint_tables(lines, first, last, pin):
+    tables = [table for table in CONSTRAINTS if table_template(lines, first, last, table) is not None]
+    if not tables:
+        fail(f"a setup or hold group of {pin} has no constraint table")
+    return tables
+
+
+def constraint_points(model, grid_path, middles_path):
+    lines = open(model).read().split("\n")
+    templates = read_templates(lines)
+    clocks = {}
+    inputs = {}
+    checks = []
+    for pin, related, check, edge, first, last in constraint_groups(lines):
+        for table in constraint_tables(lines, first, last, pin):
+            slews, data_slews = constraint_grid(templates, table_template(lines, first, last, table), pin)
+            if clocks.setdefault(related, slews) != slews:
+                fail(f"the constraint tables against {related} span different clock slews")
+            if inputs.setdefault(pin, data_slews) != data_slews:
+                fail(f"the constraint tables of {pin} span different data slews")
+        transitions = [table.split("_")[0] for table in constraint_tables(lines, first, last, pin)]
+        checks.append(f"check {pin} {related} {check} {edge} " + " ".join(transitions))
+    if not checks:
+        fail(f"{model} has no setup or hold group at an input")
+    for path, slews_of in ((grid_path, lambda slews: slews), (middles_path, middles)):
+        rows = [f"input {pin} " + " ".join(f"{slew:g}" for slew in slews_of(data_slews))
+                for pin, data_slews in sorted(inputs.items())]
+        write_points(path, {clock: slews_of(slews) for clock, slews in clocks.items()}, rows + checks)
+    print(f"{grid_path}, {middles_path}: {len(checks)} setup and hold groups of {len(inputs)} inputs "
+          f"against {len(clocks)} clocks")
+
+
 def read_measured(path):
     measured = {}
     for line in open(path):
@@ -183,6 +277,28 @@ def read_measured(path):
         measured.setdefault(pin, {})[(slew, load)] = (rise, fall)
     if not measured:
         fail(f"{path} holds no delay")
+    return measured
+
+
+def read_checks(path):
+    """Checks by flat timing: {(pin, clock, check, edge, transition): {(clock slew, data slew): ps}}."""
+    measured = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 8 or fields[2] not in ("setup", "hold") or fields[3] not in ("rising", "falling"):
+            fail(f"{path}: cannot read the line '{line.strip()}'")
+        try:
+            point = (float(fields[4]), float(fields[5]))
+            figures = [None if value == "-" else float(value) for value in fields[6:8]]
+        except ValueError:
+            fail(f"{path}: cannot read the line '{line.strip()}'")
+        for transition, figure in zip(("rise", "fall"), figures):
+            if figure is not None:
+                measured.setdefault((*fields[0:4], transition), {})[point] = figure
+    if not measured:
+        fail(f"{path} holds no check")
     return measured
 
 
@@ -365,11 +481,71 @@ def rewrite(model, grid_path, middles_path, output, report):
           f"{max(over_all):+.2f} ps from flat timing at their own points")
 
 
+def constraint_rewrite(model, grid_path, middles_path, output, report):
+    lines = open(model).read().split("\n")
+    templates = read_templates(lines)
+    measured = read_checks(grid_path)
+    measured_middles = read_checks(middles_path)
+    new_templates = {}
+    edits = []
+    rows_of_report = []
+    over_all = []
+    for pin, related, check, edge, first, last in constraint_groups(lines):
+        tables = {}
+        names = constraint_tables(lines, first, last, pin)
+        grids = {tuple(map(tuple, constraint_grid(templates, table_template(lines, first, last, table), pin)))
+                 for table in names}
+        if len(grids) != 1:
+            fail(f"the {check} tables of {pin} span different slews")
+        slews, data_slews = grids.pop()
+        name = new_templates.setdefault((slews, data_slews), f"flat_constraint_{len(new_templates) + 1}")
+        for table in names:
+            label = (pin, related, check, edge, table.split("_")[0])
+            if label not in measured or label not in measured_middles:
+                fail(f"{grid_path} or {middles_path} has no {label[4]} {check} of {pin} against {related} ({edge})")
+            rows = table_rows(slews, data_slews, measured[label],
+                              f"{grid_path} has no {label[4]} {check} of {pin} at {{:g}} and {{:g}} ps")
+            guard, difference, slew, data_slew = shortfall(slews, data_slews, rows, measured_middles[label],
+                                                           f"{pin}'s {check} {table} table")
+            tables[table] = [[value + guard for value in row] for row in rows]
+            over = writer_over(lines, first, last, table, templates, slews, data_slews, rows)
+            if not over:
+                fail(f"no point of the writer's {check} {table} table of {pin} lies on the new grid")
+            over_all += over
+            rows_of_report.append((pin, related, f"{check}_{edge}", table, guard, difference, slew, data_slew,
+                                   min(over), max(over)))
+        edits.append((first, last, rebuild_group(lines, first, last, names, name, tables)))
+    if not edits:
+        fail(f"{model} has no setup or hold group at an input")
+    report_lines = [f"# setup and hold tables of {output.split('/')[-1]}: the shift of each table (its largest "
+                    f"shortfall at the middles of its cells), the worst middle before the shift, and how far the "
+                    f"writer's table stood from flat timing at its own points (least and most); ps",
+                    "# port clock group table shift worst_middle at_clock_slew at_data_slew writer_least writer_most"]
+    for pin, related, group, table, guard, difference, slew, data_slew, least, most in \
+            sorted(rows_of_report, key=lambda row: -row[4]):
+        report_lines.append(f"{pin} {related} {group} {table} {guard:.2f} {difference:+.3f} {slew:g} {data_slew:g} "
+                            f"{least:+.3f} {most:+.3f}")
+    finish(lines, edits, new_templates, ("related_pin_transition", "constrained_pin_transition"),
+           "  /* The setup and hold tables of the inputs (rise_constraint and fall_constraint in the setup and "
+           "hold groups) hold flat timing of the routed block with the block's derates on a finer grid, each "
+           "raised by its largest shortfall between points; written by scripts/model_late_tables.py. */",
+           output, report, report_lines)
+    guards = [row[4] for row in rows_of_report]
+    print(f"{output}: {len(rows_of_report)} setup and hold tables of {len(edits)} groups on {len(new_templates)} "
+          f"templates; shifts 0 to {max(guards):.2f} ps (mean {sum(guards) / len(guards):.3f}, "
+          f"{sum(1 for guard in guards if guard > 0.1)} over 0.1 ps); the writer's tables stood "
+          f"{min(over_all):+.2f} to {max(over_all):+.2f} ps from flat timing at their own points")
+
+
 def main(argv):
     if len(argv) == 4 and argv[0] == "points":
         points(argv[1], argv[2], argv[3])
     elif len(argv) == 6 and argv[0] == "rewrite":
         rewrite(*argv[1:])
+    elif len(argv) == 4 and argv[0] == "constraint-points":
+        constraint_points(argv[1], argv[2], argv[3])
+    elif len(argv) == 6 and argv[0] == "constraint-rewrite":
+        constraint_rewrite(*argv[1:])
     else:
         sys.stderr.write(__doc__)
         sys.exit(2)
