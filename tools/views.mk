@@ -1,5 +1,5 @@
 # hand-off views of the routed block, each read back as soon as it is written; laypnr writes the
-# timing models, one session for each corner, and times the block flat for their late tables
+# timing models, one session for each corner, and times the block flat for their late tables and checks
 
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift capture bist
@@ -50,23 +50,33 @@ $(call WRITTEN_MODEL,typical) $(call WRITTEN_MODEL,fast): $(call WRITTEN_MODEL,%
 		$(VIEWS)/$(VIEW_NAME).lef $(VIEW_SESSION_INPUTS) flow/views_model.tcl
 	$(call VIEW_SESSION,$*)
 
-# each corner's model with its late clock-to-output tables on a finer grid: flat timing of the routed
-# block measures them and the middles of their cells, the tables take the grid's delays, each raised by
-# its largest shortfall at the middles, and the model is read back
+# each corner's model with its late clock-to-output tables and the setup and hold tables of its inputs on
+# finer grids: flat timing of the routed block measures them and the middles of their cells, the tables
+# take the grid's figures, each raised by its largest shortfall at the middles, and the model is read
+# back; the checks are timed with the constraints' derates and with views_timer.tcl's setting
 LATE_SESSION = VIEWS_CORNER=$(1) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 	LEF=$(VIEWS)/$(VIEW_NAME).lef LOGS=$(VIEWS)/logs PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 $(2) \
 	$(LAYPNR) -exit flow/views_late.tcl > $(VIEWS)/logs/late_$(1)_$(3).log 2>&1 \
 	|| { tail -5 $(VIEWS)/logs/late_$(1)_$(3).log; exit 1; }
 LATE = $(VIEWS)/logs/late_$(1)
+CONSTRAINT = $(VIEWS)/logs/constraint_$(1)
 
 $(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW_NAME)_fast.lib: $(VIEWS)/$(VIEW_NAME)_%.lib: \
 		$(call WRITTEN_MODEL,%) $(VIEWS)/$(VIEW_NAME).spef $(VIEWS)/$(VIEW_NAME).lef flow/views_late.tcl \
-		flow/views_model.tcl flow/views_libraries.tcl flow/views_common.tcl scripts/model_late_tables.py $(SDC_FILES)
+		flow/views_model.tcl flow/views_libraries.tcl flow/views_common.tcl scripts/model_late_tables.py \
+		tools/views_timer.tcl $(SDC_FILES)
 	python3 scripts/model_late_tables.py points $< $(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt
 	$(call LATE_SESSION,$*,STAGE=measure POINTS="$(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt" \
 	  OUTPUT="$(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt",measure)
 	python3 scripts/model_late_tables.py rewrite $< $(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt \
-	  $@.new $(call LATE,$*)_shifts.txt
+	  $(call LATE,$*).lib $(call LATE,$*)_shifts.txt
+	python3 scripts/model_late_tables.py constraint-points $(call LATE,$*).lib $(call CONSTRAINT,$*)_grid.txt \
+	  $(call CONSTRAINT,$*)_middles.txt
+	$(call LATE_SESSION,$*,STAGE=constraints TIMER_SETTINGS=tools/views_timer.tcl \
+	  POINTS="$(call CONSTRAINT,$*)_grid.txt $(call CONSTRAINT,$*)_middles.txt" \
+	  OUTPUT="$(call CONSTRAINT,$*)_grid_checks.txt $(call CONSTRAINT,$*)_middle_checks.txt",constraints)
+	python3 scripts/model_late_tables.py constraint-rewrite $(call LATE,$*).lib $(call CONSTRAINT,$*)_grid_checks.txt \
+	  $(call CONSTRAINT,$*)_middle_checks.txt $@.new $(call CONSTRAINT,$*)_shifts.txt
 	$(call LATE_SESSION,$*,STAGE=check MODEL=$@.new,check)
 	mv $@.new $@
 
