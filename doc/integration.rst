@@ -310,9 +310,10 @@ for the run record (``build/rtu/views/manifest.rst``).
    * - Timing models
      - ``rtu_slow.lib``, ``rtu_typical.lib``, ``rtu_fast.lib``
      - the router's ``write_timing_model``, one session for each corner (SS,
-       TT and FF cell libraries); then the late clock-to-output tables are
-       measured by flat timing of the routed block, one session a corner
-       (``flow/views_late.tcl``, ``scripts/model_late_tables.py``)
+       TT and FF cell libraries); then the late clock-to-output tables and
+       the setup and hold tables of the inputs are measured by flat timing of
+       the routed block, two sessions a corner (``flow/views_late.tcl``,
+       ``scripts/model_late_tables.py``)
      - one pin for every port, a clock-to-output arc at every output, a setup
        check at every input that the functional mode times, and a
        clock-to-output delay above zero at ``result_valid``, on the writer's
@@ -396,8 +397,32 @@ of that grid. Each table takes the grid's delays and is raised by its own
 largest shortfall at the middles, so that no late delay reads short of flat
 timing at a point measured. On run r36 the shifts are 0 to 0.44 ps at the
 slow corner (mean 0.03 ps), 0.28 ps at the typical and 0.25 ps at the fast;
-each model's log ``late_CORNER_shifts.txt`` lists them. Early arcs, checks,
-transitions and clock tree arcs are the writer's.
+each model's log ``late_CORNER_shifts.txt`` lists them.
+
+The writer's setup and hold tables come from the router's own timing of the
+block, which takes the inputs of a gate that share a net as switching
+together. Where such a gate lies on a path from an input, its merged slew
+differs from that of sign-off's timer, which takes the inputs one by one, and
+a check can stand a picosecond or more from flat timing at every point of its
+table. The views therefore also replace the setup and hold tables of every
+input, rise and fall, against the clock and edge that the writer gave them.
+Flat timing, one session a corner, with the inputs of a gate taken one by one
+and with the functional constraints' derates, measures each figure as the
+model check takes it, worst over the endpoints of the port: the data delay
+from the port, less (setup) or plus (hold) the clock latency of the capturing
+register, plus the library check, with no port delay and no uncertainty. Each
+input starts at its clock's edge with no delay, and every input takes the same
+slew, so one timing update serves all ports. The resets reach their registers
+only under their delay bounds, and their recovery checks are taken from those
+paths with the register's clock latency. The grid has 19 clock slews from 0
+to 280 ps and the table's largest, and 21 data slews from 0 to 280 ps and the
+port's largest, with steps of 5 ps at the low end and points where the tables
+bend (the docstring of ``scripts/model_late_tables.py`` gives the points and
+how they were chosen). Each table takes the grid's figures and is raised by
+its own largest shortfall at the middles of its cells, where a setup or hold
+figure that reads below flat timing is short. Each model's log
+``constraint_CORNER_shifts.txt`` lists the shifts. Early arcs, transitions and
+clock tree arcs are the writer's.
 
 ``make views-check`` compares the slow model with flat timing of the netlist
 and the SPEF at two ports, in OpenROAD with the functional constraints
@@ -671,9 +696,10 @@ Known deviations and estimates
 * The routed block of release 2.0 holds 1,759 hold buffers (run r36), against
   1,946 in release 1.1 and 10,147 in release 1.0. Their causes and the fixes
   are in the run records "Hold buffers", "Release 1.1" and "Release 2.0".
-* The timing models' late clock-to-output tables are measured at their points
-  and at the middles of their cells, and each is raised by its largest
-  shortfall there; a late arc may read short of the block between those
-  points, which was not measured.
+* The timing models' late clock-to-output tables and the setup and hold
+  tables of the inputs are measured at their points and at the middles of
+  their cells, and each is raised by its largest shortfall there; a table may
+  read short of the block between those points, which was not measured. The
+  setup and hold tables are measured with every input at the same slew.
 * Sign-off's DRC covered 328 of ``rtu4``'s 572 windows over five draws, and
   88 of ``rtu``'s 437 in its release run.

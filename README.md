@@ -169,7 +169,7 @@ Release 1.1 also had targets of its own against release 1.0 (record
 | `tests/` | generated scenes (`cases/`), unit tests, the X check and the BIST run of the final netlist |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, power grid, placement, scan, clock tree and view scripts for the layout flow |
-| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing models' late tables and their check, port clocks, hold buffers, congestion map, DRC windows covered |
+| `scripts/` | floorplan, scan and target checks, scan shift simulation, bump feed points, STIL, view read-backs and figures, timing models' late and setup and hold tables and their check, port clocks, hold buffers, congestion map, DRC windows covered |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations of both levels, the specification's limits, the bump feed points, the open items, and the ECO's configurations and frozen tables for commit 27d3108 |
 | `doc/` | plan, interface, integration, verification, design review |
@@ -226,8 +226,8 @@ and are not part of the build or CI.
 `make views` writes the hand-off views into `build/LEVEL/views/`, named by the level, and reads each back:
 the routed GDS, the final netlist, a LEF abstract with the supply pins on the
 M9 straps, Liberty for the slow, typical and fast corners (whose late
-clock-to-output tables flat timing of the routed block measures on a finer
-grid than the model writer keeps), the SPEF, the
+clock-to-output tables and setup and hold tables flat timing of the routed
+block measures on a finer grid than the model writer keeps), the SPEF, the
 constraints of each mode written whole from the routed database, and the scan
 chains with their test protocol in STIL; `build/LEVEL/views/manifest.rst` lists their
 sizes and checksums. `make views-figures` reads the timing models' figures for
