@@ -218,8 +218,9 @@ proc measure_checks {points_path output_path} {
 }
 
 if {$::env(STAGE) eq "measure"} {
-  # POINTS and OUTPUT list files in pairs
+  # POINTS and OUTPUT list files in pairs; timer settings as for the checks below
   unset_timing_derate
+  source $::env(TIMER_SETTINGS)
   if {[llength $::env(POINTS)] != [llength $::env(OUTPUT)]} { error "POINTS and OUTPUT differ in length" }
   foreach points_path $::env(POINTS) output_path $::env(OUTPUT) {
     measure $points_path $output_path
