@@ -53,7 +53,7 @@ $(call WRITTEN_MODEL,typical) $(call WRITTEN_MODEL,fast): $(call WRITTEN_MODEL,%
 # each corner's model with its late clock-to-output tables and the setup and hold tables of its inputs on
 # finer grids: flat timing of the routed block measures them and the middles of their cells, the tables
 # take the grid's figures, each raised by its largest shortfall at the middles, and the model is read
-# back; the checks are timed with the constraints' derates and with views_timer.tcl's setting
+# back; both are timed with views_timer.tcl's setting, and the checks with the constraints' derates
 LATE_SESSION = VIEWS_CORNER=$(1) VIEWS_NAME=$(VIEW_NAME) ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS)/$(VIEW_NAME).spef \
 	LEF=$(VIEWS)/$(VIEW_NAME).lef LOGS=$(VIEWS)/logs PLATFORM_DIR=$(PLATFORM_DIR) THREADS=4 $(2) \
 	$(LAYPNR) -exit flow/views_late.tcl > $(VIEWS)/logs/late_$(1)_$(3).log 2>&1 \
@@ -66,7 +66,7 @@ $(VIEWS)/$(VIEW_NAME)_slow.lib $(VIEWS)/$(VIEW_NAME)_typical.lib $(VIEWS)/$(VIEW
 		flow/views_model.tcl flow/views_libraries.tcl flow/views_common.tcl scripts/model_late_tables.py \
 		tools/views_timer.tcl $(SDC_FILES)
 	python3 scripts/model_late_tables.py points $< $(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt
-	$(call LATE_SESSION,$*,STAGE=measure POINTS="$(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt" \
+	$(call LATE_SESSION,$*,STAGE=measure TIMER_SETTINGS=tools/views_timer.tcl POINTS="$(call LATE,$*)_grid.txt $(call LATE,$*)_middles.txt" \
 	  OUTPUT="$(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt",measure)
 	python3 scripts/model_late_tables.py rewrite $< $(call LATE,$*)_grid_delays.txt $(call LATE,$*)_middle_delays.txt \
 	  $(call LATE,$*).lib $(call LATE,$*)_shifts.txt
