@@ -457,21 +457,154 @@ check failed on one figure::
     FAIL  record       6 of 7 items passed, 0 s
             fail excepted_endpoints: 8929, recorded as 8857 (within 0.02)
 
-The renewal of ``rtu4``'s figures with ``--record`` is still to be made
-before its release run. The count rose at both levels (7,297 to 7,353 at
-``rtu``); which endpoints were added has not been broken down.
+Run r4-16 renewed that count (next section). The count rose at both levels
+(7,297 to 7,353 at ``rtu``).
+
+Release runs r43 and r4-17
+--------------------------
+
+Run r4-16 renewed ``rtu4``'s count of excepted endpoints before its release
+run: ``signoff run signoff/rtu4.toml --only exceptions --record`` on the
+layout of commit 4f7262b, which the working checkout rebuilt with r4-15's DEF
+(SHA-256 8b9188b6...). It counted 8,929 endpoints under the 25 exceptions,
+against 8,857 on release 2.0's layout, and ``runs/signoff.csv`` took the new
+count (commit c0cf678).
+
+Run r43 was ``rtu``'s release run, ``make LEVEL=rtu signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS="-j 6"`` in a clean clone of commit
+c0db608 with an empty build folder, beside run r4-16. The flow rebuilt run
+r42's DEF byte for byte (8a1b692b...). The sign-off passed with the release
+bars (``runs/signoff-r43-release.txt``), and every own check passed::
+
+    PASS  clocks       44 of 44 items passed, 5149 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rtu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    scan shift: 24 chains, 3566 cycles of 10 ns, 85584 checks, 0 errors
+    X CHECK PASSED
+    bist macros: 10 runs, 10 passed, 0 failed
+
+=========================  ==================  ==================  ==================  ==================
+Figure                     ``rtu`` 2.0 (r36)   ``rtu`` 2.1 (r43)   ``rtu4`` 2.0        ``rtu4`` 2.1
+                                                                   (r4-10)             (r4-17)
+=========================  ==================  ==================  ==================  ==================
+Setup SS, TT, FF (ps)      +54.0               +47.6, +219.2,      +53.0               +67.7, +191.5,
+                                               +267.4                                  +250.9
+Hold SS, TT, FF (ps)       +4.8 (FF)           +16.1, +9.2, +5.0   +6.7 (FF)           +17.0, +12.0, +6.5
+Port registers (ps)        26.5                27.0                27.5                21.1
+Clock pin slew (ps, TT)    34.3                34.2                33.7                48.7
+Cells after synthesis      84,746              85,413              113,352             113,940
+Cell area (um2)            15,402              15,457              20,011              19,992
+SLVT share                 3.9%                5.9%                3.7%                7.1%
+Wire length (um)           876,240             878,520             \-                  1,127,400
+Scan wiring                3.26%               3.07%               2.83%               3.04%
+Power (mW, estimate)       83.1                83.3                110.3               109.9
+Drop VDD, VSS (estimate)   1.20%, 1.07%        1.09%, 1.08%        1.73%, 1.26%        1.70%, 1.24%
+Excepted endpoints         7,293               7,353               8,857               8,929
+Hold buffers               1,759               1,687               \-                  2,324
+Global route overflow      167                 151                 128                 244
+=========================  ==================  ==================  ==================  ==================
+
+The slack figures are the worst of the four modes; the port register figure
+is the largest distance from the mean clock arrival at the slow corner, and the
+drop is at the workload's power. At ``rtu`` the worst setup path runs from
+``g_lane[1].u_lane.u_slab_test.u_offset.near_significand[6]`` to
+``g_axis[0].g_side[0].u_plane.leading[1]`` of the same slab tester, and the
+worst hold path from the port input ``leaf_rsp_t[16]`` to
+``u_leaf_port.queue_t[1][16]``. The DRC check ran on 88 of the die's 437
+windows.
+
+Run r4-17 was ``rtu4``'s release run, ``make LEVEL=rtu4 signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of commit c0cf678 with an empty
+build folder, the only sign-off running. The flow rebuilt run r4-15's DEF byte
+for byte (8b9188b6...). The sign-off passed with the release bars
+(``runs/signoff-r4-17-release.txt``), and every own check passed::
+
+    PASS  exceptions   3 of 3 items passed, 8273 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS rtu4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    scan shift: 24 chains, 4470 cycles of 10 ns, 107280 checks, 0 errors
+    x check: node_rsp_credit high in 10 cycles, ray_ready rose at 81.313 ns
+    bist macros: 13 runs, 13 passed, 0 failed
+
+At ``rtu4`` the worst setup path runs from lane 1's
+``g_axis[1].g_side[0].u_plane.leading[2]`` to ``u_product.product_exponent[1]``
+of the same plane, and the worst hold path from lane 2's
+``work_far_bounds[10]`` to ``u_slab_test.g_axis[1].queue[1][2]``. The DRC
+check ran on 115 of the die's 572 windows. The hold buffers are counted by
+``make hold-buffers`` on each layout.
+
+Views of release 2.1
+--------------------
+
+``make views views-check views-figures`` was first run at commit c0db608 on
+run r43's layout, in its own checkout. Every view was written and read back,
+but the timing model check failed at one figure::
+
+    ray_valid fall hold              266.07         243.03     267.11 derated          +1.04
+    Error: model_check.tcl, 278 the model differs from flat timing:
+    ray_valid fall hold: the model gives 267.11 ps, the derated flat timing 266.07 ps
+
+A sweep of flat timing over clock slew and data slew at ``ray_valid`` put the
+whole fall hold table 1.00 to 1.04 ps above flat timing, and the rise table
+0.04 ps below it. The model writer's own timing, in the router, takes the
+inputs of a gate that share a net as switching together, while the timer of
+sign-off and of the model check takes them one by one. On the path from
+``ray_valid`` the AO32 cell ``_128797_`` has B1 and B2 on one net, and its
+least output slew is 15.65 ps in the router's timing and 18.98 ps in the other,
+so the hold buffer after it was 1.09 ps faster in the model. Over all 3,626
+input checks at zero slew the router's timing stood from 0.13 ps below to
+11.32 ps above the other (the setup of ``hwdata[12]``), 90 of them more than
+0.5 ps apart.
+
+The views now measure the setup and hold tables of every input by flat timing
+of the routed block with the inputs of a gate taken one by one, on a grid of
+20 clock slews by 22 data slews and at the middles of its cells, and raise
+each table by its own shortfall there, as the late clock-to-output tables
+already were (commits e516ab8 to 4e7a48b). The late tables are now measured
+with the same setting (commits 00c0ae9 and 51bf057), which moved their grid
+delays at ``rtu`` by 0.21 ps at most, and only down. Run r44 wrote ``rtu``'s
+views again from a copy of r43's build folder at commit 51bf057, and run r4-18
+wrote ``rtu4``'s in the working checkout from r4-17's DEF (the same bytes) at
+the same commit. The model check then passed at both levels:
+
+===============================  ==============  ==============
+Figure, model against flat (ps)  ``rtu`` (r44)   ``rtu4`` (r4-18)
+===============================  ==============  ==============
+result_valid rise, fall late     +0.04, +0.12    +0.19, +0.12
+result_valid rise, fall early    -0.18, -0.19    -0.06, -0.04
+ray_valid rise, fall setup       +0.12, +0.13    +0.12, +0.12
+ray_valid rise, fall hold        -0.02, -0.04    +0.01, +0.09
+Largest shift, late tables       0.49 (slow)     0.25 (slow)
+Largest shift, checks            0.16 (slow)     0.25 (slow)
+Writer's checks against flat,    -9.9 to +11.8   -15.2 to +6.9
+slow, at their own points
+Writer's check tables more than  500             755
+0.5 ps short at some point
+===============================  ==============  ==============
+
+The writer's tables read short of flat timing by up to 9.9 ps at ``rtu`` (the
+setup of ``leaf_rsp_valid``) and 15.2 ps at ``rtu4`` (the setup of
+``node_rsp_data[329]``). Release 2.0's models kept the writer's setup and hold
+tables, and the model check looked at ``ray_valid`` alone, so their other
+inputs may be optimistic by a similar amount; they were not measured. Each
+model grew from 4.8 MB to 15.4 MB.
 
 What stays open
 ---------------
 
-* The release runs of both levels on the layouts of commit 4f7262b. Neither
-  level of release 2.1 is signed off; release 2.0 stays the signed-off state.
-* The views of release 2.1 have not been written.
-* DRC on every window of either die (section "DRC on every window"), which
-  the screening of the ECO's draws left at 330 of 437 windows (``rtu``) and
-  469 of 572 (``rtu4``); the new layouts need draws of their own.
+* DRC on every window of either die. The release runs drew 88 of ``rtu``'s
+  437 windows and 115 of ``rtu4``'s 572 on the new layouts; release 2.0's
+  screening (section "DRC on every window") covered 330 and 469 windows of the
+  old ones.
 * The cause of release 2.0's CI failure was not found. Release 2.1 has had three
   clean CI runs, ``ci-2.1-1`` on the ECO's test steps and ``ci-2.1-2`` and
   ``ci-2.1-3`` on the sources.
 * The clock tree and global route steps still time the ports from the clock
   tree step's reference register, as in release 2.0.
+* Which of the excepted endpoints were added at each level (7,293 to 7,353 at
+  ``rtu`` and 8,857 to 8,929 at ``rtu4``) has not been broken down.
+* The timing models' tables are measured at their points and at the middles
+  of their cells, with every input at the same slew; a table may read short
+  between those points.

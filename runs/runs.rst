@@ -153,6 +153,20 @@ r42         4f7262b  3       GDS, timing,        +47.6 s   0 s         +5.0 s   
 r4-15       4f7262b  4       GDS, timing         +67.7 s   0 s         +6.5 s     244       0      19,992            Release 2.1
 ci-2.1-2    a71381d  3, 4    CI                                                                                      Release 2.1
 ci-2.1-3    182d05b  3, 4    CI                                                                                      Release 2.1
+r4-16       c0db608  4       record of                                                                               Release 2.1
+                             exceptions
+r43         c0db608  3       GDS, sign-off       +47.6 s   0 s         +5.0 s     151       0      15,457            Release 2.1
+                             (release,
+                             passed), own
+                             checks
+r44         51bf057  3       views of r43's                                                                          Release 2.1
+                             layout
+r4-17       c0cf678  4       GDS, sign-off       +67.7 s   0 s         +6.5 s     244       0      19,992            Release 2.1
+                             (release,
+                             passed), own
+                             checks
+r4-18       51bf057  4       views of r4-17's                                                                        Release 2.1
+                             layout
 ==========  =======  ======  ==================  ========  ==========  =========  ========  =====  ================  ===============================
 
 Figures marked * are synthesis's own estimates, with fan-out wires and before
@@ -189,7 +203,10 @@ Runs r40a, r4-14a, r40, r4-14, r42 and r4-15 are release 2.1 laid out from
 its RTL, and their timing comes from sign-off's slack, clocks and electrical
 checks alone (``--only slack,clocks,electrical``, with exceptions at r42 and
 r4-15); their cell area is sign-off's placement figure. Run r41 rebuilt r40's
-DEF byte for byte.
+DEF byte for byte, the release runs r43 and r4-17 rebuilt those of r42 and
+r4-15, and run r4-16 rebuilt r4-15's in the working checkout. Runs r44 and
+r4-18 wrote the views of the release runs' layouts at commit 51bf057, r44 from
+a copy of r43's build folder.
 The ECO runs' overflow is not given: their global route was incremental, and
 left no congestion marker near the changed cells (record "Release 2.1"); the
 DRC column counts the router's markers after the ECO's detailed route. Run
