@@ -8,16 +8,15 @@ the chapter "Implementation plan".
 
 The block comes in two variants with the same ports, port sides, budgets and
 top module ``rtu``: ``rtu`` with three lanes and ``rtu4`` with four, both
-released in release 2.0 (record "Release 2.0"). A chip carries one of the two.
+released in release 2.1 (record "Release 2.1"). A chip carries one of the two.
 Release 2.1 gives each variant its own identification (section
 "Identification") and mends three faults of the RTL (chapter "Implementation
 plan", section "Mends"). Both variants are laid out again from synthesis with
 release 2.0's floorplan, so the ports, port sides, budgets and outlines are
 unchanged, while the pins move along their sides with the new placement and
 the top level takes release 2.1's LEF. The figures of this chapter are
-``rtu``'s, from the layout of release 2.0 (release run r36) and the views
-written from it, unless a section names another run. The figures of release
-2.1 follow in its own record.
+``rtu``'s, from the layout of release 2.1 (release run r43) and the views
+written from it (run r44), unless a section names another run.
 
 The variants differ at the ports only in their identification (section
 "Identification"), in the node response pool, which the L1 must count, and in
@@ -166,7 +165,7 @@ clocks and resets          south
 =========================  ======  ================================================
 
 The delays count from the mean clock arrival at the block's registers. The
-pins of the routed block (run r36) stand as follows.
+pins of the routed block (run r43) stand as follows.
 
 =====  =====  =====  ==============================================================
 Side   Layer  Pins   Ports
@@ -185,7 +184,7 @@ three exceptions that fan out further: the ready inputs ``leaf_req_ready``, ``no
 ``result_ready`` reach 317, 73 and 53 registers through the pop logic of their
 queues, and ``hrdata`` comes from the AHB registers through the read
 multiplexer (up to 11 registers a bit). Their budgets were met at sign-off all
-the same (figures from the routed layout of run r36, ``make port-clocks``). In
+the same (figures from the routed layout of run r43, ``make port-clocks``). In
 release 2.1 the read multiplexer also decodes CONFIG, whose bits are constants
 on ``hrdata`` bits that it already drove, so no register is added to these
 paths.
@@ -200,30 +199,30 @@ the SPEF of the views and the functional constraints, one corner a session
 (``scripts/port_clocks.tcl``). The figures are late arrivals of the active edge
 at the register clock pins, from the clock port, with the constraints' 5%
 derate, so the underated insertion is about 5% lower. The layout of release
-2.0 (run r36) gave the following (ps).
+2.1 (run r43) gave the following (ps).
 
 ==============  ================  =========  =========================  =========================
 Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
                                              (skew)                     (skew)
 ==============  ================  =========  =========================  =========================
-``core_clk``    west (ray,        321        316.4 / 321.1 / 338.6      174.9 / 183.5 / 189.7
-                completion)                  (22.2)                     (14.8)
-``core_clk``    north (node)      594        309.0 / 342.4 / 360.9      177.9 / 196.0 / 206.6
-                                             (51.9)                     (28.7)
-``core_clk``    east (leaf)       403        320.2 / 332.0 / 359.4      184.4 / 189.7 / 204.4
-                                             (39.1)                     (20.0)
-``core_clk``    ``core_rst_n``    2          331.2 / 331.2 / 331.2      189.1 / 189.1 / 189.1
-                                             (0.0)                      (0.0)
-``core_clk``    all functional    1,320      309.0 / 334.0 / 360.9      174.9 / 191.0 / 206.6
-                                             (51.9)                     (31.7)
-``fabric_clk``  AHB-Lite,         116        69.3 / 70.2 / 70.8         39.4 / 40.2 / 41.0
-                ``fabric_rst_n``             (1.5)                      (1.6)
-``tck``         TAP               46         109.9 / 110.5 / 111.0      59.7 / 60.4 / 61.2
-                                             (1.1)                      (1.5)
+``core_clk``    west (ray,        320        342.9 / 346.4 / 372.0      205.2 / 207.7 / 220.9
+                completion)                  (29.1)                     (15.7)
+``core_clk``    north (node)      594        322.7 / 340.8 / 372.1      189.8 / 204.9 / 221.5
+                                             (49.4)                     (31.7)
+``core_clk``    east (leaf)       403        344.3 / 352.4 / 379.3      203.8 / 212.8 / 224.6
+                                             (35.0)                     (20.9)
+``core_clk``    ``core_rst_n``    2          368.4 / 368.5 / 368.5      220.1 / 220.1 / 220.2
+                                             (0.1)                      (0.1)
+``core_clk``    all functional    1,319      322.7 / 345.7 / 379.3      189.8 / 208.1 / 224.6
+                                             (56.5)                     (34.8)
+``fabric_clk``  AHB-Lite,         116        70.0 / 70.7 / 71.3         39.8 / 40.5 / 41.0
+                ``fabric_rst_n``             (1.3)                      (1.2)
+``tck``         TAP               46         119.2 / 119.8 / 120.4      65.1 / 65.5 / 66.0
+                                             (1.2)                      (0.9)
 ==============  ================  =========  =========================  =========================
 
-The scan and test inputs reach their 44 registers at 320.9 to 351.6 ps (slow)
-and 182.8 to 205.0 ps (fast) of ``core_clk``. The constraints hand the parent the same
+The scan and test inputs reach their 45 registers at 343.0 to 380.4 ps (slow)
+and 206.4 to 227.1 ps (fast) of ``core_clk``. The constraints hand the parent the same
 reference as ``-reference_pin`` on a register near the mean, and the timing
 models carry the insertion delay in their clock-to-output arcs.
 
@@ -248,21 +247,21 @@ against the die.
 
 The workload run of the testbench is the peak workload (dense box warps,
 every bank busy in each of its slots, node fills at full rate). On the layout
-of release 2.0 (run r36) sign-off computes 83.1 mW for it at the typical
+of release 2.1 (run r43) sign-off computes 83.3 mW for it at the typical
 corner (0.7 V), so each rail carries about 119 mA, VDD in and VSS out. At 1.25
-times that power, 103.9 mW, each rail carries about 148 mA.
+times that power, 104.1 mW, each rail carries about 149 mA.
 
 ==========================  ==========  ==========  ==========  ==========
 Rail                        Drop at     Share of    Drop at     Share of
                             workload    0.7 V       1.25 times  0.7 V
 ==========================  ==========  ==========  ==========  ==========
-VDD                         8.40 mV     1.20%       10.5 mV     1.50%
-VSS                         7.49 mV     1.07%       9.4 mV      1.34%
+VDD                         7.62 mV     1.09%       9.5 mV      1.36%
+VSS                         7.53 mV     1.08%       9.4 mV      1.34%
 ==========================  ==========  ==========  ==========  ==========
 
 The figures at 1.25 times are the workload's scaled with the current, since a
-static drop is linear in it (run r36, estimates). Release 1.1's layout (run
-r28) gave 1.02% and 1.09% at the workload.
+static drop is linear in it (run r43, estimates). Release 2.0's layout (run
+r36) gave 1.20% and 1.07% at the workload.
 
 The drop limit of 3% at 1.25 times the peak workload's power is the whole
 supply path's. The block takes 2.4% of it at the workload's own power, which
@@ -279,10 +278,10 @@ the final routed database (``6_final.odb``), its GDS and the scan chain
 description that the clock tree step leaves beside it. Each view is read back
 as soon as it is written, and a view whose read-back fails is removed, so the
 target stops at the first view that fails. The target is incremental, and a
-view is written again only when one of its inputs has changed. A whole run on
-the database of run r28 took three and a half minutes; since the timing
-models' late tables are measured by flat timing (below), a run takes about a
-quarter of an hour at either level.
+view is written again only when one of its inputs has changed. Most of a
+run is the flat timing that measures the timing models' tables (below). A
+whole run took 16 to 18 minutes at ``rtu`` (run r44), and the three timing
+models alone took 18 minutes at ``rtu4`` (run r4-18).
 ``make views-manifest`` prints the size and SHA-256 of every view as a table
 for the run record (``build/rtu/views/manifest.rst``).
 
@@ -389,15 +388,16 @@ points that it leaves out, up to 1.18 ps above flat timing at its own points
 on the layout of run r36, while reading short by more than its shift in the
 middle of some cells (record "Release 2.0", section "Timing models against
 flat timing"). The views therefore replace the late clock-to-output tables of
-every output: flat timing of the routed block, one corner a session and
-without derates, measures them at 14 clock slews from 0 to the table's
+every output: flat timing of the routed block, one corner a session,
+without derates and with the inputs of a gate taken one by one as below,
+measures them at 14 clock slews from 0 to the table's
 largest and at loads from the net's own to the table's largest, through the
 kit's load points and their geometric means, and at the middle of every cell
 of that grid. Each table takes the grid's delays and is raised by its own
 largest shortfall at the middles, so that no late delay reads short of flat
-timing at a point measured. On run r36 the shifts are 0 to 0.44 ps at the
-slow corner (mean 0.03 ps), 0.28 ps at the typical and 0.25 ps at the fast;
-each model's log ``late_CORNER_shifts.txt`` lists them.
+timing at a point measured. On the views of run r44 the shifts are 0 to
+0.49 ps at the slow corner (mean 0.04 ps), up to 0.31 ps at the typical and
+0.22 ps at the fast; each model's log ``late_CORNER_shifts.txt`` lists them.
 
 The writer's setup and hold tables come from the router's own timing of the
 block, which takes the inputs of a gate that share a net as switching
@@ -421,32 +421,38 @@ bend (the docstring of ``scripts/model_late_tables.py`` gives the points and
 how they were chosen). Each table takes the grid's figures and is raised by
 its own largest shortfall at the middles of its cells, where a setup or hold
 figure that reads below flat timing is short. Each model's log
-``constraint_CORNER_shifts.txt`` lists the shifts. Early arcs, transitions and
+``constraint_CORNER_shifts.txt`` lists the shifts. On the views of run r44
+they are at most 0.16 ps at the slow corner (mean 0.03 ps), 0.13 ps at the
+typical and 0.11 ps at the fast. At the slow corner the writer's tables had
+stood from 9.9 ps below flat timing (the setup of ``leaf_rsp_valid``) to
+11.8 ps above it (the setup of ``hwdata[12]``) at their own points, and 500 of
+them read more than 0.5 ps below it at some point. Early arcs, transitions and
 clock tree arcs are the writer's.
 
 ``make views-check`` compares the slow model with flat timing of the netlist
 and the SPEF at two ports, in OpenROAD with the functional constraints
-(``scripts/model_check.sh``), and allows 0.5 ps. On the views of run r36 the
-clock-to-output at ``result_valid`` with no external load lies within 0.13 ps
+(``scripts/model_check.sh``), and allows 0.5 ps. On the views of run r44 the
+clock-to-output at ``result_valid`` with no external load lies within 0.19 ps
 of the flat arrival without the derate, and the setup and hold checks of
-``ray_valid`` within 0.09 ps of the flat ones with the derates:
+``ray_valid`` within 0.13 ps of the flat ones with the derates:
 
 ==================================  ============  ============  ========  ==========
 Figure (slow, ps)                   Flat,         Flat,         Model     Model
                                     derated       underated               against
 ==================================  ============  ============  ========  ==========
-``result_valid`` rise late          558.54        531.94        532.05    underated
-``result_valid`` fall late          549.55        523.38        523.51    underated
-``result_valid`` rise early         478.90        504.10        504.07    underated
-``result_valid`` fall early         469.95        494.69        494.65    underated
-``ray_valid`` rise setup            -63.25        -87.30        -63.19    derated
-``ray_valid`` fall setup            -42.01        -66.39        -41.95    derated
-``ray_valid`` rise hold             198.42        176.35        198.33    derated
-``ray_valid`` fall hold             184.29        162.15        184.28    derated
+``result_valid`` rise late          566.55        539.57        539.61    underated
+``result_valid`` fall late          558.62        532.02        532.14    underated
+``result_valid`` rise early         486.21        511.80        511.62    underated
+``result_valid`` fall early         478.16        503.33        503.14    underated
+``ray_valid`` rise setup            -157.60       -180.16       -157.48   derated
+``ray_valid`` fall setup            -164.70       -187.51       -164.57   derated
+``ray_valid`` rise hold             278.52        256.43        278.50    derated
+``ray_valid`` fall hold             266.07        243.03        266.03    derated
 ==================================  ============  ============  ========  ==========
 
-The late arcs stand 0.11 and 0.13 ps after flat timing, their tables' shifts.
-With the writer's own tables, the same layout gave +0.62 ps at the rise.
+The late arcs stand 0.04 and 0.12 ps after flat timing. With the writer's
+own setup and hold tables, the same layout gave +1.04 ps at the fall hold of
+``ray_valid``, and the check failed.
 
 The models cover the functional mode only. Scan shift, capture and BIST are
 timed flat at the parent, from the netlist, the SPEF and the mode's
@@ -457,8 +463,8 @@ typical view only and are read at every corner, so the figures of paths
 through them, among them the minimum period, are estimates.
 
 ``make views-figures`` reads the figures below from the three models
-(``scripts/views_figures.py``), here from the views of run r36. They are at
-zero input slew and the least load of the tables (9.15 fF at
+(``scripts/views_figures.py``), here from the views of run r44. They are at
+zero input slew and the least load of the tables (10.39 fF at
 ``result_valid``, its own pin and wire). The clock-to-output is that of
 ``result_valid``, and the setup and hold checks are those of ``ray_valid``,
 each the worse of rise and fall. The insertion delay is that of ``core_clk``,
@@ -466,14 +472,14 @@ from the least of its early clock-tree-path arcs to the greatest of its late
 ones, over both edges. The minimum period is the model's minimum period check
 on the ``core_clk`` pin, an estimate because it may rest on memory paths.
 
-=======  ==============  ===============  ===============  =====  =====  ===========
-Corner   Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
-                         early (ps)       late (ps)        (ps)   (ps)   period (ps)
-=======  ==============  ===============  ===============  =====  =====  ===========
-slow     225.4 to 362.4  494.7            532.1            -42.0  198.3  1,066.1
-typical  164.6 to 268.6  348.7            371.1            -46.7  151.2  765.4
-fast     130.1 to 215.6  265.9            280.4            -46.9  124.5  641.9
-=======  ==============  ===============  ===============  =====  =====  ===========
+=======  ==============  ===============  ===============  ======  =====  ===========
+Corner   Insertion (ps)  Clock to output  Clock to output  Setup   Hold   Minimum
+                         early (ps)       late (ps)        (ps)    (ps)   period (ps)
+=======  ==============  ===============  ===============  ======  =====  ===========
+slow     256.5 to 368.3  503.1            539.6            -157.5  278.5  1,074.4
+typical  191.2 to 276.4  361.5            383.2            -127.3  210.8  759.8
+fast     154.1 to 224.2  280.9            295.1            -107.5  175.5  649.1
+=======  ==============  ===============  ===============  ======  =====  ===========
 
 Constraints
 ~~~~~~~~~~~
@@ -492,9 +498,10 @@ pin of the register nearest the mean arrival of its clock, so it follows the
 tree's latency at whichever corner the parent times, where a number would hold
 at one corner only. The register is chosen at the slow corner. At the fast
 corner the committed files choose their own register, whose latency can differ
-by about a picosecond. On the views of run r28 the written files gave exactly
+by about a picosecond. On the views of run r44 the written files gave exactly
 the committed files' worst slacks and constrained endpoints at the slow corner
-(functional mode: setup +38.5 ps, hold +6.0 ps, 45,724 endpoints). The fast
+(functional mode, in the router's timing: setup +36.6 ps, hold +17.2 ps,
+45,741 endpoints). The fast
 corner was compared on the database of run r9 only, where the written files
 gave the same worst hold slack and a worst setup slack 0.96 ps lower. The driving cell (``BUFx2_ASAP7_75t_L``) is named without
 its library, so that the line holds at every corner.
@@ -516,7 +523,7 @@ output. A ``!`` before a cell marks a cell that holds the complement of the
 cell before it, because each scan flip-flop feeds the next one from QN. A
 comment at its place in the list names each lockup latch and its clock, and a
 comment above each chain gives its clock domains in order. Every chain ends in
-the core domain. In run r28, chains 5, 6, 7 and 8 begin with fabric registers and
+the core domain. In run r43, chains 5, 6 and 7 begin with fabric registers and
 pass to the core through their lockup latch.
 
 The test setup and every procedure hold ``test_mode``, ``core_rst_n`` and
@@ -548,9 +555,8 @@ views are named ``rtu4`` (``rtu4.gds``, ``rtu4.lef``, ``rtu4_slow.lib`` and so
 on, written into ``build/rtu4/views/`` by ``make LEVEL=rtu4 views``), and their
 top cell and Liberty cell are ``rtu``, as in ``rtu``'s views. A chip therefore
 carries one variant or the other, never both under one name. The figures of
-this section are those of release 2.0, from the routed layout of run r4-9,
-whose DEF the release run r4-10 rebuilt byte for byte (record "Release 2.0"),
-unless they name another run.
+this section are those of release 2.1, from the release run r4-17 (record
+"Release 2.1"), unless they name another run.
 
 Node response credits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -558,7 +564,7 @@ Node response credits
 The node response pool has ten entries, so after a core reset
 ``node_rsp_credit`` is high for ten consecutive cycles, where ``rtu`` grants
 eight (chapter "Interface and behaviour", node response port). The L1 must
-count up to ten credits. The four-state check of r4-10's final netlist saw
+count up to ten credits. The four-state check of r4-17's final netlist saw
 ``node_rsp_credit`` high for ten cycles after reset.
 
 BIST fail bits
@@ -567,7 +573,7 @@ BIST fail bits
 BIST_STATUS has the same 29 bits. All twelve fail bits name a memory: bits 10,
 11 and 12 of BIST_STATUS (fail bits 9, 10 and 11) are lane 3's node, stack and
 ray memories, which read 0 in ``rtu``. Every bit was shown on the final netlist
-of r4-10 (``make LEVEL=rtu4 bist-macros``): with every memory good the run
+of r4-17 (``make LEVEL=rtu4 bist-macros``): with every memory good the run
 reported no fail bit, and with each memory faulty alone exactly its own bit
 (fail mask 001 to 800), after 1,283 cycles in each run.
 
@@ -590,33 +596,31 @@ south  M5     152    AHB-Lite, TAP, scan, ``scan_en``, ``test_mode``, clocks and
 Clock arrival at the port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make LEVEL=rtu4 port-clocks`` on the routed layout of r4-9 gave these late
+``make LEVEL=rtu4 port-clocks`` on the routed layout of r4-17 gave these late
 arrivals (ps, with the constraints' 5% derate, as for ``rtu`` above):
 
 ==============  ================  =========  =========================  =========================
 Clock           Ports             Registers  Slow: min / mean / max     Fast: min / mean / max
                                              (skew)                     (skew)
 ==============  ================  =========  =========================  =========================
-``core_clk``    west (ray,        321        318.7 / 325.6 / 350.7      183.3 / 188.7 / 199.8
-                completion)                  (31.9)                     (16.5)
-``core_clk``    north (node)      594        323.6 / 344.8 / 366.9      188.2 / 204.9 / 223.3
-                                             (43.3)                     (35.1)
-``core_clk``    east (leaf)       403        329.6 / 337.7 / 352.8      189.4 / 193.5 / 199.9
-                                             (23.3)                     (10.5)
-``core_clk``    ``core_rst_n``    2          334.9 / 335.0 / 335.1      191.1 / 191.2 / 191.4
-                                             (0.3)                      (0.3)
-``core_clk``    all functional    1,320      318.7 / 338.0 / 366.9      183.3 / 197.4 / 223.3
-                                             (48.2)                     (40.0)
-``fabric_clk``  AHB-Lite,         116        78.6 / 79.5 / 80.1         44.7 / 45.7 / 46.4
-                ``fabric_rst_n``             (1.5)                      (1.7)
-``tck``         TAP               46         121.4 / 122.4 / 125.4      70.0 / 70.7 / 72.2
-                                             (4.0)                      (2.3)
+``core_clk``    west (ray,        320        333.2 / 349.5 / 353.5      193.7 / 210.4 / 214.9
+                completion)                  (20.3)                     (21.2)
+``core_clk``    north (node)      594        311.5 / 327.9 / 345.4      180.0 / 196.0 / 208.3
+                                             (33.9)                     (28.3)
+``core_clk``    east (leaf)       403        327.8 / 333.8 / 350.4      187.0 / 194.4 / 207.8
+                                             (22.6)                     (20.8)
+``core_clk``    ``core_rst_n``    2          339.9 / 340.0 / 340.0      202.3 / 202.3 / 202.3
+                                             (0.1)                      (0.1)
+``core_clk``    all functional    1,319      311.5 / 335.0 / 353.5      180.0 / 199.0 / 214.9
+                                             (42.0)                     (34.9)
+``fabric_clk``  AHB-Lite,         116        75.5 / 76.5 / 77.1         43.2 / 44.1 / 44.8
+                ``fabric_rst_n``             (1.7)                      (1.6)
+``tck``         TAP               46         121.3 / 122.7 / 123.7      67.4 / 69.5 / 72.1
+                                             (2.4)                      (4.6)
 ==============  ================  =========  =========================  =========================
 
-The scan and test inputs reach their 45 registers at 320.5 to 369.3 ps (slow)
-and 187.2 to 214.2 ps (fast) of ``core_clk``. The node response registers in
-the north strip are the latest, since they stand farthest from the clock pin
-at the middle of the south edge.
+The scan and test inputs reach their 45 registers at 329.1 to 357.8 ps (slow)
+and 189.0 to 214.0 ps (fast) of ``core_clk``.
 
 Power and bumps
 ~~~~~~~~~~~~~~~
@@ -624,22 +628,22 @@ Power and bumps
 The grid and the bump scheme are ``rtu``'s. The bump plan of ``rtu4``
 (``signoff/rtu4.bumps.toml``, generated from the final DEF by ``make LEVEL=rtu4
 bumps``) feeds 100 VDD and 100 VSS points, five on each of the two M9 straps
-of its net under each bump. On the layout of r4-10 sign-off computes 110.3 mW
+of its net under each bump. On the layout of r4-17 sign-off computes 109.9 mW
 for the peak workload at the typical corner (0.7 V), so each rail carries
-about 158 mA; at 1.25 times that power, 137.9 mW, about 197 mA.
+about 157 mA; at 1.25 times that power, 137.4 mW, about 196 mA.
 
 ==========================  ==========  ==========  ==========  ==========
 Rail                        Drop at     Share of    Drop at     Share of
                             workload    0.7 V       1.25 times  0.7 V
 ==========================  ==========  ==========  ==========  ==========
-VDD                         12.1 mV     1.73%       15.1 mV     2.16%
-VSS                         8.8 mV      1.26%       11.0 mV     1.57%
+VDD                         11.9 mV     1.70%       14.9 mV     2.13%
+VSS                         8.7 mV      1.24%       10.9 mV     1.55%
 ==========================  ==========  ==========  ==========  ==========
 
-The figures at 1.25 times are the workload's scaled with the current (run r4-10,
+The figures at 1.25 times are the workload's scaled with the current (run r4-17,
 estimates). The largest drops lie over lane 3's node memory (VDD) and stack
 memory (VSS), near the east edge. The four lanes draw 1.32 times the power of
-``rtu``'s release 1.1 on 1.30 times its die area.
+``rtu`` on 1.31 times its die area (runs r4-17 and r43).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -654,25 +658,25 @@ memory paths):
 Model          Insertion (ps)  Clock to output  Clock to output  Setup  Hold   Minimum
                                early (ps)       late (ps)        (ps)   (ps)   period (ps)
 =============  ==============  ===============  ===============  =====  =====  ===========
-rtu4_slow      237.2 to 373.8  633.7            668.7            25.0   192.1  1,064.3
-rtu4_typical   174.6 to 285.8  457.6            476.9            11.9   140.7  781.6
-rtu4_fast      139.0 to 235.8  353.2            370.9            5.1    112.4  648.6
+rtu4_slow      238.7 to 349.1  556.3            587.7            37.2   138.8  1,056.9
+rtu4_typical   174.6 to 262.1  394.4            414.1            24.9   99.9   757.2
+rtu4_fast      137.2 to 213.2  303.1            316.8            15.9   80.7   631.1
 =============  ==============  ===============  ===============  =====  =====  ===========
 
-The figures are those of the views of run r4-11, written with the late tables
-above from r4-10's layout; the writer's tables gave the late clock-to-output
-0.5 to 0.7 ps longer.
+The figures are those of the views of run r4-18, written from the layout of
+the release run r4-17.
 
 ``make LEVEL=rtu4 views-check`` compares the slow model with flat timing of the
 routed netlist and its SPEF at ``result_valid`` and ``ray_valid``. On the views
-of r4-11 every figure lies within 0.21 ps: the late clock-to-output at
-``result_valid`` 0.20 ps (rise, 668.66 against 668.46 ps) and 0.21 ps (fall)
-after flat timing, the early arcs within 0.13 ps and the checks at
-``ray_valid`` within 0.21 ps. The late tables' shifts are 0 to 0.93 ps at the
-slow corner (mean 0.05 ps; the largest on ``node_req_addr`` outputs, whose
-delay bends between 30 and 40 ps of clock slew), 0.60 ps at the typical and
-0.35 ps at the fast. With the writer's tables the check had failed at +0.93 ps
-(record "Release 2.0").
+of r4-18 every figure lies within 0.19 ps: the late clock-to-output at
+``result_valid`` 0.19 ps (rise, 587.70 against 587.51 ps) and 0.12 ps (fall)
+after flat timing, the early arcs within 0.06 ps and the checks at
+``ray_valid`` within 0.12 ps. The late tables' shifts are 0 to 0.25 ps at the
+slow corner (mean 0.04 ps), 0.15 ps at the typical and 0.11 ps at the fast,
+and the setup and hold tables' shifts 0.25, 0.19 and 0.16 ps. At the slow
+corner the writer's setup and hold tables had stood from 15.2 ps below flat
+timing (the setup of ``node_rsp_data[329]``) to 6.9 ps above it at their own
+points, and 755 of them read more than 0.5 ps below it at some point.
 
 Known deviations and estimates
 ------------------------------
@@ -693,13 +697,18 @@ Known deviations and estimates
   the bump's centre.
 * The timing models cover the functional mode only.
 * The STIL file holds the chains and the protocol, without patterns.
-* The routed block of release 2.0 holds 1,759 hold buffers (run r36), against
-  1,946 in release 1.1 and 10,147 in release 1.0. Their causes and the fixes
+* The routed block of release 2.1 holds 1,687 hold buffers (run r43), against
+  1,759 in release 2.0, 1,946 in release 1.1 and 10,147 in release 1.0. Their causes and the fixes
   are in the run records "Hold buffers", "Release 1.1" and "Release 2.0".
 * The timing models' late clock-to-output tables and the setup and hold
   tables of the inputs are measured at their points and at the middles of
   their cells, and each is raised by its largest shortfall there; a table may
   read short of the block between those points, which was not measured. The
   setup and hold tables are measured with every input at the same slew.
-* Sign-off's DRC covered 328 of ``rtu4``'s 572 windows over five draws, and
-  88 of ``rtu``'s 437 in its release run.
+* The timing models of release 2.0 keep the writer's setup and hold tables.
+  On release 2.1's layouts such tables read up to 9.9 ps (``rtu``) and 15.2 ps
+  (``rtu4``) below flat timing at some inputs, so a parent timed with release
+  2.0's models may see optimistic setup and hold margins there. Release 2.0's
+  own models were not measured against flat timing at every input.
+* Sign-off's DRC covered 115 of ``rtu4``'s 572 windows and 88 of ``rtu``'s 437
+  in the release runs of release 2.1 (r4-17 and r43).
