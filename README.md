@@ -12,7 +12,8 @@ It targets 900 MHz at the slow corner (SS, 0.63 V, 100 C). A derivative,
 ![Routed block: placement density, the nine memories and the pins on their sides](doc/layout.png)
 
 The picture shows the routed block of release 2.1 as cell density, drawn from
-the DEF of run r42 with signal wiring and supplies left out: the nine
+the DEF of run r42, which the release run r43 rebuilt byte for byte, with
+signal wiring and supplies left out: the nine
 memories in their three columns, lane 0 on the west and lanes 1 and 2 back to
 back, the wider channel A between lanes 0 and 1, the strips below and above
 the columns, and the pins on the west, north, east and south edges.
@@ -33,24 +34,24 @@ out again from synthesis, with release 2.0's floorplan, die, pin sides and
 budgets; the pins move along their sides, so the top level takes release
 2.1's LEF.
 
-**Release 2.1 is not signed off yet.** `rtu`'s release run r41 (`make
-LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a clean checkout of commit
-a71381d) passed 27 sign-off checks and every own check, and failed two. Its
-clock check found 259 port registers, the ray port's input register behind
-its clock gate, up to 123 ps after the mean clock arrival against the limit of
-55.6 ps, because the clock tree step had moved their leaves onto the gate's
-own output; commit 4f7262b keeps them below the gate's first tree buffer. Its
-record check found 7,353 excepted endpoints against the recorded 7,297. The
-layouts of both levels were then made again at commit 4f7262b (runs r42 and
-r4-15, below). Their clock, exception, slack and electrical checks passed,
-and `rtu`'s record was renewed from r42; `rtu4`'s count of excepted endpoints
-(8,929 against the recorded 8,857) is still to be renewed, and the release
-runs of both levels are still to be made on these layouts. Until then release
-2.0 stays the signed-off state of both levels.
+**Release 2.1 is signed off at both levels.** `rtu`'s release run r43
+(`make LEVEL=rtu signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+commit c0db608) and `rtu4`'s r4-17 (`make LEVEL=rtu4 signoff
+SIGNOFF_FLAGS=--release`, commit c0cf678) each gave SIGNOFF PASS with the
+release bars, 29 checks passed, and every own check passed: targets, scan
+chains, the scan shift through all 24 chains, the four-state check, and BIST
+through the TAP on the final netlist with every memory good and each memory
+faulty alone. Both rebuilt the DEF of the layout runs r42 and r4-15 byte for
+byte. Their views (runs r44 and r4-18, commit 51bf057) passed the timing model
+check once the models' setup and hold tables were measured by flat timing; the
+router's model writer had put some of them up to 9.9 ps (`rtu`) and 15.2 ps
+(`rtu4`) short of sign-off's timer, so release 2.0's models may be
+optimistic at some inputs (record "Release 2.1", section "Views of release
+2.1").
 
-**Release 2.0** holds both levels as released (record "Release 2.0"), `rtu`
-in release run r36 and `rtu4` in r4-10. It is rebuilt at commit 27d3108 (see
-"Building and testing").
+**Release 2.0** holds both levels as released before the mends (record
+"Release 2.0"), `rtu` in release run r36 and `rtu4` in r4-10. It is rebuilt
+at commit 27d3108 (see "Building and testing").
 
 Earlier releases of `rtu`: **release 1.1** is commit 2258fdc (run r29, record
 "Release 1.1"), which took release 1.0's hold buffers out at their causes;
@@ -58,14 +59,14 @@ Earlier releases of `rtu`: **release 1.1** is commit 2258fdc (run r29, record
 checkout` of either commit, then `make signoff` with an empty build folder,
 rebuilds its layout.
 
-Open items of `rtu`'s release 2.0, none of which fails a check: the worst hold
-slack is +4.8 ps, at the port input `node_rsp_data[108]`; global routing
-overflows by 167 tracks, 165 of them horizontal, which detailed routing
-resolves; the sign-off's RTL check rests 350 of 66,998 compare points on
-random cycles; DRC runs on a fifth of the die's windows in a run; the clock
-tree and global route steps time the ports from the clock tree step's
-reference register, and only the route finish from sign-off's; the memories'
-timing, power and drop rest on a typical-only model.
+Open items of `rtu`'s release 2.1, none of which fails a check: the worst
+hold slack is +5.0 ps, at the port input `leaf_rsp_t[16]`; global routing
+overflows by 151 tracks, which detailed routing resolves; the sign-off's RTL
+check rests 347 of 67,046 compare points on random cycles; DRC runs on a fifth
+of the die's windows in a run; the clock tree and global route steps time the
+ports from the clock tree step's reference register, and only the route
+finish from sign-off's; the memories' timing, power and drop rest on a
+typical-only model.
 
 ## Four-lane derivative `rtu4`
 
@@ -80,70 +81,56 @@ chip carries one of the two variants (chapter "Integration notes").
 
 ![Routed rtu4: placement density, the twelve memories in spread columns](doc/layout-rtu4.png)
 
-The picture shows release 2.1's layout of `rtu4` (run r4-15) as cell density: lane 0's column at
+The picture shows release 2.1's layout of `rtu4` (run r4-15, which the release run r4-17 rebuilt byte for byte) as cell density: lane 0's column at
 the west edge, lanes 1 and 2 back to back, lane 3 at the east edge, each
 column's memories spread with open gaps, the two channels, and the soft
 blockages at the channel mouths in the south strip.
 
-**`rtu4` is released in release 2.0 (run r4-10, commit 828ecfd).** The release run built the layout from synthesis, rebuilt run r4-9's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Two earlier release runs (r4-7, r4-8) failed on 0.2 ps of hold at one port input, because the route finish timed the ports from a reference register chosen before routing; it now chooses it on its own extraction, as sign-off does (record "Release 2.0"). Its views were written again at commit 5c7133a from the same layout (run r4-11), with the timing models' late tables measured on a finer grid; the timing model check then passed. DRC passed on four further draws of 115 windows, which with the release draw cover 328 of the die's 572 windows.
+**`rtu4` is released in release 2.1 (run r4-17, commit c0cf678).** The release run built the layout from synthesis, rebuilt run r4-15's DEF byte for byte, and gave SIGNOFF PASS with `--release`; every own check passed: targets, scan chains, the scan shift through all 24 chains, the four-state check, and BIST through the TAP on the final netlist with every memory good and each of the twelve faulty alone. Its views were written from the same layout at commit 51bf057 (run r4-18). Release 2.0's figures (run r4-10) stand beside them.
 
-| Target | Specification | `rtu4`, release run r4-10 (commit 828ecfd) | First pass, run r4-2 (commit 9769b8d) |
+| Target | Specification | `rtu4`, release run r4-17 (commit c0cf678) | Release 2.0, run r4-10 (commit 828ecfd) |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +53.0 ps (slow) | +20.8 ps |
-| Hold | 8 ps uncertainty | met; worst +6.7 ps (fast) | +0.7 ps |
-| Size | at most 144,000 cells at this level | 113,352 cells after synthesis, 26,822 registers | the same |
-| Outline | width 1.2 times height, 56%; die at most 56,689 um2 | 258.876 x 215.730 um (55,847 um2); 55.7% routed (20,149 um2 of cells) | 260.820 x 217.350 um; 55.5% |
-| Threshold voltages | SLVT at most 25% | 3.7% | 10.3% |
-| Static IR drop | 2.4% at the workload's power | VDD 12.1 mV (1.73%), VSS 8.8 mV (1.26%) at 110.3 mW (estimate) | 1.74%, 1.27% at 110.4 mW |
-| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 2.83% | 2.91% |
+| Core clock | 900 MHz (1.111 ns) | setup met in all four modes at every corner; worst +67.7 ps (slow) | +53.0 ps |
+| Hold | 8 ps uncertainty | met; worst +6.5 ps (fast) | +6.7 ps |
+| Size | at most 144,000 cells at this level | 113,940 cells after synthesis | 113,352 |
+| Outline | width 1.2 times height, 56%; die at most 56,689 um2 | 258.876 x 215.730 um (55,847 um2); 55.7% routed (20,131 um2 of cells) | the same die; 55.7% |
+| Threshold voltages | SLVT at most 25% | 7.1% | 3.7% |
+| Static IR drop | 2.4% at the workload's power | VDD 11.9 mV (1.70%), VSS 8.7 mV (1.24%) at 109.9 mW (estimate) | 1.73%, 1.26% at 110.3 mW |
+| Scan | 24 chains within two flops; wiring under 4% | 24 chains of 1,115 to 1,116 flops; 3.04% | 2.83% |
 | BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | 1,283 cycles |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | 250 |
-| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.5 ps of the mean; slew 33.7 ps | 32.2 ps; 71.1 ps (failed) |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows in the run and in each of four further draws, 328 of 572 covered together; LVS passed (traced) | 119 of 594 |
-| Global route | (no target) | 128 tracks over capacity, detailed routing clean | 217 |
-| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.21 ps; late arcs +0.20 and +0.21 ps (views of run r4-11, commit 5c7133a) | no views |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 21.1 ps of the mean; slew 48.7 ps | 27.5 ps; 33.7 ps |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows; LVS passed (traced) | 115 of 572 in the run, 328 over five draws |
+| Global route | (no target) | 244 tracks over capacity, detailed routing clean | 128 |
+| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.19 ps; late arcs +0.19 and +0.12 ps (views of run r4-18, commit 51bf057) | within 0.21 ps (views of run r4-11) |
 
 ## Targets and measured results of `rtu`
 
-Figures come from run r36, `rtu`'s release run of release 2.0 (commit
-3212364, `make LEVEL=rtu signoff SIGNOFF_FLAGS=--release` from a clean
-checkout), and its own checks; records are in `runs/`. Memory paths, the
-memories' power and the drop rest on their typical-only model and are
-estimates. Release 1.1's figures (run r28) stand beside them in the record
-"Release 2.0", section "Before and after".
+Figures come from run r43, `rtu`'s release run of release 2.1 (commit
+c0db608, the flow of commit 4f7262b, `make LEVEL=rtu signoff
+SIGNOFF_FLAGS=--release` from a clean checkout), and its own checks; the
+timing models' figures come from its views (run r44, commit 51bf057). Records
+are in `runs/`. Memory paths, the memories' power and the drop rest on their
+typical-only model and are estimates. Release 2.0's figures (run r36) stand
+beside them in the record "Release 2.1", section "Release runs r43 and r4-17".
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +54.0 ps (slow) | r36, 3212364 |
-| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r36, 3212364 |
-| Hold | 8 ps uncertainty, every mode and corner | met; worst +4.8 ps (fast) | r36, 3212364 |
-| Size | about 48,000 cells (a first estimate, made before the RTL) | 84,746 cells after synthesis (sign-off's count), 21,397 registers; the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r36, 3212364 |
-| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 226.152 x 188.460 um (42,621 um2); 56.0% routed (15,523 um2 of cells) | r36, 3212364 |
-| Threshold voltages | SLVT at most 25% of cells | 3.9% | r36, 3212364 |
-| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r36, 3212364 |
-| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 8.4 mV (1.20%), VSS 7.5 mV (1.07%) at the workload's 83.1 mW (estimate) | r36, 3212364 |
-| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 4 lockup latches | r36, 3212364 |
-| Scan wiring | under 4% of routed wirelength | 3.26% | r36, 3212364 |
-| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r36, 3212364 |
-| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r36, 3212364 |
-| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 26.5 ps of the mean; slew 34.3 ps | r36, 3212364 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r36, 3212364 |
-| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.13 ps; late arcs +0.11 and +0.13 ps | r36 views, 5c7133a |
-
-Release 2.1's layouts of commit 4f7262b, not signed off yet, measured as
-follows in sign-off's checks of their own (`--only` runs; the release runs are
-still to be made). Power rests on the memories' typical-only model and is an
-estimate.
-
-| Figure | Specification | `rtu`, run r42 | `rtu4`, run r4-15 |
-| --- | --- | --- | --- |
-| Setup, every mode, slow corner | met at 1.111 ns | +47.6 ps | +67.7 ps |
-| Hold, every mode, fast corner | met with 8 ps uncertainty | +5.0 ps | +6.5 ps |
-| Port registers' clock arrival | within 55.6 ps of the mean | within 27.0 ps; clock pin slew 34.2 ps (typical) | within 21.1 ps; slew 48.7 ps |
-| Cells after synthesis | at most 96,000 and 144,000 | 85,413 | 113,940 |
-| Cell area, sign-off | (sizes the die at 56%) | 15,457 um2 | 19,992 um2 |
-| Power at the workload | (estimate) | 83.3 mW | 110.0 mW |
-| Global route overflow, router markers | (no target) | 151 tracks, 0 | 244 tracks, 0 |
+| Core clock | 900 MHz (1.111 ns), SS 0.63 V 100 C | setup met in all four modes at the slow, typical and fast corners; worst +47.6 ps (slow) | r43, c0db608 |
+| Fabric and test clocks | 500 MHz, 50 MHz | met in every mode and corner | r43, c0db608 |
+| Hold | 8 ps uncertainty, every mode and corner | met; worst +5.0 ps (fast) | r43, c0db608 |
+| Size | about 48,000 cells (a first estimate, made before the RTL) | 85,413 cells after synthesis (sign-off's count); the estimate left out most of the slab testers, so the planned size is now the measured one (doc/plan.rst, "Cell count"); at most 96,000 | r43, c0db608 |
+| Outline | width 1.2 times height, 56% utilization; die at most 44,348 um2 | 226.152 x 188.460 um (42,621 um2); 56.2% routed (15,578 um2 of cells) | r43, c0db608 |
+| Threshold voltages | SLVT at most 25% of cells | 5.9% | r43, c0db608 |
+| Routing layers | signals M1 to M7, M8 and M9 for power | signals on M2 to M7 only | r43, c0db608 |
+| Static IR drop | 3% at 1.25 times peak power (2.4% at the workload's) | VDD 7.62 mV (1.09%), VSS 7.53 mV (1.08%) at the workload's 83.3 mW (estimate) | r43, c0db608 |
+| Scan | 24 chains within two flops | 24 chains of 889 to 890 flops, 3 lockup latches | r43, c0db608 |
+| Scan wiring | under 4% of routed wirelength | 3.07% | r43, c0db608 |
+| BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r43, c0db608 |
+| Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r43, c0db608 |
+| Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.0 ps of the mean; slew 34.2 ps | r43, c0db608 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r43, c0db608 |
+| Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.19 ps; late arcs +0.04 and +0.12 ps, checks at `ray_valid` within 0.13 ps | r44 views, 51bf057 |
 
 Release 1.1 also had targets of its own against release 1.0 (record
 "Release 1.1"):
