@@ -710,5 +710,6 @@ Known deviations and estimates
   (``rtu4``) below flat timing at some inputs, so a parent timed with release
   2.0's models may see optimistic setup and hold margins there. Release 2.0's
   own models were not measured against flat timing at every input.
-* Sign-off's DRC covered 115 of ``rtu4``'s 572 windows and 88 of ``rtu``'s 437
-  in the release runs of release 2.1 (r4-17 and r43).
+* Sign-off's DRC covered 221 of ``rtu``'s 437 windows and 247 of ``rtu4``'s
+  572 on release 2.1's layouts, in the release runs and further draws (record
+  "Release 2.1", section "DRC draws of the new layouts").

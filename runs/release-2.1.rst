@@ -591,13 +591,32 @@ tables, and the model check looked at ``ray_valid`` alone, so their other
 inputs may be optimistic by a similar amount; they were not measured. Each
 model grew from 4.8 MB to 15.4 MB.
 
+DRC draws of the new layouts
+----------------------------
+
+Sign-off's DRC check was run again on each release run's layout with other
+draws of windows (``signoff run --only drc --seed N``), seeds 1 to 3 at
+``rtu`` and 1 and 2 at ``rtu4``, each with its own output folder. Every draw
+passed. ``scripts/drc_windows.py`` placed the windows on the die's grid:
+
+=========  ==========  ======  =====  =========================
+Level      Run         Drawn   New    Covered together
+=========  ==========  ======  =====  =========================
+``rtu``    r43         88      88     88 of 437
+``rtu``    seed 1      88      60     148
+``rtu``    seed 2      88      41     189
+``rtu``    seed 3      88      32     221 of 437 (50.6%)
+``rtu4``   r4-17       115     115    115 of 572
+``rtu4``   seed 1      115     74     189
+``rtu4``   seed 2      115     58     247 of 572 (43.2%)
+=========  ==========  ======  =====  =========================
+
 What stays open
 ---------------
 
-* DRC on every window of either die. The release runs drew 88 of ``rtu``'s
-  437 windows and 115 of ``rtu4``'s 572 on the new layouts; release 2.0's
-  screening (section "DRC on every window") covered 330 and 469 windows of the
-  old ones.
+* DRC on every window of either die. The release runs and the later draws
+  covered 221 of ``rtu``'s 437 windows and 247 of ``rtu4``'s 572 on the new
+  layouts (section "DRC draws of the new layouts").
 * The cause of release 2.0's CI failure was not found. Release 2.1 has had three
   clean CI runs, ``ci-2.1-1`` on the ECO's test steps and ``ci-2.1-2`` and
   ``ci-2.1-3`` on the sources.

@@ -100,7 +100,7 @@ blockages at the channel mouths in the south strip.
 | BIST | under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each of the twelve memories' fail bits shown on the final netlist | 1,283 cycles |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 in every lane | 250 |
 | Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 21.1 ps of the mean; slew 48.7 ps | 27.5 ps; 33.7 ps |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows; LVS passed (traced) | 115 of 572 in the run, 328 over five draws |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 115 of 572 windows, and on 247 of 572 with two further draws; LVS passed (traced) | 115 of 572 in the run, 328 over five draws |
 | Global route | (no target) | 244 tracks over capacity, detailed routing clean | 128 |
 | Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.19 ps; late arcs +0.19 and +0.12 ps (views of run r4-18, commit 51bf057) | within 0.21 ps (views of run r4-11) |
 
@@ -129,7 +129,7 @@ beside them in the record "Release 2.1", section "Release runs r43 and r4-17".
 | BIST | all memories in parallel, under 20,000 cycles | 1,283 cycles (estimate: behavioural memory model); each memory's fail bit shown on the final netlist | r43, c0db608 |
 | Throughput | 237.5 box visits per 1,000 cycles, slowest lane | 250 | r43, c0db608 |
 | Clocks | port registers within 5% of the period; clock pin slew at most 60 ps (typical) | port registers within 27.0 ps of the mean; slew 34.2 ps | r43, c0db608 |
-| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run); LVS passed (traced, no device extraction for ASAP7) | r43, c0db608 |
+| DRC and LVS | no class of error beyond a stock block's | DRC passed on 88 of 437 of the die's 10 um windows (sign-off checks a fifth of them in a run), and on 221 of 437 with three further draws on the same layout; LVS passed (traced, no device extraction for ASAP7) | r43, c0db608 |
 | Timing models | (own check) slow model within 0.5 ps of flat timing at two ports | within 0.19 ps; late arcs +0.04 and +0.12 ps, checks at `ray_valid` within 0.13 ps | r44 views, 51bf057 |
 
 Release 1.1 also had targets of its own against release 1.0 (record
