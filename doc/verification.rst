@@ -84,7 +84,7 @@ Node bases are the exact lower corners of the node boxes, scales are the
 smallest powers of two that cover them, and child bounds are quantized outward.
 Absent children carry random bounds and pointer fields, which the unit must
 ignore. Regenerate the files with ``make cases`` (``python3
-model/gen_cases.py``, about 75 s);
+model/gen_cases.py``, about 90 s);
 they are committed with the generator.
 
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
@@ -101,8 +101,9 @@ starve     45     19      192   22.3, 0.0        1     123       box-only rays, 
                                                                  leaf under a node that no other ray visits
 overflow   75     213     272   15.3, 17.6       142   114       overlapping subtrees; the first ray is the case
                                                                  below, the last 80 the near-key rays
-behind     17     52      96    3.7, 0.6         0     0         BVH over 60 random boxes, and only grazing pairs
-                                                                 whose entry is a negative ``t_near``
+behind     17     52      128   3.8, 0.8         32    0         BVH over 60 random boxes, grazing pairs whose
+                                                                 entry is a negative ``t_near``, and rays with
+                                                                 ``t_min`` = -0 from inside children
 =========  =====  ======  ====  ===============  ====  ========  ===================================================
 
 The last 400 rays of the general scene are 200 grazing pairs. In each, the
@@ -125,6 +126,19 @@ it. A pair is kept only where the first ray alone hits the child and the two
 make different numbers of leaf requests. Both intervals are negative, so no
 triangle reports a hit, and a near distance rounded one step off in either
 direction changes the leaf requests of one ray of the pair.
+
+The last 32 rays of the behind scene have ``t_min`` = -0 and start inside
+hit children, which then take -0 as their distance key. That key ranks as +0:
+nearer than every positive key, and level with another -0 key, where the lower
+child number counts as nearer. Each ray starts inside a child of a random node
+and is aimed at a child of lower number: in the even rays it starts outside
+that child, whose key is then positive, and in the odd ones inside it, so that
+both keys are -0. A ray is kept only where swapping the two children in that
+node's push order changes the result or the number of leaf requests. The
+slab tester passes -0 on as the key, and the lane compares it with the keys of
+the children tested before it, so a -0 key ranked wrongly against a positive
+key, or a tie of two -0 keys broken the wrong way, changes an output. These
+rays have ``t_max`` at 2^20, and each of them ends with a hit.
 
 The last 80 rays of the overflow scene are near-key rays. Their ``t_min`` lies
 one to three FP32 steps below the RP key of one hit child, while another hit
@@ -243,21 +257,21 @@ sign-off bench check of each level.
 =========================================================================  ====================================================================  ================  ========  ========
 Run                                                                        Drives and checks                                                     Rules             ``rtu``   ``rtu4``
 =========================================================================  ====================================================================  ================  ========  ========
-``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame and  2.4 s     2.5 s
+``+test=workload``                                                         deep scene, every port ready, L1 at 100 cycles, new rays as fast as   Lanes, frame an   2.5 s     2.0 s
                                                                            the unit takes them on the lowest free row; counts node responses     bank slots;
                                                                            by tag lane in the 1,000 cycles after 2,000 of warm-up, and the       lists
                                                                            cycles in them with a response due but no credit
-``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    4.3 s,    4.4 s,
-                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             6.5 s     10.0 s
+``+test=random +seed=1``, ``+seed=2``                                      general and overflow scenes, back-pressure on every port, L1 out of   Traversal, all    3.6 s,    3.8 s,
+                                                                           order with lane skew, long leaf stalls, reused ids; the second seed   ports             8.0 s     9.7 s
                                                                            puts node and leaf addresses across 2^32, runs the overflow scene
                                                                            first, takes the lowest free row and reuses ids back to back
-``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.5 s     1.0 s
+``+test=starve``                                                           starve scene, L1 at 20 cycles; the leaf-bound ray must finish         Lists and         0.7 s     1.1 s
                                                                            within 2,000 cycles while at least ``LANES * 16`` box rays are in     scheduler; slab
                                                                            flight, and its leaf request must come at least 64 frames after       test
                                                                            the fill of its last node; then the behind scene once in each lane,
                                                                            with the ray port's ids held to that lane, which must finish all of
                                                                            its rays
-``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.1 s     1.4 s
+``+test=core_reset``                                                       three core resets in traffic with a ray offered in the first cycle    Resets of one     1.9 s     2.4 s
                                                                            after each; a register write during the reload; one while the core    domain, credits,
                                                                            is held in reset, with no wait state and ``STATUS`` 0 before and      configuration
                                                                            after it, then ``STATUS`` read back to back from the release, 1 from  after a core
@@ -276,11 +290,11 @@ Run                                                                        Drive
                                                                            value checked through the addresses of 12 later rays; then a reset
                                                                            at four moments of a fabric cycle while a ``LEAF_BASE`` write waits
                                                                            behind a ``NODE_BASE`` write, which must not be applied
-``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.8 s     1.0 s
+``+test=tap_reset``                                                        ``trst_n`` pulsed in traffic; BIST started in traffic, then           TAP reset,        0.7 s     1.1 s
                                                                            ``trst_n`` pulsed with ``tck`` stopped during the March and IDCODE    Memory BIST
                                                                            read from the first edge after the release; traffic resumes; a full
                                                                            run then passes
-``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.1 s     1.3 s
+``+test=ahb``                                                              reset values, field widths, ERROR for sizes 0, 1 and 3, unmapped      Configuration     1.1 s     1.2 s
                                                                            and unaligned addresses and read-only writes; IDLE, BUSY and          registers; ray
                                                                            unselected transfers; PENDING and wait states of back-to-back         port; lists
                                                                            writes; the written values used by rays; eight rounds, a cycle
@@ -292,11 +306,11 @@ Run                                                                        Drive
                                                                            with row 47 the last result of each lane, rows 48 to 63 and then
                                                                            row 45 finish with the port closed, and every row given after row
                                                                            45 must be lower than the row given before it
-``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       1.0 s     1.3 s
+``+test=bist``                                                             IDCODE after reset, IR capture, bypass for EXTEST, SAMPLE, BYPASS,    Test access       0.9 s     1.0 s
                                                                            an unused code and an IR update with no shift; scans through the      port, Memory
                                                                            pause states; a run stopped by clearing the start bit; a full run     BIST
                                                                            with every fail bit clear; rays before and after
-``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       0.7 s     1.0 s
+``+test=bist_busy``                                                        BIST requested with ``ray_valid`` held high; no ray taken from a tck  Memory BIST       2.3 s     2.9 s
                                                                            period and 16 core cycles after the start bit's update until it
                                                                            falls; the rays in flight finish and the run passes; then a ray
                                                                            held in the input register behind its own id, whose earlier ray's
@@ -305,12 +319,12 @@ Run                                                                        Drive
                                                                            ray offered to an idle unit in each core cycle from 16 before to 7
                                                                            after the falling ``tck`` edge that sets the start bit, each ray
                                                                            taken checked against the model
-``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set, also in a        Memory BIST       0.7 s     0.9 s
+``+test=bist_fault +ram_fault=MEMORY +fail_bit=N``                         a stuck bit in one memory; exactly its fail bit set, also in a        Memory BIST       0.7 s     1.0 s
                                                                            capture with a core reset 15 ns before it, as in
                                                                            ``+test=core_reset``. ``rtu`` names lane 1's stack memory
                                                                            (``g_lane[1].u_lane.u_stack_bank.u_ram``, bit 4), ``rtu4`` lane 3's
                                                                            ray memory (``g_lane[3].u_lane.u_ray_bank.u_ram``, bit 11)
-``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, also    Memory BIST       0.6 s     0.9 s
+``+test=bist_fault +ram_fault=u_ram +fail_mask=MASK``                      a stuck bit in every memory; every fail bit of the level set, also    Memory BIST       0.7 s     0.8 s
                                                                            in a capture with a core reset 15 ns before it; mask
                                                                            ``1ff`` in ``rtu`` and ``fff`` in ``rtu4`` (``+fail_all`` takes the
                                                                            mask from ``LANES``)
@@ -320,14 +334,15 @@ Every run also checks, through the AHB-Lite driver, that ``hreadyout`` is
 high 0.05 ns after ``fabric_rst_n`` falls and at every rising edge of
 ``fabric_clk`` while it is low, the first edge included, at power-up too.
 
-The twelve runs took 21.2 s together at three lanes and 27.7 s at four. The
+The twelve runs took 24.8 s together at three lanes and 29.1 s at four. The
 longest, ``+test=random +seed=2``, ends at 168 us of simulated time at four
 lanes, within the global limit of 200 us. ``+cases=DIR`` reads the scenes from
-another folder. With the sign-off coverage check, the runs reached 99.14% of the
-RTL's lines and 98.52% of its branches, with the same misses at both levels. The
-misses are the box starvation rule below, the scheduler's fifth rule (which the
-third always takes first), the reset synchronizers in test mode, the BIST
-engine's default state and a few rounding corners.
+another folder. With the sign-off coverage check (``make mutants`` at each
+level), the runs reached 99.27% of the RTL's lines and 98.66% of its branches,
+with the same ten misses at both levels. The misses are the box starvation
+rule below, the scheduler's fifth rule (which the third always takes first),
+the reset synchronizers in test mode, the BIST engine's default state and a few
+rounding corners.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
@@ -341,7 +356,7 @@ With the bound of the PENDING rise cut to 2 ns in a copy of the testbench,
 ``+test=core_reset`` reports PENDING low 2.7 ns after the release. A copy of
 the testbench that sends no ray to lane 3 fails at four lanes with "no ray
 finished in lane 3", and one that lets the rays of the behind scene take any
-lane fails at four lanes with "lane 0 finished 24 of the 96 rays of the behind
+lane fails at four lanes with "lane 0 finished 32 of the 128 rays of the behind
 scene". Single edits of a copy of the RTL were caught as follows, at three
 lanes unless the edit says otherwise.
 
@@ -378,6 +393,11 @@ a pool of eight entries at four lanes                        ``+test=workload``,
                                                                                         an idle L1 holds 8, expected 10
 bit 2 of the trailing-zero count of lane 3's near z plane    ``+test=starve``           seven rays of the behind scene in lane 3
 inverted, at four lanes                                                                 make one leaf request too few or too many
+a child keyed -0 counted nearer than an earlier child keyed  ``+test=starve``, at       in lane 0, until the run stops at 20 failed
++0 or -0 and farther than one keyed positive                 three and at four lanes    checks: a node request outside the scene,
+                                                                                        and 16 rays with ``t_min`` = -0 that make
+                                                                                        the wrong number of leaf requests, three
+                                                                                        of them with the wrong ``result_t``
 ===========================================================  =========================  ==========================================
 
 The sign-off mutant check of commit 936f98f (run mutants-1), at three lanes,
